@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a second reading added six cases (R-1 to R-6). Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and what covers it. Bench runs are named by their ``+test`` plusarg, and the protocol models by their file in ``model/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Two stores to words 0 and 2 of one chunk at full store rate. The second reads before the first writes, writes back its whole chunk and tag entry, and undoes the first store and its tag bit.
+     - high
+     - M takes the tag entry from the youngest older store between T and W on the same set and way, and the chunk on the same set, way and chunk.
+     - ``hazards`` (back-to-back stores and capability stores, checked word by word), pipeline model
+   * - DR-2
+     - Four miss entries, one thread missing while all four issue. Later loads reach M with no entry and no place to wait.
+     - high
+     - Entries hold the address only. Waiting requests use a replay queue of ``MISS_ENTRIES + 4`` slots, and every accepted request reserves a slot until it leaves M.
+     - ``misses``, pipeline model at ``MISS_ENTRIES = 2``, bench at 2 and 6 entries by ``make bench-entries``
+   * - DR-3
+     - A store to a line in S in way 0 sends read unique, pseudo-LRU picks way 2, and the fill makes the line valid in two ways.
+     - high
+     - An upgrade keeps the way that holds the line.
+     - ``hazards``, RTL assertion that no set holds one line in two ways
+   * - DR-4
+     - A clean victim stays valid while the first fill beat overwrites its data, and a load of it returns the new line's word.
+     - high
+     - The victim goes to I before the first fill beat, clean or dirty.
+     - ``hazards`` (loads of the victim during its fill), pipeline model
+   * - DR-5
+     - A snoop reads a chunk between a store's read and write, so the L2 gets old data and the store is lost.
+     - high
+     - No snoop, victim read, invalidate, walker or scrub slot is granted while a store is between T and W.
+     - ``snoops``, ``hazards``, both models
+   * - DR-6
+     - A double-bit tag error on a line in M makes every access to the set abort and replay for ever.
+     - high
+     - The way is invalidated whatever its state, the loss is logged, and the access replays once.
+     - ``ecc`` (single and double errors on clean and dirty lines)
+   * - DR-7
+     - BIST started with a line in M zeroes it, and a fill landing mid-run fails a good macro.
+     - high
+     - A start is refused unless every thread is disabled and a flush has completed. Ports are held during the run and every line is invalid after it.
+     - ``bist`` (refused with traffic, passes after a flush, first access after), unit test with a planted macro fault
+   * - DR-8
+     - A clk-domain reset frees entry 0, a new miss takes it, and the old fill with ID 0 is written as the new line.
+     - high
+     - ``rst_n`` also resets the core's pipeline and the L2 interface. A fill for a free entry is dropped and logged with code 9.
+     - ``resets``, ``misses`` (fill for a free ID)
+   * - DR-9
+     - After an even number of updates a clk reset alone leaves the domains disagreeing on the configuration, and an APB reset alone desynchronizes the fault log pointers.
+     - medium
+     - Each reset is synchronized into the other domain, so both ends of every crossing reset together. The whole configuration is resent after either reset, and commands answer ``apb_pslverr`` until it is acknowledged.
+     - ``resets``, configuration unit test
+   * - DR-10
+     - A store's write slot falls inside a fill's four beats, so the fill takes five cycles or a store lands in the line being filled.
+     - medium
+     - The first beat is accepted only with four consecutive free slots, and no store enters T while a fill runs.
+     - ``throughput`` (fill cycles with stores running), pipeline model
+   * - DR-11
+     - The outline was sized before the scan swap, so the placed design sits at 55% utilization.
+     - low
+     - The outline is sized from the placed scan netlist.
+     - floorplan check in CI
+   * - DR-12
+     - Choosing the miss-entry count for cell count alone moves performance.
+     - low
+     - None. The requirements accept 2 to 6 entries and ask for about 48,000 cells. The count is set in that range and its hit-under-miss throughput is reported.
+     - ``throughput`` prints the hit-under-miss figure
+   * - R-1
+     - A store hits a dirty victim between two of its chunk reads, completes, and the writeback carries the old chunk. Snoop and walker reads have the same gap, and a clean victim's change to I needs no slot at all.
+     - high
+     - A victim, snoop, walker or scrub sequence starts only with no store between T and W, and no store to that set enters T until the line is I. Clean victims are ordered the same way.
+     - ``hazards``, ``snoops``, pipeline model
+   * - R-2
+     - The victim's writeback waits for its request while a snoop of another line answers dirty at once. The L2 then matches the two bursts to the wrong lines.
+     - high
+     - A dirty snoop response is sent only once its line is in the writeback buffer. Bursts follow the order of accepted writeback requests and dirty snoop responses.
+     - ``snoops``, message model
+   * - R-3
+     - A misaligned 8-byte plain store changes half of a tagged word and leaves its tag bit set.
+     - high
+     - Every access whose address is not a multiple of its size faults with code 4 and writes nothing.
+     - ``tagrules``
+   * - R-4
+     - Retirement starts its walk while a store of the space waits in the replay queue. The store refills a line of the space behind the walker.
+     - high
+     - The walk starts only when no request, miss entry, replay slot or pending fill belongs to the space.
+     - ``retire``
+   * - R-5
+     - A writeback waits for the L2 while the L2 waits for the snoop response that rule 2 holds behind it.
+     - high
+     - The L2 must accept writeback requests and data whatever else is pending, and must reserve room for every read, so no read blocks a writeback. The bench's L2 model keeps this rule and stalls everything else at random.
+     - ``snoops``, ``random``, message model
+   * - R-6
+     - A clk reset of six clk cycles falls between two pclk edges, so the pclk side never resets its end of the crossings and keeps the threads enabled.
+     - medium
+     - Each reset is latched in its own domain and held until the other domain acknowledges it. ``core_req_ready`` stays low until the resent configuration is applied.
+     - ``resets`` (short reset), configuration unit test

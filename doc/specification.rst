@@ -1,0 +1,140 @@
+Melun-DCU specification
+=======================
+
+Melun-DCU is the level-one data cache of one core of a capability-tagged multithreaded server processor. It holds 32 KB in four ways of 128 sets with 64-byte lines, is virtually indexed and virtually tagged, and checks every access against the bounds and permissions of the capability that makes it. Four hardware threads share one global virtual address space. Each line carries an 8-bit address-space ID, so a line of a retired space never hits for a new one. This is the homonym case of "A High-Performance and Energy-Efficient Virtually Tagged Stack Cache Architecture for Multi-Core Environments" (sections III-A and III-D), whose address-space tag and flush on a change of space are used here. There is one cache per core and 32 on the chip.
+
+The block is implemented flat in ASAP7 at 850 MHz as one level named ``dcu``. Its ports, registers and the outcomes of colliding requests are given in the interface chapter, and the protocol models in the chapter on protocol models.
+
+Organization
+------------
+
+=====================  ====================================================================
+item                   value
+=====================  ====================================================================
+capacity               32 KB, 4 ways, 128 sets, 64-byte lines, write-back
+tags                   35-bit virtual tag, 8-bit address-space ID, valid, 8 capability tag bits, 7 SECDED check bits
+tag array              four ``fakeram7_128x64`` macros, one per way, addressed by set
+data array             eight ``fakeram_256x128`` macros, two per way, addressed by set and address bit 4
+line state             MESI (2 bits, M is dirty) per way and 3-bit pseudo-LRU per set, in flops
+miss entries           ``MISS_ENTRIES`` (4 planned, 2 to 6 accepted), address only
+replay queue           ``MISS_ENTRIES + 4`` slots with store data
+response queue         8 slots, reserved at acceptance
+writeback buffer       one 64-byte line
+=====================  ====================================================================
+
+Data macro ``2w+b`` holds way ``w``, and address bit 5 selects ``b``. A load reads the four data macros of one half and the tag macros of all four ways. The spare five bits of a tag entry are written as zero. The design uses a macro's read data only in the cycle after a read, because the macros give nothing useful otherwise.
+
+The macros are the kit's ``fakeram`` views with the project's own behavioural models (``models/``), because the kit's 128x64 model is an empty stub and its 256x128 model ORs writes into the old contents. Every macro, clock gate and synchronizer sits behind a wrapper module.
+
+Pipeline
+--------
+
+=====  =====  =======================================================================================================
+stage  cycle  work
+=====  =====  =======================================================================================================
+R      0      request registered at the north edge
+A      1      13-bit index add drives every macro address, 64-bit add, canonical check and bounds compare start
+T      2      tag and data read, four tag compares and ECC syndromes, MESI read, 128-bit way select, bounds result
+M      3      word and byte select, capability tag bit, store merge and bypass, fault priority, response queue write
+W      4      store writes data and tag macros, response valid at the port
+=====  =====  =======================================================================================================
+
+A load hit returns four cycles after acceptance, within the requirement of five. All four tag compares complete inside the macro read cycle T.
+
+The array port is single and carries one read or one write per cycle. A store reads in T and writes the merged 128-bit chunk and its updated tag entry in W, so it takes two slots, and one store is accepted every two cycles while loads fill the other slots. A request whose T falls between an older store's T and W reads stale contents. M therefore takes the tag entry from the youngest such store on the same set and way, and the chunk from the youngest such store on the same set, way and chunk. Loads and stores bypass alike, because a store writes its whole chunk and tag entry back (the macros have no write mask). Data and tag bit always come from the same source, so no load sees new data with an old tag bit or the reverse.
+
+One arbiter ahead of T grants the array port. Its order, highest first, for a slot that no store's W already owns:
+
+1. memory BIST, which holds the port alone while it runs,
+2. the first beat of a fill, only when the next four slots are free (beats 1 to 3 then own the next three slots),
+3. the correction write of a single-bit tag error,
+4. a snoop sequence,
+5. a victim read sequence,
+6. the walker,
+7. the head of the replay queue,
+8. the new request in A.
+
+A request in A that loses the slot is held. No store is granted T while a fill runs. A victim, snoop, walker or scrub sequence starts only when no store is between T and W, and from its start until its line is I no store to that set is granted T. This holds for clean victims too, whose change to I is ordered like a slot.
+
+Misses, fills and writebacks
+----------------------------
+
+A miss allocates a miss entry holding the line address, address-space ID, chosen way and requested state. The request waits in the replay queue with its store data, and so does a request whose line already has an entry or whose thread already has a request waiting, so each thread's requests stay in order. Every accepted request reserves a replay slot until it leaves M, so a request is never stranded, and ``core_req_ready`` falls when no replay slot or response-queue slot is free.
+
+A load miss sends read shared. A store miss, or a store to a line in S, sends read unique. An upgrade keeps the way that holds the line. Otherwise pseudo-LRU chooses the victim among ways that no entry holds, and a miss waits while every way of its set is held. Before the first fill beat the victim's state is set to I, clean or dirty. A dirty victim is first read into the writeback buffer, four chunks in four slots. A fill writes its four beats straight into the two data macros of the way in four consecutive slots, and the tag entry is written valid with the last beat. The waiting requests then replay in order through A.
+
+A miss to a line in the writeback buffer waits until the buffer's last beat is accepted.
+
+Snoops, retirement and flush
+----------------------------
+
+A snoop invalidates a line by virtual line address and address-space ID. A hit in M reads the line into the writeback buffer, then answers dirty, and the data follows on the writeback channel. Writeback bursts follow the order of accepted writeback requests and dirty snoop responses. A snoop to a line whose writeback request is queued is answered only after that request is accepted.
+
+A retirement command names an address space that no enabled thread uses. The walker starts once no request, miss entry, replay slot or pending fill belongs to that space, then reads every set, writes back its dirty lines and invalidates all of its lines. A flush does the same for every space.
+
+Tag ECC
+-------
+
+A single-bit error on a valid way aborts the access, the corrected entry is written back and the access replays. A double-bit error invalidates the way whatever its state, logs the set, the way and whether dirty data was lost, and the access replays once. An APB injection mask flips chosen check bits on the next tag write so that the testbench can reach this path.
+
+Clocks, resets and modes
+------------------------
+
+=====  ========  =====================================  ============================
+clock  port      period                                  uncertainty setup / hold
+=====  ========  =====================================  ============================
+clk    ``clk``   1.176 ns (850 MHz), 10 ns in shift      35 ps / 8 ps
+pclk   ``pclk``  10 ns, asynchronous to clk              300 ps / 8 ps
+=====  ========  =====================================  ============================
+
+The sign-off modes are ``func``, ``shift`` and ``bist``. In ``shift`` the tester drives ``clk`` and ``pclk`` in phase at 100 MHz and ``scan_en`` and ``test_mode`` are 1. In ``bist`` the clocks run as in ``func`` and the memory BIST drives the macro pins at speed through the array port.
+
+All logic is reset synchronously, because ASAP7's scan flops have no asynchronous reset. ``rst_n`` and ``presetn`` each pass a two-flop synchronizer that ``test_mode`` bypasses. The reset of the clk domain also resets the core's load-store pipeline and the L2 interface. Every crossing uses a wrapped synchronizer. Configuration and commands cross by a toggle handshake with qualified data, and the fault log and event counters cross Gray-coded. What each reset alone does is given in the interface chapter.
+
+Test
+----
+
+Full scan uses eight chains whose lengths differ by at most 5%. Flops are swapped for scan flops after the floorplan and stitched by location after global placement, with one lockup latch where a chain passes from pclk to clk flops. Clock gates are ICG cells behind a wrapper with ``scan_en`` on their test enable.
+
+Floorplan
+---------
+
+The block is a 4:1 strip between the core's load-store pipeline to the north and the L2 interface to the south. The core port pins are on the north edge, the L2 port pins on the south edge, and APB, clocks, resets and test on the west edge.
+
+Utilization counts standard cells and macros over the core. The core follows from the placed cell area with scan flops at 54%, so with about 7,900 um2 of cells and 12,680 um2 of macros it is about 390 by 98 um. The data macros stand upright (R0 or MY, pins facing a channel) and flush with the south core edge, which leaves a north band of about 13 um for the request fan-out and the response bus. From west to east:
+
+1. a band of about 20 um for APB, synchronizers, BIST control and the clock entry,
+2. way 0 as macros 0 and 1 facing one channel of about 22 um, then way 1 as macros 2 and 3 the same way, backs together,
+3. the centre, with the four tag macros stacked in one column facing the control logic, the request registers and response queue under the core port pins, and the miss entries, writeback buffer and L2 registers above the L2 pins,
+4. ways 2 and 3 as mirror images of ways 0 and 1.
+
+Each channel selects its way's half by address bit 5, so four 128-bit buses reach the centre, where the hit selects one. Horizontal buses cross the macros on M6, since M1 to M4 are blocked there. Signals route on M1 to M7.
+
+Power
+-----
+
+M1 and M2 follow the rows, M5 to M7 carry straps, and an M8 and M9 mesh is fed from VDD and VSS bumps at the package's 50 um pitch. The static drop must stay within 3% of the supply per rail at 1.25 times the virus power, which is 2.4% at the virus power because the drop is linear in current, and within 2% at 1.25 times (1.6% at the virus power) at every clock buffer and clock gate. The power virus is the testbench's ``workload`` run. It counts 3.2 mW per data macro and 1.2 mW per tag macro, which are estimates.
+
+Timing budget
+-------------
+
+The period is 1176 ps, less 35 ps of setup uncertainty and a 5% derate. The macros have typical-only timing with a 10% derate, which makes their access about 240 ps and setup about 55 ps, so every figure that rests on them is an estimate.
+
+==========================  ==========================================================================
+path                        budget
+==========================  ==========================================================================
+core inputs                 arrive 645 ps into the cycle, leaving about 490 ps, so they are registered at the edge
+core outputs                leave the register with 590 ps allowed, and keep 80 ps of hold toward the core
+L2 port                     470 ps each way
+APB                         4 ns each way
+A stage                     index add and the run to the farthest macro (about 190 um), about 450 ps
+T stage                     macro access, tag compare and way select, about 550 ps
+clock skew on clk           at most 80 ps
+==========================  ==========================================================================
+
+SLVT cells are at most 32% of instances.
+
+Size
+----
+
+The estimate is about 48,000 cells and 5,600 flops. The largest parts are the MESI and pseudo-LRU flops with their set decode (about 8,000 cells), the request, pipeline and response registers, the bounds unit, the way select and merge, tag ECC, the miss entries and replay slots (about 1,000 cells per entry), the writeback buffer, the APB registers with the fault log, and the BIST. ``MISS_ENTRIES`` is set after the first synthesis, within 2 to 6, to come nearest 48,000 cells.
