@@ -249,7 +249,7 @@ Writes to RO registers are ignored without an error. Reads of WO registers retur
 
 Configuration. ``THREAD_EN`` and ``THREAD_ASID`` live in the pclk domain. After every write to either, and after either reset ends, the whole configuration is sent to the clk domain as one update. ``STATUS.synced`` is 1 from the acknowledgement of the latest update until the next write or reset. The clk domain applies an update between two requests, so every request sees either the old or the new configuration whole. A request of a thread that is disabled at its A stage faults with code 1.
 
-Commands. ``RETIRE``, ``FLUSH``, ``ECC_INJECT`` and ``BIST_START`` send a command to the clk domain. One command is in flight at a time. A command write answers ``apb_pslverr`` when ``STATUS.synced`` is 0 or a command is busy. ``RETIRE`` also answers it when an enabled thread uses that address-space ID. ``BIST_START`` also answers it unless every thread is disabled and ``STATUS.flushed`` is 1. ``COMMAND_DONE`` falls with each command write and rises when the clk domain reports the command complete. ``STATUS.flushed`` rises when a flush completes and falls when a thread is enabled, when BIST starts and after either reset.
+Commands. ``RETIRE``, ``FLUSH``, ``ECC_INJECT`` and ``BIST_START`` send a command to the clk domain. One command is in flight at a time. A command write answers ``apb_pslverr`` when ``STATUS.synced`` is 0 or a command is busy. ``RETIRE`` also answers it when an enabled thread uses that address-space ID. ``BIST_START`` also answers it unless every thread is disabled and ``STATUS.flushed`` is 1. ``COMMAND_DONE`` falls with each command write and rises when the clk domain reports the command complete. ``STATUS.flushed`` rises when a flush completes with no thread enabled at any time from the ``FLUSH`` write to its completion, and falls while a thread is enabled, when BIST starts and after either reset. ``BIST_START`` clears the BIST results, and for a BIST command ``COMMAND_DONE`` rises once the results have been captured. Reads of registers fed from the clk domain return their reset values while a reset handshake is in progress.
 
 Retirement and flush. The walker starts once no request, miss entry, replay slot or pending fill belongs to the address space (all spaces for a flush). It then visits all 128 sets, writes back every dirty line of the space and invalidates every line of the space. Requests of other spaces go on meanwhile. The command completes when the walk ends and the last writeback burst it caused has been accepted.
 
@@ -290,9 +290,9 @@ snoop to a line whose writeback is queued             answered hit 0 after the w
 Resets
 ------
 
-A clk-domain reset (``rst_n``) empties the cache: every line becomes invalid, miss entries and replay slots are freed, the writeback buffer and response queue are emptied and dirty data is lost. While it lasts, ``core_req_ready``, ``l2_fill_ready`` and ``l2_snp_ready`` are 0, and so is every valid output. The core and the L2 reset their side of both ports with ``rst_n``. The APB registers keep their values, and the configuration is sent again when the reset ends. ``core_req_ready`` rises only when that update has been applied.
+A clk-domain reset (``rst_n``) empties the cache: every line becomes invalid, miss entries and replay slots are freed, the writeback buffer and response queue are emptied and dirty data is lost. While it lasts, ``core_req_ready``, ``l2_fill_ready`` and ``l2_snp_ready`` are 0, and so is every valid output. The core and the L2 reset their side of both ports with ``rst_n``. ``THREAD_EN``, ``THREAD_ASID`` and ``COMMAND_DONE`` keep their values, and the configuration is sent again when the reset ends. The fault log, ``FAULT_OVERFLOW``, ``COUNTERS`` and the BIST results are cleared, because their sources are in the clk domain and both ends of their crossings reset together. A command cut off by the reset is never reported complete. ``core_req_ready``, ``l2_fill_ready`` and ``l2_snp_ready`` rise only when the resent configuration has been applied (``STATUS.synced``), so no fault-log entry of the first cycles after the reset is lost.
 
-A pclk-domain reset (``presetn``) returns the registers to their reset values, which disables every thread, clears the fault log and BIST results, and sends that configuration when it ends. A walk or BIST run in progress goes on, and its completion is not reported.
+A pclk-domain reset (``presetn``) returns the registers to their reset values, which disables every thread, clears the fault log and BIST results, and sends that configuration when it ends. APB accesses while it lasts answer ``apb_pslverr``. A walk or BIST run in progress goes on, and its completion is not reported, but the next command waits for it. Until the resent configuration has been applied, the clk domain holds ``core_req_ready``, ``l2_fill_ready`` and ``l2_snp_ready`` at 0.
 
 Each reset is latched in its own domain and synchronized into the other, which holds its end of every crossing in reset until it acknowledges. Both ends of every crossing therefore reset together, even for a reset pulse too short for the other clock to sample.
 

@@ -1,0 +1,38 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+SIGNOFF_CONFIG ?= signoff/dcu.toml
+SIGNOFF_JOBS   ?= 8
+PLACED_DEF     ?= build/flow/place.def
+
+include flow/flow.mk
+include tools/tools.mk
+include tools/eqcheck.mk
+
+.PHONY: ci check bench bench-entries unit model signoff-function early signoff
+
+# landing checks
+ci: check signoff-function place eqcheck early check-floorplan
+
+check: unit bench bench-entries
+
+bench:
+	tests/run_bench.sh
+
+bench-entries:
+	tests/run_bench_entries.sh 2 6
+
+unit:
+	tests/unit/run.sh
+
+model:
+	$(MAKE) -C model
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
