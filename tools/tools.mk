@@ -1,0 +1,40 @@
+SYNTH  = gatesyn
+LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS)
+
+# messages of a constraint that matches nothing: a port, cell, pin, net or clock not found, an empty exception
+unmatched_codes = STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-0471|STA-0472|STA-0473
+
+# a layout stage: step name, input; it fails when the constraints name what is not there
+define run_layout
+	FLOW_INPUT=$(2) FLOW_OUTPUT=$(basename $@) $(LAYOUT) -log $(LOG_DIR)/$(1).log flow/$(1).tcl
+	@if grep -E '$(unmatched_codes)' $(LOG_DIR)/$(1).log; then \
+	  rm -f $@; echo "$(1): a constraint matches nothing"; exit 1; \
+	fi
+endef
+
+# synthesis
+SYNTH_VT          = LVT RVT SLVT
+SYNTH_EFFORT      = medium
+SYNTH_LEAK_PRICE  = 0.04
+SYNTH_MEMORY_BITS = 16384
+SYNTH_DONT_USE    = $(DONT_USE_CELLS) SDF*
+
+# the constraints source the sign-off helper
+SDC_HELPER_DIR    = /opt/signoff
+export SYNTH_VT SYNTH_EFFORT SYNTH_LEAK_PRICE SYNTH_MEMORY_BITS SYNTH_DONT_USE SDC_HELPER_DIR
+export SYNTH_NETLIST = $(NETLIST)
+export SYNTH_STAGES = $(FLOW_DIR)/stages
+
+synth_inputs = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+
+.PHONY: synth
+synth: $(NETLIST)
+
+$(FLOW_DIR)/synth.sum: $(synth_inputs) FORCE
+	$(call write_sum,$(synth_inputs),$(TOP) $(RTL_INCLUDES) $(PLATFORM_DIR) $(MACROS) $(SYNTH_VT) $(SYNTH_EFFORT) \
+	  $(SYNTH_LEAK_PRICE) $(SYNTH_MEMORY_BITS) $(SYNTH_DONT_USE))
+
+$(NETLIST): $(FLOW_DIR)/synth.sum
+	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL files ($(DESIGN_JSON) missing or empty)"; exit 1; }
+	$(SYNTH) tools/synth.tcl > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
+	@grep -E '^Note: \[FLOW-040\]' $(LOG_DIR)/synth.log
