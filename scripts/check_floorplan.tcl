@@ -1,0 +1,402 @@
+set failures 0
+
+proc result {item ok detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $item: $detail"
+  } else {
+    puts "FAIL $item: $detail"
+    incr failures
+  }
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "check_floorplan: setting $name is missing"
+  }
+  return $::env($name)
+}
+
+proc microns {value} {
+  expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+proc layer_level {name} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  if {$layer eq "NULL"} {
+    error "check_floorplan: no layer $name"
+  }
+  return [$layer getRoutingLevel]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# next element of a chain from a net, through buffers and inverters
+proc chain_next {net lockup scan_out} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach port [$net getBTerms] {
+      if {[string match "$scan_out\\\[*" [$port getName]]} {
+        lappend found [list port $port]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {$master eq $lockup && $pin eq "D"} {
+        lappend found [list latch $inst]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set platform [setting PLATFORM_DIR]
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt [setting CELL_VT] {
+  read_lef $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+}
+foreach macro [setting MACROS] {
+  read_lef $platform/lef/$macro.lef
+}
+read_def [setting CHECK_DEF]
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+if {[$core area] <= 0} {
+  error "check_floorplan: the layout has no rows"
+}
+
+# utilization over the core
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set target [setting TARGET_UTIL]
+set tolerance [setting TARGET_UTIL_TOLERANCE]
+result utilization [expr {abs($utilization - $target) <= $tolerance}] \
+  [format "%.2f%% of the core, target %s%% within %s points" $utilization $target $tolerance]
+
+set aspect [expr {double([$core dx]) / [$core dy]}]
+set target [setting TARGET_ASPECT]
+set tolerance [setting TARGET_ASPECT_TOLERANCE]
+result aspect [expr {abs($aspect / $target - 1.0) <= $tolerance}] \
+  [format "core %.3f x %.3f um, %.3f to 1, target %s within %.0f%%" [microns [$core dx]] [microns [$core dy]] \
+    $aspect $target [expr {100.0 * $tolerance}]]
+
+# macros
+set data {}
+set tags {}
+foreach inst $macros {
+  if {[regexp {g_bank\\?\[(\d)\\?\]} [$inst getName] -> bank]} {
+    dict set data $bank $inst
+  } elseif {[regexp {g_way\\?\[(\d)\\?\]} [$inst getName] -> way]} {
+    dict set tags $way $inst
+  }
+}
+result macro_count [expr {[dict size $data] == 8 && [dict size $tags] == 4 && [llength $macros] == 12}] \
+  "[dict size $data] data, [dict size $tags] tag, [llength $macros] in all"
+
+set bad {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {![$inst isPlaced] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend bad "[$inst getName] outside the core"
+  }
+  foreach other $macros {
+    set near [$other getBBox]
+    if {[$inst getId] < [$other getId] && [$box xMin] < [$near xMax] && [$box xMax] > [$near xMin]
+        && [$box yMin] < [$near yMax] && [$box yMax] > [$near yMin]} {
+      lappend bad "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+result macro_legal [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join $bad ", "] : "inside the core, no overlap"}]
+
+set bad {}
+dict for {bank inst} $data {
+  if {[$inst getOrient] ni {R0 MY}} {
+    lappend bad "bank $bank is [$inst getOrient]"
+  }
+}
+foreach way {0 1 2 3} {
+  if {![dict exists $data [expr {2 * $way}]] || ![dict exists $data [expr {2 * $way + 1}]]} {
+    lappend bad "way $way lacks a bank"
+    continue
+  }
+  set pair [lsort -integer -index 1 [lmap bank [list [expr {2 * $way}] [expr {2 * $way + 1}]] {
+    set inst [dict get $data $bank]
+    list $inst [[$inst getBBox] xMin]
+  }]]
+  lassign [lindex $pair 0] west
+  lassign [lindex $pair 1] east
+  if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+    lappend bad "way $way pins do not face its channel"
+  }
+}
+result macro_orientation [expr {[llength $bad] == 0}] \
+  [expr {[llength $bad] ? [join $bad ", "] : "data banks upright, each way's pins face its channel"}]
+
+set bad {}
+dict for {bank inst} $data {
+  if {[[$inst getBBox] yMin] != [$core yMin]} {
+    lappend bad "bank $bank at y [microns [[$inst getBBox] yMin]] um"
+  }
+}
+result macro_flush [expr {[llength $bad] == 0}] \
+  [expr {[llength $bad] ? [join $bad ", "] : "data banks on the south core edge at [microns [$core yMin]] um"}]
+
+# no cell inside a macro halo
+set halo [expr {round([setting MACRO_HALO] * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set zones {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend zones [list [$inst getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set bad {}
+foreach inst $cells {
+  set box [$inst getBBox]
+  foreach zone $zones {
+    lassign $zone name x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      lappend bad "[$inst getName] in the halo of $name"
+    }
+  }
+}
+result keep_out [expr {[llength $bad] == 0}] \
+  [expr {[llength $bad] ? "[llength $bad] cells, [join [lrange $bad 0 4] ", "]" : "[llength $cells] cells clear of [setting MACRO_HALO] um halos"}]
+
+# each port on the edge of its interface
+foreach rule [setting PIN_SIDES] {
+  lassign [split $rule :] edge pattern
+  lappend patterns($edge) $pattern
+}
+set bad {}
+set count 0
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$port getName]
+  set base [regsub {\[\d+\]$} $name ""]
+  set want ""
+  foreach edge [array names patterns] {
+    foreach pattern $patterns($edge) {
+      if {[string match $pattern $base]} {
+        set want $edge
+      }
+    }
+  }
+  set box [$port getBBox]
+  set edges {}
+  if {[$box yMax] == [$die yMax]} { lappend edges top }
+  if {[$box yMin] == [$die yMin]} { lappend edges bottom }
+  if {[$box xMin] == [$die xMin]} { lappend edges left }
+  if {[$box xMax] == [$die xMax]} { lappend edges right }
+  if {$want eq "" || [lsearch -exact $edges $want] < 0} {
+    lappend bad "$name on [expr {[llength $edges] ? $edges : {no edge}}], wants [expr {$want eq {} ? {no rule} : $want}]"
+  }
+  incr count
+}
+result pin_sides [expr {[llength $bad] == 0}] \
+  [expr {[llength $bad] ? "[llength $bad] ports, [join [lrange $bad 0 4] ", "]" : "$count ports on their edges"}]
+
+# scan chains from each scan input to its scan output
+set lockup [setting LOCKUP_CELL]
+set scan_in [setting SCAN_IN]
+set scan_out [setting SCAN_OUT]
+set chains [setting TARGET_CHAINS]
+set scan_cells 0
+foreach inst $cells {
+  if {[$inst findITerm SI] ne "NULL"} {
+    incr scan_cells
+  }
+}
+set bad {}
+set lengths {}
+set latches 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port [$block findBTerm "$scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend bad "chain $chain has no input"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set domain ""
+  set after_latch 0
+  while 1 {
+    set next [chain_next $net $lockup $scan_out]
+    if {[llength $next] != 1} {
+      lappend bad "chain $chain branches or stops after $length flops"
+      break
+    }
+    lassign [lindex $next 0] kind object
+    if {$kind eq "port"} {
+      if {[$object getName] ne "$scan_out\[$chain\]"} {
+        lappend bad "chain $chain ends at [$object getName]"
+      }
+      break
+    }
+    set clock [clock_root [$object findITerm CLK]]
+    if {$kind eq "latch"} {
+      if {$clock ne $domain} {
+        lappend bad "chain $chain lockup [$object getName] on $clock after $domain flops"
+      }
+      incr latches
+      set after_latch 1
+      set net [[$object findITerm Q] getNet]
+    } else {
+      if {$domain ne "" && $clock ne $domain && !$after_latch} {
+        lappend bad "chain $chain passes from $domain to $clock without a lockup latch"
+      }
+      set domain $clock
+      set after_latch 0
+      incr length
+      set net [[$object findITerm QN] getNet]
+    }
+    if {$net eq "NULL" || $length > $scan_cells} {
+      lappend bad "chain $chain is cut or loops after $length flops"
+      break
+    }
+  }
+  lappend lengths $length
+}
+if {[llength $lengths] == $chains && [llength $bad] == 0} {
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set spread [setting TARGET_CHAIN_SPREAD]
+  if {$longest - $shortest > $spread * $longest} {
+    lappend bad "lengths $shortest to $longest differ by over [expr {100 * $spread}]%"
+  }
+  set total [expr [join $lengths +]]
+  if {$total != $scan_cells} {
+    lappend bad "$total of $scan_cells scan flops are on the chains"
+  }
+}
+result scan_chains [expr {[llength $bad] == 0}] \
+  [expr {[llength $bad] ? [join [lrange $bad 0 4] ", "] : "$chains chains of $lengths flops, $latches lockup latches"}]
+
+# signals up to the top signal layer, the supply layers for supply alone
+set top_signal [layer_level [setting TARGET_TOP_SIGNAL_LAYER]]
+set bad {}
+foreach range [list [setting SIGNAL_LAYERS] [setting CLOCK_LAYERS]] {
+  lassign [split $range -] low high
+  if {[layer_level $low] < 1 || [layer_level $high] > $top_signal} {
+    lappend bad "routing range $range"
+  }
+}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_signal} {
+        lappend bad "pin [$port getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      set layer [$wire getTechLayer]
+      if {!$supply && $layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
+        lappend bad "net [$net getName] on [$layer getName]"
+      }
+    }
+  }
+  if {!$supply && [$net getWire] ne "NULL"} {
+    foreach shape [[$net getWire] getShapes] {
+      if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+        lappend bad "net [$net getName] on [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+foreach name [list [setting POWER_NET] [setting GROUND_NET]] {
+  set net [$block findNet $name]
+  set used {}
+  if {$net ne "NULL"} {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire getTechLayer] ne "NULL"} {
+          lappend used [[$wire getTechLayer] getName]
+        }
+      }
+    }
+  }
+  foreach layer [setting TARGET_SUPPLY_LAYERS] {
+    if {[lsearch -exact $used $layer] < 0} {
+      lappend bad "$name has no mesh on $layer"
+    }
+  }
+}
+result routing_layers [expr {[llength $bad] == 0}] \
+  [expr {[llength $bad] ? [join [lrange $bad 0 4] ", "] : "signals [setting SIGNAL_LAYERS], clocks [setting CLOCK_LAYERS], supply mesh on [setting TARGET_SUPPLY_LAYERS]"}]
+
+puts "check_floorplan: $failures failed"
+exit [expr {$failures > 0}]
