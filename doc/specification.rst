@@ -43,25 +43,30 @@ A load hit returns four cycles after acceptance, within the requirement of five.
 
 The array port is single and carries one read or one write per cycle. A store reads in T and writes the merged 128-bit chunk and its updated tag entry in W, so it takes two slots, and one store is accepted every two cycles while loads fill the other slots. A request whose T falls between an older store's T and W reads stale contents. M therefore takes the tag entry from the youngest such store on the same set and way, and the chunk from the youngest such store on the same set, way and chunk. Loads and stores bypass alike, because a store writes its whole chunk and tag entry back (the macros have no write mask). Data and tag bit always come from the same source, so no load sees new data with an old tag bit or the reverse.
 
-One arbiter ahead of T grants the array port. Its order, highest first, for a slot that no store's W already owns:
+A slot is a macro clock edge. A read's slot is the edge that ends A, so the read data is at the macro outputs in T. A store's write slot is the edge that ends M, and its merged chunk and tag entry are driven onto the macro pins from M. The W register then holds what was written. Read and write are two slots apart, so at most one younger request falls in a store's window, and the W register is the only bypass source.
 
-1. memory BIST, which holds the port alone while it runs,
-2. the first beat of a fill, only when the next four slots are free (beats 1 to 3 then own the next three slots),
-3. the correction write of a single-bit tag error,
-4. a snoop sequence,
-5. a victim read sequence,
-6. the walker,
-7. the head of the replay queue,
-8. the new request in A.
+One arbiter ahead of T grants the array port. Its order, highest first:
 
-A request in A that loses the slot is held. No store is granted T while a fill runs. A victim, snoop, walker or scrub sequence starts only when no store is between T and W, and from its start until its line is I no store to that set is granted T. This holds for clean victims too, whose change to I is ordered like a slot.
+1. a store in M, which owns its write slot whether or not it writes,
+2. memory BIST, which holds the port alone while it runs,
+3. a fill beat (beats 0 to 3 are each written in the slot after their acceptance),
+4. the correction write of a single-bit tag error,
+5. a slot of the sequencer, which runs one snoop, victim or walker sequence at a time,
+6. the head of the replay queue, which goes straight to T without passing A,
+7. the new request in A.
+
+A request in A that loses the slot is held, and T, M and W never stall. Correction and sequencer slots are granted only with no store in T. The sequencer picks its next sequence in the order snoop, victim, walker, and never interrupts or interleaves a sequence. From the selection of a sequence on a set until it ends, no store to that set is granted a slot, and a victim's MESI state is read only with no store in T or M. This holds for clean victims too, whose change to I is ordered like a slot.
+
+No store is granted while a fill waits or runs. ``l2_fill_ready`` rises only after ``l2_fill_valid`` is seen, in a cycle with no store granted, no other fill, no BIST and room in the fault log for a dropped fill, and then stays high for the three remaining beats. Faulting requests still take their read slot, and faulting stores still own their write slot.
+
+Line invalidation changes only the MESI flops. A way hits when its MESI state is not I, its entry's valid bit is 1, and its tag and address-space ID match. Tag ECC errors count only on ways whose MESI state is valid, because entries of invalid ways may never have been written since reset or BIST. One uncorrectable way is handled per access, and each replay handles the next. A correction writes a copy decoded from an earlier read, so it is dropped, and the request simply replays, when any entry of that set was written since the read.
 
 Misses, fills and writebacks
 ----------------------------
 
 A miss allocates a miss entry holding the line address, address-space ID, chosen way and requested state. The request waits in the replay queue with its store data, and so does a request whose line already has an entry or whose thread already has a request waiting, so each thread's requests stay in order. Every accepted request reserves a replay slot until it leaves M, so a request is never stranded, and ``core_req_ready`` falls when no replay slot or response-queue slot is free.
 
-A load miss sends read shared. A store miss, or a store to a line in S, sends read unique. An upgrade keeps the way that holds the line. Otherwise pseudo-LRU chooses the victim among ways that no entry holds, and a miss waits while every way of its set is held. Before the first fill beat the victim's state is set to I, clean or dirty. A dirty victim is first read into the writeback buffer, four chunks in four slots. A fill writes its four beats straight into the two data macros of the way in four consecutive slots, and the tag entry is written valid with the last beat. The waiting requests then replay in order through A.
+A load miss sends read shared. A store miss, or a store to a line in S, sends read unique. An upgrade keeps the way that holds the line and passes through the victim step, so the line goes to I before read unique is sent and loads of it miss until the fill. Otherwise the victim is the lowest invalid way that no entry holds, else the pseudo-LRU way if no entry holds it, else the lowest way that no entry holds, and a miss waits while every way of its set is held. A fill for an entry that has not yet sent its read is dropped like a fill for a free entry. A fill with an error writes its first three beats into the way, which is already invalid, and installs nothing. Before the first fill beat the victim's state is set to I, clean or dirty. A dirty victim is first read into the writeback buffer, four chunks in four slots. A fill writes its four beats straight into the two data macros of the way in four consecutive slots, and the tag entry is written valid with the last beat. The waiting requests then replay in order through A.
 
 A miss to a line in the writeback buffer waits until the buffer's last beat is accepted.
 
@@ -70,7 +75,9 @@ Snoops, retirement and flush
 
 A snoop invalidates a line by virtual line address and address-space ID. A hit in M reads the line into the writeback buffer, then answers dirty, and the data follows on the writeback channel. Writeback bursts follow the order of accepted writeback requests and dirty snoop responses. A snoop to a line whose writeback request is queued is answered only after that request is accepted.
 
-A retirement command names an address space that no enabled thread uses. The walker starts once no request, miss entry, replay slot or pending fill belongs to that space, then reads every set, writes back its dirty lines and invalidates all of its lines. A flush does the same for every space.
+Only one snoop is handled at a time, and ``l2_snp_ready`` stays low from a snoop's acceptance until its response is loaded. A waiting writeback request goes ahead of reads on ``l2_req``.
+
+A retirement command names an address space that no enabled thread uses. The walker starts once no request, miss entry, replay slot or pending fill belongs to that space, then reads every set, writes back its dirty lines and invalidates all of its lines. A flush does the same for every space. Both hold ``core_req_ready`` low until the walk can start, so the wait is bounded. A retirement waits until no request of its space is in the pipeline, replay queue or miss entries, and a flush until all are empty. After set 127 the command completes when the writeback buffer is empty. BIST starts only when nothing is in flight, and every line goes to I when it ends.
 
 Tag ECC
 -------
