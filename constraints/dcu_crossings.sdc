@@ -1,0 +1,17 @@
+# clk and pclk
+# The two clocks are asynchronous. Every path between them ends in a two-flop
+# synchronizer, or in data that a synchronized toggle or Gray pointer
+# qualifies, so it is bounded to one clk period and has no hold check.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# resets
+# rst_n and presetn are asynchronous and reach only the first flop of their
+# synchronizers. Each gets a zero delay on its own clock, so that the timer
+# has a start, and is then bounded to one clk period with no hold check.
+set_input_delay {*}$clk_edge 0 [get_ports rst_n]
+set_input_delay {*}$pclk_edge 0 [get_ports presetn]
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]

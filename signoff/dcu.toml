@@ -1,0 +1,110 @@
+include = "signoff/dcu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/dcu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dcu_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/dcu_bist.sdc"]
+
+# ports outside the interface budgets
+[[timing.port]]
+name = ["clk", "pclk", "rst_n", "presetn", "scan_in*", "scan_out*"]
+modes = ["func", "bist"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# In shift the tester drives and strobes every port 2 ns from the edge.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# sram macros
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch joins the pclk flops of a chain to the clk flops after them"
+
+# interface
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "every APB access takes two cycles, so apb_pready is tied high"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32 bits wide and word aligned"
+
+[[allow]]
+what = "unread_input"
+names = ["core_req_perms[4]", "core_req_perms[5]", "core_req_perms[6]", "core_req_perms[7]",
+         "core_req_perms[8]", "core_req_perms[9]", "core_req_perms[10]", "core_req_perms[11]",
+         "core_req_perms[12]", "core_req_perms[13]", "core_req_perms[14]"]
+reason = "capability permission bits 14 to 4 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["l2_fill_last"]
+reason = "the L2 port counts the four beats of a fill itself, and only the testbench assertions read l2_fill_last"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "bist"]
+reason = "each reset port passes a two-flop synchronizer in its own domain before it acts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.*", "u_core.*"]
+to = ["u_config.*_sync.first*"]
+gated_by = ["u_config.u_reset_bridge.*"]
+reason = "handshake toggles, reset requests, Gray pointers and counters, and the BIST status pass two-flop synchronizers, which the reset bridge holds"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.*", "u_core.*"]
+reason = "configuration and command words are held until a synchronized toggle takes them, fault log words until the synchronized Gray pointer covers them, and BIST results until the synchronized done"
+
+# power
+[power]
+workload = "test=workload"
+
+# Bumps keep the package's 50 um pitch in two staggered rows, VDD to the south
+# and VSS to the north, each centred on an M9 strap of its own net.
+sources.VDD = [["M9", 39.66, 23.06], ["M9", 89.66, 23.06], ["M9", 139.66, 23.06], ["M9", 189.66, 23.06],
+               ["M9", 239.66, 23.06], ["M9", 289.66, 23.06], ["M9", 339.66, 23.06]]
+sources.VSS = [["M9", 14.66, 73.06], ["M9", 64.66, 73.06], ["M9", 114.66, 73.06], ["M9", 164.66, 73.06],
+               ["M9", 214.66, 73.06], ["M9", 264.66, 73.06], ["M9", 314.66, 73.06], ["M9", 364.66, 73.06]]
