@@ -1,0 +1,70 @@
+# equivalence of the last netlist of the flow with the rtl
+
+FLOW_DIR     ?= build/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS      ?= 8
+TOP          ?= dcu
+CELL_VT      ?= RVT LVT SLVT
+MACROS       ?= fakeram7_128x64 fakeram_256x128
+
+EQ_DIR       ?= build/eqcheck
+EQ_NETLIST   ?= $(FLOW_DIR)/place.v
+EQ_LAYOUT    ?= $(basename $(EQ_NETLIST)).odb
+EQ_STAGES    ?= $(FLOW_DIR)/stages
+EQ_WALL_S    ?= 600
+EQ_CLOCKS    ?= clk pclk
+EQ_CONSTANTS ?= scan_en: 0
+EQ_DROPPED   ?= scan_out
+EQ_IGNORED   ?= TAPCELL_ASAP7_75t_R
+EQ_FAULT     ?= apb_penable apb_pwrite
+
+# slow corner views, as synthesis read them
+eq_lib_dir = $(realpath $(PLATFORM_DIR))/lib/NLDM
+EQ_LIBS ?= $(foreach vt,$(CELL_VT),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+             $(wildcard $(eq_lib_dir)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+           $(foreach macro,$(MACROS),$(eq_lib_dir)/$(macro).lib)
+
+eq_comma := ,
+eq_space := $(subst ,, )
+eq_list   = $(subst $(eq_space),$(eq_comma) ,$(strip $(1)))
+
+# reference, netlist copy and job in folder $(1), with the fault options $(2) for the copy
+define eqcheck_prepare
+	@test -f $(EQ_NETLIST) || { echo "eqcheck: $(EQ_NETLIST) is missing, run the flow first"; exit 1; }
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -I ,$(RTL_INCLUDES)) \
+	  $(addprefix --remove-port ,$(EQ_DROPPED)) --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) \
+	  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	tclsh tools/eqcheck_netlist.tcl $(EQ_NETLIST) $(1)/in/net.v $(TOP) $(addprefix -drop ,$(EQ_DROPPED)) $(2)
+	if [ -d $(EQ_STAGES) ]; then cp -r $(EQ_STAGES) $(1)/in/stages; else echo "eqcheck: no stages in $(EQ_STAGES), the search runs unguided"; fi
+	golden_x=free; \
+	if grep -Eq '^(x|undriven|full_case|parallel_case) ' $(1)/in/findings.txt; then golden_x=dont_care; fi; \
+	hints=; \
+	if [ -d $(1)/in/stages ]; then hints="'in/stages'"; fi; \
+	sed -e "s|@TOP@|$(TOP)|" \
+	    -e "s|@LIBERTY@|$(call eq_list,$(foreach lib,$(EQ_LIBS),'$(lib)'))|" \
+	    -e "s|@GOLDEN_X@|$$golden_x|" \
+	    -e "s|@CLOCKS@|$(call eq_list,$(EQ_CLOCKS))|" \
+	    -e "s|@CONSTANTS@|$(EQ_CONSTANTS)|" \
+	    -e "s|@IGNORED@|$(call eq_list,$(EQ_IGNORED))|" \
+	    -e "s|@HINTS@|$$hints|" \
+	    -e "s|@WALL@|$(EQ_WALL_S)|" \
+	    -e "s|@THREADS@|$(THREADS)|" \
+	    tools/eqcheck_job.yaml > $(1)/job.yaml
+endef
+
+# The checker refuses inputs in its own folder and paths through links, so it
+# runs in the real folder with the inputs one level down.
+eq_run = (cd "$$(realpath $(1))" && eqcheck --config job.yaml > run.log 2>&1)
+
+.PHONY: eqcheck eqcheck-bad
+eqcheck: $(EQ_LAYOUT)
+	$(call eqcheck_prepare,$(EQ_DIR))
+	$(call eq_run,$(EQ_DIR)); status=$$?; grep -h 'Verdict' $(EQ_DIR)/run.log; exit $$status
+
+eqcheck-bad: $(EQ_LAYOUT)
+	$(call eqcheck_prepare,$(EQ_DIR)-bad,-swap $(foreach net,$(EQ_FAULT),'$(net)'))
+	$(call eq_run,$(EQ_DIR)-bad); status=$$?; grep -h 'Verdict' $(EQ_DIR)-bad/run.log; \
+	if [ $$status -eq 1 ]; then echo "eqcheck found the planted fault, as it must"; \
+	else echo "eqcheck gave exit $$status on a netlist with a planted fault"; exit 1; fi
