@@ -119,7 +119,16 @@ module dcu_bist (
     end
   end
 
-  assign busy = running || draining;
+  // busy is a flop because it crosses into pclk
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      busy <= 1'b0;
+    end else if (start && !busy) begin
+      busy <= 1'b1;
+    end else if (finishing) begin
+      busy <= 1'b0;
+    end
+  end
 
   // read in flight
   always_ff @(posedge clk) begin
