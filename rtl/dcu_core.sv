@@ -1022,7 +1022,8 @@ module dcu_core #(
   assign inject_mask = inject_armed ? inject_stored : 7'd0;
 
   // memory bist starts on an empty cache and leaves every line invalid
-  assign bist_start = bist_pending && requests_idle && miss_empty && replay_empty && !lock_valid
+  // core_req_ready is a flop, so it may still accept in the first pending cycle
+  assign bist_start = bist_pending && !core_req_ready && requests_idle && miss_empty && replay_empty && !lock_valid
                       && !snoop_valid && !fill_block && !beat_valid && !correction_pending;
   assign bist_end = bist_running && !bist_busy;
 
