@@ -197,8 +197,8 @@ module dcu_arbiter (
     end
   end
 
-  fill_slot_free: assert property (@(posedge clk) disable iff (!reset_n) fill_beat |-> !store_owned);
-  bist_alone: assert property (@(posedge clk) disable iff (!reset_n)
+  fill_slot_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) fill_beat |-> !store_owned);
+  bist_alone: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     bist_request |-> !(fill_beat || correction_request || seq_request || replay_request || new_request || store_owned));
 
 endmodule

@@ -218,6 +218,6 @@ module dcu_bist (
   end
 
   // read data returns exactly one cycle after its slot
-  response_timing: assert property (@(posedge clk) disable iff (!reset_n) response_valid == checking);
+  response_timing: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) response_valid == checking);
 
 endmodule

@@ -99,7 +99,7 @@ module dcu_fault_log (
     end
   end
 
-  repair_room: assert property (@(posedge clk) disable iff (!reset_n) repair_valid |-> !repair_held);
-  drop_room: assert property (@(posedge clk) disable iff (!reset_n) drop_valid |-> !drop_held);
+  repair_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) repair_valid |-> !repair_held);
+  drop_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) drop_valid |-> !drop_held);
 
 endmodule

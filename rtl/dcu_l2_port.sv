@@ -318,9 +318,9 @@ module dcu_l2_port (
 
   assign snoop_response_free = !l2_snpresp_valid;
 
-  fill_beats_together: assert property (@(posedge clk) disable iff (!reset_n) receiving |-> l2_fill_ready);
-  fill_last_marked: assert property (@(posedge clk) disable iff (!reset_n) fill_accept |-> l2_fill_last == (fill_count == 2'd3));
-  fill_beats_consecutive: assert property (@(posedge clk) disable iff (!reset_n) receiving |-> l2_fill_valid);
-  snoop_dirty_buffered: assert property (@(posedge clk) disable iff (!reset_n) snoop_respond && snoop_dirty |-> wb_commit_snoop);
+  fill_beats_together: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) receiving |-> l2_fill_ready);
+  fill_last_marked: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) fill_accept |-> l2_fill_last == (fill_count == 2'd3));
+  fill_beats_consecutive: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) receiving |-> l2_fill_valid);
+  snoop_dirty_buffered: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) snoop_respond && snoop_dirty |-> wb_commit_snoop);
 
 endmodule

@@ -186,6 +186,6 @@ module dcu_miss_queue #(
   assign space_busy = |in_space;
   assign empty = !(|valid);
 
-  allocate_free: assert property (@(posedge clk) disable iff (!reset_n) allocate |-> free_valid && !line_match);
+  allocate_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) allocate |-> free_valid && !line_match);
 
 endmodule

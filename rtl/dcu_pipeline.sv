@@ -647,9 +647,9 @@ module dcu_pipeline #(
                       || (t_valid && (space_all || t_asid == space_asid))
                       || (m_valid && (space_all || m_asid == space_asid));
 
-  one_way_per_line: assert property (@(posedge clk) disable iff (!reset_n)
+  one_way_per_line: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     t_valid && t_double == 4'd0 && t_single == 4'd0 |-> $onehot0(t_hit));
-  one_outcome: assert property (@(posedge clk) disable iff (!reset_n)
+  one_outcome: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     m_valid |-> $onehot({order_wait, do_fault, do_double, do_single, do_hit, do_miss}));
 
 endmodule

@@ -233,9 +233,9 @@ module dcu_replay_queue #(
   assign space_busy = |in_space;
   assign empty = !(|occupied);
 
-  insert_room: assert property (@(posedge clk) disable iff (!reset_n) insert |-> !(&occupied));
-  head_single: assert property (@(posedge clk) disable iff (!reset_n) $onehot0(head_onehot));
-  result_in_flight: assert property (@(posedge clk) disable iff (!reset_n)
+  insert_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) insert |-> !(&occupied));
+  head_single: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(head_onehot));
+  result_in_flight: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (rewait || complete) |-> in_flight[result_slot] && occupied[result_slot]);
 
 endmodule

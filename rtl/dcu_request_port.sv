@@ -228,9 +228,9 @@ module dcu_request_port #(
 
   assign {core_resp_thread, core_resp_data, core_resp_tag, core_resp_fault, core_resp_code} = out_entry;
 
-  response_room: assert property (@(posedge clk) disable iff (!reset_n) response_write |-> queued < 4'd8);
-  one_response: assert property (@(posedge clk) disable iff (!reset_n) response_write |-> outstanding != 4'd0);
-  output_first: assert property (@(posedge clk) disable iff (!reset_n) ring_count != 3'd0 |-> core_resp_valid);
-  request_room: assert property (@(posedge clk) disable iff (!reset_n) accept |-> !skid_valid);
+  response_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) response_write |-> queued < 4'd8);
+  one_response: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) response_write |-> outstanding != 4'd0);
+  output_first: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ring_count != 3'd0 |-> core_resp_valid);
+  request_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) accept |-> !skid_valid);
 
 endmodule

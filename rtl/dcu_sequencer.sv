@@ -393,6 +393,6 @@ module dcu_sequencer (
     end
   end
 
-  sequence_one_line: assert property (@(posedge clk) disable iff (!reset_n) wb_reserve |-> wb_empty);
+  sequence_one_line: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) wb_reserve |-> wb_empty);
 
 endmodule
