@@ -38,3 +38,6 @@ $(NETLIST): $(FLOW_DIR)/synth.sum
 	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL files ($(DESIGN_JSON) missing or empty)"; exit 1; }
 	$(SYNTH) tools/synth.tcl > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
 	@grep -E '^Note: \[FLOW-040\]' $(LOG_DIR)/synth.log
+
+# simulation, in four states
+export BENCH_SIM = poppy sim --timescale 1ns/1ps
