@@ -3,7 +3,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 rm -rf "$build/logs"
 mkdir -p "$build/logs"
 
@@ -28,6 +28,8 @@ elif key == "period":
     print(d["clocks"][0]["period_ns"])' "$1" || exit 1
   }
   mapfile -t rtl < <(read_json files | sed '/^$/d')
+  # another top-level file, for a build with another parameter default
+  [ -n "${RTL_TOP_OVERRIDE:-}" ] && rtl=("${rtl[@]/#rtl\/dcu.sv/$RTL_TOP_OVERRIDE}")
   mapfile -t bench < <(read_json bench | sed '/^$/d')
   mapfile -t incs < <(read_json inc | sed '/^$/d')
   mapfile -t runs < <(read_json runs | sed '/^$/d')
@@ -71,14 +73,17 @@ for dir in "${incs[@]}"; do
   [ -n "$dir" ] && include_flags+=("-I$dir")
 done
 
-echo "building $top from ${#sources[@]} files"
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-     -j "$(nproc)" --top-module "$top" -Mdir "$build/obj" -o "$top" \
-     "${include_flags[@]}" "${sources[@]}" > "$build/logs/build.log" 2>&1; then
-  tail -n 30 "$build/logs/build.log"
+# the simulator command comes from tools/tools.mk
+if [ -z "${BENCH_SIM:-}" ]; then
+  echo "BENCH_SIM is not set; run through make"
   echo "0 passed, ${#runs[@]} failed"
   exit 1
 fi
+: > "$build/files.f"
+for file in "${sources[@]}"; do
+  echo "$root/$file" >> "$build/files.f"
+done
+echo "running $top from ${#sources[@]} files in the four-state simulator"
 
 # runs side by side, reported in list order
 pids=()
@@ -86,7 +91,7 @@ for i in "${!runs[@]}"; do
   (
     start=$(date +%s.%N)
     # an entry holds several plusargs, so it is split on purpose
-    timeout 300 "$build/obj/$top" ${runs[$i]} "+period_ns=$period" > "$build/logs/run$i.log" 2>&1
+    timeout 300 $BENCH_SIM -f "$build/files.f" --top "$top" ${include_flags[@]+"${include_flags[@]}"} ${runs[$i]} "+period_ns=$period" > "$build/logs/run$i.log" 2>&1
     echo "$?" > "$build/logs/run$i.rc"
     end=$(date +%s.%N)
     python3 -c "print(f'{$end - $start:.1f}')" > "$build/logs/run$i.time"
