@@ -279,7 +279,11 @@ module dcu_l2_port (
   always_ff @(posedge beat_clock) begin
     beat_index <= fill_count;
     beat_data <= l2_fill_data;
-    beat_tags[2*fill_count+:2] <= l2_fill_tags;
+    for (int beat = 0; beat < 4; beat++) begin
+      if (fill_count == 2'(beat)) begin
+        beat_tags[2*beat+:2] <= l2_fill_tags;
+      end
+    end
     beat_id <= l2_fill_id;
     beat_last <= fill_count == 2'd3;
     beat_state <= l2_fill_state;
