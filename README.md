@@ -1,0 +1,51 @@
+# Melun-DCU
+
+Melun-DCU is the 32 KB level-one data cache of one core of a capability-tagged multithreaded server processor. It is four-way set associative with 64-byte lines, virtually indexed and virtually tagged with an 8-bit address-space ID, write-back, and checks every access against the bounds and permissions of its capability in line with the tag lookup. Capability tag bits travel with their words through the arrays, the fills and the writebacks. The block is implemented flat in ASAP7 at 850 MHz with twelve SRAM macros.
+
+![placed layout](doc/layout.png)
+
+The design is at its trial netlist: the whole RTL at full size, placed at 850 MHz with scan, not yet routed and not signed off. The figures below come from commit FIGURE_COMMIT (runs `trial-netlist` and `trial-entries-*` in `runs/runs.rst`, and the bench in the four-state simulator). Figures resting on the macros' typical-only timing are estimates.
+
+| target | requirement | measured | state |
+|---|---|---|---|
+| setup at SS, clk 850 MHz | slack >= 0 | +59.4 ps at placement, ideal clocks | open until routed and signed off |
+| hold at SS and FF | slack >= 0 | not run | open |
+| load hits | 1000 per 1000 cycles | 1000 | met in the bench |
+| store hits | 500 per 1000 cycles | 500 | met in the bench |
+| load hit latency | at most 5 cycles | 4 | met in the bench |
+| hit under miss, 6 entries | reported | 837 load hits per 1000 cycles | measured |
+| port budgets | core in 645 ps, out 590 ps, L2 470 ps, APB 4 ns | constrained, checked by the early sign-off run only | open until the clock tree |
+| clock skew on clk | at most 80 ps | no clock tree yet | open |
+| SLVT share | at most 32% of instances | 2.8% at placement | met at placement |
+| utilization | 54% | 53.95% on a 371.5 x 92.9 um core | met at placement |
+| scan | 8 chains within 5% | 981 to 982 flops, one lockup latch | met at placement |
+| static IR drop | 3% at 1.25 times virus power | not run | open |
+| size | about 48,000 cells | 33,893 at synthesis, 42,565 placed | below the estimate, see `runs/miss_entries.rst` |
+| equivalence | placed netlist equal to the RTL | proved | met |
+| mutants | 26 of 30, 14 of 20 | 24 of 30, 12 of 20 | pending in `signoff/pending` |
+| sign-off | SIGNOFF PASS | not run in full | open |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module per file; top module `dcu` |
+| `models/` | behavioural models of the two SRAM macros and the clock-gate cell, for simulation |
+| `tb/` | the self-checking top-level testbench and its reference model |
+| `tests/` | bench and unit test runners, unit testbenches, test inputs in `tests/cases/` |
+| `model/` | Murphi models of the L2 messages and of the pipeline (`make model`) |
+| `constraints/` | SDC by mode (`func`, `shift`, `bist`) |
+| `flow/` | layout scripts by stage, driven by `flow/flow.mk` |
+| `scripts/` | the project's own checks of targets that sign-off does not measure |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
+| `doc/` | specification, interface, design review, verification plan, integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
+
+## Tools
+
+The flow needs the machine's synthesis, layout, simulation and equivalence tools (see `tools/README.rst`), OpenROAD, Verilator, Yosys, Python 3 and the sign-off command `signoff`, which is the project's sign-off. The protocol models need Debian's `rumur`.
+
+## Use
+
+`make ci` is the test command. It runs the unit tests, every bench run, the bench at 2 and 6 miss entries, `signoff run --only lock,design,bench,mutants`, the flow through placement, the equivalence check of the placed netlist against the RTL, `signoff run --early` on the placed DEF and the floorplan check. `make model` runs the protocol models and `make signoff` the full sign-off. Build outputs go to `build/`.
