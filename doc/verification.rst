@@ -57,7 +57,7 @@ The fault log is compared entry by entry with the faulting responses. Entries of
 L2 model
 --------
 
-The L2 model keeps the rules that the interface chapter sets for the L2. A snoop is raised only in a cycle where ``l2_snp_ready`` is 1 and no read of its line is outstanding or presented, so it is taken at the next edge and never meets a fill of its line. Reads and writeback requests and beats are all accepted within ``max_stall`` cycles (12 unless a run sets otherwise). A run can hold the next writeback request for a fixed number of cycles, which stays bounded. The four beats of a fill are sent in consecutive cycles, and a fill is sent only for an accepted read, except where a run injects one for a free ID. The model never accepts a writeback request and a dirty snoop response in the same cycle, because the order of their bursts would then be open.
+The L2 model keeps the rules that the interface chapter sets for the L2. A snoop is raised only in a cycle where ``l2_snp_ready`` is 1 and no read of its line is outstanding or presented, so it is taken at the next edge and never meets a fill of its line. Reads and writeback requests and beats are all accepted within ``max_stall`` cycles (12 unless a run sets otherwise). A run can hold the next writeback request for a fixed number of cycles, which stays bounded, and can hold ``l2_req_ready`` low until a request has waited a set number of cycles. The four beats of a fill are sent in consecutive cycles, and a fill is sent only for an accepted read, except where a run injects one for a free ID. The model never accepts a writeback request and a dirty snoop response in the same cycle, because the order of their bursts would then be open.
 
 Every channel is stalled at random where a run asks for it. Fill latency is drawn for each read. Read shared is granted S or E and read unique E or M, at random or as a run sets.
 
@@ -105,19 +105,19 @@ Each run is chosen by ``+test=NAME`` and ``+seed=N`` and ends with ``BENCH PASS`
      - Back-to-back stores and capability stores to one chunk, a store to an S line (read unique, then loads of every word), loads of victims during their fill, snoops, evictions and a flush against stores at full rate with dirty, E and S victims, and fills into a set under a store stream.
      - DR-1, DR-3, DR-4, DR-5, DR-10, R-1
    * - ``+test=misses``
-     - One thread missing while all four issue every cycle, every thread missing at once, all threads waiting for one fill, at most eight requests accepted while ``core_resp_ready`` is held low, more misses than ways in one set, a miss to the line in the writeback buffer, a fill with error (code 7 to every waiting request, counter) and fills for free IDs (dropped, counted, code 9).
+     - The pseudo-LRU victim after fills of ways 0 to 3 and hits on ways 2 and 0 (way 3 is replaced, way 1 stays), a store to an S line whose way a held miss has taken (it waits for a freed entry), a miss answered while another thread's fill is held, an L2 that raises ``l2_req_ready`` only after a request has waited, one thread missing while all four issue every cycle, every thread missing at once, all threads waiting for one fill, at most eight requests accepted while ``core_resp_ready`` is held low, more misses than ways in one set, a miss to the line in the writeback buffer, a fill with error (code 7 to every waiting request, counter) and fills for free IDs (dropped, counted, code 9).
      - DR-2, DR-8
    * - ``+test=snoops``
-     - Snoops of S, E and M lines, of an absent line and of another space, new L2 contents after a snoop, a victim held in the writeback buffer while other dirty lines are snooped, snoops against stores with stalled responses and random snoops under random traffic.
+     - A store hit on an E line in way 0 of every set (M without a read, then snooped dirty with the stored data), snoops of S, E and M lines, of an absent line and of another space, new L2 contents after a snoop, a load that misses while the burst of a dirty snoop is stalled (its read waits for the last beat), a victim held in the writeback buffer while other dirty lines are snooped, snoops against stores with stalled responses and random snoops under random traffic.
      - DR-5, R-2, R-5
    * - ``+test=resets``
      - Clk reset in traffic after an even and an odd number of updates and with a full fault log, a command refused during a clk reset, an ID update applied between requests, APB reset in traffic after an even and an odd number of updates and during a flush, a stale fill after a clk reset, and a clk reset too short for ``pclk`` after an odd and an even number of commands. Each reset is followed by an access in its first cycle.
      - DR-8, DR-9, R-6
    * - ``+test=retire``
-     - A refused retirement changes nothing, a command is refused while one runs, a load miss and a queued store of the retiring space, other spaces during the walk, written-back data at completion, the ID reused with new contents, retirement and flush beside traffic, and ``STATUS.flushed``.
+     - A refused retirement changes nothing (ASIDs of enabled threads 1 to 3), a command is refused while one runs, a load miss and a queued store of the retiring space, other spaces during the walk, written-back data at completion, the ID reused with new contents, retirement and flush beside traffic, a retirement while the L2 holds a fill of another space, retirement of an ASID held only by a disabled thread, and ``STATUS.flushed``.
      - R-4
    * - ``+test=ecc``
-     - Single and double injected errors on clean and dirty lines, an error found through another line of the set, the log entry (code 8, set, dirty bit), the counters, refusal while an injection is armed and single errors under traffic.
+     - Single and double injected errors on clean and dirty lines, an error found through another line of the set and by a snoop of another line of the set, the log entry (code 8, set, dirty bit), the counters, refusal while an injection is armed and single errors under traffic.
      - DR-6
    * - ``+test=bist``
      - Start refused with traffic, without a flush and after a thread was enabled, the run with a request and snoops waiting, ``core_req_ready`` and ``l2_fill_ready`` low while busy, a pass on every macro and every line invalid after it.
@@ -165,7 +165,7 @@ The throughput run prints the figures below, and the workload run prints ``FIGUR
 Running
 -------
 
-``tests/run_bench.sh`` builds the bench once with Verilator into ``build/bench`` from the files and runs listed in ``design.json``, runs them side by side, prints each run's last line and figures, and closes with ``N passed, N failed``. It exits non-zero when the build or any run fails. Each run takes 0.1 to 1.3 s, about 9 s for all twelve one after another.
+``tests/run_bench.sh`` builds the bench once with Verilator into ``build/bench`` from the files and runs listed in ``design.json``, runs them side by side, prints each run's last line and figures, and closes with ``N passed, N failed``. It exits non-zero when the build or any run fails. Each run takes 0.1 to 1.4 s, about 9.5 s for all twelve one after another.
 
 
 The bench also runs in the four-state simulator with the same files and plusargs.

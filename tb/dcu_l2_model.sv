@@ -70,6 +70,7 @@ module dcu_l2_model (
   int grant_shared = 0;
   int grant_unique = 0;
   int hold_writeback = 0;
+  int req_ready_delay = 0;
   bit held_lines[bit [49:0]];
 
   // reads waiting for their fill
@@ -450,7 +451,9 @@ module dcu_l2_model (
  && l2_req_op == L2_WRITEBACK && hold_writeback > 0) begin
         l2_req_ready = 0;
         hold_writeback--;
-      end else if (req_wait >= max_stall)
+      end else if (req_ready_delay > 0)
+        l2_req_ready = req_wait >= req_ready_delay;
+      else if (req_wait >= max_stall)
         l2_req_ready = 1;
       else
         l2_req_ready = chance(req_ready_percent);

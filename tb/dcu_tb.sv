@@ -1184,9 +1184,75 @@ module dcu_tb;
     fault_entry_t seen[$];
     int           reads;
     longint       errors_before;
+    longint       accepted;
     watchdog_cycles = 45000;
     start_run(4'hf, 32'h4141_4141);
     no_stalls();
+
+    // pseudo-LRU: lines filled into ways 0 to 3, then hits on ways 2 and 0, so a new line replaces way 3
+    for (int k = 0; k < 4; k++) begin
+      set_lines.push_back(line_address(35'h4e0 + 35'(k), 120));
+      load(0, set_lines[k]);
+      wait_core_idle();
+    end
+    load(1, set_lines[2] + 8);
+    load(1, set_lines[0] + 8);
+    wait_core_idle();
+    load(2, line_address(35'h4e4, 120));
+    wait_core_idle();
+    load(3, set_lines[1] + 16);
+    wait_core_idle();
+    expect_reads(line_of(0, set_lines[1]), 1, "way 1 after a pseudo-LRU replacement");
+    load(3, set_lines[3] + 16);
+    wait_core_idle();
+    expect_reads(line_of(0, set_lines[3]), 2, "way 3 after a pseudo-LRU replacement");
+    set_lines.delete();
+
+    // a store to an S line that a held miss has taken as its victim waits until an entry is freed
+    l2.grant_shared = 1;
+    for (int k = 0; k < 4; k++) begin
+      set_lines.push_back(line_address(35'h4d0 + 35'(k), 118));
+      load(0, set_lines[k]);
+      wait_core_idle();
+    end
+    l2.grant_shared = 0;
+    z = line_address(35'h4d4, 118);
+    l2.held_lines[line_of(0, z)] = 1;
+    accepted = core.accepted_count;
+    load(0, z);
+    while (core.accepted_count == accepted)
+      @(posedge clk);
+    store(1, set_lines[0] + 8, random64());
+    cycles(100);
+    l2.held_lines.delete();
+    wait_core_idle();
+    set_lines.delete();
+
+    // a miss of one thread completes while the L2 holds the fill of another
+    p = line_address(35'h4e8, 121);
+    q = line_address(35'h4e9, 122);
+    l2.held_lines[line_of(0, p)] = 1;
+    load(0, p);
+    for (int i = 0; i < 200 && !l2.line_reading(line_of(0, p)); i++)
+      @(posedge clk);
+    load(1, q);
+    for (int i = 0; i < 300 && !(core.queued() == 0 && core.reference.outstanding(1) == 0); i++)
+      @(posedge clk);
+    if (core.reference.outstanding(1) != 0)
+      report_error("a load miss of thread 1 was not answered while the fill of thread 0 was held");
+    l2.held_lines.delete();
+    wait_core_idle();
+
+    // an L2 that raises l2_req_ready only once a request has waited a cycle
+    l2.req_ready_delay = 1;
+    for (int i = 0; i < 16; i++)
+      if (i % 4 == 3)
+        store(i % 4, line_address(35'h4f0 + 35'(i), 123 + i % 4), random64());
+      else
+        load(i % 4, line_address(35'h4f0 + 35'(i), 123 + i % 4));
+    wait_core_idle();
+    quiesce();
+    l2.req_ready_delay = 0;
 
     // DR-2: one thread misses while all four issue every cycle
     for (int k = 0; k < 12; k++)
@@ -1317,9 +1383,34 @@ module dcu_tb;
     bit [63:0] s;
     bit [63:0] set_lines[$];
     int        reads;
+    int        responses;
     watchdog_cycles = 40000;
     start_run(4'hf, 32'h5251_5251);
     no_stalls();
+
+    // a store hit on an E line makes it M without a read, in way 0 of every set
+    l2.grant_shared = 2;
+    for (int set = 0; set < 128; set++)
+      load(0, line_address(35'h540, set));
+    wait_core_idle();
+    for (int set = 0; set < 128; set++)
+      store(2, line_address(35'h540, set) + 64'(8 * (set % 8)), random64());
+    wait_core_idle();
+    responses = l2.snoop_log.size();
+    for (int set = 0; set < 128; set++)
+      l2.snoop(line_of(0, line_address(35'h540, set)));
+    quiesce();
+    for (int set = 0; set < 128; set++) begin
+      a = line_address(35'h540, set);
+      expect_reads(line_of(0, a), 1, "store hit on an E line");
+      compare_line(line_of(0, a), "E line after a store hit");
+    end
+    for (int i = responses; i < l2.snoop_log.size(); i++)
+      if (!(l2.snoop_log[i].hit && l2.snoop_log[i].dirty))
+        report_error($sformatf("snoop of %s after a store hit on E answered hit %0d dirty %0d, expected hit 1 dirty 1",
+                               l2.line_text(l2.snoop_log[i].line), l2.snoop_log[i].hit, l2.snoop_log[i].dirty));
+    if (l2.snoop_log.size() - responses != 128)
+      report_error($sformatf("%0d snoop responses for 128 lines stored in E", l2.snoop_log.size() - responses));
 
     // S line: hit, clean, and gone afterwards
     l2.grant_shared = 1;
@@ -1355,6 +1446,25 @@ module dcu_tb;
     load_line(3, b);
     wait_core_idle();
     expect_reads(line_of(1, b), reads + 1, "load after snoop of an M line");
+
+    // a load that misses while the burst of a dirty snoop is stalled sends its read after the last beat
+    b = line_address(35'h504, 9);
+    store(1, b, random64());
+    wait_core_idle();
+    l2.wb_ready_percent = 5;
+    l2.max_stall = 30;
+    responses = l2.snoop_log.size();
+    l2.snoop(line_of(1, b));
+    for (int i = 0; i < 400 && l2.snoop_log.size() == responses; i++)
+      @(posedge clk);
+    if (l2.burst_lines.size() == 0)
+      report_error("the burst of the snooped M line ended before the load that misses on it");
+    load(3, b + 8);
+    wait_core_idle();
+    quiesce();
+    l2.wb_ready_percent = 100;
+    l2.max_stall = 12;
+    expect_reads(line_of(1, b), 2, "load after a stalled dirty snoop burst");
 
     // absent line, and the same line in another address space
     snoop_and_wait(line_key(8'h51, 42'h3_0000_0001));
@@ -1754,6 +1864,7 @@ module dcu_tb;
       reads.push_back(l2.reads_of(line_of(1, line_address(35'h730 + 35'(i), 5 * i))));
     apb_write_refused(REG_RETIRE, 2, "thread 1 uses ASID 2");
     apb_write_refused(REG_RETIRE, 7, "thread 2 uses ASID 7");
+    apb_write_refused(REG_RETIRE, 3, "thread 3 uses ASID 3");
     cycles(300);
     for (int i = 0; i < 4; i++)
       load_line(1, line_address(35'h730 + 35'(i), 5 * i));
@@ -1858,6 +1969,18 @@ module dcu_tb;
     for (int i = 0; i < 6; i++)
       compare_line(asid_line(8'h07, line_address(35'h790 + 35'(i), 7 * i)), "second retirement");
 
+    // a fill of another space held by the L2 does not delay the walk
+    miss = line_address(35'h7a0, 9);
+    l2.held_lines[line_of(0, miss)] = 1;
+    load(0, miss);
+    for (int i = 0; i < 200 && !l2.line_reading(line_of(0, miss)); i++)
+      @(posedge clk);
+    command(REG_RETIRE, 9);
+    if (!l2.line_reading(line_of(0, miss)))
+      report_error("retirement beside a held fill: the read of ASID 1 was not outstanding during the walk");
+    l2.held_lines.delete();
+    wait_core_idle();
+
     // flush beside traffic
     traffic_on = 1;
     cycles(200);
@@ -1866,6 +1989,7 @@ module dcu_tb;
     traffic_on = 0;
     wait_core_idle();
     configure(4'h7, 32'h0308_0201);
+    command(REG_RETIRE, 3);
     configure(4'hf, 32'h0308_0201);
     expect_register(REG_STATUS, 1 << STATUS_FLUSHED, 0, "STATUS.flushed after a thread is enabled");
     finish_test();
@@ -1877,6 +2001,8 @@ module dcu_tb;
     bit [63:0]    a;
     bit [63:0]    e;
     bit [63:0]    f;
+    bit [63:0]    g;
+    bit [63:0]    h;
     bit [31:0]    counters;
     fault_entry_t seen[$];
     int           reads;
@@ -1978,6 +2104,31 @@ module dcu_tb;
         || seen[0].address[12:6] != 7'd16 || seen[0].address[2] != 1)
       report_error($sformatf("error found through another line: fault log %0d entries, first %s, expected code 8, thread 3, capability load, set 16, dirty",
                              seen.size(), (seen.size() > 0) ? fault_text(seen[0]) : "none"));
+
+    // a double-bit error on a dirty line, found by a snoop of the clean line in the way below it
+    g = line_address(35'h806, 17);
+    h = line_address(35'h807, 17);
+    load(0, g);
+    wait_core_idle();
+    store(0, h, random64());
+    wait_core_idle();
+    read_counters(counters);
+    apb_write(REG_ECC_INJECT, 32'h06);
+    store(0, h + 8, random64());
+    wait_core_idle();
+    wait_command_done();
+    revert_line(line_of(0, h));
+    snoop_and_wait(line_of(0, g));
+    expect_last_snoop(1, 0, "snoop of a clean line beside a double-bit error");
+    expect_counters(counters, 0, 1, 0, 0, "double-bit error found by a snoop");
+    drain_faults(seen);
+    if (seen.size() != 1 || seen[0].code != FAULT_ECC || seen[0].address[12:6] != 7'd17 || seen[0].address[2] != 1)
+      report_error($sformatf("error found by a snoop: fault log %0d entries, first %s, expected code 8, set 17, dirty",
+                             seen.size(), (seen.size() > 0) ? fault_text(seen[0]) : "none"));
+    reads = l2.reads_of(line_of(0, h));
+    load(1, h + 8);
+    wait_core_idle();
+    expect_reads(line_of(0, h), reads + 1, "line lost to an error found by a snoop");
 
     // errors under traffic: every request still gets one response
     for (int t = 0; t < 4; t++)
