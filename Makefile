@@ -12,7 +12,7 @@ include tools/eqcheck.mk
 .PHONY: ci check bench bench-entries unit model signoff-function early signoff
 
 # landing checks
-ci: check signoff-function place eqcheck early check-floorplan
+ci: check signoff-function place eqcheck early check-floorplan check-floorplan-bad
 
 check: unit bench bench-entries
 
@@ -31,7 +31,7 @@ model:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
 
-early: $(PLACED_DEF)
+early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
 
 signoff:

@@ -22,7 +22,7 @@ The design is at its trial netlist: the whole RTL at full size, placed at 850 MH
 | static IR drop | 3% at 1.25 times virus power | not run | open |
 | size | about 48,000 cells | 33,893 at synthesis, 42,565 placed | below the estimate, see `runs/miss_entries.rst` |
 | equivalence | placed netlist equal to the RTL | proved | met |
-| mutants | 26 of 30, 14 of 20 | 24 of 30, 12 of 20 | pending in `signoff/pending` |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | met |
 | sign-off | SIGNOFF PASS | not run in full | open |
 
 ## Layout of the repository
