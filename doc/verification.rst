@@ -173,13 +173,14 @@ The bench also runs in the four-state simulator with the same files and plusargs
 What is not checked
 -------------------
 
-- The bench cannot change ``MISS_ENTRIES``, so each run covers the count the design is built with. IDs are only checked to be below 6.
+- The bench cannot change ``MISS_ENTRIES``, so each run covers the count the design is built with. ``make bench-entries`` runs the whole bench at 2 and 6 entries by building the top level with another default. IDs are only checked to be below 6.
 - Which way a line occupies and the pseudo-LRU choice are seen only through data. A line valid in two ways shows as wrong data or a missing read, not directly.
 - The way field of a code 8 log entry, and the thread and op fields of a code 9 entry.
 - Writeback bursts are compared through the L2 memory after they land, not beat by beat against the reference, because stores may still be in flight for the line.
-- Whether a clk-domain reset alone keeps the fault log or empties it (either is accepted), and the error counters across a clk-domain reset.
+- Whether a clk-domain reset alone empties the fault log, as the interface chapter requires (the bench accepts either outcome), and the error counters across a clk-domain reset.
 - ``STATUS.flushed`` while threads keep running after a flush, and whether other spaces run while a retirement waits for its space to drain. Only the walk itself is required to let them run.
 - The exact cycle at which a configuration update is applied. Requests in flight across an update accept both outcomes.
 - The order of fault log entries between threads.
 - A macro fault that memory BIST must find, which needs a faulty macro model.
-- Scan shift, ``test_mode`` and the clock gates' test enables, which other scripts cover.
+- Scan shift, ``test_mode`` and the clock gates' test enables. No script covers them yet.
+- The directed cases T1 to T14 from the protocol models were not matched one by one to bench runs. Their findings are covered by the design-review cases of the hazards, misses, snoops and retire runs, but that was not checked case by case.
