@@ -202,6 +202,7 @@ The cache relies on the L2 to keep these rules. A testbench L2 model must keep t
 2. The L2 accepts writeback requests and writeback data within a bounded time, whatever snoops, fills or busy lines it has. It reserves room for ``MISS_ENTRIES`` reads, so a read held on ``l2_req`` never blocks a writeback behind it.
 3. The L2 sends the four beats of a fill in consecutive cycles once the first is accepted.
 4. A fill is sent only for a read that the L2 has accepted, except where a clk-domain reset has freed the entry (see Resets).
+5. The L2 sends no fill for a line while its snoop of that line to this cache is unanswered, or while writeback data for that line is still owed to it.
 
 APB port
 --------
