@@ -41,3 +41,4 @@ $(NETLIST): $(FLOW_DIR)/synth.sum
 
 # simulation, in four states
 export BENCH_SIM = poppy sim --timescale 1ns/1ps
+export UNIT_SIM = poppy verilate
