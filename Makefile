@@ -24,6 +24,7 @@ bench-entries:
 
 unit:
 	tests/unit/run.sh
+	tests/unit/config.sh
 
 model:
 	$(MAKE) -C model

@@ -9,7 +9,14 @@ build=${BUILD_DIR:-$root/build/unit/config_jitter}
 seeds=${SEEDS:-8}
 mkdir -p "$build"
 
-verilator --binary --timing --assert -Wno-fatal --x-assign unique --x-initial unique \
+# the simulator command comes from tools/tools.mk
+if [ -z "${UNIT_SIM:-}" ]; then
+  echo "UNIT_SIM is not set; run through make"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+$UNIT_SIM --binary --timing --assert -Wno-fatal --x-assign unique --x-initial unique \
   +define+SYNC_JITTER --top-module config_tb --Mdir "$build/obj" -o config_tb \
   "$root/rtl/dcu_reset_sync.sv" \
   "$root/rtl/dcu_gray_counter.sv" \

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Run every unit testbench under Verilator and fail on any failing or missing result.
+# Runs every unit testbench and fails on any failing or missing result.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -16,8 +16,9 @@ declare -A sources=(
 )
 tests=(sync clock_gate ecc bist config)
 
-if ! command -v verilator > /dev/null; then
-  echo "verilator not found"
+# the simulator command comes from tools/tools.mk
+if [ -z "${UNIT_SIM:-}" ]; then
+  echo "UNIT_SIM is not set; run through make"
   echo "0 passed, ${#tests[@]} failed"
   exit 1
 fi
@@ -35,7 +36,7 @@ run_one() {
   rm -rf "$dir"
   mkdir -p "$dir"
   # Memory and explicit X values start random, so a test cannot pass on zeros left by the simulator.
-  if ! verilator --binary --timing --assert -Wno-fatal --x-assign unique --x-initial unique \
+  if ! $UNIT_SIM --binary --timing --assert -Wno-fatal --x-assign unique --x-initial unique \
       -Mdir "$dir/obj" -o sim --top-module "${name}_tb" \
       "$here/${name}_tb.sv" "${files[@]}" > "$dir/build.log" 2>&1; then
     echo "build failed" >> "$dir/build.log"
