@@ -9,18 +9,21 @@ include flow/flow.mk
 include tools/tools.mk
 include tools/eqcheck.mk
 
-.PHONY: ci check bench bench-entries unit model signoff-function early signoff
+.PHONY: ci check bench bench-entries unit reset-x model signoff-function early signoff
 
 # landing checks
 ci: check signoff-function place eqcheck early check-floorplan check-floorplan-bad
 
-check: unit bench bench-entries
+check: unit bench bench-entries reset-x
 
 bench:
 	tests/run_bench.sh
 
 bench-entries:
 	tests/run_bench_entries.sh 2 6
+
+reset-x:
+	tests/reset/run.sh
 
 unit:
 	tests/unit/run.sh
