@@ -48,4 +48,4 @@ The flow needs the machine's synthesis, layout, simulation and equivalence tools
 
 ## Use
 
-`make ci` is the test command. It runs the unit tests, every bench run, the bench at 2 and 6 miss entries, `signoff run --only lock,design,bench,mutants`, the flow through placement, the equivalence check of the placed netlist against the RTL, `signoff run --early` on the placed DEF and the floorplan check. `make model` runs the protocol models and `make signoff` the full sign-off. Build outputs go to `build/`.
+`make ci` is the test command, and `.ci/run` calls it. It runs the unit tests, every bench run, the bench at 2 and 6 miss entries, the four-state check that no control output is unknown after reset, `signoff run --only lock,design,bench,mutants`, the flow through placement, the equivalence check of the placed netlist against the RTL, `signoff run --early` on the placed DEF and the floorplan check. `make model` runs the protocol models and `make signoff` the full sign-off. Build outputs go to `build/`.
