@@ -74,6 +74,20 @@ CLOCK_LAYERS   = M4-M7
 PLACE_DENSITY  = 0.60
 SETUP_MARGIN   = 0
 
+# clock tree
+# The skew aim leaves 20 ps of the 80 ps limit on clk for routing. Hold repair keeps
+# 10 ps in hand at both corners for the step from estimated to extracted wires.
+CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+CTS_BUFFERS     = BUFx12f_ASAP7_75t_L
+CTS_MAX_SKEW    = 60
+MACRO_CLOCK_PIN = clk
+HOLD_MARGIN     = 10
+
+# routing, with the share of each layer's tracks that global routing leaves free
+ROUTE_ADJUSTMENTS = M2-M7 0.25
+ANTENNA_MARGIN    = 10
+FILL_CELLS        = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
 export PLATFORM_DIR THREADS TOP RTL_FILES RTL_INCLUDES SDC_FUNC REPORT_DIR
 export MACROS CELL_VT TAP_CELL DONT_USE_CELLS POWER_NET GROUND_NET
 export TARGET_UTIL TARGET_UTIL_TOLERANCE TARGET_ASPECT TARGET_ASPECT_TOLERANCE TARGET_CHAINS TARGET_CHAIN_SPREAD
@@ -83,6 +97,8 @@ export MACRO_HALO MACRO_CHANNEL WEST_BAND EAST_BAND NORTH_BAND TAG_ORIENT TAP_DI
 export PIN_LAYER_H PIN_LAYER_V PIN_SIDES BUMP_PITCH
 export SCAN_CHAINS SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_BAND SCAN_DOMAIN_ORDER LOCKUP_CELL ASYNC_INPUTS
 export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY SETUP_MARGIN
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW MACRO_CLOCK_PIN HOLD_MARGIN
+export ROUTE_ADJUSTMENTS ANTENNA_MARGIN FILL_CELLS
 
 # a stage reruns when the sum of its inputs and settings changes, whatever the file dates say
 define write_sum
@@ -97,17 +113,26 @@ floorplan_settings = $(CORE_UTIL) $(CORE_ASPECT) $(CELL_GROWTH) $(CORE_MARGIN) $
                      $(PIN_LAYER_H) $(PIN_LAYER_V) $(PIN_SIDES) $(SCAN_ENABLE)
 scan_settings = $(SCAN_CHAINS) $(SCAN_IN) $(SCAN_OUT) $(SCAN_BAND) $(SCAN_DOMAIN_ORDER) $(LOCKUP_CELL) $(ASYNC_INPUTS)
 place_settings = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY)
+cts_settings = $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(MACRO_CLOCK_PIN) $(SETUP_MARGIN) $(HOLD_MARGIN)
+route_settings = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN)
 
 floorplan_inputs = $(NETLIST) $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/floorplan.tcl
 pdn_inputs       = $(FLOW_DIR)/floorplan.odb $(SDC_FILES) flow/setup.tcl flow/pdn.tcl
 gplace_inputs    = $(FLOW_DIR)/pdn.odb $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/gplace.tcl
 place_inputs     = $(FLOW_DIR)/gplace.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl
+cts_inputs       = $(FLOW_DIR)/place.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/cts.tcl
+groute_inputs    = $(FLOW_DIR)/cts.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/groute.tcl
+route_inputs     = $(FLOW_DIR)/groute.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/route.tcl
 
-.PHONY: floorplan pdn gplace place check-floorplan check-floorplan-bad layout-image FORCE
+.PHONY: floorplan pdn gplace place cts groute final gds check-floorplan check-floorplan-bad layout-image FORCE
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn:       $(FLOW_DIR)/pdn.odb
 gplace:    $(FLOW_DIR)/gplace.odb
 place:     $(FLOW_DIR)/place.odb
+cts:       $(FLOW_DIR)/cts.odb
+groute:    $(FLOW_DIR)/groute.odb
+final:     $(FLOW_DIR)/final.odb
+gds:       $(FLOW_DIR)/final.gds
 FORCE:
 
 $(FLOW_DIR)/floorplan.sum: $(floorplan_inputs) FORCE
@@ -118,6 +143,12 @@ $(FLOW_DIR)/gplace.sum: $(gplace_inputs) FORCE
 	$(call write_sum,$(gplace_inputs),$(layout_settings) $(PIN_SIDES) $(PIN_LAYER_H) $(PIN_LAYER_V) $(scan_settings) $(place_settings))
 $(FLOW_DIR)/place.sum: $(place_inputs) FORCE
 	$(call write_sum,$(place_inputs),$(layout_settings) $(place_settings) $(SETUP_MARGIN))
+$(FLOW_DIR)/cts.sum: $(cts_inputs) FORCE
+	$(call write_sum,$(cts_inputs),$(layout_settings) $(place_settings) $(cts_settings))
+$(FLOW_DIR)/groute.sum: $(groute_inputs) FORCE
+	$(call write_sum,$(groute_inputs),$(layout_settings) $(route_settings))
+$(FLOW_DIR)/final.sum: $(route_inputs) FORCE
+	$(call write_sum,$(route_inputs),$(layout_settings) $(route_settings) $(FILL_CELLS))
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sum
 	$(call run_layout,floorplan,$(NETLIST))
@@ -127,6 +158,35 @@ $(FLOW_DIR)/gplace.odb: $(FLOW_DIR)/gplace.sum
 	$(call run_layout,gplace,$(FLOW_DIR)/pdn.odb)
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sum
 	$(call run_layout,place,$(FLOW_DIR)/gplace.odb)
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sum
+	$(call run_layout,cts,$(FLOW_DIR)/place.odb)
+$(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.sum
+	$(call run_layout,groute,$(FLOW_DIR)/cts.odb)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sum
+	$(call run_layout,route,$(FLOW_DIR)/groute.odb)
+
+# The LEF paths of the technology file are made absolute, because KLayout reads
+# relative ones from the DEF's folder and drops the vias it can't find.
+KLAYOUT_TECH    = $(PLATFORM_DIR)/KLayout/asap7.lyt
+STREAM_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,$(CELL_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef) \
+                  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+STREAM_GDS      = $(foreach vt,$(CELL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
+STREAM_SCRIPT   = $(FLOW_HOME)/util/def2stream.py
+
+# the macros have no layout of their own
+GDS_ALLOW_EMPTY = fakeram.*
+
+$(FLOW_DIR)/klayout.lyt: $(KLAYOUT_TECH) FORCE
+	@mkdir -p $(@D)
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(STREAM_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW_DIR)/final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_DIR)/klayout.lyt -r $(STREAM_SCRIPT) > $(LOG_DIR)/gds.log 2>&1 || \
+	  { rm -f $@; tail -20 $(LOG_DIR)/gds.log; exit 1; }
 
 # floorplan and scan targets, read back from the layout by the open tools
 CHECK_DEF ?= $(FLOW_DIR)/place.def
