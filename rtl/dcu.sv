@@ -1,5 +1,5 @@
 module dcu #(
-  parameter int MISS_ENTRIES = 6
+  parameter int MISS_ENTRIES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

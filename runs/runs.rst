@@ -58,3 +58,16 @@ Each row is one run of the flow. Slack is setup at the slow corner (SS, 0.63 V, 
      - 42,565
      - 371.5 x 92.9
      - 53.95%
+   * - trial-route
+     - ``MISS_ENTRIES = 6``
+     - global route (stopped on overflow)
+     - +23.0 SS, +245.3 FF
+     - 0
+     - +23.0
+     - +26.6 SS, +9.9 FF
+     - 141 edges
+     - not run
+     - 33,893
+     - about 47,900 (placement plus about 5,400 hold buffers)
+     - 371.5 x 92.9
+     - 55.7%
