@@ -16,8 +16,8 @@ tags                   35-bit virtual tag, 8-bit address-space ID, valid, 8 capa
 tag array              four ``fakeram7_128x64`` macros, one per way, addressed by set
 data array             eight ``fakeram_256x128`` macros, two per way, addressed by set and address bit 4
 line state             MESI (2 bits, M is dirty) per way and 3-bit pseudo-LRU per set, in flops
-miss entries           ``MISS_ENTRIES`` = 6 (2 to 6 accepted), address only
-replay queue           ``MISS_ENTRIES + 4`` = 10 slots with store data
+miss entries           ``MISS_ENTRIES`` = 4 (2 to 6 accepted), address only
+replay queue           ``MISS_ENTRIES + 4`` = 8 slots with store data
 response queue         8 slots, reserved at acceptance
 writeback buffer       one 64-byte line
 =====================  ====================================================================
@@ -108,7 +108,7 @@ Floorplan
 
 The block is a 4:1 strip between the core's load-store pipeline to the north and the L2 interface to the south. The core port pins are on the north edge, the L2 port pins on the south edge, and APB, clocks, resets and test on the west edge.
 
-Utilization counts standard cells and macros over the core. The core follows from the placed cell area with scan flops at 54%. The plan's estimate of 7,900 um2 of cells gave about 390 by 98 um. The placed trial netlist has 5,935 um2 of cells and 12,680 um2 of macros, so the core is 18,615 / 0.54 = 34,470 um2, which at 4:1 is 371.5 by 92.9 um. This leaves a north band of about 7 um over the data macros instead of 13, and the floorplan stops with an error below 6 um. The outline is set again from the placed scan netlist at RTL freeze. The data macros stand upright (R0 or MY, pins facing a channel) and flush with the south core edge, which leaves a north band of about 13 um for the request fan-out and the response bus. From west to east:
+Utilization counts standard cells and macros over the core. The core follows from the placed cell area with scan flops at 54%. The plan's estimate of 7,900 um2 of cells gave about 390 by 98 um. The placed trial netlist has 5,632 um2 of cells and 12,680 um2 of macros, so the core is 18,312 / 0.54 = 33,911 um2, which at 4:1 is 368.5 by 92.1 um (the flow adds 8% to the synthesized area for taps and repair). This leaves a north band of about 7 um over the data macros instead of 13, and the floorplan stops with an error below 6 um. The outline is set again from the placed scan netlist at RTL freeze. The data macros stand upright (R0 or MY, pins facing a channel) and flush with the south core edge, which leaves a north band of about 13 um for the request fan-out and the response bus. From west to east:
 
 1. a band of about 20 um for APB, synchronizers, BIST control and the clock entry,
 2. way 0 as macros 0 and 1 facing one channel of about 22 um, then way 1 as macros 2 and 3 the same way, backs together,
@@ -144,4 +144,4 @@ SLVT cells are at most 32% of instances.
 Size
 ----
 
-The estimate is about 48,000 cells and 5,600 flops. The largest parts are the MESI and pseudo-LRU flops with their set decode (about 8,000 cells), the request, pipeline and response registers, the bounds unit, the way select and merge, tag ECC, the miss entries and replay slots (about 1,000 cells per entry), the writeback buffer, the APB registers with the fault log, and the BIST. ``MISS_ENTRIES`` is set after the first synthesis, within 2 to 6, to come nearest 48,000 cells. The first synthesis gave 32,287 cells with four entries and 33,941 with six, about 830 cells an entry, so the count is 6 and the design stays about 14,000 cells under the estimate. Nothing is added to close that gap.
+The estimate is about 48,000 cells and 5,600 flops. The largest parts are the MESI and pseudo-LRU flops with their set decode (about 8,000 cells), the request, pipeline and response registers, the bounds unit, the way select and merge, tag ECC, the miss entries and replay slots (about 1,000 cells per entry), the writeback buffer, the APB registers with the fault log, and the BIST. ``MISS_ENTRIES`` is set after the first synthesis, within 2 to 6, to come nearest 48,000 cells. The first synthesis gave 32,287 cells with four entries and 33,941 with six, about 830 cells an entry. A thread holds at most one miss entry, because its later requests wait in the replay queue behind the one that missed, so four threads never use more than four entries. ``MISS_ENTRIES`` is therefore 4, and the design stays about 16,000 cells under the estimate. Nothing is added to close that gap.

@@ -71,3 +71,16 @@ Each row is one run of the flow. Slack is setup at the slow corner (SS, 0.63 V, 
      - about 47,900 (placement plus about 5,400 hold buffers)
      - 371.5 x 92.9
      - 55.7%
+   * - trial-netlist-4
+     - ``MISS_ENTRIES = 4``, final trial RTL
+     - placement, equivalence, early sign-off
+     - 0
+     - 0
+     - +57.0
+     - not run
+     - not run
+     - not run
+     - 32,088
+     - 40,492
+     - 368.5 x 92.1
+     - 53.97%

@@ -18,4 +18,6 @@ The floorplan check passed every item: 53.95% utilization against 54%, a 4.000 t
 
 The layout shows the half-select logic drawn into the centre, so the outer channels of ways 0 and 3 and the west band stay empty, and all eight 128-bit macro outputs run to the middle instead of four way buses. Timing is met, but routing congestion at the centre must be judged at global routing, where placement regions for the half-select logic may be needed.
 
-Not run: clock tree, hold repair, routing, extraction and any timing at the fast corner.
+The miss-entry count then went back to four (see the record of that choice), and the flow was run again on that RTL (run trial-netlist-4). It gave 32,088 cells at synthesis and 40,492 placed on a 368.5 x 92.1 um core at 53.97%, with the worst setup path at +57.0 ps. The floorplan check passed every item again and the placed netlist was proved equal to the RTL.
+
+Not run in these runs: clock tree, hold repair, routing, extraction and any timing at the fast corner. The clock tree and global route are in the record of run trial-route.

@@ -4,23 +4,26 @@ Melun-DCU is the 32 KB level-one data cache of one core of a capability-tagged m
 
 ![placed layout](doc/layout.png)
 
-The design is at its trial netlist: the whole RTL at full size, placed at 850 MHz with scan, not yet routed and not signed off. The figures below come from commit FIGURE_COMMIT (runs `trial-netlist` and `trial-entries-*` in `runs/runs.rst`, and the bench in the four-state simulator). Figures resting on the macros' typical-only timing are estimates.
+The picture shows the placed trial netlist of run `trial-netlist` (six miss entries), north up: data macros upright on the south edge, the tag column in the centre, standard cells grey.
+
+The design is at its trial netlist: the whole RTL at full size, placed at 850 MHz with scan, not yet routed and not signed off. The figures below come from commit FIGURE_COMMIT (run `trial-netlist-4` in `runs/runs.rst`, the bench in the four-state simulator and the sign-off function checks; the clock tree and global route figures are from run `trial-route`). Figures resting on the macros' typical-only timing are estimates.
 
 | target | requirement | measured | state |
 |---|---|---|---|
-| setup at SS, clk 850 MHz | slack >= 0 | +59.4 ps at placement, ideal clocks | open until routed and signed off |
-| hold at SS and FF | slack >= 0 | not run | open |
+| setup at SS, clk 850 MHz | slack >= 0 | +57.0 ps at placement with ideal clocks; +23.0 ps at global route (trial-route) | open until routed and signed off |
+| hold at SS and FF | slack >= 0 | +26.6 ps SS, +9.9 ps FF at global route (trial-route) | open until routed and signed off |
 | load hits | 1000 per 1000 cycles | 1000 | met in the bench |
 | store hits | 500 per 1000 cycles | 500 | met in the bench |
 | load hit latency | at most 5 cycles | 4 | met in the bench |
-| hit under miss, 6 entries | reported | 837 load hits per 1000 cycles | measured |
+| hit under miss, 4 entries | reported | 837 load hits per 1000 cycles | measured |
 | port budgets | core in 645 ps, out 590 ps, L2 470 ps, APB 4 ns | constrained, checked by the early sign-off run only | open until the clock tree |
-| clock skew on clk | at most 80 ps | no clock tree yet | open |
-| SLVT share | at most 32% of instances | 2.8% at placement | met at placement |
-| utilization | 54% | 53.95% on a 371.5 x 92.9 um core | met at placement |
-| scan | 8 chains within 5% | 981 to 982 flops, one lockup latch | met at placement |
+| clock skew on clk | at most 80 ps | 26.8 ps SS, 19.1 ps FF over the flops at global route (trial-route), by the flow's own report | open until measured on the routed design |
+| SLVT share | at most 32% of instances | 1.3% at placement | met at placement |
+| utilization | 54% | 53.97% on a 368.5 x 92.1 um core | met at placement |
+| scan | 8 chains within 5% | 928 to 929 flops, two lockup latches | met at placement |
+| global routing | no overflow | 141 overflowing edges, mostly M6 over the macros (trial-route) | open |
 | static IR drop | 3% at 1.25 times virus power | not run | open |
-| size | about 48,000 cells | 33,893 at synthesis, 42,565 placed | below the estimate, see `runs/miss_entries.rst` |
+| size | about 48,000 cells | 32,088 at synthesis, 40,492 placed | below the estimate, see `runs/miss_entries.rst` |
 | equivalence | placed netlist equal to the RTL | proved | met |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | met |
 | sign-off | SIGNOFF PASS | not run in full | open |
