@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top-level testbench ``dcu_tb`` drives the cache through its four ports alone. A model of the core's load-store pipeline issues requests, a model of the L2 answers misses, takes writebacks and sends snoops, and an APB master programs the registers. A reference model predicts every response, and the L2 model's memory is compared with the reference after a final flush. The bench was written from the interface chapter and the design review, without the RTL, and it never looks inside the design.
+The top-level testbench ``dcu_tb`` drives the cache through its four ports alone. A model of the core's load-store pipeline issues requests, a model of the L2 answers misses, takes writebacks and sends snoops, and an APB master programs the registers. A reference model predicts every response, and the L2 model's memory is compared with the reference after a final flush. The bench was written from the interface chapter and the design review, without the RTL, and it never looks inside the design. The cases added later for surviving mutants were written after reading the mutated lines of the RTL.
 
 Testbench
 ---------
