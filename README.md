@@ -25,7 +25,8 @@ The design is at its trial netlist: the whole RTL at full size, placed at 850 MH
 | static IR drop | 3% at 1.25 times virus power | not run | open |
 | size | about 48,000 cells | 32,088 at synthesis, 40,492 placed | below the estimate, see `runs/miss_entries.rst` |
 | equivalence | placed netlist equal to the RTL | proved | met |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | met |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | met |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.3% of branches | met |
 | sign-off | SIGNOFF PASS | not run in full | open |
 
 ## Layout of the repository
@@ -51,4 +52,4 @@ The flow needs the machine's synthesis, layout, simulation and equivalence tools
 
 ## Use
 
-`make ci` is the test command, and `.ci/run` calls it. It runs the unit tests, every bench run, the bench at 2 and 6 miss entries, the four-state check that no control output is unknown after reset, `signoff run --only lock,design,bench,mutants`, the flow through placement, the equivalence check of the placed netlist against the RTL, `signoff run --early` on the placed DEF and the floorplan check. `make model` runs the protocol models and `make signoff` the full sign-off. Build outputs go to `build/`.
+`make ci` is the test command, and `.ci/run` calls it. It runs the unit tests, every bench run, the bench at 2 and 6 miss entries, the four-state check that no control output is unknown after reset, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the equivalence check of the placed netlist against the RTL, `signoff run --early` on the placed DEF and the floorplan check. `make model` runs the protocol models and `make signoff` the full sign-off. Build outputs go to `build/`.
