@@ -20,6 +20,6 @@ The layout shows the half-select logic drawn into the centre, so the outer chann
 
 The miss-entry count then went back to four (see the record of that choice), and the flow was run again on that RTL (run trial-netlist-4). It gave 32,088 cells at synthesis and 40,492 placed on a 368.5 x 92.1 um core at 53.97%, with the worst setup path at +57.0 ps. The floorplan check passed every item again and the placed netlist was proved equal to the RTL.
 
-The sign-off size, structure and crossings checks were also run on the placed DEF of trial-netlist-4 through a scratch copy of the configuration that names it, and all three passed: 32,066 mapped cells of the 96,000 allowed, the listed latches, constant output and unread inputs only, and every crossing of its listed scheme (shift mode is not searched).
+The sign-off size, structure and crossings checks were also run on the placed DEF of trial-netlist-4 through a scratch copy of the configuration that names it, and all three passed: 32,066 mapped cells of the 96,000 allowed, the listed latches, constant output and unread inputs only, and every crossing of its listed scheme (shift mode is not searched). The gate-level check (gatesim) passed 24 of 24 items on the same pair: every bench run, memory BIST included, on the synthesized and on the placed netlist, from three random starts and from all ones.
 
 Not run in these runs: clock tree, hold repair, routing, extraction and any timing at the fast corner. The clock tree and global route are in the record of run trial-route.

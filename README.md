@@ -25,6 +25,7 @@ The design is at its trial netlist: the whole RTL at full size, placed at 850 MH
 | static IR drop | 3% at 1.25 times virus power | not run | open |
 | size | about 48,000 cells | 32,088 at synthesis, 40,492 placed | below the estimate, see `runs/miss_entries.rst` |
 | equivalence | placed netlist equal to the RTL | proved | met |
+| gate-level bench | every run, BIST included, on the netlists | 24 of 24 on the synthesized and placed netlists | met at placement, open on the final netlist |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | met |
 | coverage | 90% of lines and branches | 98.8% of lines, 98.3% of branches | met |
 | sign-off | SIGNOFF PASS | not run in full | open |
