@@ -74,6 +74,10 @@ CLOCK_LAYERS   = M4-M7
 PLACE_DENSITY  = 0.60
 SETUP_MARGIN   = 0
 
+# fences for the half-select cells on the data macros' read pins
+MACRO_READ_PIN     = rd_out
+SELECT_FENCE_WIDTH = 6
+
 # clock tree
 # The skew aim leaves 20 ps of the 80 ps limit on clk for routing. Hold repair keeps
 # 10 ps in hand at both corners for the step from estimated to extracted wires.
@@ -96,7 +100,7 @@ export CORE_UTIL CORE_ASPECT CELL_GROWTH CORE_MARGIN MACRO_GRID_X
 export MACRO_HALO MACRO_CHANNEL WEST_BAND EAST_BAND NORTH_BAND TAG_ORIENT TAP_DISTANCE
 export PIN_LAYER_H PIN_LAYER_V PIN_SIDES BUMP_PITCH
 export SCAN_CHAINS SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_BAND SCAN_DOMAIN_ORDER LOCKUP_CELL ASYNC_INPUTS
-export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY SETUP_MARGIN
+export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY SETUP_MARGIN MACRO_READ_PIN SELECT_FENCE_WIDTH
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW MACRO_CLOCK_PIN HOLD_MARGIN
 export ROUTE_ADJUSTMENTS ANTENNA_MARGIN FILL_CELLS
 
@@ -113,12 +117,13 @@ floorplan_settings = $(CORE_UTIL) $(CORE_ASPECT) $(CELL_GROWTH) $(CORE_MARGIN) $
                      $(PIN_LAYER_H) $(PIN_LAYER_V) $(PIN_SIDES) $(SCAN_ENABLE)
 scan_settings = $(SCAN_CHAINS) $(SCAN_IN) $(SCAN_OUT) $(SCAN_BAND) $(SCAN_DOMAIN_ORDER) $(LOCKUP_CELL) $(ASYNC_INPUTS)
 place_settings = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY)
+fence_settings = $(MACRO_HALO) $(MACRO_READ_PIN) $(SELECT_FENCE_WIDTH)
 cts_settings = $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(MACRO_CLOCK_PIN) $(SETUP_MARGIN) $(HOLD_MARGIN)
 route_settings = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN)
 
 floorplan_inputs = $(NETLIST) $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/floorplan.tcl
 pdn_inputs       = $(FLOW_DIR)/floorplan.odb $(SDC_FILES) flow/setup.tcl flow/pdn.tcl
-gplace_inputs    = $(FLOW_DIR)/pdn.odb $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/gplace.tcl
+gplace_inputs    = $(FLOW_DIR)/pdn.odb $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/fence.tcl flow/gplace.tcl
 place_inputs     = $(FLOW_DIR)/gplace.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl
 cts_inputs       = $(FLOW_DIR)/place.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/cts.tcl
 groute_inputs    = $(FLOW_DIR)/cts.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/groute.tcl
@@ -140,7 +145,7 @@ $(FLOW_DIR)/floorplan.sum: $(floorplan_inputs) FORCE
 $(FLOW_DIR)/pdn.sum: $(pdn_inputs) FORCE
 	$(call write_sum,$(pdn_inputs),$(layout_settings) $(MACRO_HALO) $(BUMP_PITCH))
 $(FLOW_DIR)/gplace.sum: $(gplace_inputs) FORCE
-	$(call write_sum,$(gplace_inputs),$(layout_settings) $(PIN_SIDES) $(PIN_LAYER_H) $(PIN_LAYER_V) $(scan_settings) $(place_settings))
+	$(call write_sum,$(gplace_inputs),$(layout_settings) $(PIN_SIDES) $(PIN_LAYER_H) $(PIN_LAYER_V) $(scan_settings) $(place_settings) $(fence_settings))
 $(FLOW_DIR)/place.sum: $(place_inputs) FORCE
 	$(call write_sum,$(place_inputs),$(layout_settings) $(place_settings) $(SETUP_MARGIN))
 $(FLOW_DIR)/cts.sum: $(cts_inputs) FORCE

@@ -3,6 +3,8 @@ source flow/scan.tcl
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
+source flow/fence.tcl
+
 # pins follow a first placement of the cells
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/pins.tcl
