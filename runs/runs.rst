@@ -84,3 +84,16 @@ Each row is one run of the flow. Slack is setup at the slow corner (SS, 0.63 V, 
      - 40,492
      - 368.5 x 92.1
      - 53.97%
+   * - fence-6
+     - ``MISS_ENTRIES = 4``, half-select fences
+     - global route (stopped on overflow)
+     - +42.1 SS, +249.9 FF
+     - 0
+     - +42.1
+     - +25.9 SS, +8.5 FF
+     - 62 edges
+     - not run
+     - 32,088
+     - not recorded
+     - 368.5 x 92.1
+     - 54.09%
