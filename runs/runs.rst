@@ -94,6 +94,6 @@ Each row is one run of the flow. Slack is setup at the slow corner (SS, 0.63 V, 
      - 62 edges
      - not run
      - 32,088
-     - not recorded
+     - 40,706
      - 368.5 x 92.1
      - 54.09%

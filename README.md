@@ -4,26 +4,26 @@ Melun-DCU is the 32 KB level-one data cache of one core of a capability-tagged m
 
 ![placed layout](doc/layout.png)
 
-The picture shows the placed trial netlist of run `trial-netlist` (six miss entries), north up: data macros upright on the south edge, the tag column in the centre, standard cells grey.
+The picture shows the placed trial netlist (run `fence-6`), north up: data macros upright on the south edge with each way's half-select cells fenced in its channel (dark strips), the tag column in the centre, standard cells grey. It is made by `make layout-image IMAGE_WIDTH=1600` and reduced to 1000 pixels.
 
-The design is at its trial netlist: the whole RTL at full size, placed at 850 MHz with scan, not yet routed and not signed off. The figures below come from commit FIGURE_COMMIT (run `trial-netlist-4` in `runs/runs.rst`, the bench in the four-state simulator and the sign-off function checks; the clock tree and global route figures are from run `trial-route`). Figures resting on the macros' typical-only timing are estimates.
+The design is at its trial netlist: the whole RTL at full size, placed at 850 MHz with scan, not yet routed and not signed off. The figures below come from commit FIGURE_COMMIT (run `fence-6` in `runs/runs.rst` for the layout, the bench in the four-state simulator and the sign-off function checks). Figures resting on the macros' typical-only timing are estimates.
 
 | target | requirement | measured | state |
 |---|---|---|---|
-| setup at SS, clk 850 MHz | slack >= 0 | +57.0 ps at placement with ideal clocks; +23.0 ps at global route (trial-route) | open until routed and signed off |
-| hold at SS and FF | slack >= 0 | +26.6 ps SS, +9.9 ps FF at global route (trial-route) | open until routed and signed off |
+| setup at SS, clk 850 MHz | slack >= 0 | +65.6 ps at placement with ideal clocks, +42.1 ps at global route | open until routed and signed off |
+| hold at SS and FF | slack >= 0 | +25.9 ps SS, +8.5 ps FF at global route | open until routed and signed off |
 | load hits | 1000 per 1000 cycles | 1000 | met in the bench |
 | store hits | 500 per 1000 cycles | 500 | met in the bench |
 | load hit latency | at most 5 cycles | 4 | met in the bench |
 | hit under miss, 4 entries | reported | 837 load hits per 1000 cycles | measured |
 | port budgets | core in 645 ps, out 590 ps, L2 470 ps, APB 4 ns | constrained, checked by the early sign-off run only | open until the clock tree |
-| clock skew on clk | at most 80 ps | 26.8 ps SS, 19.1 ps FF over the flops at global route (trial-route), by the flow's own report | open until measured on the routed design |
-| SLVT share | at most 32% of instances | 1.3% at placement | met at placement |
-| utilization | 54% | 53.97% on a 368.5 x 92.1 um core | met at placement |
+| clock skew on clk | at most 80 ps | 32.2 ps SS, 26.0 ps FF over the flops at global route, by the flow's own report | open until measured on the routed design |
+| SLVT share | at most 32% of instances | 1.7% at placement | met at placement |
+| utilization | 54% | 54.09% on a 368.5 x 92.1 um core | met at placement |
 | scan | 8 chains within 5% | 928 to 929 flops, two lockup latches | met at placement |
-| global routing | no overflow | 141 overflowing edges, mostly M6 over the macros (trial-route) | open |
+| global routing | no overflow | 62 overflowing edges, mostly M6 over the tag column | open |
 | static IR drop | 3% at 1.25 times virus power | not run | open |
-| size | about 48,000 cells | 32,088 at synthesis, 40,492 placed | below the estimate, see `runs/miss_entries.rst` |
+| size | about 48,000 cells | 32,088 at synthesis, 40,706 placed | below the estimate, see `runs/miss_entries.rst` |
 | equivalence | placed netlist equal to the RTL | proved | met |
 | gate-level bench | every run, BIST included, on the netlists | 24 of 24 on the synthesized and placed netlists | met at placement, open on the final netlist |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | met |
