@@ -6,7 +6,7 @@ Melun-DCU is the 32 KB level-one data cache of one core of a capability-tagged m
 
 The picture shows the placed trial netlist (run `fence-6`), north up: data macros upright on the south edge with each way's half-select cells fenced in its channel (dark strips), the tag column in the centre, standard cells grey. It is made by `make layout-image IMAGE_WIDTH=1600` and reduced to 1000 pixels.
 
-The design is at its trial netlist: the whole RTL at full size, placed at 850 MHz with scan, not yet routed and not signed off. The figures below come from commit FIGURE_COMMIT (run `fence-6` in `runs/runs.rst` for the layout, the bench in the four-state simulator and the sign-off function checks). Figures resting on the macros' typical-only timing are estimates.
+The design is at its trial netlist: the whole RTL at full size, placed at 850 MHz with scan, not yet routed and not signed off. The figures below come from commit 01a252d (run `fence-6` in `runs/runs.rst` for the layout, the bench in the four-state simulator and the sign-off function checks). Figures resting on the macros' typical-only timing are estimates.
 
 | target | requirement | measured | state |
 |---|---|---|---|
