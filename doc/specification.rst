@@ -115,7 +115,7 @@ Utilization counts standard cells and macros over the core. The core follows fro
 3. the centre, with the four tag macros stacked in one column facing the control logic, the request registers and response queue under the core port pins, and the miss entries, writeback buffer and L2 registers above the L2 pins,
 4. ways 2 and 3 as mirror images of ways 0 and 1.
 
-Each channel selects its way's half by address bit 5, so four 128-bit buses reach the centre, where the hit selects one. Horizontal buses cross the macros on M6, since M1 to M4 are blocked there. Signals route on M1 to M7.
+Each channel selects its way's half by address bit 5, so four 128-bit buses reach the centre, where the hit selects one. The 128 multiplexers of each way are the cells that load the read data of both of its data macros, and they are held in an exclusive fence, a 6 um strip down the middle of the way's channel, because the placer otherwise draws them into the centre and all eight macro outputs cross to it. Horizontal buses cross the macros on M6, since M1 to M4 are blocked there. Signals route on M1 to M7.
 
 Power
 -----
