@@ -42,3 +42,8 @@ $(NETLIST): $(FLOW_DIR)/synth.sum
 # simulation, in four states
 export BENCH_SIM = poppy sim --timescale 1ns/1ps
 export UNIT_SIM = poppy verilate
+
+# equivalence of the placed netlist and the RTL
+include tools/eqcheck.mk
+.PHONY: equivalence
+equivalence: eqcheck
