@@ -7,12 +7,11 @@ PLACED_DEF     ?= build/flow/place.def
 
 include flow/flow.mk
 include tools/tools.mk
-include tools/eqcheck.mk
 
 .PHONY: ci check bench bench-entries unit reset-x model signoff-function early signoff
 
 # landing checks
-ci: check signoff-function place eqcheck early check-floorplan check-floorplan-bad
+ci: check signoff-function place equivalence early check-floorplan check-floorplan-bad
 
 check: unit bench bench-entries reset-x
 
