@@ -3,9 +3,14 @@ set lib_dir $platform/lib/NLDM
 
 set_thread_count $::env(THREADS)
 
-# corners
-define_corners ss ff
-foreach corner {ss ff} process {SS FF} {
+# corners, both unless a session asks for one
+set corners {ss ff}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
+  set process [string toupper $corner]
   foreach vt $::env(CELL_VT) {
     foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
       lassign [split $group _] kind release
