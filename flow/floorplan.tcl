@@ -108,8 +108,14 @@ dict for {bank inst} $data {
   $inst setPlacementStatus FIRM
 }
 
-# tag column in the middle of the centre, way 0 at the bottom
-set tag_x [snap_down [expr {($centre_left + $centre_right - $tag_width) / 2}] $grid_x]
+# tag column at one end of the centre or in its middle, way 0 at the bottom
+set tag_gap [expr {round($::env(TAG_GAP) * $dbu)}]
+switch $::env(TAG_POSITION) {
+  west   { set tag_x [snap_up [expr {$centre_left + $tag_gap}] $grid_x] }
+  east   { set tag_x [snap_down [expr {$centre_right - $tag_gap - $tag_width}] $grid_x] }
+  middle { set tag_x [snap_down [expr {($centre_left + $centre_right - $tag_width) / 2}] $grid_x] }
+  default { error "floorplan: TAG_POSITION must be west, east or middle" }
+}
 dict for {way inst} $tags {
   set y [expr {$core_bottom + $way * $tag_height}]
   place_macro -macro_name [$inst getName] -location [list [expr {$tag_x / double($dbu)}] [expr {$y / double($dbu)}]] \
