@@ -49,7 +49,14 @@ report_checks -path_delay max -scenes ss -group_path_count 3 -fields {slew capac
 report_checks -path_delay min -scenes ff -group_path_count 3 -fields {slew capacitance fanout} -digits 1 >> $reports/groute_paths.rpt
 
 write_def $::env(FLOW_OUTPUT).def
-if {[file exists $congestion] && [file size $congestion] > 0} {
-  error "groute: global routing overflows, see $congestion"
+set overflow 0
+if {[file exists $congestion]} {
+  set report [open $congestion]
+  set overflow [regexp -all -line {^violation type:} [read $report]]
+  close $report
+}
+puts "groute: $overflow overflowing gcell edges"
+if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
+  error "groute: $overflow overflowing gcell edges, over the limit of $::env(ROUTE_OVERFLOW_LIMIT), see $congestion"
 }
 write_db $::env(FLOW_OUTPUT).odb
