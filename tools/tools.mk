@@ -43,6 +43,9 @@ $(NETLIST): $(FLOW_DIR)/synth.sum
 export BENCH_SIM = poppy sim --timescale 1ns/1ps
 export UNIT_SIM = poppy verilate
 
+# netlists with the kit's cell models, at zero delay
+export SCAN_SIM = poppy sim --timescale 1ns/1ps -nospecify
+
 # equivalence of the placed netlist and the RTL
 include tools/eqcheck.mk
 .PHONY: equivalence
