@@ -83,7 +83,7 @@ detailed_placement
 # port budgets against the built tree
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
 
 # timing of the bare tree

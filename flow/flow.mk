@@ -10,6 +10,7 @@ TOP          ?= dcu
 RTL_FILES    ?= $(call design_key,files)
 RTL_INCLUDES ?= $(call design_key,inc)
 SDC_FUNC     ?= constraints/dcu_func.sdc
+SDC_FLOW     ?= constraints/dcu_flow.sdc
 SDC_FILES    ?= $(wildcard $(dir $(SDC_FUNC))*.sdc)
 NETLIST      ?= $(FLOW_DIR)/synth.v
 
@@ -92,12 +93,13 @@ HOLD_MARGIN     = 10
 # routing, with the share of each layer's tracks that global routing leaves free
 ROUTE_ADJUSTMENTS = M2-M7 0.25
 # Global routing may end with a few gcell edges one track over, where the way 1
-# channel meets the centre near the south edge; the detailed router then decides.
-ROUTE_OVERFLOW_LIMIT = 5
+# channel meets the centre near the south edge. Up to ten such edges go on to
+# detailed routing, whose result decides.
+ROUTE_OVERFLOW_LIMIT = 10
 ANTENNA_MARGIN    = 10
 FILL_CELLS        = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 
-export PLATFORM_DIR THREADS TOP RTL_FILES RTL_INCLUDES SDC_FUNC REPORT_DIR
+export PLATFORM_DIR THREADS TOP RTL_FILES RTL_INCLUDES SDC_FUNC SDC_FLOW REPORT_DIR
 export MACROS CELL_VT TAP_CELL DONT_USE_CELLS POWER_NET GROUND_NET
 export TARGET_UTIL TARGET_UTIL_TOLERANCE TARGET_ASPECT TARGET_ASPECT_TOLERANCE TARGET_CHAINS TARGET_CHAIN_SPREAD
 export TARGET_TOP_SIGNAL_LAYER TARGET_SUPPLY_LAYERS

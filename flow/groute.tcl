@@ -9,7 +9,7 @@ foreach {layers share} $::env(ROUTE_ADJUSTMENTS) {
 # port budgets against the built tree
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
 
 # first route, for the repair

@@ -6,7 +6,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # port budgets against the built tree
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
 
 # detailed route
@@ -35,7 +35,7 @@ foreach corner {ss ff} {
 }
 
 # timing on the extracted wires, with the port budgets measured on them
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
 report_clock_skew -clock clk -digits 1 > $reports/route_skew.rpt
 report_clock_skew -clock pclk -digits 1 >> $reports/route_skew.rpt

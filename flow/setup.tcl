@@ -36,7 +36,7 @@ if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
   read_verilog $::env(FLOW_INPUT)
   link_design $::env(TOP)
 }
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(SDC_FLOW)
 
 # wire rc
 source $platform/setRC.tcl
