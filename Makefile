@@ -7,11 +7,12 @@ PLACED_DEF     ?= build/flow/place.def
 
 include flow/flow.mk
 include tools/tools.mk
+include tests/scan/scan.mk
 
-.PHONY: ci check bench bench-entries unit reset-x model signoff-function early signoff
+.PHONY: ci check bench bench-entries unit reset-x model signoff-function early signoff scan-placed
 
 # landing checks
-ci: check signoff-function place equivalence early check-floorplan check-floorplan-bad
+ci: check signoff-function place equivalence early check-floorplan check-floorplan-bad scan-placed
 
 check: unit bench bench-entries reset-x
 
@@ -27,6 +28,10 @@ reset-x:
 unit:
 	tests/unit/run.sh
 	tests/unit/config.sh
+
+# the chains of the placed netlist, and the broken-chain case on it
+scan-placed: place
+	$(MAKE) scan-sim scan-sim-bad SCAN_NETLIST=$(FLOW_DIR)/place.v
 
 model:
 	$(MAKE) -C model
