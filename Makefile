@@ -8,6 +8,7 @@ PLACED_DEF     ?= build/flow/place.def
 include flow/flow.mk
 include tools/tools.mk
 include tests/scan/scan.mk
+include flow/views.mk
 
 .PHONY: ci check bench bench-entries unit reset-x model signoff-function early signoff scan-placed
 

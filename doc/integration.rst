@@ -37,7 +37,7 @@ port group     input arrival (max)     output required (max)
 ``apb_*``      4 ns                    4 ns
 =============  ======================  ======================
 
-Every input is registered at the edge of the block, and every output leaves a register.
+Every input of the core and L2 ports is registered at the edge of the block, and every output of those ports leaves a register. ``apb_prdata`` and ``apb_pslverr`` are decoded in the access phase from ``apb_psel``, ``apb_penable``, ``apb_pwrite`` and ``apb_paddr``, so they are combinational from those inputs within the 4 ns budgets.
 
 Obligations of the neighbours
 -----------------------------
