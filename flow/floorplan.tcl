@@ -116,8 +116,11 @@ switch $::env(TAG_POSITION) {
   middle { set tag_x [snap_down [expr {($centre_left + $centre_right - $tag_width) / 2}] $grid_x] }
   default { error "floorplan: TAG_POSITION must be west, east or middle" }
 }
+# A tag macro's last pin lies on its top edge, so the stack leaves a gap of whole M4
+# tracks between macros for the wire that reaches it.
+set stack_gap [expr {round($::env(TAG_STACK_GAP) * $dbu)}]
 dict for {way inst} $tags {
-  set y [expr {$core_bottom + $way * $tag_height}]
+  set y [expr {$core_bottom + $way * ($tag_height + $stack_gap)}]
   place_macro -macro_name [$inst getName] -location [list [expr {$tag_x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -orientation $::env(TAG_ORIENT) -exact
   $inst setPlacementStatus FIRM
