@@ -9,11 +9,12 @@ include flow/flow.mk
 include tools/tools.mk
 include tests/scan/scan.mk
 include flow/views.mk
+include scripts/checks.mk
 
 .PHONY: ci check bench bench-entries unit reset-x model signoff-function early signoff scan-placed
 
 # landing checks
-ci: check signoff-function place equivalence early check-floorplan check-floorplan-bad scan-placed
+ci: check signoff-function place equivalence early check-floorplan check-floorplan-bad scan-placed own-checks-bad
 
 check: unit bench bench-entries reset-x
 
@@ -43,5 +44,9 @@ signoff-function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# Sign-off from a clean checkout: layout to GDS and the hand-off views, the sign-off
+# command, then the project's own checks, which run whatever its verdict.
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
+	$(MAKE) own-checks scan-sim reset-x || status=1; \
+	exit $$status

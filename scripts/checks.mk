@@ -1,0 +1,78 @@
+# own checks of the specification's targets on the final layout
+CHECK_DIR    ?= build/checks
+FINAL_DEF    ?= $(FLOW_DIR)/final.def
+FINAL_SPEF   ?= $(FLOW_DIR)/final.spef
+SIGNOFF_RUN  ?= dcu
+SIGNOFF_DIR  ?= build/signoff/$(SIGNOFF_RUN)
+
+TARGET_CLOCK_SKEW = 80
+SKEW_CLOCK        = clk
+SKEW_CORNERS      = ss ff
+TARGET_SLVT_SHARE = 32
+TARGET_CLOCK_IR   = 2
+VIRUS_SCALE       = 1.25
+
+skew_settings  = SKEW_CLOCK=$(SKEW_CLOCK) TARGET_CLOCK_SKEW=$(TARGET_CLOCK_SKEW)
+cells_settings = TARGET_SLVT_SHARE=$(TARGET_SLVT_SHARE)
+ir_settings    = --limit $(TARGET_CLOCK_IR) --scale $(VIRUS_SCALE) --clocks $(CLOCK_PORTS)
+
+# A check passes only if it exits with 0 and its log ends on its PASS line, so a
+# crash or a time-out after a good figure still fails.
+define judge
+	status=$$?; grep -E '^(check_[a-z_]+:|PASS |FAIL |  |utilization:)' $(1); \
+	if [ $$status -ne 0 ] || ! grep -qx '$(2): PASS' $(1); then echo "$(2): failed, see $(1)"; exit 1; fi
+endef
+
+.PHONY: own-checks own-checks-bad check-skew check-cells check-clock-ir
+own-checks: check-skew check-cells check-clock-ir
+
+# one session a corner, as sign-off times them
+check-skew:
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; for corner in $(SKEW_CORNERS); do \
+	  log=$(CHECK_DIR)/check_skew_$$corner.log; \
+	  CORNERS=$$corner CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(SDC_FUNC) $(skew_settings) \
+	    timeout 600 $(LAYOUT) scripts/check_skew.tcl > $$log 2>&1; \
+	  ( $(call judge,$$log,check_skew) ) || failed=1; \
+	done; exit $$failed
+
+check-cells:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DEF=$(FINAL_DEF) $(cells_settings) timeout 600 $(LAYOUT) scripts/check_cells.tcl \
+	  > $(CHECK_DIR)/check_cells.log 2>&1; \
+	$(call judge,$(CHECK_DIR)/check_cells.log,check_cells)
+
+check-clock-ir:
+	@mkdir -p $(CHECK_DIR)
+	@timeout 600 python3 scripts/check_clock_ir.py --def $(FINAL_DEF) --report $(SIGNOFF_DIR)/report.json \
+	  --power $(SIGNOFF_DIR)/ir/$(POWER_NET).voltage.csv --ground $(SIGNOFF_DIR)/ir/$(GROUND_NET).voltage.csv \
+	  $(ir_settings) > $(CHECK_DIR)/check_clock_ir.log 2>&1; \
+	$(call judge,$(CHECK_DIR)/check_clock_ir.log,check_clock_ir)
+
+# Each bad case must fail on its figure, not merely stop on an input.
+own-checks-bad:
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	for corner in $(SKEW_CORNERS); do \
+	  log=$(CHECK_DIR)/check_skew_bad_$$corner.log; \
+	  CORNERS=$$corner CHECK_DEF=tests/cases/check_skew_bad.def CHECK_SPEF=tests/cases/check_skew_bad.spef \
+	    CHECK_SDC=tests/cases/check_skew_bad.sdc $(skew_settings) timeout 600 $(LAYOUT) scripts/check_skew.tcl > $$log 2>&1 \
+	    && { echo "check_skew passed the bad case at $$corner"; failed=1; }; \
+	  grep -q '^check_skew: $(SKEW_CLOCK) skew .* limit' $$log && grep -qx 'check_skew: FAIL' $$log \
+	    || { echo "check_skew did not fail on its figure at $$corner, see $$log"; failed=1; }; \
+	done; \
+	log=$(CHECK_DIR)/check_cells_bad.log; \
+	CHECK_DEF=tests/cases/check_cells_bad.def $(cells_settings) timeout 600 $(LAYOUT) scripts/check_cells.tcl > $$log 2>&1 \
+	  && { echo "check_cells passed the bad case"; failed=1; }; \
+	for item in slvt_share scan_chains; do \
+	  grep -q "^FAIL $$item:" $$log || { echo "check_cells missed $$item in the bad case, see $$log"; failed=1; }; \
+	done; \
+	log=$(CHECK_DIR)/check_clock_ir_bad.log; \
+	timeout 600 python3 scripts/check_clock_ir.py --def tests/cases/check_clock_ir_bad.def \
+	  --report tests/cases/check_clock_ir_bad.json --power tests/cases/check_clock_ir_bad_vdd.csv \
+	  --ground tests/cases/check_clock_ir_bad_vss.csv $(ir_settings) > $$log 2>&1 \
+	  && { echo "check_clock_ir passed the bad case"; failed=1; }; \
+	grep -q '^check_clock_ir: worst .* limit' $$log && grep -qx 'check_clock_ir: FAIL' $$log \
+	  || { echo "check_clock_ir did not fail on its figure, see $$log"; failed=1; }; \
+	if [ $$failed -ne 0 ]; then exit 1; fi; \
+	echo "own checks failed every bad case on its figure: skew at $(SKEW_CORNERS), slvt_share, scan_chains, clock IR"
