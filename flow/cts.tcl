@@ -86,6 +86,32 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
 
+# pclk delayed to the insertion of clk
+# In shift the tester drives clk and pclk in phase and every path between the two
+# domains is timed, so the small pclk tree is delayed at its root, one buffer at a
+# time, until its mean insertion is within a buffer of that of clk.
+proc mean_insertion {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$total / $count}
+}
+set root [[$block findBTerm $::env(DELAYED_CLOCK)] getNet]
+set delays 0
+while {[mean_insertion $::env(BALANCED_CLOCK)] - [mean_insertion $::env(DELAYED_CLOCK)] > $::env(CLOCK_BALANCE_TOLERANCE)} {
+  if {[incr delays] > 20} {
+    error "cts: $::env(DELAYED_CLOCK) still early after 20 delay buffers"
+  }
+  insert_buffer -net [$root getName] -buffer_cell $::env(CLOCK_DELAY_BUFFER) \
+    -buffer_name $::env(DELAYED_CLOCK)_delay -net_name $::env(DELAYED_CLOCK)_delay
+  estimate_parasitics -placement
+}
+puts [format "cts: %d delay buffers, mean insertion %.1f ps on %s and %.1f ps on %s" $delays \
+  [mean_insertion $::env(BALANCED_CLOCK)] $::env(BALANCED_CLOCK) [mean_insertion $::env(DELAYED_CLOCK)] $::env(DELAYED_CLOCK)]
+
 # timing of the bare tree
 set reports $::env(REPORT_DIR)
 report_corner_slacks $reports/cts_tree_timing.rpt

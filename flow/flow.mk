@@ -60,7 +60,12 @@ PIN_SIDES        = top:core_* bottom:l2_* left:apb_* left:clk left:pclk left:rst
                    left:test_mode left:scan_*
 
 # power grid
-BUMP_PITCH = 50
+# The bumps stand at the package's 50 um pitch, VDD in a row at y = 23.06 um from
+# x = 39.66 um and VSS in a row at y = 73.06 um from x = 14.66 um. The mesh's straps
+# repeat every 10 um from 4.66 um (VSS, then VDD 5 um on), so each bump is on a strap.
+MESH_PITCH  = 10
+MESH_WIDTH  = 1.6
+MESH_OFFSET = 2.5
 
 # scan
 SCAN_CHAINS       = $(TARGET_CHAINS)
@@ -76,6 +81,8 @@ ASYNC_INPUTS      = rst_n presetn
 SIGNAL_LAYERS  = M2-M7
 CLOCK_LAYERS   = M4-M7
 PLACE_DENSITY  = 0.60
+PORT_BUFFER    = BUFx4_ASAP7_75t_R
+CLOCK_PORTS    = clk pclk
 SETUP_MARGIN   = 0
 
 # fences for the half-select cells on the data macros' read pins
@@ -90,6 +97,12 @@ CTS_BUFFERS     = BUFx12f_ASAP7_75t_L
 CTS_MAX_SKEW    = 60
 MACRO_CLOCK_PIN = clk
 HOLD_MARGIN     = 10
+
+# pclk's tree is delayed to the insertion of clk's for shift, where the two are in phase
+BALANCED_CLOCK          = clk
+DELAYED_CLOCK           = pclk
+CLOCK_DELAY_BUFFER      = BUFx2_ASAP7_75t_R
+CLOCK_BALANCE_TOLERANCE = 10
 
 # routing, with the share of each layer's tracks that global routing leaves free
 ROUTE_ADJUSTMENTS = M2-M7 0.25
@@ -107,10 +120,11 @@ export TARGET_UTIL TARGET_UTIL_TOLERANCE TARGET_ASPECT TARGET_ASPECT_TOLERANCE T
 export TARGET_TOP_SIGNAL_LAYER TARGET_SUPPLY_LAYERS
 export CORE_UTIL CORE_ASPECT CELL_GROWTH CORE_MARGIN MACRO_GRID_X
 export MACRO_HALO MACRO_CHANNEL WEST_BAND EAST_BAND NORTH_BAND TAG_ORIENT TAG_POSITION TAG_GAP TAG_STACK_GAP TAP_DISTANCE
-export PIN_LAYER_H PIN_LAYER_V PIN_SIDES BUMP_PITCH
+export PIN_LAYER_H PIN_LAYER_V PIN_SIDES MESH_PITCH MESH_WIDTH MESH_OFFSET
 export SCAN_CHAINS SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_BAND SCAN_DOMAIN_ORDER LOCKUP_CELL ASYNC_INPUTS
-export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY SETUP_MARGIN MACRO_READ_PIN SELECT_FENCE_WIDTH
+export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PORT_BUFFER CLOCK_PORTS SETUP_MARGIN MACRO_READ_PIN SELECT_FENCE_WIDTH
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW MACRO_CLOCK_PIN HOLD_MARGIN
+export BALANCED_CLOCK DELAYED_CLOCK CLOCK_DELAY_BUFFER CLOCK_BALANCE_TOLERANCE
 export ROUTE_ADJUSTMENTS ROUTE_OVERFLOW_LIMIT ANTENNA_MARGIN FILL_CELLS
 
 # a stage reruns when the sum of its inputs and settings changes, whatever the file dates say
@@ -125,9 +139,10 @@ floorplan_settings = $(CORE_UTIL) $(CORE_ASPECT) $(CELL_GROWTH) $(CORE_MARGIN) $
                      $(MACRO_CHANNEL) $(WEST_BAND) $(EAST_BAND) $(NORTH_BAND) $(TAG_ORIENT) $(TAG_POSITION) $(TAG_GAP) $(TAG_STACK_GAP) $(TAP_DISTANCE) \
                      $(PIN_LAYER_H) $(PIN_LAYER_V) $(PIN_SIDES) $(SCAN_ENABLE)
 scan_settings = $(SCAN_CHAINS) $(SCAN_IN) $(SCAN_OUT) $(SCAN_BAND) $(SCAN_DOMAIN_ORDER) $(LOCKUP_CELL) $(ASYNC_INPUTS)
-place_settings = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY)
+place_settings = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(PORT_BUFFER) $(CLOCK_PORTS)
 fence_settings = $(MACRO_HALO) $(MACRO_READ_PIN) $(SELECT_FENCE_WIDTH)
-cts_settings = $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(MACRO_CLOCK_PIN) $(SETUP_MARGIN) $(HOLD_MARGIN)
+cts_settings = $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(MACRO_CLOCK_PIN) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+               $(BALANCED_CLOCK) $(DELAYED_CLOCK) $(CLOCK_DELAY_BUFFER) $(CLOCK_BALANCE_TOLERANCE)
 route_settings = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_OVERFLOW_LIMIT) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN)
 
 floorplan_inputs = $(NETLIST) $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/floorplan.tcl
@@ -152,7 +167,7 @@ FORCE:
 $(FLOW_DIR)/floorplan.sum: $(floorplan_inputs) FORCE
 	$(call write_sum,$(floorplan_inputs),$(layout_settings) $(floorplan_settings))
 $(FLOW_DIR)/pdn.sum: $(pdn_inputs) FORCE
-	$(call write_sum,$(pdn_inputs),$(layout_settings) $(MACRO_HALO) $(BUMP_PITCH))
+	$(call write_sum,$(pdn_inputs),$(layout_settings) $(MACRO_HALO) $(MESH_PITCH) $(MESH_WIDTH) $(MESH_OFFSET))
 $(FLOW_DIR)/gplace.sum: $(gplace_inputs) FORCE
 	$(call write_sum,$(gplace_inputs),$(layout_settings) $(PIN_SIDES) $(PIN_LAYER_H) $(PIN_LAYER_V) $(scan_settings) $(place_settings) $(fence_settings))
 $(FLOW_DIR)/place.sum: $(place_inputs) FORCE

@@ -18,12 +18,15 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 
-# mesh under the bumps, each rail at the bump pitch and the two rails half a pitch apart
-set pitch $::env(BUMP_PITCH)
-set width 1.6
+# M8 and M9 mesh
+# M8 and M9 have 0.4 ohm a square and straps at most 2 um wide, so one strap a rail
+# at the bump pitch dropped 15% (VDD) and 31% (VSS). Each rail gets a strap every
+# MESH_PITCH instead, placed so that every bump of the 50 um map lands on one.
+set pitch $::env(MESH_PITCH)
+set width $::env(MESH_WIDTH)
 foreach layer {M8 M9} {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$pitch / 2.0 - $width}] \
-    -pitch $pitch -offset [expr {$pitch / 4.0}]
+    -pitch $pitch -offset $::env(MESH_OFFSET)
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

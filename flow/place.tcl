@@ -2,6 +2,22 @@ source flow/setup.tcl
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
+# a buffer at every port
+# The port buffering leaves out inputs held by case analysis, so those get one here.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+foreach port [[ord::get_db_block] getBTerms] {
+  set name [$port getName]
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL" || $name in $::env(CLOCK_PORTS)} {
+    continue
+  }
+  set loads [[$port getNet] getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set label input_[regsub -all {\W} $name _]
+  insert_buffer -net [[$port getNet] getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name $label -net_name $label
+}
+
 # repair at the slow corner, which sets setup
 estimate_parasitics -placement
 repair_design

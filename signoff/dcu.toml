@@ -102,9 +102,18 @@ reason = "configuration and command words are held until a synchronized toggle t
 [power]
 workload = "test=workload"
 
-# Bumps keep the package's 50 um pitch in two staggered rows, VDD to the south
-# and VSS to the north, each centred on an M9 strap of its own net.
-sources.VDD = [["M9", 39.66, 23.06], ["M9", 89.66, 23.06], ["M9", 139.66, 23.06], ["M9", 189.66, 23.06],
-               ["M9", 239.66, 23.06], ["M9", 289.66, 23.06], ["M9", 339.66, 23.06]]
-sources.VSS = [["M9", 14.66, 73.06], ["M9", 64.66, 73.06], ["M9", 114.66, 73.06], ["M9", 164.66, 73.06],
-               ["M9", 214.66, 73.06], ["M9", 264.66, 73.06], ["M9", 314.66, 73.06], ["M9", 364.66, 73.06]]
+# Bumps keep the package's 50 um pitch in two staggered rows, VDD at y = 23.06 um
+# and VSS at y = 73.06 um, each centred on an M9 strap of its own net. A bump's pad
+# feeds its strap over about 16 um, given here as three points 6 um apart.
+sources.VDD = [["M9", 39.66, 17.06], ["M9", 39.66, 23.06], ["M9", 39.66, 29.06], ["M9", 89.66, 17.06],
+               ["M9", 89.66, 23.06], ["M9", 89.66, 29.06], ["M9", 139.66, 17.06], ["M9", 139.66, 23.06],
+               ["M9", 139.66, 29.06], ["M9", 189.66, 17.06], ["M9", 189.66, 23.06], ["M9", 189.66, 29.06],
+               ["M9", 239.66, 17.06], ["M9", 239.66, 23.06], ["M9", 239.66, 29.06], ["M9", 289.66, 17.06],
+               ["M9", 289.66, 23.06], ["M9", 289.66, 29.06], ["M9", 339.66, 17.06], ["M9", 339.66, 23.06],
+               ["M9", 339.66, 29.06]]
+sources.VSS = [["M9", 14.66, 67.06], ["M9", 14.66, 73.06], ["M9", 14.66, 79.06], ["M9", 64.66, 67.06],
+               ["M9", 64.66, 73.06], ["M9", 64.66, 79.06], ["M9", 114.66, 67.06], ["M9", 114.66, 73.06],
+               ["M9", 114.66, 79.06], ["M9", 164.66, 67.06], ["M9", 164.66, 73.06], ["M9", 164.66, 79.06],
+               ["M9", 214.66, 67.06], ["M9", 214.66, 73.06], ["M9", 214.66, 79.06], ["M9", 264.66, 67.06],
+               ["M9", 264.66, 73.06], ["M9", 264.66, 79.06], ["M9", 314.66, 67.06], ["M9", 314.66, 73.06],
+               ["M9", 314.66, 79.06], ["M9", 364.66, 67.06], ["M9", 364.66, 73.06], ["M9", 364.66, 79.06]]
