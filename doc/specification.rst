@@ -96,6 +96,8 @@ pclk   ``pclk``  10 ns, asynchronous to clk              300 ps / 8 ps
 
 The sign-off modes are ``func``, ``shift`` and ``bist``. In ``shift`` the tester drives ``clk`` and ``pclk`` in phase at 100 MHz and ``scan_en`` and ``test_mode`` are 1. In ``bist`` the clocks run as in ``func`` and the memory BIST drives the macro pins at speed through the array port.
 
+The clock tree of clk also clocks the macros, each from the leaf buffer nearest its clock pin through a buffer of its own beside the macro. Because every path between the two domains is timed in ``shift``, the pclk tree is delayed at its root by a chain of buffers until its mean insertion delay is within 10 ps of that of clk (six buffers, 290 to 294 ps against 268 to 292 ps at the slow corner). The layout is repaired on the functional constraints with ``scan_en`` free, so that the scan paths get their hold repaired and ``scan_en`` gets a buffer tree of its own.
+
 All logic is reset synchronously, because ASAP7's scan flops have no asynchronous reset. ``rst_n`` and ``presetn`` each pass a two-flop synchronizer that ``test_mode`` bypasses. The reset of the clk domain also resets the core's load-store pipeline and the L2 interface. Every crossing uses a wrapped synchronizer. Configuration and commands cross by a toggle handshake with qualified data, and the fault log and event counters cross Gray-coded. What each reset alone does is given in the interface chapter.
 
 Test
@@ -108,19 +110,46 @@ Floorplan
 
 The block is a 4:1 strip between the core's load-store pipeline to the north and the L2 interface to the south. The core port pins are on the north edge, the L2 port pins on the south edge, and APB, clocks, resets and test on the west edge.
 
-Utilization counts standard cells and macros over the core. The core follows from the placed cell area with scan flops at 54%. The plan's estimate of 7,900 um2 of cells gave about 390 by 98 um. The placed trial netlist has 5,632 um2 of cells and 12,680 um2 of macros, so the core is 18,312 / 0.54 = 33,911 um2, which at 4:1 is 368.5 by 92.1 um (the flow adds 8% to the synthesized area for taps and repair). This leaves a north band of about 7 um over the data macros instead of 13, and the floorplan stops with an error below 6 um. The outline is set again from the placed scan netlist at RTL freeze. The data macros stand upright (R0 or MY, pins facing a channel) and flush with the south core edge, which leaves a north band of about 13 um for the request fan-out and the response bus. From west to east:
+Utilization counts standard cells and macros over the core. The core follows from the placed cell area with scan flops at 54% and 4:1. The plan's estimate of 7,900 um2 of cells gave about 390 by 98 um. The floorplan sizes the core from the synthesized cell area with scan flops, plus 8% for taps and repair, and the macros: (5,206 x 1.08 + 12,680) / 0.54 = 33,894 um2, which at 4:1 and on the row and track grid is 368.5 by 92.1 um. The placed scan netlist, with port buffers, has 5,729 um2 of cells and taps, which puts it at 54.26%. This leaves a north band of about 8 um over the data macros instead of 13, and the floorplan stops with an error below 6 um.
+
+The RTL is frozen with the outline below, which was set from the placed scan netlist. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+=======================  ==================================
+outline                  at RTL freeze
+=======================  ==================================
+die                      372.816 x 96.390 um (35,935.7 um2)
+core                     368.496 x 92.070 um (33,927.4 um2)
+aspect ratio             4.002 to 1
+utilization, placed      54.26%
+core margin              2.16 um on every side
+=======================  ==================================
+
+The data macros stand upright (R0 or MY, pins facing a channel) and flush with the south core edge, under the north band for the request fan-out and the response bus. From west to east:
 
 1. a band of about 20 um for APB, synchronizers, BIST control and the clock entry,
 2. way 0 as macros 0 and 1 facing one channel of about 22 um, then way 1 as macros 2 and 3 the same way, backs together,
-3. the centre, with the four tag macros stacked in one column facing the control logic, the request registers and response queue under the core port pins, and the miss entries, writeback buffer and L2 registers above the L2 pins,
+3. the centre, with the four tag macros stacked in one column at its east end (4 um from way 3's macro, R0, pins facing west to the control logic, 0.96 um apart because each macro's last pin lies on its top edge), the request registers and response queue under the core port pins, and the miss entries, writeback buffer and L2 registers above the L2 pins,
 4. ways 2 and 3 as mirror images of ways 0 and 1.
 
-Each channel selects its way's half by address bit 5, so four 128-bit buses reach the centre, where the hit selects one. The 128 multiplexers of each way are the cells that load the read data of both of its data macros, and they are held in an exclusive fence, a 6 um strip down the middle of the way's channel, because the placer otherwise draws them into the centre and all eight macro outputs cross to it. Horizontal buses cross the macros on M6, since M1 to M4 are blocked there. Signals route on M1 to M7.
+Each channel selects its way's half by address bit 5, so four 128-bit buses reach the centre, where the hit selects one. The 128 multiplexers of each way are the cells that load the read data of both of its data macros, and they are held in an exclusive fence, a 6 um strip down the middle of the way's channel, because the placer otherwise draws them into the centre and all eight macro outputs cross to it. Horizontal buses cross the macros on M6, since M1 to M4 are blocked there. Signals route on M1 to M7. The tag column stands at the east end of the centre rather than in its middle, because a column in the middle splits the control logic in two and every net between the halves then crosses it on M6 (62 overflowing gcell edges at global route against 5).
 
 Power
 -----
 
-M1 and M2 follow the rows, M5 to M7 carry straps, and an M8 and M9 mesh is fed from VDD and VSS bumps at the package's 50 um pitch. The static drop must stay within 3% of the supply per rail at 1.25 times the virus power, which is 2.4% at the virus power because the drop is linear in current, and within 2% at 1.25 times (1.6% at the virus power) at every clock buffer and clock gate. The power virus is the testbench's ``workload`` run. It counts 3.2 mW per data macro and 1.2 mW per tag macro, which are estimates.
+M1 and M2 follow the rows, M5 to M7 carry straps, and an M8 and M9 mesh is fed from VDD and VSS bumps at the package's 50 um pitch. The bumps stand in two staggered rows, VDD at y = 23.06 um from x = 39.66 um and VSS at y = 73.06 um from x = 14.66 um, every 50 um along each row. Each bump's pad feeds its M9 strap over about 16 um.
+
+=======  ==========  ===========  =================  ====================================
+layer    direction   width (um)   pitch a rail (um)  connects
+=======  ==========  ===========  =================  ====================================
+M1, M2   rows        0.018        0.54               cell rails
+M5       vertical    0.12         5.4                rails, and the macros' M4 pins
+M6       horizontal  0.288        10.8               M5 and M7
+M7       vertical    0.544        10.8               M6 and M8
+M8       horizontal  1.6          10                 M7 and M9
+M9       vertical    1.6          10                 M8 and the bumps
+=======  ==========  ===========  =================  ====================================
+
+M8 and M9 have about 0.4 ohm a square and no strap may be wider than 2 um, so each rail has a strap every 10 um on both layers, with the two rails 5 um apart and every bump on a strap of its own net. With one strap a rail at the bump pitch the drop was 15% on VDD and 31% on VSS. The static drop must stay within 3% of the supply per rail at 1.25 times the virus power, which is 2.4% at the virus power because the drop is linear in current, and within 2% at 1.25 times (1.6% at the virus power) at every clock buffer and clock gate. The power virus is the testbench's ``workload`` run. It counts 3.2 mW per data macro and 1.2 mW per tag macro, which are estimates.
 
 Timing budget
 -------------
