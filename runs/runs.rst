@@ -97,3 +97,29 @@ Each row is one run of the flow. Slack is setup at the slow corner (SS, 0.63 V, 
      - 40,706
      - 368.5 x 92.1
      - 54.09%
+   * - tag-east
+     - ``MISS_ENTRIES = 4``, tag column at the east end of the centre
+     - global route
+     - +43.1 SS, +254.1 FF
+     - 0
+     - +43.1
+     - +28.2 SS, +7.6 FF
+     - 5 edges
+     - not run
+     - 32,088
+     - 40,706
+     - 368.5 x 92.1
+     - 54.09%
+   * - first-route
+     - frozen RTL, flow SDC with ``scan_en`` free, tag macros 0.96 um apart
+     - GDS and full sign-off (FAIL: ir, shift hold, port buffers, record)
+     - +48.1 SS, +262.4 FF (sign-off, func)
+     - 0
+     - +48.1
+     - +9.3 FF func, -64.6 SS shift (57 endpoints)
+     - 15 edges at global route
+     - 0 router, 0 sign-off
+     - 32,076
+     - 41,347
+     - 368.5 x 92.1
+     - 55.73% routed
