@@ -117,3 +117,24 @@ sources.VSS = [["M9", 14.66, 67.06], ["M9", 14.66, 73.06], ["M9", 14.66, 79.06],
                ["M9", 214.66, 67.06], ["M9", 214.66, 73.06], ["M9", 214.66, 79.06], ["M9", 264.66, 67.06],
                ["M9", 264.66, 73.06], ["M9", 264.66, 79.06], ["M9", 314.66, 67.06], ["M9", 314.66, 73.06],
                ["M9", 314.66, 79.06], ["M9", 364.66, 67.06], ["M9", 364.66, 73.06], ["M9", 364.66, 79.06]]
+
+# outline at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 372.81
+max = 372.82
+
+[[goal]]
+figure = "die_height_um"
+min = 96.38
+max = 96.40
+
+[[goal]]
+figure = "core_width_um"
+min = 368.49
+max = 368.50
+
+[[goal]]
+figure = "core_height_um"
+min = 92.06
+max = 92.08
