@@ -60,11 +60,12 @@ PIN_SIDES        = top:core_* bottom:l2_* left:apb_* left:clk left:pclk left:rst
                    left:test_mode left:scan_*
 
 # power grid
-# The bumps stand at the package's 50 um pitch, VDD in a row at y = 23.06 um from
-# x = 39.66 um and VSS in a row at y = 73.06 um from x = 14.66 um. The mesh's straps
-# repeat every 10 um from 4.66 um (VSS, then VDD 5 um on), so each bump is on a strap.
-MESH_PITCH  = 10
-MESH_WIDTH  = 1.6
+# The bumps stand at the package's 50 um pitch in two staggered rows, VDD and VSS
+# alternating along each (scripts/bump_sources.py). The M8 and M9 straps alternate
+# VSS and VDD every 2.5 um from 4.66 um, so several straps of a bump's net lie
+# under its pad.
+MESH_PITCH  = 5
+MESH_WIDTH  = 1.4
 MESH_OFFSET = 2.5
 
 # scan

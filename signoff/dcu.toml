@@ -102,21 +102,38 @@ reason = "configuration and command words are held until a synchronized toggle t
 [power]
 workload = "test=workload"
 
-# Bumps keep the package's 50 um pitch in two staggered rows, VDD at y = 23.06 um
-# and VSS at y = 73.06 um, each centred on an M9 strap of its own net. A bump's pad
-# feeds its strap over about 16 um, given here as three points 6 um apart.
-sources.VDD = [["M9", 39.66, 17.06], ["M9", 39.66, 23.06], ["M9", 39.66, 29.06], ["M9", 89.66, 17.06],
-               ["M9", 89.66, 23.06], ["M9", 89.66, 29.06], ["M9", 139.66, 17.06], ["M9", 139.66, 23.06],
-               ["M9", 139.66, 29.06], ["M9", 189.66, 17.06], ["M9", 189.66, 23.06], ["M9", 189.66, 29.06],
-               ["M9", 239.66, 17.06], ["M9", 239.66, 23.06], ["M9", 239.66, 29.06], ["M9", 289.66, 17.06],
-               ["M9", 289.66, 23.06], ["M9", 289.66, 29.06], ["M9", 339.66, 17.06], ["M9", 339.66, 23.06],
-               ["M9", 339.66, 29.06]]
-sources.VSS = [["M9", 14.66, 67.06], ["M9", 14.66, 73.06], ["M9", 14.66, 79.06], ["M9", 64.66, 67.06],
-               ["M9", 64.66, 73.06], ["M9", 64.66, 79.06], ["M9", 114.66, 67.06], ["M9", 114.66, 73.06],
-               ["M9", 114.66, 79.06], ["M9", 164.66, 67.06], ["M9", 164.66, 73.06], ["M9", 164.66, 79.06],
-               ["M9", 214.66, 67.06], ["M9", 214.66, 73.06], ["M9", 214.66, 79.06], ["M9", 264.66, 67.06],
-               ["M9", 264.66, 73.06], ["M9", 264.66, 79.06], ["M9", 314.66, 67.06], ["M9", 314.66, 73.06],
-               ["M9", 314.66, 79.06], ["M9", 364.66, 67.06], ["M9", 364.66, 73.06], ["M9", 364.66, 79.06]]
+# Bumps keep the package's 50 um pitch in two staggered rows at y = 23.06 and
+# 73.06 um, VDD and VSS alternating along each. A bump's pad feeds the straps of its
+# net within 7 um of its centre, each given as three points 6 um apart. Written by
+# scripts/bump_sources.py.
+sources.VDD = [["M9", 62.16, 17.06], ["M9", 62.16, 23.06], ["M9", 62.16, 29.06], ["M9", 67.16, 17.06],
+               ["M9", 67.16, 23.06], ["M9", 67.16, 29.06], ["M9", 162.16, 17.06], ["M9", 162.16, 23.06],
+               ["M9", 162.16, 29.06], ["M9", 167.16, 17.06], ["M9", 167.16, 23.06], ["M9", 167.16, 29.06],
+               ["M9", 262.16, 17.06], ["M9", 262.16, 23.06], ["M9", 262.16, 29.06], ["M9", 267.16, 17.06],
+               ["M9", 267.16, 23.06], ["M9", 267.16, 29.06], ["M9", 362.16, 17.06], ["M9", 362.16, 23.06],
+               ["M9", 362.16, 29.06], ["M9", 367.16, 17.06], ["M9", 367.16, 23.06], ["M9", 367.16, 29.06],
+               ["M9", 37.16, 67.06], ["M9", 37.16, 73.06], ["M9", 37.16, 79.06], ["M9", 42.16, 67.06],
+               ["M9", 42.16, 73.06], ["M9", 42.16, 79.06], ["M9", 137.16, 67.06], ["M9", 137.16, 73.06],
+               ["M9", 137.16, 79.06], ["M9", 142.16, 67.06], ["M9", 142.16, 73.06], ["M9", 142.16, 79.06],
+               ["M9", 237.16, 67.06], ["M9", 237.16, 73.06], ["M9", 237.16, 79.06], ["M9", 242.16, 67.06],
+               ["M9", 242.16, 73.06], ["M9", 242.16, 79.06], ["M9", 337.16, 67.06], ["M9", 337.16, 73.06],
+               ["M9", 337.16, 79.06], ["M9", 342.16, 67.06], ["M9", 342.16, 73.06], ["M9", 342.16, 79.06]]
+sources.VSS = [["M9", 9.66, 17.06], ["M9", 9.66, 23.06], ["M9", 9.66, 29.06], ["M9", 14.66, 17.06],
+               ["M9", 14.66, 23.06], ["M9", 14.66, 29.06], ["M9", 19.66, 17.06], ["M9", 19.66, 23.06],
+               ["M9", 19.66, 29.06], ["M9", 109.66, 17.06], ["M9", 109.66, 23.06], ["M9", 109.66, 29.06],
+               ["M9", 114.66, 17.06], ["M9", 114.66, 23.06], ["M9", 114.66, 29.06], ["M9", 119.66, 17.06],
+               ["M9", 119.66, 23.06], ["M9", 119.66, 29.06], ["M9", 209.66, 17.06], ["M9", 209.66, 23.06],
+               ["M9", 209.66, 29.06], ["M9", 214.66, 17.06], ["M9", 214.66, 23.06], ["M9", 214.66, 29.06],
+               ["M9", 219.66, 17.06], ["M9", 219.66, 23.06], ["M9", 219.66, 29.06], ["M9", 309.66, 17.06],
+               ["M9", 309.66, 23.06], ["M9", 309.66, 29.06], ["M9", 314.66, 17.06], ["M9", 314.66, 23.06],
+               ["M9", 314.66, 29.06], ["M9", 319.66, 17.06], ["M9", 319.66, 23.06], ["M9", 319.66, 29.06],
+               ["M9", 84.66, 67.06], ["M9", 84.66, 73.06], ["M9", 84.66, 79.06], ["M9", 89.66, 67.06],
+               ["M9", 89.66, 73.06], ["M9", 89.66, 79.06], ["M9", 94.66, 67.06], ["M9", 94.66, 73.06],
+               ["M9", 94.66, 79.06], ["M9", 184.66, 67.06], ["M9", 184.66, 73.06], ["M9", 184.66, 79.06],
+               ["M9", 189.66, 67.06], ["M9", 189.66, 73.06], ["M9", 189.66, 79.06], ["M9", 194.66, 67.06],
+               ["M9", 194.66, 73.06], ["M9", 194.66, 79.06], ["M9", 284.66, 67.06], ["M9", 284.66, 73.06],
+               ["M9", 284.66, 79.06], ["M9", 289.66, 67.06], ["M9", 289.66, 73.06], ["M9", 289.66, 79.06],
+               ["M9", 294.66, 67.06], ["M9", 294.66, 73.06], ["M9", 294.66, 79.06]]
 
 # outline at RTL freeze
 [[goal]]

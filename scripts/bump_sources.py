@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+import sys
+
+# bump map: two staggered rows at the package's 50 um pitch, nets alternating along each row
+PITCH = 50.0
+ROWS = [(23.06, 14.66, ["VSS", "VDD"]), (73.06, 39.66, ["VDD", "VSS"])]
+DIE_WIDTH = 372.816
+
+# M9 straps: VSS every MESH_PITCH from MESH_FIRST, VDD half a pitch on
+MESH_PITCH = 5.0
+MESH_FIRST = 4.66
+PAD_REACH = 7.0
+PAD_POINTS = (-6.0, 0.0, 6.0)
+
+
+def straps(net):
+    first = MESH_FIRST if net == "VSS" else MESH_FIRST + MESH_PITCH / 2
+    x = first
+    while x < DIE_WIDTH:
+        yield x
+        x += MESH_PITCH
+
+
+def main():
+    sources = {"VDD": [], "VSS": []}
+    for y, start, nets in ROWS:
+        column = 0
+        x = start
+        while x < DIE_WIDTH:
+            net = nets[column % 2]
+            under = [strap for strap in straps(net) if abs(strap - x) <= PAD_REACH]
+            if not under:
+                sys.exit(f"bump_sources: no {net} strap under the bump at {x:.2f}, {y:.2f}")
+            for strap in under:
+                for dy in PAD_POINTS:
+                    sources[net].append(f'["M9", {strap:.2f}, {y + dy:.2f}]')
+            column += 1
+            x += PITCH
+    for net in ("VDD", "VSS"):
+        rows = [", ".join(sources[net][i:i + 4]) for i in range(0, len(sources[net]), 4)]
+        print(f"sources.{net} = [" + ",\n               ".join(rows) + "]")
+
+
+main()
