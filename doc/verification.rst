@@ -170,6 +170,39 @@ Running
 
 The bench also runs in the four-state simulator with the same files and plusargs.
 
+Checks on the layout
+--------------------
+
+These scripts cover the targets of the specification that the sign-off command does not measure. Each fails on a missing or unreadable input, and each has a bad case that ``make own-checks-bad`` or ``make scan-sim-bad`` must see fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - script
+     - what it checks
+     - limit
+   * - ``tests/scan/run.sh``
+     - traces each of the eight chains from ``scan_out`` back to ``scan_in`` in a netlist, then shifts zeros, ones and a random pattern through every chain in the four-state simulator with ``scan_en`` and ``test_mode`` at 1, checking length and polarity
+     - every chain
+   * - ``tests/reset/run.sh``
+     - no control output is unknown after reset, in four states
+     - every output
+   * - ``scripts/check_skew.tcl``
+     - spread of clk's arrival over its flops on the extracted wires, one corner a session
+     - 80 ps at SS and FF
+   * - ``scripts/check_cells.tcl``
+     - SLVT share of the standard cells (fill and taps left out), and chain lengths traced in the final layout
+     - 32%, and 5%
+   * - ``scripts/check_clock_ir.py``
+     - static drop at every clock buffer and clock gate of clk and pclk, from sign-off's per-pin voltages, scaled to 1.25 times the virus power
+     - 2%
+   * - ``scripts/check_floorplan.tcl``
+     - utilization, aspect ratio, macro placement and orientation, halos, pin sides, chains and routing layers of the placed design
+     - as the floorplan section
+
+``make scan-placed`` and ``make own-checks-bad`` run in CI. ``make signoff`` runs the scan simulation on the final netlist and the three layout checks after the sign-off command.
+
 What is not checked
 -------------------
 
@@ -182,5 +215,5 @@ What is not checked
 - The exact cycle at which a configuration update is applied. Requests in flight across an update accept both outcomes.
 - The order of fault log entries between threads.
 - A macro fault that memory BIST must find, which needs a faulty macro model.
-- Scan shift, ``test_mode`` and the clock gates' test enables. No script covers them yet.
+- Capture through the scan flops, ``test_mode`` in functional operation and the clock gates' test enables. The scan shift simulation below covers shifting only.
 - The directed cases T1 to T14 from the protocol models were not matched one by one to bench runs. Their findings are covered by the design-review cases of the hazards, misses, snoops and retire runs, but that was not checked case by case.

@@ -123,3 +123,16 @@ Each row is one run of the flow. Slack is setup at the slow corner (SS, 0.63 V, 
      - 41,347
      - 368.5 x 92.1
      - 55.73% routed
+   * - second-route
+     - frozen RTL, port buffers, pclk delayed to clk, M8 and M9 every 10 um
+     - GDS and full sign-off (FAIL: ir 5.19%)
+     - +45.4 SS (sign-off, func)
+     - 0
+     - +45.4
+     - +9.6 FF func, +4.8 FF shift
+     - 5 edges at global route
+     - 0 router, 0 sign-off
+     - 32,076
+     - 40,444
+     - 368.5 x 92.1
+     - 55.54% routed
