@@ -26,18 +26,18 @@ Data is little-endian. Word ``2c`` of chunk ``c`` is carried on bits 63:0 of a 1
 Clocks, resets and test
 -----------------------
 
-============  =====  ===============================================================
-port          dir    description
-============  =====  ===============================================================
-clk           in     cache clock, 850 MHz (1.176 ns)
-rst_n         in     clk-domain reset, active low, at least 2 clk cycles wide
-pclk          in     APB clock, 100 MHz, asynchronous to clk
-presetn       in     pclk-domain reset, active low, at least 2 pclk cycles wide
-test_mode     in     1 in scan modes: reset synchronizers bypassed, clock gates open
-scan_en       in     scan shift enable
-scan_in[7:0]  in     scan chain inputs
-scan_out[7:0] out    scan chain outputs (driven only after chain stitching)
-============  =====  ===============================================================
+=============  =====  ===============================================================
+port           dir    description
+=============  =====  ===============================================================
+clk            in     cache clock, 850 MHz (1.176 ns)
+rst_n          in     clk-domain reset, active low, at least 2 clk cycles wide
+pclk           in     APB clock, 100 MHz, asynchronous to clk
+presetn        in     pclk-domain reset, active low, at least 2 pclk cycles wide
+test_mode      in     1 in scan modes: reset synchronizers bypassed, clock gates open
+scan_en        in     scan shift enable
+scan_in[7:0]   in     scan chain inputs
+scan_out[7:0]  out    scan chain outputs (driven only after chain stitching)
+=============  =====  ===============================================================
 
 Both resets are sampled by two-flop synchronizers and act synchronously. ``test_mode`` and ``scan_en`` must be 0 in functional operation.
 
@@ -61,14 +61,14 @@ core_req_wdata           64     store data, in the low bytes for sizes under 8
 core_req_wtag            1      tag bit of the stored capability
 =======================  =====  ==================================================
 
-=====  ===============  ===============================================================
-op     name             action
-=====  ===============  ===============================================================
-0      load             reads ``size`` bytes, zero-extended; ``core_resp_tag`` is 0
-1      store            writes ``size`` bytes and clears the word's capability tag bit
-2      capability load  reads the 8-byte word and its tag bit; ``size`` is ignored
-3      capability store writes the 8-byte word and its tag bit; ``size`` is ignored
-=====  ===============  ===============================================================
+=====  =================  ===============================================================
+op     name               action
+=====  =================  ===============================================================
+0      load               reads ``size`` bytes, zero-extended; ``core_resp_tag`` is 0
+1      store              writes ``size`` bytes and clears the word's capability tag bit
+2      capability load    reads the 8-byte word and its tag bit; ``size`` is ignored
+3      capability store   writes the 8-byte word and its tag bit; ``size`` is ignored
+=====  =================  ===============================================================
 
 =====  =============  ============================================================
 bit    name           meaning
