@@ -1,6 +1,8 @@
 Runs
 ====
 
+``runs/signoff.csv`` holds the main figures of the last full sign-off run, as written by ``signoff run signoff/dcu.toml --record``, and later runs are compared with it.
+
 Each row is one run of the flow. Slack is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates, the clk setup uncertainty and ideal clocks, unless the row says otherwise. Cell counts are from synthesis and from the placed database (with taps, scan flops and repair buffers). Figures that rest on the macros' typical-only timing are estimates.
 
 .. list-table::
@@ -134,5 +136,18 @@ Each row is one run of the flow. Slack is setup at the slow corner (SS, 0.63 V, 
      - 0 router, 0 sign-off
      - 32,076
      - 40,444
+     - 368.5 x 92.1
+     - 55.54% routed
+   * - third-route
+     - frozen RTL, M8 and M9 every 5 um, bumps alternating
+     - GDS and full sign-off (PASS)
+     - +39.9 SS (sign-off, func)
+     - 0
+     - +39.9
+     - +9.1 FF func, +7.6 FF shift
+     - 7 edges at global route
+     - 0 router, 0 sign-off
+     - 32,076
+     - 40,439
      - 368.5 x 92.1
      - 55.54% routed

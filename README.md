@@ -2,33 +2,36 @@
 
 Melun-DCU is the 32 KB level-one data cache of one core of a capability-tagged multithreaded server processor. It is four-way set associative with 64-byte lines, virtually indexed and virtually tagged with an 8-bit address-space ID, write-back, and checks every access against the bounds and permissions of its capability in line with the tag lookup. Capability tag bits travel with their words through the arrays, the fills and the writebacks. The block is implemented flat in ASAP7 at 850 MHz with twelve SRAM macros.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
-The picture shows the placed trial netlist (run `fence-6`), north up: data macros upright on the south edge with each way's half-select cells fenced in its channel (dark strips), the tag column in the centre, standard cells grey. It is made by `make layout-image IMAGE_WIDTH=1600` and reduced to 1000 pixels.
+The picture shows the routed layout with fill (run `third-route`), north up: the eight data macros upright on the south edge, each way's pair facing its channel with the half-select cells fenced down the middle (lighter strips), the four tag macros stacked at the east end of the centre, and the control logic in the centre. It is made by `make layout-image IMAGE_DEF=build/flow/final.def IMAGE_WIDTH=1600` and reduced to 1000 pixels.
 
-The design is at its trial netlist: the whole RTL at full size, placed at 850 MHz with scan, not yet routed and not signed off. The figures below come from commit 01a252d (run `fence-6` in `runs/runs.rst` for the layout, the bench in the four-state simulator and the sign-off function checks). Figures resting on the macros' typical-only timing are estimates.
+The RTL is frozen (see the floorplan section of the specification), and the layout of commit 13b1c7d passed the full sign-off run: `signoff run signoff/dcu.toml` gave SIGNOFF PASS with 28 checks passing, and the project's own checks passed on the same layout. The figures below come from that run (`third-route` in `runs/runs.rst`, recorded in `runs/third_route.rst`). Figures resting on the macros' typical-only timing and power are estimates.
 
 | target | requirement | measured | state |
 |---|---|---|---|
-| setup at SS, clk 850 MHz | slack >= 0 | +65.6 ps at placement with ideal clocks, +42.1 ps at global route | open until routed and signed off |
-| hold at SS and FF | slack >= 0 | +25.9 ps SS, +8.5 ps FF at global route | open until routed and signed off |
-| load hits | 1000 per 1000 cycles | 1000 | met in the bench |
-| store hits | 500 per 1000 cycles | 500 | met in the bench |
-| load hit latency | at most 5 cycles | 4 | met in the bench |
-| hit under miss, 4 entries | reported | 837 load hits per 1000 cycles | measured |
-| port budgets | core in 645 ps, out 590 ps, L2 470 ps, APB 4 ns | constrained, checked by the early sign-off run only | open until the clock tree |
-| clock skew on clk | at most 80 ps | 32.2 ps SS, 26.0 ps FF over the flops at global route, by the flow's own report | open until measured on the routed design |
-| SLVT share | at most 32% of instances | 1.7% at placement | met at placement |
-| utilization | 54% | 54.09% on a 368.5 x 92.1 um core | met at placement |
-| scan | 8 chains within 5% | 928 to 929 flops, two lockup latches | met at placement |
-| global routing | no overflow | 62 overflowing edges, mostly M6 over the tag column | open |
-| static IR drop | 3% at 1.25 times virus power | not run | open |
-| size | about 48,000 cells | 32,088 at synthesis, 40,706 placed | below the estimate, see `runs/miss_entries.rst` |
-| equivalence | placed netlist equal to the RTL | proved | met |
-| gate-level bench | every run, BIST included, on the netlists | 24 of 24 on the synthesized and placed netlists | met at placement, open on the final netlist |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | met |
+| setup at SS, clk 850 MHz | slack >= 0 in func, bist, shift | +39.9 ps (func, bist), estimate: the worst path starts at a tag macro | met |
+| hold at SS and FF | slack >= 0 in every mode | +26.2 ps SS, +9.1 ps FF (func), +7.6 ps FF (shift) | met |
+| port budgets | core in 645 ps, out 590 ps, L2 470 ps, APB 4 ns | held by sign-off's sdc, slack and clocks checks | met |
+| clock skew on clk | at most 80 ps | 28.0 ps SS, 26.2 ps FF over 7,055 flops (own check); 26.4 ps by sign-off | met |
+| static IR drop | 3% per rail at 1.25 times virus power (2.4% at the virus) | 1.42% VDD, 1.72% VSS at the virus power, estimate | met |
+| IR drop at clock buffers and gates | 2% at 1.25 times virus power | 1.58% (own check on sign-off's per-pin voltages), estimate | met |
+| SLVT share | at most 32% of instances | 1.3% | met |
+| utilization | 54% at RTL freeze | 54.26% placed (55.54% routed) on a 368.496 x 92.070 um core, die 372.816 x 96.390 um | met |
+| scan | 8 chains within 5% | 928 to 929 flops, 3 lockup latches; shift simulation passes all 8 chains on the final netlist | met |
+| load hits | 1000 per 1000 cycles | 1000 | met |
+| store hits | 500 per 1000 cycles | 500 | met |
+| load hit latency | at most 5 cycles | 4 | met |
+| hit under miss, 4 entries | reported | 836 load hits per 1000 cycles | measured |
+| memory BIST on the final netlist | passes in simulation | passes (sign-off gatesim, 24 of 24 runs) | met |
+| routing, DRC and LVS | no violation | 0 router violations; the kit's DRC deck, run by sign-off on 76 of the die's 380 windows, finds no class of marker beyond a stock block's; every pin and port on its net in the GDS (the kit has no LVS deck, so sign-off traces metal and vias to the cells' pins) | met |
+| equivalence | final netlist equal to the RTL | final netlist proved equal to the synthesized one; against the RTL, 7,227 of 7,427 register next states and 1,380 of 1,408 macro inputs proved, the rest without a difference in 64 random runs of 20,000 cycles; the placed netlist proved equal to the RTL by the equivalence checker | met |
+| size | about 48,000 cells | 32,076 at synthesis, 40,439 placed and routed | below the estimate, see `runs/miss_entries.rst` |
+| mutants | 85% of 30, 70% of 20 | 93.3%, 90.0% | met |
 | coverage | 90% of lines and branches | 98.8% of lines, 98.3% of branches | met |
-| sign-off | SIGNOFF PASS | not run in full | open |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | met |
+
+The static drop is computed at 69.8 mW, of which the macros take 59.7 mW, because sign-off adds the specification's 3.2 mW and 1.2 mW per macro to the power in the macros' Liberty files. With the specification's figures alone the drop would be lower. The kit has no antenna rules, so no antenna check applies.
 
 ## Layout of the repository
 
@@ -42,7 +45,7 @@ The design is at its trial netlist: the whole RTL at full size, placed at 850 MH
 | `constraints/` | SDC by mode (`func`, `shift`, `bist`) |
 | `flow/` | layout scripts by stage, driven by `flow/flow.mk` |
 | `scripts/` | the project's own checks of targets that sign-off does not measure |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configuration and the specification's limits (a pending list joins it while a check misses) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -53,4 +56,6 @@ The flow needs the machine's synthesis, layout, simulation and equivalence tools
 
 ## Use
 
-`make ci` is the test command, and `.ci/run` calls it. It runs the unit tests, every bench run, the bench at 2 and 6 miss entries, the four-state check that no control output is unknown after reset, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the equivalence check of the placed netlist against the RTL, `signoff run --early` on the placed DEF and the floorplan check. `make model` runs the protocol models and `make signoff` the full sign-off. Build outputs go to `build/`.
+`make ci` is the test command, and `.ci/run` calls it. It runs the unit tests, every bench run, the bench at 2 and 6 miss entries, the four-state check that no control output is unknown after reset, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the equivalence check of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan check, the scan shift simulation of the placed netlist, and the bad cases of the project's own checks.
+
+`make signoff` rebuilds everything from a clean checkout: synthesis, the layout to GDS (`make gds`, about 6 minutes on 8 threads), the hand-off views in `build/flow/views/` (`make views`: GDS, abstract LEF, netlist, SPEF, functional SDC and a Liberty model for each corner), then the full sign-off run (about 35 minutes on 8 jobs) and the project's own checks on the final layout. `make model` runs the protocol models. Build outputs go to `build/`.
