@@ -203,6 +203,91 @@ These scripts cover the targets of the specification that the sign-off command d
 
 ``make scan-placed`` and ``make own-checks-bad`` run in CI. ``make signoff`` runs the scan simulation on the final netlist and the three layout checks after the sign-off command.
 
+Protocol model cases
+--------------------
+
+The table matches the fourteen directed cases of the protocol models chapter to the runs that drive them. A case counts as covered only where the bench code builds that exact interleaving, not where random traffic may reach it. T10 and T14 are not covered, and ten cases are covered in part, so the protocol models remain the only check of those interleavings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 22 10 50
+
+   * - case
+     - run
+     - where in tb/
+     - verdict
+     - reason
+   * - T1
+     - hazards
+     - ``dcu_tb.sv:1026-1052``
+     - partly covered
+     - Thread 0 sends store and load pairs and capability store and load pairs to one chunk of an M line, and each load must see its own thread's store. The line is never in E, and threads 1 and 2 are queued at the same time, so the cycle spacing is not fixed.
+   * - T2
+     - hazards
+     - ``dcu_tb.sv:1026-1052``, ``1099-1118``
+     - partly covered
+     - Plain, byte and capability stores go to two words of one chunk while other threads store to the other chunk, and loads and the flushed image are compared. The three stores are not forced into consecutive cycles.
+   * - T3
+     - misses
+     - ``dcu_tb.sv:1257-1272``, ``1283-1290``
+     - partly covered
+     - The replay queue is filled by one thread's misses beside hits of the other three, and by twelve requests that wait for one fill. A lost or repeated response is caught, but the count at which ``core_req_ready`` falls is not checked.
+   * - T4
+     - hazards
+     - ``dcu_tb.sv:1054-1074``
+     - partly covered
+     - A store to an S line must send read unique, and loads of every word and a dirty snoop follow. The set holds no other line, so the victim choice never points at another valid way.
+   * - T5
+     - hazards
+     - ``dcu_tb.sv:1076-1097``, ``1120-1156``
+     - partly covered
+     - Victims are loaded during long fills, and lines in M, E and S take stores at full rate while another thread evicts them. The store is never timed so that its T falls in the cycle in which the load allocates its entry.
+   * - T6
+     - hazards, snoops
+     - ``dcu_tb.sv:1099-1118``, ``1517-1537``
+     - partly covered
+     - Snoops arrive at random gaps against stores at full rate, and a lost store is caught in the line and the final image. The snoop is not placed one to four cycles after a store to an E line.
+   * - T7
+     - hazards, throughput
+     - ``dcu_tb.sv:1158-1171``, ``2321-2329``
+     - partly covered
+     - Fills land in a set under a store stream, checked by the fill length and the L2 model's beat checks. Two store misses with the next fill behind the replayed store are not driven.
+   * - T8
+     - misses
+     - ``dcu_tb.sv:1283-1290``
+     - partly covered
+     - Requests accepted while older requests of their thread still replay are checked for thread order. The second load is not swept over each cycle of the fill.
+   * - T9
+     - retire
+     - ``dcu_tb.sv:1892-1955``
+     - partly covered
+     - A held load miss and a store queued behind it belong to the retired space, and every request of the space must answer before the command is done. The case in which the store is itself the held miss is not run.
+   * - T10
+     - none
+     - ``dcu_l2_model.sv:365-371`` (checks only)
+     - not covered
+     - No run snoops a line while its writeback request is held, so rule 2 is checked by the L2 model but never exercised.
+   * - T11
+     - misses, snoops
+     - ``dcu_tb.sv:1314-1334``, ``1450-1467``
+     - covered
+     - The writeback request of an M victim is held while every line of the set is loaded, and a load misses while a dirty snoop's burst is stalled. The L2 model fails a read sent before the last beat.
+   * - T12
+     - snoops
+     - ``dcu_tb.sv:1484-1515``
+     - covered
+     - The writeback request of a dirty victim is held for 50 cycles while an M line of another set is snooped, and a dirty response ahead of the victim's burst is caught in the compared lines.
+   * - T13
+     - hazards, snoops
+     - ``dcu_tb.sv:1099-1118``, ``1517-1537``
+     - partly covered
+     - The L2 model holds a snoop of a line being filled until the last beat and sends it in the next cycle, but the runs reach that state only through random snoop gaps, and not for every granted state.
+   * - T14
+     - none
+     - none
+     - not covered
+     - The L2 model has no second cache and takes writebacks within ``max_stall`` cycles whatever snoops it has sent.
+
 What is not checked
 -------------------
 
@@ -216,4 +301,4 @@ What is not checked
 - The order of fault log entries between threads.
 - A macro fault that memory BIST must find, which needs a faulty macro model.
 - Capture through the scan flops, ``test_mode`` in functional operation and the clock gates' test enables. The scan shift simulation below covers shifting only.
-- The directed cases T1 to T14 from the protocol models were not matched one by one to bench runs. Their findings are covered by the design-review cases of the hazards, misses, snoops and retire runs, but that was not checked case by case.
+- Protocol model cases T10 and T14, and the exact interleavings of the ten cases covered in part (see the table above).
