@@ -26,6 +26,8 @@ shift                +4433                    +26.2                    +7.6
 
 The worst setup path runs from a tag macro's read data to the M-stage error register, so it rests on the macros' typical-only timing and is an estimate. The tightest hold is in shift at FF, on the reset bridge's acknowledge into its synchronizer, which the pclk delay brought from -58 ps to +7.6 ps.
 
+``make signoff`` on a clean clone of commit 710b4c5 rebuilt the layout from synthesis to GDS, the hand-off views, the sign-off run and the own checks in 35 minutes. The DEF was byte for byte the one of this run, and the sign-off run gave SIGNOFF PASS with 29 checks passing, the record check among them (21 of 21 figures within its bounds of ``runs/signoff.csv``).
+
 The project's own checks on the same layout (``make own-checks scan-sim reset-x``) all passed:
 
 =============================================  ====================================  ==========

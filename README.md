@@ -6,7 +6,7 @@ Melun-DCU is the 32 KB level-one data cache of one core of a capability-tagged m
 
 The picture shows the routed layout with fill (run `third-route`), north up: the eight data macros upright on the south edge, each way's pair facing its channel with the half-select cells fenced down the middle (lighter strips), the four tag macros stacked at the east end of the centre, and the control logic in the centre. It is made by `make layout-image IMAGE_DEF=build/flow/final.def IMAGE_WIDTH=1600` and reduced to 1000 pixels.
 
-The RTL is frozen (see the floorplan section of the specification), and the layout of commit 13b1c7d passed the full sign-off run: `signoff run signoff/dcu.toml` gave SIGNOFF PASS with 28 checks passing, and the project's own checks passed on the same layout. The figures below come from that run (`third-route` in `runs/runs.rst`, recorded in `runs/third_route.rst`). Figures resting on the macros' typical-only timing and power are estimates.
+The RTL is frozen (see the floorplan section of the specification), and the layout of commit 13b1c7d passed the full sign-off run: `signoff run signoff/dcu.toml` gave SIGNOFF PASS with 28 checks passing, and the project's own checks passed on the same layout. The figures below come from that run (`third-route` in `runs/runs.rst`, recorded in `runs/third_route.rst`). `make signoff` on a clean clone of commit 710b4c5 rebuilt the identical DEF, gave SIGNOFF PASS again with 29 checks (the record check against `runs/signoff.csv` among them) and passed every own check, in 35 minutes. Figures resting on the macros' typical-only timing and power are estimates.
 
 | target | requirement | measured | state |
 |---|---|---|---|
