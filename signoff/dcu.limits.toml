@@ -80,3 +80,8 @@ min = 500
 [[goal]]
 figure = "bench_load_hit_latency_cycles"
 max = 5
+
+# outline at RTL freeze: 54% utilization of the placed scan netlist, 4:1
+[[goal]]
+figure = "die_area_um2"
+max = 35936
