@@ -69,7 +69,9 @@
       "tb/dcu_apb_master.sv",
       "tb/dcu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -2483,13 +2483,16 @@ module dcu_tb;
     finish_test();
   endtask
 
+  // directed sequences of the protocol models' cases
+  `include "dcu_directed.svh"
+
   function automatic bit known_test(string name);
     case (name)
       "smoke", "random", "tagrules", "hazards", "misses", "snoops", "resets", "retire", "ecc", "bist",
       "throughput", "workload":
         return 1;
       default:
-        return 0;
+        return directed_test(name);
     endcase
   endfunction
 
@@ -2598,6 +2601,14 @@ module dcu_tb;
     #1;
     if (test_name == "workload") begin
       test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (directed_test(test_name)) begin
+      run_directed(test_name);
       finish_run();
     end
   end

@@ -1,0 +1,6 @@
+  function automatic bit directed_test(string name);
+    return 0;
+  endfunction
+
+  task automatic run_directed(string name);
+  endtask
