@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/timing.tcl
+source flow/scan.tcl
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
@@ -79,6 +80,9 @@ foreach entry $macro_clocks {
   puts "cts: [$inst getName] clocked from [$branch getName], the input of [$nearest getName]"
 }
 detailed_placement
+
+# chains along the clock leaves
+scan_restitch
 
 # port budgets against the built tree
 estimate_parasitics -placement

@@ -92,12 +92,14 @@ SELECT_FENCE_WIDTH = 6
 
 # clock tree
 # The skew aim leaves 20 ps of the 80 ps limit on clk for routing. Hold repair keeps
-# 10 ps in hand at both corners for the step from estimated to extracted wires.
+# 20 ps in hand at both corners. The chains are reordered along the clock leaves first
+# (flow/scan.tcl), which needs fewer hold buffers at 20 ps than the stitch by place
+# alone did at 10.
 CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 CTS_BUFFERS     = BUFx12f_ASAP7_75t_L
 CTS_MAX_SKEW    = 60
 MACRO_CLOCK_PIN = clk
-HOLD_MARGIN     = 10
+HOLD_MARGIN     = 20
 
 # pclk's tree is delayed to the insertion of clk's for shift, where the two are in phase
 BALANCED_CLOCK          = clk
@@ -150,7 +152,7 @@ floorplan_inputs = $(NETLIST) $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/pin
 pdn_inputs       = $(FLOW_DIR)/floorplan.odb $(SDC_FILES) flow/setup.tcl flow/pdn.tcl
 gplace_inputs    = $(FLOW_DIR)/pdn.odb $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/fence.tcl flow/gplace.tcl
 place_inputs     = $(FLOW_DIR)/gplace.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl
-cts_inputs       = $(FLOW_DIR)/place.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/cts.tcl
+cts_inputs       = $(FLOW_DIR)/place.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/scan.tcl flow/cts.tcl
 groute_inputs    = $(FLOW_DIR)/cts.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/groute.tcl
 route_inputs     = $(FLOW_DIR)/groute.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/route.tcl
 

@@ -245,3 +245,178 @@ proc scan_stitch {} {
   close $report
   puts "scan: $total flops in $chains chains of $shortest to $longest"
 }
+
+# net behind a port's input buffers
+proc past_buffers {net} {
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
+# whether a net reaches a port through repeaters
+proc reaches_port {net port {depth 0}} {
+  if {[$port getNet] eq $net} {
+    return 1
+  }
+  if {$depth >= 8} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [repeater $inst]} {
+      if {[reaches_port [[$inst findITerm Y] getNet] $port [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Repair may have put buffers or pairs of inverters into a scan connection.
+proc repeater {inst} {
+  expr {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]}
+}
+
+# next flop or lockup latch on a scan net, behind any repeaters
+proc chain_successor {net {depth 0}} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$pin eq "SI"} {
+      return [list flop $inst]
+    } elseif {$pin eq "D" && $master eq $::env(LOCKUP_CELL)} {
+      return [list latch $inst]
+    } elseif {[repeater $inst]} {
+      lappend buffers $inst
+    }
+  }
+  if {$depth >= 8} {
+    return ""
+  }
+  foreach inst $buffers {
+    set next [chain_successor [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    if {$next ne ""} {
+      return $next
+    }
+  }
+  return ""
+}
+
+# repeaters left driving nothing
+proc remove_idle_repeaters {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![repeater $inst]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+# Once the clock tree is built, each domain's run of a chain is reordered so that
+# flops on one clock leaf follow each other. A shift path inside a leaf then has no
+# skew to cover, and hold repair is needed only where the chain moves to another leaf.
+# Leaves keep the order in which the chain first reaches them, and the last flop of
+# a run stays last, so lockup latches, scan outputs and lengths are unchanged.
+proc scan_restitch {} {
+  set block [ord::get_db_block]
+  set moves 0
+  set transitions_before 0
+  set transitions_after 0
+  for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set net [past_buffers [port_net "$::env(SCAN_IN)\[$chain\]"]]
+    set runs {}
+    set run {}
+    set heads {}
+    set head $net
+    while {1} {
+      set next [chain_successor $net]
+      if {$next eq ""} {
+        break
+      }
+      lassign $next kind inst
+      if {$kind eq "latch"} {
+        lappend runs $run
+        lappend heads $head
+        set run {}
+        set net [[$inst findITerm Q] getNet]
+        set head $net
+      } else {
+        lappend run $inst
+        set net [[$inst findITerm QN] getNet]
+      }
+    }
+    lappend runs $run
+    lappend heads $head
+    if {![reaches_port $net [$block findBTerm "$::env(SCAN_OUT)\[$chain\]"]]} {
+      error "scan: chain $chain does not end on its scan output"
+    }
+
+    foreach run $runs head $heads {
+      set leaves {}
+      set previous ""
+      foreach inst [lrange $run 0 end-1] {
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$leaf ne $previous} {
+          incr transitions_before
+        }
+        set previous $leaf
+        dict lappend leaves [$leaf getName] $inst
+      }
+      set order [concat {*}[dict values $leaves] [list [lindex $run end]]]
+      set source $head
+      set previous ""
+      foreach inst $order old $run {
+        if {$inst ne $old} {
+          incr moves
+        }
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne $source} {
+          $si disconnect
+          $si connect $source
+        }
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$leaf ne $previous} {
+          incr transitions_after
+        }
+        set previous $leaf
+        set source [[$inst findITerm QN] getNet]
+      }
+    }
+  }
+  set removed [remove_idle_repeaters]
+  puts "scan: $moves flops moved in their chains, leaf changes along the chains $transitions_before before and $transitions_after after, $removed idle repeaters removed"
+}
