@@ -239,6 +239,39 @@ check-floorplan-bad:
 	done
 	@echo "check_floorplan failed the bad floorplan on: $(bad_floorplan_items)"
 
+# the same targets on the routed layout, whose signal nets must have wires
+.PHONY: check-floorplan-final check-floorplan-routed-bad
+FINAL_CHECK_LOG = $(REPORT_DIR)/check_floorplan_final.log
+check-floorplan-final: $(FLOW_DIR)/final.odb
+	@mkdir -p $(REPORT_DIR)
+	@CHECK_DEF=$(FLOW_DIR)/final.def CHECK_ROUTED=1 timeout 900 openroad -exit -no_init -no_splash \
+	    scripts/check_floorplan.tcl > $(FINAL_CHECK_LOG) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|check_floorplan)' $(FINAL_CHECK_LOG); \
+	if [ $$status -ne 0 ] || ! grep -qx 'check_floorplan: 0 failed' $(FINAL_CHECK_LOG); then \
+	  echo "check_floorplan: the routed layout failed, see $(FINAL_CHECK_LOG)"; exit 1; \
+	fi
+
+# The routed case meets every floorplan target but two: one signal wire runs on M8,
+# and utilization fails because a case small enough to keep holds no logic.
+routed_bad_items = utilization signal_wires
+routed_bad_wire  = FAIL signal_wires: 1 of 18 routed nets above $(TARGET_TOP_SIGNAL_LAYER), net core_req_valid on M8
+check-floorplan-routed-bad:
+	@mkdir -p $(REPORT_DIR)
+	@if CHECK_DEF=tests/cases/floorplan_routed_bad.def CHECK_ROUTED=1 timeout 300 openroad -exit -no_init -no_splash \
+	    scripts/check_floorplan.tcl > $(REPORT_DIR)/check_floorplan_routed_bad.log 2>&1; then \
+	  echo "check_floorplan passed the routed bad case"; exit 1; \
+	fi
+	@grep -qx 'check_floorplan: $(words $(routed_bad_items)) failed' $(REPORT_DIR)/check_floorplan_routed_bad.log && \
+	  grep -qx '$(routed_bad_wire)' $(REPORT_DIR)/check_floorplan_routed_bad.log || \
+	  { grep -E '^(FAIL|check_floorplan)|Error' $(REPORT_DIR)/check_floorplan_routed_bad.log; \
+	    echo "check_floorplan did not fail the routed bad case on its M8 wire alone"; exit 1; }
+	@for item in $(routed_bad_items); do \
+	  grep -q "^FAIL $$item:" $(REPORT_DIR)/check_floorplan_routed_bad.log || \
+	    { echo "check_floorplan missed $$item in the routed bad case"; exit 1; }; \
+	done
+	@echo "check_floorplan failed the routed bad case on utilization and the M8 wire of core_req_valid, as it must"
+
+# The viewer draws no standard cells in a picture under about 1600 pixels across.
 IMAGE_DEF   ?= $(FLOW_DIR)/place.def
 IMAGE       ?= $(REPORT_DIR)/place.png
 IMAGE_WIDTH ?= 2400

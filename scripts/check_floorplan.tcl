@@ -113,12 +113,18 @@ if {[$core area] <= 0} {
 }
 
 # utilization over the core
+# Fill cells of a routed layout take no part in the utilization target.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
 set cells {}
+set fillers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    lappend fillers $inst
+    continue
+  }
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -133,7 +139,8 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target [setting TARGET_UTIL]
 set tolerance [setting TARGET_UTIL_TOLERANCE]
 result utilization [expr {abs($utilization - $target) <= $tolerance}] \
-  [format "%.2f%% of the core, target %s%% within %s points" $utilization $target $tolerance]
+  [format "%.2f%% of the core, target %s%% within %s points%s" $utilization $target $tolerance \
+    [expr {[llength $fillers] ? ", [llength $fillers] fill cells left out" : ""}]]
 
 set aspect [expr {double([$core dx]) / [$core dy]}]
 set target [setting TARGET_ASPECT]
@@ -214,17 +221,21 @@ foreach inst $macros {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
 set bad {}
-foreach inst $cells {
+foreach inst [concat $cells $fillers] {
   set box [$inst getBBox]
+  set left [$box xMin]
+  set right [$box xMax]
+  set bottom [$box yMin]
+  set top [$box yMax]
   foreach zone $zones {
     lassign $zone name x0 y0 x1 y1
-    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+    if {$left < $x1 && $right > $x0 && $bottom < $y1 && $top > $y0} {
       lappend bad "[$inst getName] in the halo of $name"
     }
   }
 }
 result keep_out [expr {[llength $bad] == 0}] \
-  [expr {[llength $bad] ? "[llength $bad] cells, [join [lrange $bad 0 4] ", "]" : "[llength $cells] cells clear of [setting MACRO_HALO] um halos"}]
+  [expr {[llength $bad] ? "[llength $bad] cells, [join [lrange $bad 0 4] ", "]" : "[llength $cells] cells and [llength $fillers] fill cells clear of [setting MACRO_HALO] um halos"}]
 
 # each port on the edge of its interface
 foreach rule [setting PIN_SIDES] {
@@ -368,14 +379,6 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {!$supply && [$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
-        lappend bad "net [$net getName] on [[$shape getTechLayer] getName]"
-        break
-      }
-    }
-  }
 }
 foreach name [list [setting POWER_NET] [setting GROUND_NET]] {
   set net [$block findNet $name]
@@ -397,6 +400,55 @@ foreach name [list [setting POWER_NET] [setting GROUND_NET]] {
 }
 result routing_layers [expr {[llength $bad] == 0}] \
   [expr {[llength $bad] ? [join [lrange $bad 0 4] ", "] : "signals [setting SIGNAL_LAYERS], clocks [setting CLOCK_LAYERS], supply mesh on [setting TARGET_SUPPLY_LAYERS]"}]
+
+# routed signal wires up to the top signal layer
+# The decoder gives the layer at the start of each path and after each via, which
+# covers every segment, so the rectangles and points between them are skipped.
+set decoder [odb::dbWireDecoder]
+set layer_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
+set bad {}
+set routed 0
+set levels {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed
+  set over {}
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode ni $layer_codes} {
+      continue
+    }
+    set layer [$decoder getLayer]
+    if {![info exists level_of($layer)]} {
+      set level_of($layer) [$layer getRoutingLevel]
+      set name_of($layer) [$layer getName]
+    }
+    set level $level_of($layer)
+    dict set levels $level $name_of($layer)
+    if {$level > $top_signal && $name_of($layer) ni $over} {
+      lappend over $name_of($layer)
+    }
+  }
+  if {[llength $over]} {
+    lappend bad "net [$net getName] on [join $over {, }]"
+  }
+}
+set need_routes [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1"}]
+if {$routed == 0} {
+  result signal_wires [expr {!$need_routes}] \
+    [expr {$need_routes ? "no signal net is routed in a layout that must be" : "no signal net routed yet"}]
+} else {
+  set used [lmap level [lsort -integer [dict keys $levels]] { dict get $levels $level }]
+  result signal_wires [expr {[llength $bad] == 0}] \
+    [expr {[llength $bad] ? "[llength $bad] of $routed routed nets above [setting TARGET_TOP_SIGNAL_LAYER], [join [lrange $bad 0 4] ", "]" : "$routed nets routed on [join $used { }]"}]
+}
 
 puts "check_floorplan: $failures failed"
 exit [expr {$failures > 0}]
