@@ -58,7 +58,7 @@ endef
 # runs in the real folder with the inputs one level down.
 eq_run = (cd "$$(realpath $(1))" && eqcheck --config job.yaml > run.log 2>&1)
 
-.PHONY: eqcheck eqcheck-bad
+.PHONY: eqcheck eqcheck-bad eqcheck-final eqcheck-final-bad
 eqcheck: $(EQ_LAYOUT)
 	$(call eqcheck_prepare,$(EQ_DIR))
 	$(call eq_run,$(EQ_DIR)); status=$$?; grep -h 'Verdict' $(EQ_DIR)/run.log; exit $$status
@@ -68,3 +68,53 @@ eqcheck-bad: $(EQ_LAYOUT)
 	$(call eq_run,$(EQ_DIR)-bad); status=$$?; grep -h 'Verdict' $(EQ_DIR)-bad/run.log; \
 	if [ $$status -eq 1 ]; then echo "eqcheck found the planted fault, as it must"; \
 	else echo "eqcheck gave exit $$status on a netlist with a planted fault"; exit 1; fi
+
+# the routed netlist, with the fill and tap cells as the only instances let off
+EQ_FINAL_NETLIST ?= $(FLOW_DIR)/final.v
+EQ_FINAL_DIR     ?= build/eqcheck_final
+EQ_SPARE_CELLS   ?= $(FILL_CELLS) $(TAP_CELL)
+
+# The checker's own budget ends a slow proof as "no answer"; the kill timer
+# behind it catches a run that never reaches its verdict.
+eq_kill_s = $(shell echo $$(( $(EQ_WALL_S) + 300 )))
+eq_run_final = (cd "$$(realpath $(1))" && timeout $(eq_kill_s) eqcheck --config job.yaml > run.log 2>&1)
+
+# verdict and dropped candidate instances from the report of folder $(1)
+define eq_verdict
+import json, sys
+try:
+    report = json.load(open("$(1)/report.json"))
+    verdict = report["verdict"]
+    dropped = report["counted"]["instances_dropped"][1]
+except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+    sys.exit(f"eqcheck: no verdict in $(1)/report.json ({error!r})")
+print(verdict, dropped)
+endef
+export eq_verdict_final = $(call eq_verdict,$(EQ_FINAL_DIR))
+export eq_verdict_final_bad = $(call eq_verdict,$(EQ_FINAL_DIR)-bad)
+
+eq_spare_pattern = ^\s*($(subst $(eq_space),|,$(strip $(EQ_SPARE_CELLS))))\s
+
+eqcheck-final: EQ_NETLIST = $(EQ_FINAL_NETLIST)
+eqcheck-final: $(FLOW_DIR)/final.odb
+	@test -n "$(strip $(EQ_SPARE_CELLS))" || { echo "eqcheck: no fill or tap cells named"; exit 1; }
+	$(call eqcheck_prepare,$(EQ_FINAL_DIR))
+	$(call eq_run_final,$(EQ_FINAL_DIR)); status=$$?; grep -h 'Verdict' $(EQ_FINAL_DIR)/run.log; \
+	spare=$$(grep -cE '$(eq_spare_pattern)' $(EQ_NETLIST)); \
+	read verdict dropped < <(python3 -c "$$eq_verdict_final") || exit 1; \
+	echo "eqcheck: $$verdict with exit $$status, $$dropped candidate instances dropped, $$spare fill and tap instances"; \
+	if [ $$status -ne 0 ] || [ "$$verdict" != EQUIVALENT ]; then \
+	  echo "eqcheck: the final netlist is not proven equivalent"; exit 1; \
+	fi; \
+	if [ "$$dropped" != "$$spare" ]; then \
+	  echo "eqcheck: the proof let off $$dropped instances, but the netlist holds $$spare fill and tap cells"; exit 1; \
+	fi
+
+eqcheck-final-bad: EQ_NETLIST = $(EQ_FINAL_NETLIST)
+eqcheck-final-bad: $(FLOW_DIR)/final.odb
+	$(call eqcheck_prepare,$(EQ_FINAL_DIR)-bad,-swap $(foreach net,$(EQ_FAULT),'$(net)'))
+	$(call eq_run_final,$(EQ_FINAL_DIR)-bad); status=$$?; grep -h 'Verdict' $(EQ_FINAL_DIR)-bad/run.log; \
+	read verdict dropped < <(python3 -c "$$eq_verdict_final_bad") || exit 1; \
+	if [ $$status -eq 1 ] && [ "$$verdict" = NOT-EQUIVALENT ]; then \
+	  echo "eqcheck found the planted fault in the final netlist, as it must"; \
+	else echo "eqcheck gave $$verdict with exit $$status on a final netlist with a planted fault"; exit 1; fi
