@@ -84,7 +84,7 @@
       "+test=resets",
       "+test=retire",
       "+test=ecc",
-      "+test=bist",
+      "+test=bistfault +stuck0=u_tag_array.g_way_1.u_ram.u_macro:37:5:1 +stuck1=u_tag_array.g_way_1.u_ram.u_macro:101:58:1 +stuck2=u_tag_array.g_way_3.u_ram.u_macro:70:63:0 +stuck3=u_data_array.g_bank_5.u_ram.u_macro:177:100:1 +stuck4=u_data_array.g_bank_5.u_ram.u_macro:41:3:0",
       "+test=throughput",
       "+test=workload"
     ]

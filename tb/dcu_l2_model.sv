@@ -70,6 +70,7 @@ module dcu_l2_model (
   int grant_shared = 0;
   int grant_unique = 0;
   int hold_writeback = 0;
+  int hold_wb_ready = 0;
   int req_ready_delay = 0;
   bit held_lines[bit [49:0]];
 
@@ -219,6 +220,7 @@ module dcu_l2_model (
     wb_held = 0;
     snpresp_held = 0;
     hold_writeback = 0;
+    hold_wb_ready = 0;
     snoop_taken = 0;
   endfunction
 
@@ -420,6 +422,8 @@ module dcu_l2_model (
       // snoop
       if (l2_snp_valid && l2_snp_ready) begin
         automatic bit [49:0] line = line_key(l2_snp_asid, l2_snp_line);
+        if (line_reading(line) || (fill_active && !fill_injected && fill_line == line))
+          report_error($sformatf("snoop of %s sent while its fill to this cache is unfinished (rule 1)", line_text(line)));
         snoop_sent.push_back(line);
         snoop_must_miss.push_back(line_in_bursts(line) || (writeback_presented && presented_line == line));
         snoops_sent++;
@@ -460,7 +464,11 @@ module dcu_l2_model (
       if (read_presented && l2_snp_valid && line_key(l2_snp_asid, l2_snp_line) == presented_line)
         l2_req_ready = 0;
 
-      l2_wb_ready = (wb_wait >= max_stall) ? 1'b1 : chance(wb_ready_percent);
+      if (l2_wb_valid && hold_wb_ready > 0) begin
+        l2_wb_ready = 0;
+        hold_wb_ready--;
+      end else
+        l2_wb_ready = (wb_wait >= max_stall) ? 1'b1 : chance(wb_ready_percent);
       l2_snpresp_ready = (snpresp_wait >= max_stall) ? 1'b1 : chance(snpresp_ready_percent);
 
       // bursts carry no address, so a writeback request and a dirty snoop response are never taken together

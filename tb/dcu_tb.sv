@@ -282,6 +282,22 @@ module dcu_tb;
       report_error("a valid or ready output of the cache is unknown");
   end
 
+  // after a clk reset, STATUS.synced shows an update that the clk domain has applied, and that
+  // update is what lets core_req_ready rise. A read of synced at 1 is judged on its own pclk edge.
+  bit synced_watch = 0;
+  bit ready_since_reset = 0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      ready_since_reset = 0;
+    else if (core_req_ready === 1'b1)
+      ready_since_reset = 1;
+
+  always @(posedge pclk)
+    if (synced_watch && apb_psel && apb_penable && !apb_pwrite && apb_paddr == REG_STATUS
+        && apb_prdata[STATUS_SYNCED] && !ready_since_reset)
+      report_error("STATUS.synced read 1 after a clk reset while core_req_ready had not yet risen");
+
   // the core and the L2 forget everything in flight at a clk-domain reset, so the reference falls back to the L2 memory
   always @(posedge model_rst_n)
     resync_reference();
@@ -1658,7 +1674,6 @@ module dcu_tb;
 
   task automatic test_resets();
     fault_entry_t seen[$];
-    fault_entry_t old_log[$];
     bit [63:0]    lines[$];
     bit [63:0]    probe;
 
@@ -1679,26 +1694,73 @@ module dcu_tb;
     configure(4'hf, 32'h6563_6261);
     clk_reset_in_traffic("clk reset after an odd number of updates", line_address(35'h6a1, 11));
 
-    // clk reset with a full fault log: the log keeps all four entries or none, then logs again
+    // clk reset with a full fault log, a counted event and BIST results: all are cleared, then the log works again
+    note("clk reset clearing the log, counters and BIST results");
+    passing_bist("BIST before a clk reset", 32'h6563_6261);
+    probe = line_address(35'h6e4, 66);
+    quiesce();
+    read_counters(counters);
+    l2.inject_fill(3'd0, line_of(0, probe));
+    quiesce();
+    expect_counters(counters, 0, 0, 1, 0, "fill for a free entry before a clk reset");
+    drain_faults(seen);
+    if (seen.size() != 1 || seen[0].code != FAULT_DROPPED)
+      report_error($sformatf("fill for a free entry before a clk reset: fault log holds %0d entries, expected one with code 9",
+                             seen.size()));
     six_faults(1);
-    old_log = expected_log;
-    old_log = old_log[0:3];
     expected_log.delete();
+    expect_register(REG_FAULT_INFO, 32'h8000_0000, 32'h8000_0000, "full fault log before a clk reset");
+    expect_register(REG_FAULT_OVERFLOW, '1, 2, "full fault log before a clk reset: FAULT_OVERFLOW");
+    expect_register(REG_BIST_STATUS, 32'h6, 32'h6, "BIST done and pass before a clk reset");
     clk_reset_in_traffic("clk reset with a full fault log", line_address(35'h6a2, 12));
     apb_settle();
     drain_faults(seen);
-    if (seen.size() != 0 && seen.size() != 4)
-      report_error($sformatf("clk reset with a full fault log: %0d entries left, expected all four or none", seen.size()));
-    foreach (seen[i])
-      if (seen.size() == 4 && seen[i] != old_log[i])
-        report_error($sformatf("clk reset with a full fault log: entry %0d is %s, expected %s", i, fault_text(seen[i]),
-                               fault_text(old_log[i])));
+    if (seen.size() != 0)
+      report_error($sformatf("clk reset with a full fault log: %0d entries left, first %s, expected none", seen.size(),
+                             fault_text(seen[0])));
+    expect_register(REG_FAULT_OVERFLOW, '1, 0, "clk reset: FAULT_OVERFLOW");
+    expect_register(REG_COUNTERS, '1, 0, "clk reset: COUNTERS");
+    expect_bist_cleared("clk reset after BIST");
     for (int i = 0; i < 3; i++)
       issue(make_request(2, OP_LOAD, 3, line_address(35'h6e1, 61) + 64'(i + 1)));
     check_fault_log("fault log after a clk reset");
 
     // a command write meets a clk-domain reset and is refused
     clk_reset_in_traffic("long clk reset", line_address(35'h6a3, 13), 2);
+
+    // STATUS.synced after a quiet clk reset, read back to back throughout. The reset moves by one
+    // pclk cycle each pass so that the reads meet every cycle of the handshake's end.
+    note("STATUS.synced after clk resets");
+    quiesce();
+    for (int phase = 0; phase < 6; phase++) begin
+      bit [31:0] status;
+      bit        fell = 0;
+      int        reads = 0;
+      fork
+        begin
+          repeat (phase + 1) @(posedge pclk);
+          #1.0;
+          rst_n = 0;
+          cycles(6);
+          #0.2;
+          rst_n = 1;
+        end
+        begin
+          do begin
+            apb_read(REG_STATUS, status);
+            reads++;
+            if (!status[STATUS_SYNCED] && !fell) begin
+              fell = 1;
+              synced_watch = 1;
+            end
+          end while ((!fell || !status[STATUS_SYNCED]) && reads < 60);
+        end
+      join
+      synced_watch = 0;
+      if (!fell || !status[STATUS_SYNCED])
+        report_error($sformatf("clk reset %0d: STATUS.synced %s", phase, fell ? "did not rise again" : "never fell"));
+      wait_core_idle();
+    end
 
     // an ASID update lands between two requests: each load sees the old space or the new one whole
     probe = line_address(35'h6f8, 33);
@@ -2130,6 +2192,25 @@ module dcu_tb;
     wait_core_idle();
     expect_reads(line_of(0, h), reads + 1, "line lost to an error found by a snoop");
 
+    // a second thread reads the erring entry while the first one's correction is written. Its copy
+    // is stale from that write on, so each spacing must leave exactly one corrected error.
+    for (int gap = 0; gap < 6; gap++) begin
+      a = line_address(35'h808 + 35'(gap), 20 + gap);
+      store(0, a, random64());
+      wait_core_idle();
+      read_counters(counters);
+      apb_write(REG_ECC_INJECT, 32'h04);
+      store(0, a + 8, random64());
+      wait_core_idle();
+      wait_command_done();
+      @(posedge clk);
+      load(1, a);
+      cycles(gap);
+      load(2, a + 16);
+      wait_core_idle();
+      expect_counters(counters, 1, 0, 0, 0, $sformatf("single-bit error read by a second thread %0d cycles later", gap));
+    end
+
     // errors under traffic: every request still gets one response
     for (int t = 0; t < 4; t++)
       add_lines(t, 35'h810, 2, '{12, 13, 14, 15, 16});
@@ -2156,14 +2237,134 @@ module dcu_tb;
     if (bist_window && (core_req_ready || l2_fill_ready))
       bist_ready_cycle = current_cycle();
 
-  task automatic test_bist();
-    bit [31:0] status;
+  // stuck cells that +stuckN=INSTANCE:ADDRESS:BIT:VALUE plants in the macro models
+  typedef struct {
+    int macro;
+    int address;
+    int value;
+  } stuck_cell_t;
+
+  stuck_cell_t stuck_cells[$];
+
+  // BIST numbers the data macros 2w+h and the tag macros 8+w. The plusargs write an index [i] as _i.
+  function automatic string macro_path(int m);
+    if (m < 8)
+      return $sformatf("dcu_tb.dut.u_core.u_data_array.g_bank_%0d.u_ram.u_macro", m);
+    return $sformatf("dcu_tb.dut.u_core.u_tag_array.g_way_%0d.u_ram.u_macro", m - 8);
+  endfunction
+
+  function automatic int decimal(string text);
+    if (text.len() == 0)
+      return -1;
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] < "0" || text[i] > "9")
+        return -1;
+    return text.atoi();
+  endfunction
+
+  function automatic void read_stuck_cells();
+    stuck_cells.delete();
+    for (int n = 0; n < 8; n++) begin
+      string text;
+      string field[$];
+      int    start = 0;
+      int    planted = 0;
+      if (!$value$plusargs($sformatf("stuck%0d=%%s", n), text))
+        continue;
+      for (int i = 0; i <= text.len(); i++)
+        if (i == text.len() || text[i] == ":") begin
+          field.push_back(text.substr(start, i - 1));
+          start = i + 1;
+        end
+      if (field.size() != 4 || field[0].len() == 0 || decimal(field[1]) < 0 || decimal(field[2]) < 0
+          || decimal(field[3]) < 0 || decimal(field[3]) > 1) begin
+        report_error($sformatf("+stuck%0d=%s is not INSTANCE:ADDRESS:BIT:VALUE", n, text));
+        continue;
+      end
+      for (int m = 0; m < 12; m++) begin
+        string path = macro_path(m);
+        string target = field[0];
+        if (path.len() >= target.len() && path.substr(path.len() - target.len(), path.len() - 1) == target
+            && (path.len() == target.len() || path[path.len() - target.len() - 1] == ".")) begin
+          stuck_cells.push_back('{macro: m, address: decimal(field[1]), value: decimal(field[3])});
+          planted++;
+        end
+      end
+      if (planted == 0)
+        report_error($sformatf("+stuck%0d=%s names no macro of the cache", n, text));
+    end
+  endfunction
+
+  // a cell stuck at 1 fails first in up r0 w1 and one stuck at 0 in up r1 w0, so the first
+  // failure is the lowest address stuck at 1, else the lowest stuck at 0.
+  function automatic bit [8:0] expected_bist_address(int m);
+    int first[2] = '{-1, -1};
+    foreach (stuck_cells[i])
+      if (stuck_cells[i].macro == m && (first[stuck_cells[i].value] < 0 || stuck_cells[i].address < first[stuck_cells[i].value]))
+        first[stuck_cells[i].value] = stuck_cells[i].address;
+    if (first[1] >= 0)
+      return {1'b1, 8'(first[1])};
+    if (first[0] >= 0)
+      return {1'b1, 8'(first[0])};
+    return 0;
+  endfunction
+
+  task automatic check_bist_results(bit [31:0] status, string label);
+    bit [11:0] fail;
+    bit [31:0] expected;
     bit [31:0] value;
+    for (int m = 0; m < 12; m++)
+      fail[m] = expected_bist_address(m) >> 8;
+    expected = {4'b0, fail, 13'b0, fail == 0, 2'b10};
+    if (status != expected)
+      report_error($sformatf("%s: BIST_STATUS 0x%08h, expected 0x%08h (done, pass %0d, failing macros 0x%03h)", label, status,
+                             expected, fail == 0, fail));
+    for (int m = 0; m < 12; m++) begin
+      apb_read(REG_BIST_ADDR + 12'(4 * m), value);
+      if (value != 32'(expected_bist_address(m)))
+        report_error($sformatf("%s: BIST_ADDR%0d reads 0x%03h, expected 0x%03h", label, m, value, expected_bist_address(m)));
+    end
+  endtask
+
+  task automatic expect_bist_cleared(string label);
+    expect_register(REG_BIST_STATUS, '1, 0, {label, ": BIST_STATUS"});
+    for (int m = 0; m < 12; m++)
+      expect_register(REG_BIST_ADDR + 12'(4 * m), '1, 0, $sformatf("%s: BIST_ADDR%0d", label, m));
+  endtask
+
+  // every thread disabled, a flush, then a BIST run that must report its expected results
+  task automatic passing_bist(string label, bit [31:0] asids);
+    bit [31:0] status;
+    quiesce();
+    configure(4'h0, asids);
+    command(REG_FLUSH, 1);
+    command(REG_BIST_START, 1);
+    apb_read(REG_BIST_STATUS, status);
+    check_bist_results(status, label);
+    configure(4'hf, asids);
+  endtask
+
+  task automatic test_bist(bit planted);
+    bit [31:0] status;
     longint    first_busy = 0;
     longint    bist_cycles;
     int        reads[$];
     bit [63:0] probes[$];
     watchdog_cycles = 40000;
+    read_stuck_cells();
+    if (planted && stuck_cells.size() == 0)
+      report_error("no stuck cell planted: bistfault needs +stuckN=INSTANCE:ADDRESS:BIT:VALUE");
+    if (!planted && stuck_cells.size() != 0)
+      report_error("stuck cells planted in the bist run, which expects a pass");
+
+    // the traffic below uses sets 1, 2, 3 and 50 and the probes every third set
+    foreach (stuck_cells[i]) begin
+      int set = stuck_cells[i].macro >= 8 ? stuck_cells[i].address : stuck_cells[i].address / 2;
+      if (set <= 3 || set == 50 || set % 3 == 0)
+        report_error($sformatf("a stuck cell of macro %0d is in set %0d, which the bist run uses", stuck_cells[i].macro, set));
+    end
+    if (error_count > 0)
+      return;
     start_run(4'hf, 32'h0a0a_0a0a);
     no_stalls();
 
@@ -2194,10 +2395,12 @@ module dcu_tb;
     bist_cycles = current_cycle();
     load(0, line_address(35'h900, 1));
     apb_write_refused(REG_BIST_START, 1, "BIST running");
+    // Busy falls up to two pclk cycles before done rises, because the results cross
+    // with the command's completion, so the run ends at the first read with done.
     for (int i = 0; i < 800; i++) begin
       apb_read(REG_BIST_STATUS, status);
       if (!status[0]) begin
-        if (first_busy != 0 || i >= 20)
+        if ((first_busy != 0 && status[1]) || (first_busy == 0 && i >= 20))
           break;
       end else if (!bist_window) begin
         expect_register(REG_STATUS, 1 << STATUS_BIST_BUSY, 1 << STATUS_BIST_BUSY, "STATUS shows BIST busy");
@@ -2213,16 +2416,9 @@ module dcu_tb;
     bist_cycles = current_cycle() - bist_cycles;
     if (first_busy == 0)
       report_error("BIST_STATUS never showed busy");
-    if (status[0])
-      report_error("BIST still busy after 800 reads");
-    if (!status[1] || !status[2] || status[27:16] != 0)
-      report_error($sformatf("BIST_STATUS 0x%08h in the first read without busy, expected done and pass with no failing macro", status));
-
-    for (int m = 0; m < 12; m++) begin
-      apb_read(REG_BIST_ADDR + 12'(4 * m), value);
-      if (value[8])
-        report_error($sformatf("BIST_ADDR%0d reports a failure at 0x%02h", m, value[7:0]));
-    end
+    if (!status[1])
+      report_error("BIST not done after 800 reads");
+    check_bist_results(status, "first read of BIST_STATUS with done");
     foreach (l2.snoop_log[i])
       if (l2.snoop_log[i].hit)
         report_error("a snoop during BIST answered hit");
@@ -2252,6 +2448,28 @@ module dcu_tb;
     wait_core_idle();
     for (int i = 0; i < pool[2].size(); i++)
       expect_reads(line_of(2, pool[2][i]), reads[i] + 1, "line cached before BIST");
+
+    // BIST_START clears the results, the second run captures them again and a clk reset clears them
+    note("second BIST");
+    quiesce();
+    configure(4'h0, 32'h0a0a_0000);
+    command(REG_FLUSH, 1);
+    apb_write(REG_BIST_START, 1);
+    expect_register(REG_BIST_STATUS, 32'hffff_fffe, 0, "BIST_STATUS after a second BIST_START");
+    for (int m = 0; m < 12; m++)
+      expect_register(REG_BIST_ADDR + 12'(4 * m), '1, 0, $sformatf("BIST_ADDR%0d after a second BIST_START", m));
+    wait_command_done();
+    apb_read(REG_BIST_STATUS, status);
+    check_bist_results(status, "second BIST");
+    @(posedge clk);
+    #0.2;
+    rst_n = 0;
+    cycles(6);
+    #0.2;
+    rst_n = 1;
+    wait_synced();
+    expect_bist_cleared("clk reset after BIST");
+    configure(4'hf, 32'h0a0a_0000);
     finish_test();
   endtask
 
@@ -2489,7 +2707,7 @@ module dcu_tb;
   function automatic bit known_test(string name);
     case (name)
       "smoke", "random", "tagrules", "hazards", "misses", "snoops", "resets", "retire", "ecc", "bist",
-      "throughput", "workload":
+      "bistfault", "throughput", "workload":
         return 1;
       default:
         return directed_test(name);
@@ -2508,7 +2726,9 @@ module dcu_tb;
     end
   end
 
-  // one process for each test, which keeps every compiled coroutine small
+  // One process for each test, which keeps every compiled coroutine small. The
+  // directed sequences of the protocol models' cases run after the test of their
+  // subject, because sign-off takes at most twelve runs.
   initial begin
     #1;
     if (test_name == "smoke") begin
@@ -2537,6 +2757,8 @@ module dcu_tb;
     #1;
     if (test_name == "hazards") begin
       test_hazards();
+      run_directed("t_order");
+      run_directed("t_fill");
       finish_run();
     end
   end
@@ -2553,6 +2775,8 @@ module dcu_tb;
     #1;
     if (test_name == "snoops") begin
       test_snoops();
+      run_directed("t_snoop");
+      run_directed("t_writeback");
       finish_run();
     end
   end
@@ -2569,6 +2793,7 @@ module dcu_tb;
     #1;
     if (test_name == "retire") begin
       test_retire();
+      run_directed("t_retire");
       finish_run();
     end
   end
@@ -2584,7 +2809,15 @@ module dcu_tb;
   initial begin
     #1;
     if (test_name == "bist") begin
-      test_bist();
+      test_bist(0);
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "bistfault") begin
+      test_bist(1);
       finish_run();
     end
   end
