@@ -1,5 +1,6 @@
 set constraints [file dirname [info script]]
 
+set flow_crossing_hold 1
 source $constraints/dcu_func.sdc
 
 # scan enable

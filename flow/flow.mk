@@ -109,11 +109,11 @@ CLOCK_BALANCE_TOLERANCE = 10
 
 # routing, with the share of each layer's tracks that global routing leaves free
 ROUTE_ADJUSTMENTS = M2-M7 0.25
-# Global routing ends with 5 to 15 gcell edges one track over, at the two edges of
-# macro 3 near the south edge, where the read buses of ways 0 and 1 climb to M6.
-# Detailed routing left no violation there with six such edges, so up to twenty
-# go on to it.
-ROUTE_OVERFLOW_LIMIT = 20
+# Global routing ends with 3 to 10 gcell edges one track over, at the pin edges of
+# macro 3 and of tag way 0 below 20 um, where the way buses turn onto M6 to cross
+# the macros (see the route overflow record). The stage passes up to 15, the most
+# seen since the tag column moved, and stops on more.
+ROUTE_OVERFLOW_LIMIT = 15
 ANTENNA_MARGIN    = 10
 FILL_CELLS        = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
@@ -276,5 +276,8 @@ IMAGE_DEF   ?= $(FLOW_DIR)/place.def
 IMAGE       ?= $(REPORT_DIR)/place.png
 IMAGE_WIDTH ?= 2400
 layout-image:
+	@mkdir -p $(dir $(IMAGE))
+	rm -f $(IMAGE)
 	IMAGE_DEF=$(IMAGE_DEF) IMAGE=$(IMAGE) IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/image.tcl
+	test -s $(IMAGE)
