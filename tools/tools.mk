@@ -46,6 +46,10 @@ export UNIT_SIM = poppy verilate
 # netlists with the kit's cell models, at zero delay
 export SCAN_SIM = poppy sim --timescale 1ns/1ps -nospecify
 
+# The bench on a routed netlist starts the cells' flops at 0, because from all X the
+# netlist never reports STATUS.synced and the bench stops at its watchdog.
+export GATE_SIM = poppy sim --timescale 1ns/1ps -nospecify -initreg 0
+
 # equivalence of the placed netlist and the RTL
 include tools/eqcheck.mk
 .PHONY: equivalence
