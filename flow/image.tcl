@@ -11,6 +11,25 @@ read_def $::env(IMAGE_DEF)
 # the display controls work only in a session with the viewer
 gui::show {
   gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Instances/Physical/Fill cell" visible false
   gui::set_display_controls "Misc/Instances/Names" visible false
+  gui::set_display_controls "Misc/Scale bar" visible false
+
+  # The colour is given as #RRGGBBAA. At this alpha the fenced cells still show through.
+  gui::set_display_controls "Misc/Regions" color "#ff5030b0"
+
+  # macros, one colour a master
+  set group 2
+  foreach macro $::env(MACROS) {
+    select -type Inst -filter Master=$macro -highlight $group
+    incr group
+  }
+
+  # clock buffers, and the clock tree's trunk and macro nets without its leaf nets
+  select -type Inst -name clkbuf* -highlight 0
+  select -type Net -name {clknet_[0-9]*} -highlight 1
+  select -type Net -name clknet_macro* -highlight 1
+  gui::clear_selections
+
   save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
 } false
