@@ -10,11 +10,14 @@ include tools/tools.mk
 include tests/scan/scan.mk
 include flow/views.mk
 include scripts/checks.mk
+include tests/gate/gate.mk
+include scripts/pictures.mk
 
 .PHONY: ci check bench bench-entries unit reset-x model signoff-function early signoff scan-placed
 
 # landing checks
-ci: check signoff-function place equivalence early check-floorplan check-floorplan-bad scan-placed own-checks-bad
+ci: check signoff-function place equivalence early check-floorplan check-floorplan-bad check-floorplan-routed-bad \
+    scan-placed own-checks-bad
 
 check: unit bench bench-entries reset-x
 
@@ -46,7 +49,9 @@ early: place
 
 # Sign-off from a clean checkout: layout to GDS and the hand-off views, the sign-off
 # command, then the project's own checks, which run whatever its verdict.
+final_checks = own-checks scan-sim reset-x check-floorplan-final eqcheck-final eqcheck-final-bad \
+               bist-final bist-final-bad check-views check-views-bad
 signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
-	$(MAKE) own-checks scan-sim reset-x || status=1; \
+	$(MAKE) -k $(final_checks) || status=1; \
 	exit $$status
