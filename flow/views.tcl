@@ -20,13 +20,42 @@ switch $::env(VIEW) {
     if {[llength $corners] != 1} {
       error "views: a timing model needs a session with one corner, not $corners"
     }
-    write_timing_model -corner $corners -library_name $::env(TOP)_$corners $output.lib
+    write_timing_model -corner $corners -library_name $::env(VIEW_LIBRARY) $output.lib
   }
   abstract {
+    # The straps of the supply layers become pin shapes of their net, so the top can
+    # join the mesh on either layer.
+    set block [ord::get_db_block]
+    set supply_layers $::env(ABSTRACT_SUPPLY_LAYERS)
+    foreach name [list $::env(POWER_NET) $::env(GROUND_NET)] {
+      set net [$block findNet $name]
+      set bterm [$block findBTerm $name]
+      set shapes {}
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} continue
+          set layer [$box getTechLayer]
+          if {[$layer getName] ni $supply_layers} continue
+          set shape [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          if {$shape in $shapes} continue
+          set bpin [odb::dbBPin_create $bterm]
+          odb::dbBox_create $bpin $layer {*}[lrange $shape 1 end]
+          $bpin setPlacementStatus FIRM
+          lappend shapes $shape
+        }
+      }
+      puts "views: $name has [llength $shapes] pin shapes on $supply_layers"
+    }
+
     write_abstract_lef -bloat_occupied_layers $output.lef
 
-    # The whole-die obstruction on the supply pin layer would cover the pins that
-    # the top's straps land on, so that layer is taken out of the obstructions.
+    # The writer covers every occupied layer with one obstruction over the die, which
+    # would hide the supply pins, so those layers are left to the pins alone.
     set file [open $output.lef]
     set lines [split [read -nonewline $file] \n]
     close $file
@@ -37,7 +66,7 @@ switch $::env(VIEW) {
       if {[regexp {^\s*OBS\s*$} $line]} {
         set obstructions 1
       } elseif {$obstructions && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-        set skip [expr {$layer in $::env(ABSTRACT_OPEN_LAYERS)}]
+        set skip [expr {$layer in $supply_layers}]
       } elseif {$obstructions && [regexp {^\s*END\s*$} $line]} {
         set obstructions 0
         set skip 0
@@ -61,6 +90,9 @@ switch $::env(VIEW) {
     set file [open $output.sdc w]
     puts -nonewline $file $text
     close $file
+  }
+  netlist {
+    write_verilog -include_pwr_gnd $output.v
   }
   default {
     error "views: no view named $::env(VIEW)"

@@ -1,0 +1,76 @@
+Hand-off views
+==============
+
+The views were built by ``make views`` from the routed layout of commit 7965c8a (the layout of run closure-route), and read back at an empty top by ``make check-views``. The build took about 2 minutes with four threads, beside a sign-off run, and ``make check-views`` and ``make check-views-bad`` about a minute together. The method was first worked out on the layout of run third-route, where all six timing views passed.
+
+Views
+-----
+
+=====================  ======================================================================
+view                   content
+=====================  ======================================================================
+``dcu_func_ss.lib``    timing model of func at ss, also used for bist
+``dcu_func_ff.lib``    timing model of func at ff, also used for bist
+``dcu_shift_ss.lib``   timing model of shift at ss
+``dcu_shift_ff.lib``   timing model of shift at ff
+``dcu_func.sdc``       func constraints as the timer reads them, both corners
+``dcu_shift.sdc``      shift constraints, likewise
+``dcu_bist.sdc``       bist constraints, likewise
+``dcu.lef``            abstract with signal pins, supply pins on M8 and M9, obstructions on M1 to M7
+``dcu_ss.spef``        parasitics of the route stage's extraction
+``dcu_ff.spef``        the same extraction, because the kit has one set of rules
+``dcu.v``              routed netlist without supply connections
+``dcu_power.v``        routed netlist with VDD and VSS on every cell
+``dcu.gds``            layout with filler cells
+=====================  ======================================================================
+
+The bist constraints source the functional ones and add nothing, so the written ``dcu_bist.sdc`` equals ``dcu_func.sdc`` line for line and bist has no models of its own. The check times bist at the top with the func models against the block's bist slacks.
+
+Each model is written in a session with one corner, from a copy of the mode's constraints without set_driving_cell. The timer at the top reads the insertion delay of clk and pclk from the models' min and max clock tree path arcs when asked for internal latency (``report_clock_latency -include_internal_latency``). Derated as the check counts them, clk reads 220.7 to 292.3 ps and pclk 248.7 to 296.9 ps after the pin at ss, and 131.8 to 186.5 ps and 140.0 to 167.7 ps at ff.
+
+Two properties of the model writer were found on the way. Its clock-to-output, combinational and clock tree path arcs are nominal, while its setup and hold arcs carry the block's 5% derates (a model written without derates had the same output arcs and setup arcs about 30 ps lower). The top's own derates therefore belong on the instance, and the insertion must be derated by hand. It also leaves out every exception with ``-to``, so the bounds on ``scan_out`` in func are lost from the models.
+
+Slack comparison
+----------------
+
+Each view was timed at a top that instantiates the model, with the mode's written constraints. Lines on the block's inner pins, cells and libraries are left out. The port budgets are moved from the block's reference register to the instance's clock pin, the late ones by the latest and the early ones by the earliest insertion, each derated like the block's cells. The bounds that ignore clock latency (``scan_in*``, ``rst_n``, ``presetn``, ``scan_out*`` in func) are adjusted by the insertion as well. The block's slacks come from the routed database with the view's SPEF and the original constraints of the mode, at one corner.
+
+The top may read at most 2 ps more slack than the block at any port, which covers the interpolation of the model's tables. It may read less slack by at most the derated insertion range of the model (latest late less earliest early), because the budgets at the top count from the earliest or latest register instead of the reference one, and the top has no clock reconvergence credit inside the block.
+
+=====  ======  ========  ==================================  ========================================  ===========  =======
+mode   corner  slacks    optimism, worst                     pessimism, worst                          limit        verdict
+=====  ======  ========  ==================================  ========================================  ===========  =======
+func   ss      1758      5.1 ps (``scan_in[2]`` setup)       60.9 ps (``scan_out[2]`` setup)           2 / 71.6 ps  FAIL
+func   ff      1758      0.0 ps                              40.7 ps (``scan_out[0]`` setup)           2 / 54.8 ps  PASS
+shift  ss      1776      0.0 ps                              49.3 ps (``core_resp_valid`` hold)        2 / 71.6 ps  PASS
+shift  ff      1776      0.0 ps                              36.2 ps (``core_resp_data[42]`` hold)     2 / 54.8 ps  PASS
+bist   ss      1758      5.1 ps (``scan_in[2]`` setup)       60.9 ps (``scan_out[2]`` setup)           2 / 71.6 ps  FAIL
+bist   ff      1758      0.0 ps                              40.7 ps (``scan_out[0]`` setup)           2 / 54.8 ps  PASS
+=====  ======  ========  ==================================  ========================================  ===========  =======
+
+The two misses are one port and one bound. In func (and bist, which uses the func models) ``scan_in`` is only bounded to 1176 ps with ``-ignore_clock_latency``, and the top's copy of that bound, moved by the latest insertion, reads ``scan_in[2]`` 5.1 ps better than the block does. On the layout of run third-route the same port read 0.9 ps better. The move of these bounds was fitted to that layout rather than derived, so the check fails and the miss stands, and a top must not rely on the models for ``scan_in`` in func by more than the block's own slack of 726 ps. Every functional port passes at every corner.
+
+Before the budgets were moved by the derated insertion, the first trial counted every budget from the midpoint of the two arcs without derates. It read up to 40.8 ps optimistic on the APB ports and 30 ps on core hold at func ss. Before the bounds were adjusted, ``scan_in*``, ``rst_n`` and ``presetn`` read 242 to 290 ps optimistic, and ``scan_out*`` 250.7 ps at func ss.
+
+The bad case (a report with a slack far off, a port unconstrained at the block only, an unreadable line and no hold section) failed on each item::
+
+    FAIL unparsed: line 5 of tests/cases/views_bad_ports.rpt: l2_req_valid 12,5
+    FAIL section: no hold section in tests/cases/views_bad_ports.rpt
+    FAIL constrained: core_resp_valid setup is INF at the block and 112.480347 at the top
+    FAIL tolerance: core_req_valid setup reads 1983.4 ps less slack at the top, over the insertion range of 79.9 ps
+
+Abstract
+--------
+
+The abstract was read with the technology LEF into an empty database, and one instance was placed at (10, 20) um. All 907 signal pins matched the routed DEF in layer and shape, each on the edge and layer that the floorplan's pin rules give (M4 on the west edge, M5 on the north and south edges). VDD has 18 shapes on M8 and 73 on M9, VSS 18 and 74, which are exactly the mesh straps of the DEF. M1 to M7 are obstructed over the block, and M8, M9 and Pad are open to the top.
+
+The bad abstract (one pin on the wrong edge and layer, a single VDD strap, an obstruction on M9) failed on pins, edges, supply and obstructions.
+
+Not checked
+-----------
+
+- The SPEF views are the route stage's extraction, which has no via resistance, because the technology LEF gives none. The sign-off extraction assigns it.
+- The optimism limit holds for the bounds that ignore clock latency only through the adjustment above, which was set from these runs rather than derived.
+- Cross-clock paths between the top and the block in shift, and any hold check at the top on the insertion of pclk's delayed tree, were only covered by the port slacks.
+- The GDS was not opened; its filler cells follow from the DEF it was streamed from. The kit has no density fill rules.
+- Nothing was routed at the top over the abstract, and no supply was joined to its pins.
