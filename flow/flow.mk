@@ -109,7 +109,7 @@ CLOCK_BALANCE_TOLERANCE = 10
 
 # routing, with the share of each layer's tracks that global routing leaves free
 ROUTE_ADJUSTMENTS = M2-M7 0.25
-# Global routing ends with 3 to 10 gcell edges one track over, at the pin edges of
+# Global routing ends with 5 to 15 gcell edges one track over, at the pin edges of
 # macro 3 and of tag way 0 below 20 um, where the way buses turn onto M6 to cross
 # the macros (see the route overflow record). The stage passes up to 15, the most
 # seen since the tag column moved, and stops on more.

@@ -15,10 +15,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 # straps
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
-# M6 is the only horizontal layer over the macros, and a pair of 0.288 um straps
-# took every M6 track of a global-route cell row every 10.8 um, where the read buses
-# cross macros 3 and 7 near the south edge. The narrowest legal width halves that.
-add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
 
 # M8 and M9 mesh

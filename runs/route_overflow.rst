@@ -32,9 +32,9 @@ as above, and M2 and M4 reserve 0.10 in the core margin                1        
 
 Routability-driven placement spread the cells but not the buses, whose ends are fixed by the macro pins and the L2 pins. A smaller M6 reserve moved the shortage to the strip under macro 3 on M2 and M4 rather than removing it, and was not kept. The west band holds the APB registers in the plan, but with the whole pclk domain fenced there, every port, configuration and fault-log net crossed macros 0 to 3, which overflowed everywhere. The last two rows kept the reserve of the cell area with region adjustments over it and gave the macros, their halos and the margin a smaller one, since no cell pin lies there. The overflow fell to 1 to 4 edges, but the router then reported its tightest area over tag way 0 at 120% of what detailed routing can fill and 3.4% of the die above 100%, against 99% and none before, so the shortage had only moved into a place that the router itself expects detailed routing to fail. Regions that reached a macro's pin edge, or were snapped onto whole gcells, gave 28 to 999 edges. Neither was kept. A grid origin offset of 0.222 um, to put macro 3's pin edge on a gcell boundary, left every figure unchanged, so the router did not take it.
 
-The narrower M6 straps are kept, because they return about 3% of the M6 tracks over the macros where the read buses need them, and the rails were checked for drop in the next sign-off run. The same layout then gave 3 edges before and 10 after an unrelated constraint change moved the placement, so the count varies by about seven edges from run to run and no trial has shown a cause that it removes.
+The narrower M6 straps looked like a gain (8 edges to 3), but the same layout gave 10 edges after an unrelated constraint change moved the placement. Compared at the final settings, with every other change in place, 0.288 um straps gave 9 edges and 0.160 um straps 10. The sign-off run on the narrow straps (run closure-trial) passed, but its static drop rose from 1.72% to 2.01% of the supply (limit 2.4%) and the worst clock cell from 1.58% to 1.64% at 1.25 times the virus power. The straps went back to 0.288 um, because they bought no routing and cost a sixth of the drop margin. The count varies by about seven edges from run to run, and no trial has shown a cause that it removes.
 
 Left open
 ---------
 
-The stage passes up to 15 overflowing edges (``ROUTE_OVERFLOW_LIMIT``), the most seen since the tag column moved, and stops on more. The overflow stays on the pending list of the sign-off configuration with the best figure (3 edges) and this cause. Detailed routing has finished every such layout with no violation. What is left to try is a floorplan change: the read pins on the north side (macro orientation, which the plan's floorplan rules out) or moving the L2 write-back path off the south edge.
+The stage passes up to 15 overflowing edges (``ROUTE_OVERFLOW_LIMIT``), the most seen since the tag column moved, and stops on more. The final layout (run closure-route) has 9. The overflow stays on the pending list of the sign-off configuration with that figure and this cause. Detailed routing has finished every such layout with no violation. What is left to try is a floorplan change: the read pins on the north side (macro orientation, which the plan's floorplan rules out) or moving the L2 write-back path off the south edge.
