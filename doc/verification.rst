@@ -111,16 +111,16 @@ Each run is chosen by ``+test=NAME`` and ``+seed=N`` and ends with ``BENCH PASS`
      - A store hit on an E line in way 0 of every set (M without a read, then snooped dirty with the stored data), snoops of S, E and M lines, of an absent line and of another space, new L2 contents after a snoop, a load that misses while the burst of a dirty snoop is stalled (its read waits for the last beat), a victim held in the writeback buffer while other dirty lines are snooped, snoops against stores with stalled responses and random snoops under random traffic.
      - DR-5, R-2, R-5
    * - ``+test=resets``
-     - Clk reset in traffic after an even and an odd number of updates and with a full fault log, a command refused during a clk reset, an ID update applied between requests, APB reset in traffic after an even and an odd number of updates and during a flush, a stale fill after a clk reset, and a clk reset too short for ``pclk`` after an odd and an even number of commands. Each reset is followed by an access in its first cycle.
+     - Clk reset in traffic after an even and an odd number of updates. A clk reset after a passing BIST run, a dropped fill and six faults into the four-entry log, after which the log must be empty, ``FAULT_OVERFLOW``, ``COUNTERS``, ``BIST_STATUS`` and every ``BIST_ADDR`` must read 0, and the log must take new entries. A command refused during a clk reset. Six quiet clk resets with ``STATUS`` read back to back, the reset moved by one ``pclk`` cycle each time, in which ``STATUS.synced`` must not read 1 before ``core_req_ready`` has risen. An ID update applied between requests, APB reset in traffic after an even and an odd number of updates and during a flush, a stale fill after a clk reset, and a clk reset too short for ``pclk`` after an odd and an even number of commands. Each reset is followed by an access in its first cycle.
      - DR-8, DR-9, R-6
    * - ``+test=retire``
      - A refused retirement changes nothing (ASIDs of enabled threads 1 to 3), a command is refused while one runs, a load miss and a queued store of the retiring space, other spaces during the walk, written-back data at completion, the ID reused with new contents, retirement and flush beside traffic, a retirement while the L2 holds a fill of another space, retirement of an ASID held only by a disabled thread, and ``STATUS.flushed``.
      - R-4
    * - ``+test=ecc``
-     - Single and double injected errors on clean and dirty lines, an error found through another line of the set and by a snoop of another line of the set, the log entry (code 8, set, dirty bit), the counters, refusal while an injection is armed and single errors under traffic.
+     - Single and double injected errors on clean and dirty lines, an error found through another line of the set and by a snoop of another line of the set, the log entry (code 8, set, dirty bit), the counters, refusal while an injection is armed, single errors under traffic, and a single-bit error read by a second thread 0 to 5 cycles after the first, with exactly one corrected error each time.
      - DR-6
-   * - ``+test=bist``
-     - Start refused with traffic, without a flush and after a thread was enabled, the run with a request and snoops waiting, ``core_req_ready`` and ``l2_fill_ready`` low while busy, a pass on every macro and every line invalid after it.
+   * - ``+test=bistfault`` with the five ``+stuck`` cells below
+     - Start refused with traffic, without a flush and after a thread was enabled, the run with a request and snoops waiting, ``core_req_ready`` and ``l2_fill_ready`` low while busy, and every line invalid after it. ``BIST_STATUS`` must show pass 0 and failures of macros 5, 9 and 11 only, ``BIST_ADDR5``, ``BIST_ADDR9`` and ``BIST_ADDR11`` must read 0x1b1, 0x125 and 0x146 and every other ``BIST_ADDR`` 0. A second ``BIST_START`` must clear the results at once, the second run must capture them again, and a clk reset must clear them. The run polls ``BIST_STATUS`` until done, which rises up to two ``pclk`` cycles after busy falls.
      - DR-7
    * - ``+test=throughput``
      - Load and store hit rates, alternating stores and loads using every array slot (666 in 1,000 cycles), load hit latency, fill cycles under a store stream, and hits of three threads while the fourth always has a miss outstanding.
@@ -130,6 +130,55 @@ Each run is chosen by ``+test=NAME`` and ``+seed=N`` and ends with ``BENCH PASS`
    * - ``+test=workload``
      - Every thread stores and loads complementing data over twice the cache size, in all sets and both data macros of every way, with a fill and a writeback on almost every visit, in under 20,000 cycles. Its activity gives the power figures.
      - power
+
+``+test=bist`` runs the same sequence without stuck cells and must pass on every macro. It is not in the sign-off list, which holds at most twelve runs, but the resets run starts with a passing BIST run and ``make bist-final`` runs it on the final routed netlist. The hazards, snoops and retire runs go on with the directed sequences of the protocol model cases after their own checks (see below).
+
+Stuck cells in the macro models
+-------------------------------
+
+The project's macro models take stuck cells from plusargs of the form ``+stuckN=INSTANCE:ADDRESS:BIT:VALUE``, with N from 0 to 7. A model whose hierarchical path ends in INSTANCE returns VALUE in that bit of that address on every read. An index in the path is written ``_i``, so that a shell never expands the plusarg. A malformed plusarg, or a cell outside the array, stops the simulation. Without these plusargs the models behave as before, and the design never sees them.
+
+The testbench reads the same plusargs and derives the expected results, numbering the macros as the interface chapter does. March C- reads zeros before it reads ones, so the first failing address of a macro is its lowest address stuck at 1, else its lowest stuck at 0. The registers do not report the failing bit, so only the macro and the address are compared. The bistfault run fails when no cell is planted, when a plusarg names no macro, or when a cell lies in a set that its traffic uses (sets 1, 2, 3, 50 and every third set).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 10 24 14
+
+   * - plusarg
+     - macro
+     - cell
+     - ``BIST_ADDR``
+   * - ``+stuck0=u_tag_array.g_way_1.u_ram.u_macro:37:5:1``
+     - 9
+     - set 37, bit 5, stuck at 1
+     - 0x125
+   * - ``+stuck1=u_tag_array.g_way_1.u_ram.u_macro:101:58:1``
+     - 9
+     - set 101, bit 58, stuck at 1
+     - later failure
+   * - ``+stuck2=u_tag_array.g_way_3.u_ram.u_macro:70:63:0``
+     - 11
+     - set 70, bit 63, stuck at 0
+     - 0x146
+   * - ``+stuck3=u_data_array.g_bank_5.u_ram.u_macro:177:100:1``
+     - 5
+     - address 177, bit 100, stuck at 1
+     - 0x1b1
+   * - ``+stuck4=u_data_array.g_bank_5.u_ram.u_macro:41:3:0``
+     - 5
+     - address 41, bit 3, stuck at 0
+     - fails later in time
+
+Surviving mutants
+-----------------
+
+The mutation check of the sign-off command caught 30 of 30 mutants over all modules (one more was proved equivalent) and 20 of 20 in control logic, in the run of the function checks that closed the bench work. The cases below were added for the mutants that had survived.
+
+Mutant 0 inverts address bit 12 in the set compare that marks a request's tag copy as overwritten in T. The ecc run has a second thread read an erring entry in the cycle in which the first request's correction is written. The specification's rule that a copy is stale once its set is written then allows only one correction. With the mutant the second copy is corrected again and ``COUNTERS`` counts two corrected errors.
+
+Mutant 7 makes the configuration sender toggle its request on every ``pclk`` cycle without a launch, and hold it on a launch. In steady operation this only resends the same configuration, which no port shows. After a reset handshake, ``STATUS.synced`` then reads 1 for one ``pclk`` cycle before the resent configuration has been sent. The resets run reads ``STATUS`` across every ``pclk`` cycle of the handshake's end and requires ``core_req_ready`` to have risen before ``synced`` reads 1.
+
+Mutants 100 and 108 act on the first-failure capture of tag macros 9 and 11 in the BIST unit. The first would record the last failing address instead of the first, and the second would never record a failure. The bistfault run plants two cells stuck at 1 in macro 9, where the first and last failures differ, and one cell in macro 11.
 
 Figures
 -------
@@ -165,7 +214,7 @@ The throughput run prints the figures below, and the workload run prints ``FIGUR
 Running
 -------
 
-``tests/run_bench.sh`` builds the bench once with Verilator into ``build/bench`` from the files and runs listed in ``design.json``, runs them side by side, prints each run's last line and figures, and closes with ``N passed, N failed``. It exits non-zero when the build or any run fails. Each run takes 0.1 to 1.4 s, about 9.5 s for all twelve one after another.
+``tests/run_bench.sh`` builds the bench once with Verilator into ``build/bench`` from the files and runs listed in ``design.json``, runs them side by side, prints each run's last line and figures, and closes with ``N passed, N failed``. It exits non-zero when the build or any run fails. Each run takes 0.6 to 3.2 s, about 30 s for all twelve one after another.
 
 
 The bench also runs in the four-state simulator with the same files and plusargs.
@@ -198,95 +247,74 @@ These scripts cover the targets of the specification that the sign-off command d
      - static drop at every clock buffer and clock gate of clk and pclk, from sign-off's per-pin voltages, scaled to 1.25 times the virus power
      - 2%
    * - ``scripts/check_floorplan.tcl``
-     - utilization, aspect ratio, macro placement and orientation, halos, pin sides, chains and routing layers of the placed design
+     - utilization, aspect ratio, macro placement and orientation, halos, pin sides, chains and routing layers of the placed design, and on the final layout the layer of every signal wire
      - as the floorplan section
+   * - ``tests/gate/run.sh``
+     - the BIST run of the bench on the final routed netlist with the kit's cell models at zero delay, flops starting at 0
+     - the run passes
+   * - equivalence on the final netlist (``tools/eqcheck.mk``)
+     - the routed netlist, after the tree, repair, routing and fill, is proved equal to the RTL with ``scan_en`` held at 0, and the instances left out are exactly the fill and tap cells
+     - equivalent
+   * - ``scripts/check_views.tcl``, ``scripts/check_abstract.tcl``
+     - the timing models timed at a top against the block's port slacks, and the abstract read back into an empty database (see the views record)
+     - 2 ps optimism
 
-``make scan-placed`` and ``make own-checks-bad`` run in CI. ``make signoff`` runs the scan simulation on the final netlist and the three layout checks after the sign-off command.
+``make scan-placed``, ``make own-checks-bad`` and the routed floorplan bad case run in CI. ``make signoff`` runs, after the sign-off command, the own checks, the scan simulation and the floorplan check on the final layout, the final equivalence proof and the BIST run on the final netlist with their bad cases, and the read-back of the views with its bad cases.
 
 Protocol model cases
 --------------------
 
-The table matches the fourteen directed cases of the protocol models chapter to the runs that drive them. A case counts as covered only where the bench code builds that exact interleaving, not where random traffic may reach it. T10 and T14 are not covered, and ten cases are covered in part, so the protocol models remain the only check of those interleavings.
+The fourteen directed cases of the protocol models chapter (Cases for the testbench) are built by five groups of directed sequences, which drive each interleaving at the ports and check the outcome that the interface chapter gives for it. Each group starts from reset and ends with the final flush and compare. Groups ``t_order`` and ``t_fill`` run at the end of the hazards run, ``t_snoop`` and ``t_writeback`` at the end of the snoops run and ``t_retire`` at the end of the retire run, because the sign-off command takes at most twelve runs. ``+test=directed`` runs all five alone, and each group can also be run by the name in the table. Cycles are counted as in that chapter, from the R cycle of the first request named. The run records the edge of every acceptance, snoop, fill beat and writeback beat at the ports and fails when a case does not reach the cycle it depends on, so a sequence that misses its interleaving never passes. Where a case leaves a timing open, or where the cache's own latencies move the collision, the run sweeps the timing over the cycles named in the table. It also fails when a port holds valid without ready, or a taken snoop stays unanswered, for more than 256 cycles, and every group ends with the common checks of every run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 12 22 10 50
+   :widths: 6 12 82
 
    * - case
-     - run
-     - where in tb/
-     - verdict
-     - reason
+     - group
+     - sequence and checks
    * - T1
-     - hazards
-     - ``dcu_tb.sv:1026-1052``
-     - partly covered
-     - Thread 0 sends store and load pairs and capability store and load pairs to one chunk of an M line, and each load must see its own thread's store. The line is never in E, and threads 1 and 2 are queued at the same time, so the cycle spacing is not fixed.
+     - ``t_order``
+     - Thread 0 stores a tagged capability to word 0 of X, and threads 1 and 2 load X in the next two cycles, with X in E and in M and with the first load to word 0 or to word 2 in the other chunk. The three requests must be accepted in consecutive cycles and hit. The load of word 0 must return the new data with tag bit 1, and the other loads their old words and tag bits. This is stricter than the reference, which accepts either value from a store of another thread in flight.
    * - T2
-     - hazards
-     - ``dcu_tb.sv:1026-1052``, ``1099-1118``
-     - partly covered
-     - Plain, byte and capability stores go to two words of one chunk while other threads store to the other chunk, and loads and the flushed image are compared. The three stores are not forced into consecutive cycles.
+     - ``t_order``
+     - A capability store with tag to word 0 of an M line and plain stores to words 1 and 4 are accepted in three consecutive cycles. Capability loads then return word 0 with tag bit 1 and the new words 1 and 4 with tag bit 0, all as hits. A stream of 130 stores of every size and kind to random words of the line follows, of which 100 must be accepted within 200 cycles, and the stream is checked by the reference and the flushed image.
    * - T3
-     - misses
-     - ``dcu_tb.sv:1257-1272``, ``1283-1290``
-     - partly covered
-     - The replay queue is filled by one thread's misses beside hits of the other three, and by twelve requests that wait for one fill. A lost or repeated response is caught, but the count at which ``core_req_ready`` falls is not checked.
+     - ``t_order``
+     - Thread 0 misses on X, whose fill the L2 model holds for 60 cycles, while all four threads offer hits every cycle. In every cycle of the hold ``core_req_ready`` must be 1 exactly when fewer than ``MISS_ENTRIES + 4`` accepted requests are unanswered, not counting a response already written to the response queue, and fewer than eight responses are still owed to the core. It must fall at least once. The count of miss entries is first measured at the port, as the number of reads outstanding when four threads miss with their fills held. From 4 entries on the eight-entry response queue is the tighter limit, so ready then falls at eight requests, as the interface chapter requires.
    * - T4
-     - hazards
-     - ``dcu_tb.sv:1054-1074``
-     - partly covered
-     - A store to an S line must send read unique, and loads of every word and a dirty snoop follow. The set holds no other line, so the victim choice never points at another valid way.
+     - ``t_fill``
+     - Four loads fill a set with X in S in way 1, and hits on ways 2 and 0 point the pseudo-LRU at way 3. A store to X word 0 must send one read unique and cause no writeback. The line in way 3 must then still hit, and so must the lines in ways 0 and 2 and every word of X. The same set-up in another set shows that a new line replaces way 3, which confirms the pseudo-LRU state that the case assumes.
    * - T5
-     - hazards
-     - ``dcu_tb.sv:1076-1097``, ``1120-1156``
-     - partly covered
-     - Victims are loaded during long fills, and lines in M, E and S take stores at full rate while another thread evicts them. The store is never timed so that its T falls in the cycle in which the load allocates its entry.
+     - ``t_fill``
+     - X in E fills the way that the pseudo-LRU will choose. Thread 0's load miss of Y and thread 1's store to X word 0 are accepted 1, 2 and 3 cycles apart, one sequence each. At 1 cycle the store must hit and X must leave as a dirty writeback whose word 0 is the stored value. At 2 and 3 cycles the store may instead miss after X is I, and X must then leave clean. Y's fill is held until then, loads of X are offered in all four cycles of its beats, and they must miss once and return X's data.
    * - T6
-     - hazards, snoops
-     - ``dcu_tb.sv:1099-1118``, ``1517-1537``
-     - partly covered
-     - Snoops arrive at random gaps against stores at full rate, and a lost store is caught in the line and the final image. The snoop is not placed one to four cycles after a store to an E line.
+     - ``t_snoop``
+     - Thread 0 stores to X word 0 with X in E and in M, and the L2 model presents a snoop of X in one cycle from four before the store's R cycle to four after it, one sequence each, which includes the case's cycles 1 to 4. The snoop must be taken at the planned edge. From the R cycle on, the answer must be hit and dirty, the store must hit and the writeback data must hold the stored word. Before it, the store may instead miss and refetch after the snoop, and a store that hit must still have its word in the writeback data. A stream of 40 stores at full rate with the snoop in the twelfth store's T must be answered hit and dirty with a store in flight, and the stores after it must refetch the line once.
    * - T7
-     - hazards, throughput
-     - ``dcu_tb.sv:1158-1171``, ``2321-2329``
-     - partly covered
-     - Fills land in a set under a store stream, checked by the fill length and the L2 model's beat checks. Two store misses with the next fill behind the replayed store are not driven.
+     - ``t_fill``
+     - Store misses of two threads go to X and Y of one set, and Y's fill is presented 0 to 5 cycles after X's last beat, one sequence each. Y's four beats must be consecutive, no store may write in the five cycles from Y's first beat, and one sequence must present Y's fill before the replayed store to X writes and take the first beat no earlier than that write. In a second part a load miss of X is held and the same thread's store to X follows, with X's fill presented in the store's R, A, T or M cycle. From the A cycle on, the first beat must not be taken before the store's write slot. The case has the store follow the load in the next cycle, but the cache sends the read only after that store has passed M, so the fill cannot meet it. The store is therefore sent once the read has been accepted.
    * - T8
-     - misses
-     - ``dcu_tb.sv:1283-1290``
-     - partly covered
-     - Requests accepted while older requests of their thread still replay are checked for thread order. The second load is not swept over each cycle of the fill.
+     - ``t_order``
+     - Thread 1 misses on X, the L2 model fills it 10 cycles after the read, and a second load of X word 1 is accepted in one of the cycles from the second beat to two cycles after the last, one sequence each, checked at the accepting edge. Both responses must leave in request order with the right data. The same sweep runs with a store to X word 1 first, whose data the load must return.
    * - T9
-     - retire
-     - ``dcu_tb.sv:1892-1955``
-     - partly covered
-     - A held load miss and a store queued behind it belong to the retired space, and every request of the space must answer before the command is done. The case in which the store is itself the held miss is not run.
+     - ``t_retire``
+     - Thread 0 uses space 5 and holds three dirty lines. A store miss to X is held by the L2 model for 200 cycles while thread 0 is disabled and space 5 retired, and in a second sequence the store waits behind a held load miss to Y without a miss entry. ``COMMAND_DONE`` must stay 0 while the store is unanswered, and no writeback of the space may be presented before the store's response and X's last fill beat. X and the dirty lines must reach the L2 with their data, and once the command is done every word of X must miss when thread 0 uses space 5 again.
    * - T10
-     - none
-     - ``dcu_l2_model.sv:365-371`` (checks only)
-     - not covered
-     - No run snoops a line while its writeback request is held, so rule 2 is checked by the L2 model but never exercised.
+     - ``t_writeback``
+     - X in M is the victim of a load of Y, and the L2 model holds ``l2_req_ready`` low for 20 cycles once X's writeback request appears. A snoop of X is taken during the hold. No snoop response may be presented before the edge that accepts the writeback request, the answer must be hit 0, and X's four beats must follow with its data.
    * - T11
-     - misses, snoops
-     - ``dcu_tb.sv:1314-1334``, ``1450-1467``
-     - covered
-     - The writeback request of an M victim is held while every line of the set is loaded, and a load misses while a dirty snoop's burst is stalled. The L2 model fails a read sent before the last beat.
+     - ``t_writeback``
+     - As T10 without the snoop, with ``l2_wb_ready`` held low for 20 cycles from the first beat and loads of X sent once the writeback request is accepted. A load of X must be accepted before X's last beat, the read of X must be presented only after that beat, and the loads must return the written data. The case of the ``misses`` run holds the writeback request instead and does not check that its load met the line in the buffer.
    * - T12
-     - snoops
-     - ``dcu_tb.sv:1484-1515``
-     - covered
-     - The writeback request of a dirty victim is held for 50 cycles while an M line of another set is snooped, and a dirty response ahead of the victim's burst is caught in the compared lines.
+     - ``t_writeback``
+     - Y in M is evicted with its writeback request held for 30 cycles, and X in M in another set is snooped during the hold. At the port Y's request must be accepted first, then Y's four beats, then the dirty response for X, presented only after Y's last beat, and then X's four beats. Both lines must reach the L2 with their data. The R-2 case of the ``snoops`` run drives the same interleaving but finds a wrong order only through the data.
    * - T13
-     - hazards, snoops
-     - ``dcu_tb.sv:1099-1118``, ``1517-1537``
-     - partly covered
-     - The L2 model holds a snoop of a line being filled until the last beat and sends it in the next cycle, but the runs reach that state only through random snoop gaps, and not for every granted state.
+     - ``t_snoop``
+     - For a load granted S, a load granted E, a store granted E and a store granted M, the L2 model queues a snoop of the line while its read is outstanding and sends it in the cycle after the last fill beat, which the run checks at that edge. The answer must be hit, dirty where M was granted and clean for the loads. The L2 model fails any snoop taken while a read or fill of its line to this cache is unfinished.
    * - T14
-     - none
-     - none
-     - not covered
-     - The L2 model has no second cache and takes writebacks within ``max_stall`` cycles whatever snoops it has sent.
+     - ``t_writeback``
+     - The L2 model has no second cache, so it acts as one that serves another cache's read of X. From the snoop of X until X's data has arrived it holds every fill to this cache and keeps ``l2_snpresp_ready`` low for up to 12 cycles, while it takes every request within bounded time. The snoop is taken once while X's writeback request is held for 8 cycles and once while a read of another line is held on ``l2_req`` ahead of the writeback, so that the writeback request is presented only after the snoop. The writeback request and its four beats must be accepted while the snoop is unanswered, the answer must be hit 0 and come after the request, no fill may be presented meanwhile, and no request may wait 64 cycles on ``l2_req``.
 
 What is not checked
 -------------------
@@ -295,10 +323,9 @@ What is not checked
 - Which way a line occupies and the pseudo-LRU choice are seen only through data. A line valid in two ways shows as wrong data or a missing read, not directly.
 - The way field of a code 8 log entry, and the thread and op fields of a code 9 entry.
 - Writeback bursts are compared through the L2 memory after they land, not beat by beat against the reference, because stores may still be in flight for the line.
-- Whether a clk-domain reset alone empties the fault log, as the interface chapter requires (the bench accepts either outcome), and the error counters across a clk-domain reset.
 - ``STATUS.flushed`` while threads keep running after a flush, and whether other spaces run while a retirement waits for its space to drain. Only the walk itself is required to let them run.
 - The exact cycle at which a configuration update is applied. Requests in flight across an update accept both outcomes.
 - The order of fault log entries between threads.
-- A macro fault that memory BIST must find, which needs a faulty macro model.
+- The failing bit of a BIST failure, which no register reports.
 - Capture through the scan flops, ``test_mode`` in functional operation and the clock gates' test enables. The scan shift simulation below covers shifting only.
-- Protocol model cases T10 and T14, and the exact interleavings of the ten cases covered in part (see the table above).
+- A second cache behind the L2 for protocol model case T14. The L2 model only acts as one that serves another cache's read, so the run checks the cache's side of decision 5 and not the L2's.
