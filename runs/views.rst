@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-The views were built by ``make views`` from the routed layout of commit 7965c8a (the layout of run closure-route), and read back at an empty top by ``make check-views``. The build took about 2 minutes with four threads, beside a sign-off run, and ``make check-views`` and ``make check-views-bad`` about a minute together. The method was first worked out on the layout of run third-route, where all six timing views passed.
+The views were built by ``make views`` from the routed layout of commit d6d8016 (the layout of run closure-route), and read back at an empty top by ``make check-views``. The build took about 2 minutes with four threads, beside a sign-off run, and ``make check-views`` and ``make check-views-bad`` about a minute together. The method was first worked out on the layout of run third-route, where all six timing views passed.
 
 Views
 -----
@@ -26,7 +26,7 @@ view                   content
 
 The bist constraints source the functional ones and add nothing, so the written ``dcu_bist.sdc`` equals ``dcu_func.sdc`` line for line and bist has no models of its own. The check times bist at the top with the func models against the block's bist slacks.
 
-Each model is written in a session with one corner, from a copy of the mode's constraints without set_driving_cell. The timer at the top reads the insertion delay of clk and pclk from the models' min and max clock tree path arcs when asked for internal latency (``report_clock_latency -include_internal_latency``). Derated as the check counts them, clk reads 220.7 to 292.3 ps and pclk 248.7 to 296.9 ps after the pin at ss, and 131.8 to 186.5 ps and 140.0 to 167.7 ps at ff.
+Each model is written in a session with one corner, from a copy of the mode's constraints without set_driving_cell. The timer at the top reads the insertion delay of clk and pclk from the models' min and max clock tree path arcs when asked for internal latency (``report_clock_latency -include_internal_latency``). Derated as the check counts them, clk reads 220.8 to 300.8 ps and pclk 248.3 to 295.4 ps after the pin at ss, and 131.4 to 187.8 ps and 139.5 to 165.9 ps at ff.
 
 Two properties of the model writer were found on the way. Its clock-to-output, combinational and clock tree path arcs are nominal, while its setup and hold arcs carry the block's 5% derates (a model written without derates had the same output arcs and setup arcs about 30 ps lower). The top's own derates therefore belong on the instance, and the insertion must be derated by hand. It also leaves out every exception with ``-to``, so the bounds on ``scan_out`` in func are lost from the models.
 
@@ -40,15 +40,15 @@ The top may read at most 2 ps more slack than the block at any port, which cover
 =====  ======  ========  ==================================  ========================================  ===========  =======
 mode   corner  slacks    optimism, worst                     pessimism, worst                          limit        verdict
 =====  ======  ========  ==================================  ========================================  ===========  =======
-func   ss      1758      5.1 ps (``scan_in[2]`` setup)       60.9 ps (``scan_out[2]`` setup)           2 / 71.6 ps  FAIL
-func   ff      1758      0.0 ps                              40.7 ps (``scan_out[0]`` setup)           2 / 54.8 ps  PASS
-shift  ss      1776      0.0 ps                              49.3 ps (``core_resp_valid`` hold)        2 / 71.6 ps  PASS
-shift  ff      1776      0.0 ps                              36.2 ps (``core_resp_data[42]`` hold)     2 / 54.8 ps  PASS
-bist   ss      1758      5.1 ps (``scan_in[2]`` setup)       60.9 ps (``scan_out[2]`` setup)           2 / 71.6 ps  FAIL
-bist   ff      1758      0.0 ps                              40.7 ps (``scan_out[0]`` setup)           2 / 54.8 ps  PASS
+func   ss      1758      1.6 ps (``scan_in[2]`` setup)       60.6 ps (``l2_wb_last`` hold)             2 / 80.0 ps  PASS
+func   ff      1758      0.0 ps                              54.9 ps (``l2_wb_last`` hold)             2 / 56.4 ps  PASS
+shift  ss      1776      0.0 ps                              45.8 ps (``scan_out[7]`` hold)            2 / 80.0 ps  PASS
+shift  ff      1776      0.0 ps                              47.1 ps (``l2_req_valid`` hold)           2 / 56.4 ps  PASS
+bist   ss      1758      1.6 ps (``scan_in[2]`` setup)       60.6 ps (``l2_wb_last`` hold)             2 / 80.0 ps  PASS
+bist   ff      1758      0.0 ps                              54.9 ps (``l2_wb_last`` hold)             2 / 56.4 ps  PASS
 =====  ======  ========  ==================================  ========================================  ===========  =======
 
-The two misses are one port and one bound. In func (and bist, which uses the func models) ``scan_in`` is only bounded to 1176 ps with ``-ignore_clock_latency``, and the top's copy of that bound, moved by the latest insertion, reads ``scan_in[2]`` 5.1 ps better than the block does. On the layout of run third-route the same port read 0.9 ps better. The move of these bounds was fitted to that layout rather than derived, so the check fails and the miss stands, and a top must not rely on the models for ``scan_in`` in func by more than the block's own slack of 726 ps. Every functional port passes at every corner.
+The optimism on ``scan_in[2]`` is the one figure near its limit. In func (and bist, which uses the func models) ``scan_in`` is only bounded to 1176 ps with ``-ignore_clock_latency``, and the top's copy of that bound is moved by the latest insertion. That move was fitted to the layout of run third-route, where the port read 0.9 ps better at the top, rather than derived. On the layout of run closure-trial, with narrower M6 straps, the same port read 5.1 ps better and the check failed at ss in func and bist. A top should therefore not rely on the models for ``scan_in`` in func by more than the block's own slack of about 726 ps, which no functional path comes near. Every functional port passed on all three layouts.
 
 Before the budgets were moved by the derated insertion, the first trial counted every budget from the midpoint of the two arcs without derates. It read up to 40.8 ps optimistic on the APB ports and 30 ps on core hold at func ss. Before the bounds were adjusted, ``scan_in*``, ``rst_n`` and ``presetn`` read 242 to 290 ps optimistic, and ``scan_out*`` 250.7 ps at func ss.
 
