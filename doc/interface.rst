@@ -33,8 +33,8 @@ clk            in     cache clock, 850 MHz (1.176 ns)
 rst_n          in     clk-domain reset, active low, at least 2 clk cycles wide
 pclk           in     APB clock, 100 MHz, asynchronous to clk
 presetn        in     pclk-domain reset, active low, at least 2 pclk cycles wide
-test_mode      in     1 in scan modes: reset synchronizers bypassed, clock gates open
-scan_en        in     scan shift enable
+test_mode      in     1 in scan modes: reset synchronizers bypassed
+scan_en        in     scan shift enable, also opens every clock gate
 scan_in[7:0]   in     scan chain inputs
 scan_out[7:0]  out    scan chain outputs (driven only after chain stitching)
 =============  =====  ===============================================================
@@ -258,7 +258,7 @@ ECC injection. The mask is applied to the check bits of the next tag entry writt
 
 Fault log. Four entries cross from the clk domain in a Gray-coded FIFO. Each faulting response enters its thread, op, code and effective address. An uncorrectable tag error enters code 8 with the thread and op of the access, and address bits 12:6 holding the set, 1:0 the way and 2 set when dirty data was lost. A dropped fill enters code 9 with address bits 2:0 holding its ID. An entry that finds the log full is counted in ``FAULT_OVERFLOW`` and lost. ``FAULT_INFO.valid`` is 0 when the log is empty.
 
-Memory BIST. March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) runs on every macro at clk speed through the array port, with all-zero and all-one words. Data macros are tested in pairs of halves, as a load reads them, and the four tag macros together. Macros 0 to 7 are the data macros (way ``w``, half ``b`` as ``2w+b``), 8 to 11 the tag macros of ways 0 to 3. ``BIST_STATUS.pass`` is 1 when no macro failed. The run takes about 6,500 clk cycles. While it runs, ``core_req_ready`` and ``l2_fill_ready`` are 0 and snoops are answered with hit 0. When it ends every line is invalid.
+Memory BIST. March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) runs on every macro at clk speed through the array port, with all-zero and all-one words. Data macros are tested in pairs of halves, as a load reads them, and the four tag macros together. Macros 0 to 7 are the data macros (way ``w``, half ``b`` as ``2w+b``), 8 to 11 the tag macros of ways 0 to 3. ``BIST_STATUS.pass`` is 1 when no macro failed. The run takes about 6,500 clk cycles. While it runs, ``core_req_ready`` and ``l2_fill_ready`` are 0 and snoops are answered with hit 0. When it ends every line is invalid. ``BIST_STATUS.busy`` falls up to two pclk cycles before ``BIST_STATUS.done`` rises, because the results cross with the command's completion, so software waits for ``done`` (or ``COMMAND_DONE``) before it reads the results.
 
 Tag ECC
 -------
