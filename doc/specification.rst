@@ -136,20 +136,55 @@ Each channel selects its way's half by address bit 5, so four 128-bit buses reac
 Power
 -----
 
-M1 and M2 follow the rows, M5 to M7 carry straps, and an M8 and M9 mesh is fed from VDD and VSS bumps at the package's 50 um pitch. The bumps stand in two staggered rows, VDD at y = 23.06 um from x = 39.66 um and VSS at y = 73.06 um from x = 14.66 um, every 50 um along each row. Each bump's pad feeds its M9 strap over about 16 um.
+M1 and M2 follow the rows, M5 to M7 carry straps, and an M8 and M9 mesh is fed from VDD and VSS bumps at the package's 50 um pitch. The bumps stand in two staggered rows, at y = 23.06 um from x = 14.66 um and at y = 73.06 um from x = 39.66 um, every 50 um along each row, with VDD and VSS alternating along both rows. Each bump's pad feeds the M9 straps of its net within 7 um of its centre, over about 12 um of their length. The integration notes give every bump position.
 
-=======  ==========  ===========  =================  ====================================
+=======  ==========  ===========  =================  ==========================================
 layer    direction   width (um)   pitch a rail (um)  connects
-=======  ==========  ===========  =================  ====================================
+=======  ==========  ===========  =================  ==========================================
 M1, M2   rows        0.018        0.54               cell rails
-M5       vertical    0.12         5.4                rails, and the macros' M4 pins
+M5       vertical    0.216        5.4                rails
+M5       vertical    0.408        2.688              over the macros, their M4 supply pins
 M6       horizontal  0.288        10.8               M5 and M7
-M7       vertical    0.544        10.8               M6 and M8
-M8       horizontal  1.6          10                 M7 and M9
-M9       vertical    1.6          10                 M8 and the bumps
-=======  ==========  ===========  =================  ====================================
+M7       vertical    0.544        5.4                M6 and M8
+M8       horizontal  1.4          5                  M7 and M9
+M9       vertical    1.4          5                  M8 and the bumps
+=======  ==========  ===========  =================  ==========================================
 
-M8 and M9 have about 0.4 ohm a square and no strap may be wider than 2 um, so each rail has a strap every 10 um on both layers, with the two rails 5 um apart and every bump on a strap of its own net. With one strap a rail at the bump pitch the drop was 15% on VDD and 31% on VSS. The static drop must stay within 3% of the supply per rail at 1.25 times the virus power, which is 2.4% at the virus power because the drop is linear in current, and within 2% at 1.25 times (1.6% at the virus power) at every clock buffer and clock gate. The power virus is the testbench's ``workload`` run. It counts 3.2 mW per data macro and 1.2 mW per tag macro, which are estimates.
+M8 and M9 have about 0.4 ohm a square and no strap may be wider than 2 um, so each rail has a 1.4 um strap every 5 um on both layers, with the two rails 2.5 um apart and every bump over several straps of its own net. The static drop must stay within 3% of the supply per rail at 1.25 times the virus power, which is 2.4% at the virus power because the drop is linear in current, and within 2% at 1.25 times (1.6% at the virus power) at every clock buffer and clock gate. The power virus is the testbench's ``workload`` run. It counts 3.2 mW per data macro and 1.2 mW per tag macro, which are estimates.
+
+Static drop
+~~~~~~~~~~~
+
+The grid took its final form in three changes after the first routed layout, and one more was tried and taken back. Each grid was judged by the sign-off power and IR checks on a routed layout, and the worst clock buffer or clock gate by the project's own clock-cell check, which scales the drop to 1.25 times the virus power. The rail drops below are static, at the workload power, in percent of the 0.7 V supply, and all of them are estimates.
+
+====  ===================================================================  ==============================  ======  ======  ============
+step  grid                                                                 run                             VDD     VSS     clock cell
+====  ===================================================================  ==============================  ======  ======  ============
+1     one 1.6 um strap a rail on M8 and on M9 at the 50 um bump pitch,     first-route                     15.46%  31.42%  35.1%
+      VDD bumps in the south row and VSS bumps in the north row
+2     a 1.6 um strap of each rail every 10 um on M8 and M9, every bump     second-route                    3.97%   5.19%   3.85%
+      on a strap of its own net and fed as three points 6 um apart
+      along it
+3     step 2, with M7 straps every 5.4 um instead of 10.8 um, M5 straps    second-route layout, power and  2.58%   2.89%   not measured
+      0.216 um wide over the cells, and 0.408 um every 2.688 um over       IR checks only
+      the macros
+4     step 3, with a 1.4 um strap of each rail every 5 um on M8 and M9,    third-route                     1.42%   1.72%   1.58%
+      and VDD and VSS alternating along both bump rows
+5     step 4 with M6 straps of 0.160 um instead of 0.288 um, for routing   closure-trial                   --      --      1.64%
+      over the macros (taken back, see the route overflow record)
+--    step 4, on the final layout                                          closure-route                   1.42%   1.72%   1.58%
+====  ===================================================================  ==============================  ======  ======  ============
+
+The first grid fed each bump's region through a few squares of thin metal, so the drop was nearly even across the block. In steps 1 and 2 every VDD bump stood in the south row and every VSS bump in the north row, which left the tag column far from one rail's bumps or the other's. The tag macros also take their current through the M5 straps over them, which step 3 made wider and, over the macros, twice as dense. Steps 3 and 4 entered the layout flow together. Of run closure-trial only the worse rail's drop was kept, 2.01%. Step 5 returned no routing over the macros at the final settings and cost a sixth of the drop margin, so it was taken back. In every run the worst point of both rails is a tag macro.
+
+Run closure-route, on the grid of step 4, passed sign-off with timing closed in every mode and corner after the last grid change (setup +38.1 ps at SS, hold +16.8 ps at FF).
+
+.. figure:: ir_map.png
+   :width: 100%
+
+   Static drop of run closure-route over the final layout, VDD above and VSS below, on a colour scale that ends at the limit. Circles are the rail's bumps and the star is its worst point. The solved grid has one node a macro, so each macro is drawn in the colour of that node, and grey marks the halos and margins, where the grid has no node. The map is drawn by ``make ir-map`` from the run's voltage files and checked against its report.
+
+The macro power in these drops is an upper bound. Sign-off adds the 3.2 mW per data macro and 1.2 mW per tag macro of its locked limits to the 29.4 mW that the macros' Liberty models already give, so the macros come to 59.7 mW of the 69.8 mW, against the 30.4 mW that this specification counts for them. The SRAM models are typical-only, so every drop figure, and the power it rests on, is an estimate.
 
 Timing budget
 -------------

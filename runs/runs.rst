@@ -151,3 +151,29 @@ Each row is one run of the flow. Slack is setup at the slow corner (SS, 0.63 V, 
      - 40,439
      - 368.5 x 92.1
      - 55.54% routed
+   * - closure-trial
+     - frozen RTL, chains reordered along the clock leaves, hold margin 20 ps, crossing hold in the flow, M6 straps 0.160 um
+     - GDS and full sign-off (PASS)
+     - +42.9 SS (sign-off, func)
+     - 0
+     - +42.9
+     - +17.1 FF func and shift, +38.1 SS shift
+     - 10 edges at global route
+     - 0 router, 0 sign-off
+     - 32,076
+     - 38,927
+     - 368.5 x 92.1
+     - 55.20% routed
+   * - closure-route
+     - as closure-trial with M6 straps back at 0.288 um (commit d6d8016)
+     - GDS and full sign-off (SIGNOFF PASS)
+     - +38.1 SS (sign-off, func)
+     - 0
+     - +38.1
+     - +16.8 FF func and shift, +39.2 SS shift
+     - 9 edges at global route
+     - 0 router, 0 sign-off
+     - 32,076
+     - 39,041
+     - 368.5 x 92.1
+     - 55.22% routed

@@ -5,16 +5,16 @@ dcu,bench_hit_under_miss_per_kcycle,836
 dcu,bench_load_hit_latency_cycles,4
 dcu,bench_load_hits_per_kcycle,1000
 dcu,bench_store_hits_per_kcycle,500
-dcu,cell_area_um2,6024.75
+dcu,cell_area_um2,5917.45
 dcu,core_area_um2,33927.4
 dcu,die_area_um2,35935.7
 dcu,excepted_endpoints,1196
 dcu,exceptions,14
-dcu,hold_slack_ns,0.007551
+dcu,hold_slack_ns,0.016849
 dcu,max_delays_ns,1.176
 dcu,period_ns,1.176
-dcu,power_mw,69.8148
-dcu,setup_slack_ns,0.039921
+dcu,power_mw,69.8044
+dcu,setup_slack_ns,0.038135
 dcu,synth_cells,32076
 dcu,timed_endpoints,49738
-dcu,wire_length_um,440514
+dcu,wire_length_um,445957
