@@ -12,12 +12,13 @@ include flow/views.mk
 include scripts/checks.mk
 include tests/gate/gate.mk
 include scripts/pictures.mk
+include scripts/docs.mk
 
 .PHONY: ci check bench bench-entries unit reset-x model signoff-function early signoff scan-placed
 
 # landing checks
 ci: check signoff-function place equivalence early check-floorplan check-floorplan-bad check-floorplan-routed-bad \
-    scan-placed own-checks-bad
+    scan-placed own-checks-bad pin-table-bad
 
 check: unit bench bench-entries reset-x
 

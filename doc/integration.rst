@@ -1,50 +1,351 @@
 Integration notes
 =================
 
-Melun-DCU is placed once per core, 32 times on the chip, as a strip between the core's load-store pipeline and the L2 interface. This chapter lists what the chip integration must provide and what it can rely on. Port behaviour and registers are given in the interface chapter.
+Melun-DCU (top ``dcu``) is the 32 KB level-one data cache of one core, virtually indexed and virtually tagged, with the capability bounds check in line. It is implemented flat in ASAP7 as a strip of 372.816 by 96.390 um and placed 32 times on the chip, once per core, between the core's load-store pipeline to the north and the L2 interface to the south. ``clk`` runs at 850 MHz and the APB clock ``pclk`` at 100 MHz. This chapter gives what the chip must provide for each instance and what it can rely on. Port behaviour and registers are given in the interface chapter.
 
-Placement and pins
-------------------
+Outline and pins
+----------------
 
-========================  ==================================================================
-item                      value
-========================  ==================================================================
-outline                   4:1 strip, set from the placed scan netlist at 54% utilization
-north edge                core request and response ports (``core_*``)
-south edge                L2 request, writeback, fill and snoop ports (``l2_*``)
-west edge                 APB, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``test_mode``, ``scan_*``
-signal layers             M1 to M7
-supply layers             M8 and M9 mesh, fed from VDD and VSS bumps at the package's 50 um pitch
-========================  ==================================================================
+==================  ==========================================================================
+item                value
+==================  ==========================================================================
+outline             372.816 x 96.390 um, origin at the south-west corner
+core                368.496 x 92.070 um, 2.16 um in from every edge
+signal pins         907, on M4 along the west edge and on M5 along the north and south edges
+east edge           no pins
+pin shape           0.084 um deep into the block and 0.024 um wide
+densest pin pitch   0.096 um, one routing track
+supply pins         ``VDD`` and ``VSS`` on the M8 and M9 straps (see Supply bumps)
+inside the block    M1 to M7, obstructed over the whole outline in the abstract
+==================  ==========================================================================
 
-The block's own static drop takes part of the chip's drop budget, since the drops of the levels add. The block is held to 3% of the supply per rail at 1.25 times its virus power, and 2% at every clock buffer and clock gate.
+The layout tool places each pin along its edge to shorten its wires, with the north and south pins held to the centre between the data macros of ways 1 and 2 (135.852 to 257.196 um) and the south pins kept clear of the tag column. A group therefore spreads along its edge, and groups interleave. The offset of a pin is the distance of its centre from the block origin along its edge, in x on the north and south edges and in y on the west edge. The order counts the pins of one edge from the corner at the origin, from south to north on the west edge and from west to east on the north and south edges.
 
-Clocks and resets
------------------
+=================  ==============================  =====  =====  ====  ==================  ==========
+group              ports                           edge   layer  pins  offset (um)         pitch (um)
+=================  ==============================  =====  =====  ====  ==================  ==========
+core request       ``core_req_*``                  north  M5     345   135.852 to 257.196  0.096
+core response      ``core_resp_*``                 north  M5     74    191.532 to 212.076  0.096
+L2 request         ``l2_req_*``                    south  M5     57    188.460 to 213.516  0.096
+L2 writeback data  ``l2_wb_*``                     south  M5     133   176.076 to 257.196  0.096
+L2 fill            ``l2_fill_*``                   south  M5     139   135.852 to 215.628  0.096
+L2 snoop           ``l2_snp_*``, ``l2_snpresp_*``  south  M5     56    185.676 to 216.012  0.096
+APB                ``apb_*``                       west   M4     81    0.780 to 95.532     0.096
+APB clock          ``pclk``                        west   M4     1     17.004
+cache clock        ``clk``                         west   M4     1     49.068
+pclk-domain reset  ``presetn``                     west   M4     1     1.356
+clk-domain reset   ``rst_n``                       west   M4     1     6.348
+test mode          ``test_mode``                   west   M4     1     10.764
+scan enable        ``scan_en``                     west   M4     1     52.236
+scan inputs        ``scan_in[7:0]``                west   M4     8     93.324 to 95.340    0.096
+scan outputs       ``scan_out[7:0]``               west   M4     8     45.900 to 51.372    0.096
+=================  ==============================  =====  =====  ====  ==================  ==========
 
-``clk`` runs at 850 MHz and ``pclk`` at 100 MHz, asynchronous to each other. Both enter on the west edge. In scan shift the tester drives both at 100 MHz in phase. ``rst_n`` and ``presetn`` are asynchronous inputs, each synchronized inside the block, and must be held low for at least two cycles of their own clock. ``rst_n`` must also reset the core's load-store pipeline and the L2 interface, because a clk-domain reset empties the cache and frees every miss entry.
+The pitch is the smallest distance between two neighbouring pins of the group. The full list below is written from the final DEF by ``make pin-table`` (scripts/pin_table.py), which stops on a missing DEF and on any signal pin that does not lie on exactly one edge. The supply pins are left out of it.
 
-Timing at the ports
--------------------
+.. csv-table:: Signal pins of the final layout
+   :file: pins.csv
+   :header-rows: 2
+   :widths: 30 14 10 10 20 16
 
-The budgets below count from the mean clock arrival at the block's registers.
+Supply bumps
+------------
 
-=============  ======================  ======================
-port group     input arrival (max)     output required (max)
-=============  ======================  ======================
-``core_*``     645 ps                  590 ps, hold -80 ps
-``l2_*``       470 ps                  470 ps
-``apb_*``      4 ns                    4 ns
-=============  ======================  ======================
+The supply grid and every static drop figure of the block assume that the block is fed from the bumps below, and from nothing else. The M8 and M9 straps are 1.4 um wide and alternate between ``VSS`` and ``VDD`` every 2.5 um, so each rail has a strap every 5 um on both layers.
 
-Every input of the core and L2 ports is registered at the edge of the block, and every output of those ports leaves a register. ``apb_prdata`` and ``apb_pslverr`` are decoded in the access phase from ``apb_psel``, ``apb_penable``, ``apb_pwrite`` and ``apb_paddr``, so they are combinational from those inputs within the 4 ns budgets.
+=====  ==========  =======================  =============  =============  =======================
+layer  direction   extent (um)              first VSS      first VDD      straps, VSS / VDD
+=====  ==========  =======================  =============  =============  =======================
+M9     vertical    y = 2.151 to 94.239      x = 4.66 um    x = 7.16 um    74 / 73
+M8     horizontal  x = 3.888 to 370.36      y = 4.66 um    y = 7.16 um    18 / 18
+=====  ==========  =======================  =============  =============  =======================
+
+The positions below are in the block's own coordinates and are those of the sign-off configuration's supply sources, as written by scripts/bump_sources.py.
+
+====  =====  ====  ==========  ==========  ==========================
+bump  row    net   x (um)      y (um)      M9 straps fed, x (um)
+====  =====  ====  ==========  ==========  ==========================
+S1    south  VSS   14.66       23.06       9.66, 14.66, 19.66
+S2    south  VDD   64.66       23.06       62.16, 67.16
+S3    south  VSS   114.66      23.06       109.66, 114.66, 119.66
+S4    south  VDD   164.66      23.06       162.16, 167.16
+S5    south  VSS   214.66      23.06       209.66, 214.66, 219.66
+S6    south  VDD   264.66      23.06       262.16, 267.16
+S7    south  VSS   314.66      23.06       309.66, 314.66, 319.66
+S8    south  VDD   364.66      23.06       362.16, 367.16
+N1    north  VDD   39.66       73.06       37.16, 42.16
+N2    north  VSS   89.66       73.06       84.66, 89.66, 94.66
+N3    north  VDD   139.66      73.06       137.16, 142.16
+N4    north  VSS   189.66      73.06       184.66, 189.66, 194.66
+N5    north  VDD   239.66      73.06       237.16, 242.16
+N6    north  VSS   289.66      73.06       284.66, 289.66, 294.66
+N7    north  VDD   339.66      73.06       337.16, 342.16
+====  =====  ====  ==========  ==========  ==========================
+
+The chip's bump map must match these positions at every instance.
+
+- Each of the 15 bumps (8 VDD, 7 VSS) must stand at its position, transformed with the instance's placement and orientation, and carry the net in the table.
+- The bumps form two staggered rows at the package's 50 um pitch, 50 um apart, with the north row 25 um east of the south row. VDD and VSS alternate along each row, and the south row starts with VSS at x = 14.66 um.
+- Because the nets repeat every 100 um along a row, every instance must sit at the same offset from the bump lattice. With a map that repeats every 100 um, instances of one orientation therefore stand on a 100 um grid.
+- Each bump's pad must join every M9 strap of its net within 7 um of the bump centre (the straps listed), along at least 12 um of the strap. Sign-off feeds each such strap at three points, at the bump's y and 6 um either side.
+
+A bump that is missing, moved or joined to fewer straps is outside what the drop figures of this chapter cover.
+
+Clocks
+------
+
+=====  =============================  ==========================================  =========================
+clock  port                           period                                      uncertainty, setup / hold
+=====  =============================  ==========================================  =========================
+clk    ``clk``, west, y = 49.068 um   1.176 ns (850 MHz), 10 ns in shift          35 ps / 8 ps
+pclk   ``pclk``, west, y = 17.004 um  10 ns, asynchronous to clk except in shift  300 ps / 8 ps
+=====  =============================  ==========================================  =========================
+
+In shift the tester drives both clocks in phase at 100 MHz. The pclk tree is delayed at its root to about the insertion of clk, so that shift paths between the domains close at the block.
+
+The insertion is what the top's timer reads from the timing models (``dcu_func_ss.lib`` and ``dcu_func_ff.lib`` of the views of the final layout) with each clock port driven by ``BUFx2_ASAP7_75t_R`` as in sign-off, counted from the block's pin. The models give it nominal, and the derated column applies 0.95 to the earliest and 1.05 to the latest. The shift models give the same insertion. The mean clock arrival at the registers, from which the port budgets count, and the largest distance of a port register from it come from sign-off run closure-route, with the number of port registers in parentheses. The skew over all flops is that of the project's clock skew check (``make check-skew``) on the same layout, whose limit is 80 ps. The nominal insertion is the derated one of the views check divided by its derate.
+
+=====  ======  ==================  ==================  ======================  ===========================  ===================
+clock  corner  insertion, nominal  insertion, derated  mean arrival            port registers off the mean  skew over all flops
+=====  ======  ==================  ==================  ======================  ===========================  ===================
+clk    SS      232.4 to 286.5 ps   220.8 to 300.8 ps   257.3 ps                7.5 ps (1,220)               28.0 ps (7,055)
+clk    FF      138.3 to 178.9 ps   131.4 to 187.8 ps   156.1 ps                7.8 ps (1,220)               26.5 ps (7,055)
+pclk   SS      261.4 to 281.3 ps   248.3 to 295.4 ps   274.6 ps                1.8 ps (280)                 not measured
+pclk   FF      146.8 to 158.0 ps   139.5 to 165.9 ps   154.4 ps                2.5 ps (280)                 not measured
+=====  ======  ==================  ==================  ======================  ===========================  ===================
+
+The insertion grows with the slew at the clock pin, because the arcs are tables over the input transition.
+
+Budgets and views by mode
+-------------------------
+
+The budgets of the table count from the mean clock arrival at the block's registers (a reference register nearest the mean), with 0 at the clock edge. Sign-off drives every input with ``BUFx2_ASAP7_75t_R`` and loads every output with 10 fF.
+
+=================================================  =========  =====================  =====================  ==========
+ports                                              clock      input max / min        output max / min       modes
+=================================================  =========  =====================  =====================  ==========
+``core_*``                                         clk        645 / 0 ps             590 / -80 ps           func, bist
+``l2_*``                                           clk        470 / 0 ps             470 / 0 ps             func, bist
+``apb_*``                                          pclk       4 / 0 ns               4 / 0 ns               func, bist
+``rst_n``, ``presetn``                             own clock  0, bounded to 1176 ps                         func, bist
+``scan_in*``                                       clk        0, bounded to 1176 ps                         func, bist
+``scan_out*``                                      clk                               0, bounded to 1176 ps  func, bist
+``test_mode``, ``scan_en``                                    held at 0                                     func, bist
+``core_*``, ``l2_*``, ``scan_in*``, ``scan_out*``  clk        2 / 0 ns               2 / 0 ns               shift
+``rst_n``                                          clk        2 / 0 ns                                      shift
+``apb_*``                                          pclk       2 / 0 ns               2 / 0 ns               shift
+``presetn``                                        pclk       2 / 0 ns                                      shift
+``test_mode``, ``scan_en``                                    held at 1                                     shift
+=================================================  =========  =====================  =====================  ==========
+
+The bounds on the reset and scan ports ignore clock latency and have no hold check. In shift the resets are timed like data inputs, because their synchronizers are bypassed. Every input of the core and L2 ports is registered at the edge of the block, and every output of those ports leaves a register. ``apb_prdata`` and ``apb_pslverr`` are decoded in the access phase from ``apb_psel``, ``apb_penable``, ``apb_pwrite`` and ``apb_paddr``, so they are combinational from those inputs within the 4 ns budgets.
+
+=====  ==========================================  ==================  ==============================================================
+mode   timing models                               constraints         conditions
+=====  ==========================================  ==================  ==============================================================
+func   ``dcu_func_ss.lib``, ``dcu_func_ff.lib``    ``dcu_func.sdc``    ``test_mode`` and ``scan_en`` at 0
+shift  ``dcu_shift_ss.lib``, ``dcu_shift_ff.lib``  ``dcu_shift.sdc``   ``test_mode`` and ``scan_en`` at 1, clocks in phase at 100 MHz
+bist   ``dcu_func_ss.lib``, ``dcu_func_ff.lib``    ``dcu_bist.sdc``    as func, with memory BIST running
+=====  ==========================================  ==================  ==============================================================
+
+The bist constraints are the functional ones read unchanged, so bist has no models of its own.
+
+Each model gives clk and pclk their earliest and latest insertion as min and max clock tree path arcs, which the timer adds only when asked for internal latency (``report_clock_latency -include_internal_latency``). The insertion and the clock-to-output and combinational arcs are nominal, while the setup and hold arcs already carry the block's 5% derates. The top's cell derates (early 0.95, late 1.05) must therefore apply to the instance, and the insertion must be derated by hand wherever a budget counts from it. At the top the budgets are set on the instance's clock pin. The late budgets (input max, output min) are moved by the latest derated insertion of their clock, and the early ones (input min, output max) by its earliest.
+
+In func the models do not hold the bounds on the scan and reset ports (the model writer leaves out every exception with ``-to``, among others). The top must add them, with ``$latest`` the latest derated insertion of either clock and ``$earliest`` the earliest::
+
+   set_max_delay [expr {1176 - $latest}] -ignore_clock_latency -from [get_ports {scan_in* rst_n presetn}]
+   set_max_delay [expr {1176 - ($latest - $earliest)}] -ignore_clock_latency -to [get_ports scan_out*]
+   set_false_path -hold -to [get_ports scan_out*]
+
+Timed so, the port slacks at the top should read at most 2 ps more than the block's own sign-off and at most the derated insertion range (latest late less earliest early) less, which is what ``make check-views`` holds them to. The bound toward ``scan_out*`` was set from the views checks rather than derived.
+
+``make check-views`` timed each view of the final layout at a top with one instance and compared every port slack with the block's own (logs in build/flow/reports/views). All six checks passed and the abstract matched the routed block. The one figure near its limit is ``scan_in[2]`` setup in func and bist at ss, which reads 1.6 ps more slack at the top than at the block. On a trial layout with narrower M6 straps the same port read 5.1 ps more and failed, so a slack that the top reads on the scan inputs in func can be a few picoseconds optimistic (record Hand-off views).
+
+=====  ======  ======  =============================  =================================  ===========  =======
+mode   corner  slacks  optimism, worst                pessimism, worst                   limit        verdict
+=====  ======  ======  =============================  =================================  ===========  =======
+func   ss      1758    1.6 ps (``scan_in[2]`` setup)  60.6 ps (``l2_wb_last`` hold)      2 / 80.0 ps  PASS
+func   ff      1758    0.0 ps                         54.9 ps (``l2_wb_last`` hold)      2 / 56.4 ps  PASS
+shift  ss      1776    0.0 ps                         45.8 ps (``scan_out[7]`` hold)     2 / 80.0 ps  PASS
+shift  ff      1776    0.0 ps                         47.1 ps (``l2_req_valid`` hold)    2 / 56.4 ps  PASS
+bist   ss      1758    1.6 ps (``scan_in[2]`` setup)  60.6 ps (``l2_wb_last`` hold)      2 / 80.0 ps  PASS
+bist   ff      1758    0.0 ps                         54.9 ps (``l2_wb_last`` hold)      2 / 56.4 ps  PASS
+=====  ======  ======  =============================  =================================  ===========  =======
 
 Obligations of the neighbours
 -----------------------------
 
-The core must accept that ``core_req_ready`` can fall for many cycles (during a flush, a retirement wait, BIST or after a reset), and may hold ``core_resp_ready`` low for any time. The L2 must keep the rules in the interface chapter: no snoop for a line with an unfinished fill, writebacks accepted whatever else is pending, fill beats in consecutive cycles, and fills only for reads it has accepted.
+The core must accept that ``core_req_ready`` can fall for many cycles (during a flush, a retirement wait, BIST or after a reset), and may hold ``core_resp_ready`` low for any time. The L2 must keep the rules for the L2 in the interface chapter. It sends no snoop for a line with an unfinished fill, accepts writebacks whatever else is pending, sends fill beats in consecutive cycles, and sends fills only for reads it has accepted.
 
-Test
+Resets
+------
+
+Both resets are active low and act synchronously, because ASAP7's scan flops have no asynchronous reset. Each passes a two-flop synchronizer in its own domain and is handed to the other domain, so both clocks must run for a reset to take effect and to end.
+
+===========  ======  ======================  =================================  ====================================
+port         domain  minimum width           in func and bist                   with ``test_mode`` at 1
+===========  ======  ======================  =================================  ====================================
+``rst_n``    clk     2 clk cycles (2.35 ns)  two-flop synchronizer, then reset  synchronizer bypassed, acts directly
+``presetn``  pclk    2 pclk cycles (20 ns)   two-flop synchronizer, then reset  synchronizer bypassed, acts directly
+===========  ======  ======================  =================================  ====================================
+
+No order is required between the two. Each reset is latched in its own domain and passed to the other, which holds its end of every crossing until it acknowledges, so both ends of every crossing reset together even when a pulse is too short for the other clock. With ``test_mode`` at 1 this handshake is bypassed as well, and each domain follows its own reset alone.
+
+The chip must reset the core's load-store pipeline and the L2 interface with ``rst_n``, because a clk-domain reset empties the cache and frees every miss entry. The cache's outputs are quiet (no valid, and ``core_req_ready``, ``l2_fill_ready`` and ``l2_snp_ready`` at 0) from the fourth clk edge after ``rst_n`` falls. After either reset ends, the configuration is sent to the clk domain again, and the ready outputs rise only once it has been applied (``STATUS.synced``). What each reset clears is given in the interface chapter (Resets).
+
+Scan
 ----
 
-Full scan uses eight chains, entered at ``scan_in[7:0]`` and left at ``scan_out[7:0]``, with ``scan_en`` and ``test_mode`` at 1 during shift. The chains pass through ASAP7 scan flops that give only an inverted output, so each chain inverts the shifted data at every stage. Memory BIST is started and read over APB and runs at clk speed.
+Full scan uses eight chains. Flops are swapped for scan flops after the floorplan and stitched by location after global placement, pclk flops first, and each chain is reordered along the clock leaves once the clock tree is built. A lockup latch (``DLLx1_ASAP7_75t_R``) joins the pclk flops of a chain to the clk flops after them. The clock gates take ``scan_en`` on their test enable, so every gate is open in shift.
+
+=====  =====  =============  ============  ==============================
+chain  flops  lockup latch   domains       data at ``scan_out``
+=====  =====  =============  ============  ==============================
+0      928    1              pclk, clk     as shifted in
+1      928    1              pclk, clk     as shifted in
+2      929    1              pclk, clk     inverted
+3      928    0              clk           as shifted in
+4      928    0              clk           as shifted in
+5      929    0              clk           inverted
+6      928    0              clk           as shifted in
+7      929    0              clk           inverted
+=====  =====  =============  ============  ==============================
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are those of the chain report of the final layout (7,427 flops in all, 928 to 929 a chain), and the polarities those that the scan shift simulation measured on the final netlist, where all eight chains passed.
+
+ASAP7's scan flop (SDFH) gives only an inverted output, so every chain inverts the shifted data at each flop. A chain of even length passes data unchanged, and one of odd length inverts it. The scan shift simulation (``make scan-sim``) traces each chain in the netlist, checks its length and polarity, and shifts zeros, ones and a random pattern through it.
+
+In shift the pins are held as below.
+
+=================  ===================================================
+pin                value in shift
+=================  ===================================================
+``test_mode``      1 (bypasses both reset synchronizers)
+``scan_en``        1 (selects the scan input and opens every clock gate)
+``clk``, ``pclk``  10 ns (100 MHz), in phase
+``scan_in[7:0]``   input delay 0 to 2 ns on clk
+``scan_out[7:0]``  output delay 0 to 2 ns on clk
+``rst_n``          input delay 0 to 2 ns on clk, past its synchronizer
+``presetn``        input delay 0 to 2 ns on pclk, past its synchronizer
+=================  ===================================================
+
+``test_mode`` and ``scan_en`` must be 0 in functional operation. Capture through the scan flops was not simulated.
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- on all twelve macros at clk speed through the array port and is started and read over APB. The run takes about 6,500 clk cycles (about 7.6 us at 850 MHz). While it runs, ``core_req_ready`` and ``l2_fill_ready`` are 0 and snoops are answered with hit 0. Every line is invalid when it ends.
+
+====  ==================  ==========  ======  ==============================================================================
+step  register            address     access  action
+====  ==================  ==========  ======  ==============================================================================
+1     ``THREAD_EN``       0x004       write   0, which disables every thread
+2     ``STATUS``          0x00C       poll    until ``synced`` (bit 0) is 1
+3     ``FLUSH``           0x014       write   any value, which starts a flush
+4     ``STATUS``          0x00C       poll    until ``flushed`` (bit 4) is 1
+5     ``BIST_START``      0x050       write   any value, which starts BIST and clears its results
+6     ``BIST_STATUS``     0x054       poll    until ``done`` (bit 1) is 1, or poll ``COMMAND_DONE`` (0x018) until bit 0 is 1
+7     ``BIST_STATUS``     0x054       read    ``pass`` (bit 2) and the fail flags of macros 11 to 0 (bits 27:16)
+8     ``BIST_ADDR0..11``  0x060 + 4m  read    fail of macro m (bit 8) and its first failing address (bits 7:0)
+9     ``THREAD_EN``       0x004       write   the threads to run again, which start on an empty cache
+====  ==================  ==========  ======  ==============================================================================
+
+``BIST_START`` answers ``apb_pslverr`` and starts nothing unless every thread is disabled, ``STATUS.flushed`` is 1 and no command is busy. Software must wait for ``BIST_STATUS.done`` or ``COMMAND_DONE``, not for ``BIST_STATUS.busy`` to fall. The results are captured into pclk flops only after the clk domain's done has been seen in two pclk cycles, so busy falls up to about two pclk cycles before done rises, and results read in that gap are the cleared ones. Macros 0 to 7 are the data macros (way ``w``, half ``b`` as ``2w+b``) and 8 to 11 the tag macros of ways 0 to 3.
+
+``make bist-final`` reruns the bench's BIST case (``+test=bist``) on the final netlist in the simulator.
+
+Power
+-----
+
+The power virus is the bench's ``workload`` run (``+test=workload``, 20.0 us simulated). Sign-off run closure-route gives the power below at TT in func, with clk at 1.176 ns and pclk at 10 ns. Every figure is an estimate, because the SRAM models are typical only.
+
+===================  ==========  =======================================================================
+part                 power (mW)  counted from
+===================  ==========  =======================================================================
+SRAM macros          59.75       29.35 from the macros' Liberty models and 30.40 from the locked figures
+sequential cells     4.50        Liberty, with the workload's activity
+combinational cells  3.22        Liberty, with the workload's activity
+clock network        2.33        Liberty, with the workload's activity
+total                69.80
+===================  ==========  =======================================================================
+
+By kind, the same run gives 33.43 mW internal, 4.41 mW switching and 1.56 mW leakage power, which leave out the locked macro figures. The activity comes from a simulation without cell delays, so glitch power is not counted.
+
+The macro power is counted twice. Sign-off adds its locked 3.2 mW for each data macro and 1.2 mW for each tag macro to the power that the macros' Liberty models already give, while the specification counts only the 30.4 mW of the locked figures. Counted once, the block would take about 39.4 mW (Liberty alone) or 40.5 mW (locked figures alone). The total above, 2.23 W for 32 instances, and every drop figure of this chapter are therefore upper bounds.
+
+Share of the drop budget
+------------------------
+
+The static drops of the chip's levels add, so the block takes a share of the chip's drop budget. The block is held to 3% of the 0.7 V supply per rail at 1.25 times its virus power, which is 2.4% at the virus power because the static drop is linear in current, and to 2% at 1.25 times its virus power at every clock buffer and clock gate. Its share is the drop that it measures itself, from the bumps of Supply bumps to its worst point, given below at the virus power and scaled to 1.25 times.
+
+=======================  ==================  =============  ===================  ====================================
+point                    at the virus power  at 1.25 times  limit at 1.25 times  worst point
+=======================  ==================  =============  ===================  ====================================
+``VDD``                  1.42% (9.9 mV)      1.77%          3%                   tag macro of way 1, (246.8, 35.5) um
+``VSS``                  1.72% (12.0 mV)     2.15%          3%                   tag macro of way 1, (246.8, 35.1) um
+clock buffers and gates  1.27% (8.9 mV)      1.58%          2%                   ``clkbuf_macro7193``, on ``VSS``
+=======================  ==================  =============  ===================  ====================================
+
+The rail figures are those of sign-off run closure-route (static, with ideal supplies at the bump points), and the clock cell figures those of the project's clock cell drop check (``make check-clock-ir``) over 365 clock cells on the voltages of the same run. The chip's package, bumps and own grid must fit into the rest of the chip's budget. Because the macro power is counted twice (Power), these shares are upper bounds and estimates.
+
+Hand-off views and abstract
+---------------------------
+
+``make views`` writes the views below from the routed layout, and ``make check-views`` reads them back at an empty top.
+
+=====================  ======================================================================
+view                   content
+=====================  ======================================================================
+``dcu_func_ss.lib``    timing model of func at ss, also used for bist
+``dcu_func_ff.lib``    timing model of func at ff, also used for bist
+``dcu_shift_ss.lib``   timing model of shift at ss
+``dcu_shift_ff.lib``   timing model of shift at ff
+``dcu_func.sdc``       func constraints as the timer reads them, both corners
+``dcu_shift.sdc``      shift constraints, likewise
+``dcu_bist.sdc``       bist constraints, likewise
+``dcu.lef``            abstract (below)
+``dcu_ss.spef``        parasitics of the route stage's extraction
+``dcu_ff.spef``        the same extraction, because the kit has one set of rules
+``dcu.v``              routed netlist without supply connections
+``dcu_power.v``        routed netlist with VDD and VSS on every cell
+``dcu.gds``            layout with filler cells
+=====================  ======================================================================
+
+================  ================================================================================
+abstract item     content
+================  ================================================================================
+size              372.816 x 96.390 um, class BLOCK, origin at (0, 0)
+signal pins       907, M4 on the west edge, M5 on the north and south edges, as in the pin list
+``VDD``           18 straps on M8 and 73 on M9
+``VSS``           18 straps on M8 and 74 on M9
+obstructions      M1 to M7 (and the threshold-voltage layers) over the whole outline
+open to the top   M8, M9 and Pad, outside the supply straps
+================  ================================================================================
+
+The top joins its supply to the M9 straps through the bumps of the table in Supply bumps.
+
+Runs behind the figures
+-----------------------
+
+==========================  ===========================================================================  ======================================
+name                        what ran                                                                     outcome
+==========================  ===========================================================================  ======================================
+closure-route               full sign-off of the final layout of commit d6d8016, with ``--record``       SIGNOFF PASS, 28 checks
+views of the final layout   ``make views`` and ``make check-views`` on that layout                        all six timing views and the abstract
+final checks                skew, cells, clock-cell drop, scan shift, BIST, equivalence, floorplan        all passed
+==========================  ===========================================================================  ======================================
+
+Not checked
+-----------
+
+- Antennas. The kit has no antenna rules, so sign-off ran no antenna check.
+- DRC outside sign-off's sample. In run closure-route the deck ran on 76 of the die's 380 windows, with the macros taken as their LEF pins, and the markers of the rules that stock blocks break too are not judged.
+- LVS in full. ASAP7 has no LVS deck, so sign-off traced the GDS's metal and vias to the cells' pins and extracted no device.
+- SRAM timing and power. The macros' views are typical only, so every path through a macro, the power and every drop figure of this chapter are estimates.
+- Via resistance in the SPEF views. They are the route stage's extraction, and the technology LEF gives no via resistance. Sign-off's own extraction assigns it.
+- The bounds on the scan and reset ports at the top. Their adjustment by the insertion was set from the views checks rather than derived, and it left 1.6 ps of optimism on ``scan_in[2]`` at ss on the final layout and 5.1 ps on a trial one (Budgets and views by mode).
+- Cross-clock paths between the top and the block in shift, and hold at the top on the insertion of pclk's delayed tree, beyond the port slacks.
+- Routing over the abstract. Nothing was routed over it at a top, and no supply was joined to its pins.
+- Scan capture. Only shifting was simulated, and the equivalence proof compares the netlists with ``scan_en`` at 0, leaving ``scan_out`` out.
+- The package and the chip's own grid. The drop figures start at the bumps of Supply bumps.
