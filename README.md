@@ -1,61 +1,72 @@
 # Melun-DCU
 
-Melun-DCU is the 32 KB level-one data cache of one core of a capability-tagged multithreaded server processor. It is four-way set associative with 64-byte lines, virtually indexed and virtually tagged with an 8-bit address-space ID, write-back, and checks every access against the bounds and permissions of its capability in line with the tag lookup. Capability tag bits travel with their words through the arrays, the fills and the writebacks. The block is implemented flat in ASAP7 at 850 MHz with twelve SRAM macros.
+Melun-DCU is the 32 KB level-one data cache of one core of a capability-tagged multithreaded server processor. It is four-way set associative with 64-byte lines, virtually indexed and virtually tagged with an 8-bit address-space ID, write-back, and checks every access against the bounds and permissions of its capability in line with the tag lookup. Capability tag bits travel with their words through the arrays, the fills and the writebacks. The block is implemented flat in ASAP7 at 850 MHz with twelve SRAM macros, and the chip places it 32 times.
 
-![routed layout](doc/layout.png)
+![final layout without fill](doc/layout.png)
 
-The picture shows the routed layout with fill (run `third-route`), north up: the eight data macros upright on the south edge, each way's pair facing its channel with the half-select cells fenced down the middle (lighter strips), the four tag macros stacked at the east end of the centre, and the control logic in the centre. It is made by `make layout-image IMAGE_DEF=build/flow/final.def IMAGE_WIDTH=1600` and reduced to 1000 pixels.
+The final layout without fill cells, north up (`make layout-picture`): the eight data macros (magenta) upright on the south edge, each way's pair facing its channel with the half-select cells fenced down the middle (red), the four tag macros (teal) stacked at the east end of the centre, the standard cells in grey, and the clock trunk and macro clock nets in yellow.
 
-The RTL is frozen (see the floorplan section of the specification), and the layout of commit 13b1c7d passed the full sign-off run: `signoff run signoff/dcu.toml` gave SIGNOFF PASS with 28 checks passing, and the project's own checks passed on the same layout. The figures below come from that run (`third-route` in `runs/runs.rst`, recorded in `runs/third_route.rst`). `make signoff` on a clean clone of commit 710b4c5 rebuilt the identical DEF, gave SIGNOFF PASS again with 29 checks (the record check against `runs/signoff.csv` among them) and passed every own check, in 35 minutes. Figures resting on the macros' typical-only timing and power are estimates.
+## State
+
+The figures below come from run `closure-route`, the layout of commit d6d8016, and its full sign-off run `signoff run signoff/dcu.toml --record`, which gave SIGNOFF PASS. The project's own checks on the final layout passed: skew, SLVT share, chains, clock-cell drop, the scan shift simulation, reset-X, the floorplan and layer check on the routed DEF, the equivalence proof of the routed netlist against the RTL, the BIST run on the routed netlist and the read-back of the hand-off views. Figures resting on the macros' typical-only timing and power are estimates. The record of the run is `runs/closure_route.rst`, and `runs/runs.rst` lists every run.
 
 | target | requirement | measured | state |
 |---|---|---|---|
-| setup at SS, clk 850 MHz | slack >= 0 in func, bist, shift | +39.9 ps (func, bist), estimate: the worst path starts at a tag macro | met |
-| hold at SS and FF | slack >= 0 in every mode | +26.2 ps SS, +9.1 ps FF (func), +7.6 ps FF (shift) | met |
+| setup at SS, clk 850 MHz | slack >= 0 in func, bist, shift | +38.1 ps (func, bist), estimate: the worst path starts at a tag macro | met |
+| hold at SS and FF | slack >= 0 in every mode | +44.6 ps SS, +16.8 ps FF (func and bist); +39.2 ps SS, +16.8 ps FF (shift) | met |
 | port budgets | core in 645 ps, out 590 ps, L2 470 ps, APB 4 ns | held by sign-off's sdc, slack and clocks checks | met |
-| clock skew on clk | at most 80 ps | 28.0 ps SS, 26.2 ps FF over 7,055 flops (own check); 26.4 ps by sign-off | met |
-| static IR drop | 3% per rail at 1.25 times virus power (2.4% at the virus) | 1.42% VDD, 1.72% VSS at the virus power, estimate | met |
+| clock skew on clk | at most 80 ps | 28.0 ps SS, 26.5 ps FF over 7,055 flops (own check); 26.4 ps by sign-off | met |
+| static IR drop | 3% per rail at 1.25 times virus power (2.4% at the virus) | 1.42% VDD, 1.72% VSS at the virus power, an upper bound and an estimate (see below) | met |
 | IR drop at clock buffers and gates | 2% at 1.25 times virus power | 1.58% (own check on sign-off's per-pin voltages), estimate | met |
-| SLVT share | at most 32% of instances | 1.3% | met |
-| utilization | 54% at RTL freeze | 54.26% placed (55.54% routed) on a 368.496 x 92.070 um core, die 372.816 x 96.390 um | met |
-| scan | 8 chains within 5% | 928 to 929 flops, 3 lockup latches; shift simulation passes all 8 chains on the final netlist | met |
+| SLVT share | at most 32% of instances | 1.4% of 39,041 standard cells | met |
+| utilization | 54% at RTL freeze | 54.26% placed (55.22% routed) on a 368.496 x 92.070 um core, die 372.816 x 96.390 um (35,935.7 um2, the locked goal is at most 35,936) | met |
+| scan | 8 chains within 5% | 928 to 929 flops, 3 lockup latches, reordered along the clock leaves; shift simulation passes all 8 chains on the final netlist | met |
 | load hits | 1000 per 1000 cycles | 1000 | met |
 | store hits | 500 per 1000 cycles | 500 | met |
 | load hit latency | at most 5 cycles | 4 | met |
 | hit under miss, 4 entries | reported | 836 load hits per 1000 cycles | measured |
-| memory BIST on the final netlist | passes in simulation | passes (sign-off gatesim, 24 of 24 runs) | met |
+| memory BIST on the final netlist | passes in simulation | passes: `make bist-final`, and sign-off's gatesim (24 of 24 runs) | met |
 | routing, DRC and LVS | no violation | 0 router violations; the kit's DRC deck, run by sign-off on 76 of the die's 380 windows, finds no class of marker beyond a stock block's; every pin and port on its net in the GDS (the kit has no LVS deck, so sign-off traces metal and vias to the cells' pins) | met |
-| equivalence | final netlist equal to the RTL | final netlist proved equal to the synthesized one; against the RTL, 7,227 of 7,427 register next states and 1,380 of 1,408 macro inputs proved, the rest without a difference in 64 random runs of 20,000 cycles; the placed netlist proved equal to the RTL by the equivalence checker | met |
-| size | about 48,000 cells | 32,076 at synthesis, 40,439 placed and routed | below the estimate, see `runs/miss_entries.rst` |
-| mutants | 85% of 30, 70% of 20 | 93.3%, 90.0% | met |
-| coverage | 90% of lines and branches | 98.8% of lines, 98.3% of branches | met |
+| global route | no overflow before detailed routing | 9 gcell edges one track over at the pin edges of macro 3 and tag way 0 | open, on the pending list |
+| equivalence | final netlist equal to the RTL | routed netlist proved equal to the RTL by the equivalence checker with `scan_en` at 0 (fill and tap cells alone left out); sign-off proves it equal to the synthesized netlist | met |
+| size | about 48,000 cells | 32,076 at synthesis, 39,041 placed and routed | below the estimate, see `runs/miss_entries.rst` |
+| mutants | 85% of 30, 70% of 20 | 100%, 100% | met |
+| coverage | 90% of lines and branches | 99.0% of lines, 98.6% of branches | met |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | met |
 
-The static drop is computed at 69.8 mW, of which the macros take 59.7 mW, because sign-off adds the specification's 3.2 mW and 1.2 mW per macro to the power in the macros' Liberty files. With the specification's figures alone the drop would be lower. The kit has no antenna rules, so no antenna check applies.
+The static drop is computed at 69.8 mW, of which the macros take 59.7 mW, because sign-off adds the specification's 3.2 mW and 1.2 mW per macro to the 29.4 mW already in the macros' Liberty files, against the 30.4 mW that the specification counts for them. The drop figures are therefore upper bounds. The kit has no antenna rules, so no antenna check applies.
+
+### Closed and open
+
+Closed since the first full pass: the hold margin at FF (the chains reordered along the clock leaves, 20 ps kept in hand, and the crossings repaired as shift times them), the outline in the locked limits, the equivalence of the routed netlist against the RTL, the floorplan check on the routed DEF, the fault log and the other clk-reset outcomes, BIST failures planted in the macro models, the two mutants that had survived, and a directed bench sequence for each of the protocol models' fourteen cases. Open: global routing still ends with 9 overflowing gcell edges, which detailed routing routes with no violation. Eight trials did not remove them (`runs/route_overflow.rst`), and the item stands in `signoff/pending`.
+
+## Release 1.0
+
+Release 1.0 is being made from a clean clone of the commit that `runs/release.rst` names, with `make signoff` and `signoff run signoff/dcu.toml --release`. The global-route overflow on the pending list may keep the release bar from passing, and the record will say so.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; top module `dcu` |
-| `models/` | behavioural models of the two SRAM macros and the clock-gate cell, for simulation |
-| `tb/` | the self-checking top-level testbench and its reference model |
-| `tests/` | bench and unit test runners, unit testbenches, test inputs in `tests/cases/` |
+| `models/` | behavioural models of the two SRAM macros (with stuck cells by plusarg) and the clock-gate cell, for simulation |
+| `tb/` | the self-checking top-level testbench, its reference model and the directed sequences of the protocol models' cases |
+| `tests/` | bench, unit, scan, gate-level and reset runners, unit testbenches, test inputs in `tests/cases/` |
 | `model/` | Murphi models of the L2 messages and of the pipeline (`make model`) |
-| `constraints/` | SDC by mode (`func`, `shift`, `bist`) |
-| `flow/` | layout scripts by stage, driven by `flow/flow.mk` |
-| `scripts/` | the project's own checks of targets that sign-off does not measure |
-| `signoff/` | sign-off configuration and the specification's limits (a pending list joins it while a check misses) |
-| `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `doc/` | specification, interface, design review, verification plan, integration notes |
+| `constraints/` | SDC by mode (`func`, `shift`, `bist`) and the flow's own |
+| `flow/` | layout scripts by stage, driven by `flow/flow.mk`, and the hand-off views (`flow/views.mk`) |
+| `scripts/` | the project's own checks of targets that sign-off does not measure, the view read-back, pictures and the pin table |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
+| `doc/` | specification, interface, design review, verification, protocol models and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
 
-The flow needs the machine's synthesis, layout, simulation and equivalence tools (see `tools/README.rst`), OpenROAD, Verilator, Yosys, Python 3 and the sign-off command `signoff`, which is the project's sign-off. The protocol models need Debian's `rumur`.
+The flow needs the machine's synthesis, layout, simulation and equivalence tools (see `tools/README.rst` for their versions and which one runs each step), OpenROAD, KLayout, Verilator, Yosys, Python 3 with numpy and matplotlib (for `make ir-map`), ImageMagick (for `make layout-picture`) and the sign-off command `signoff`, which is the project's sign-off. The protocol models need Debian's `rumur`.
 
 ## Use
 
-`make ci` is the test command, and `.ci/run` calls it. It runs the unit tests, every bench run, the bench at 2 and 6 miss entries, the four-state check that no control output is unknown after reset, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the equivalence check of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan check, the scan shift simulation of the placed netlist, and the bad cases of the project's own checks.
+`make ci` is the test command, and `.ci/run` calls it. It runs the unit tests, every bench run, the bench at 2 and 6 miss entries, the four-state check that no control output is unknown after reset, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan check with its placed and routed bad cases, the scan shift simulation of the placed netlist, and the bad cases of the project's own checks.
 
-`make signoff` rebuilds everything from a clean checkout: synthesis, the layout to GDS (`make gds`, about 6 minutes on 8 threads), the hand-off views in `build/flow/views/` (`make views`: GDS, abstract LEF, netlist, SPEF, functional SDC and a Liberty model for each corner), then the full sign-off run (about 35 minutes on 8 jobs) and the project's own checks on the final layout. `make model` runs the protocol models. Build outputs go to `build/`.
+`make signoff` rebuilds everything from a clean checkout: synthesis, the layout to GDS (`make gds`, about 3 minutes on 8 threads), the hand-off views in `build/flow/views/` (`make views`), the full sign-off run (about 40 minutes on 8 jobs), then the project's own checks on the final layout with their bad cases. `make views` writes a Liberty model for func and shift at SS and FF (bist uses func's), each mode's SDC, SPEF per corner, the netlist with and without supply connections, the GDS with fill and the abstract LEF, and `make check-views` times them at a top and reads the abstract back. `make bist-final` reruns the BIST case on the routed netlist. `make ir-map` and `make layout-picture` redraw the two pictures in `doc/`, and `make pin-table` the pin list of the integration notes. `make model` runs the protocol models. Build outputs go to `build/`.
