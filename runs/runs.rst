@@ -177,3 +177,16 @@ Each row is one run of the flow. Slack is setup at the slow corner (SS, 0.63 V, 
      - 39,041
      - 368.5 x 92.1
      - 55.22% routed
+   * - release-1.0
+     - commit ba44c7e, layout of closure-route, from a clean clone
+     - ``make signoff`` and ``--release`` (both PASS)
+     - +38.1 SS (sign-off, func)
+     - 0
+     - +38.1
+     - +16.8 FF func and shift, +39.2 SS shift
+     - 9 edges at global route
+     - 0 router, 0 sign-off
+     - 32,076
+     - 39,041
+     - 368.5 x 92.1
+     - 55.22% routed
