@@ -152,26 +152,33 @@ The bist constraints are the functional ones read unchanged, so bist has no mode
 
 Each model gives clk and pclk their earliest and latest insertion as min and max clock tree path arcs, which the timer adds only when asked for internal latency (``report_clock_latency -include_internal_latency``). The insertion and the clock-to-output and combinational arcs are nominal, while the setup and hold arcs already carry the block's 5% derates. The top's cell derates (early 0.95, late 1.05) must therefore apply to the instance, and the insertion must be derated by hand wherever a budget counts from it. At the top the budgets are set on the instance's clock pin. The late budgets (input max, output min) are moved by the latest derated insertion of their clock, and the early ones (input min, output max) by its earliest.
 
-In func the models do not hold the bounds on the scan and reset ports (the model writer leaves out every exception with ``-to``, among others). The top must add them, with ``$latest`` the latest derated insertion of either clock and ``$earliest`` the earliest::
+In func the models do not hold the bounds on the scan and reset ports (the model writer leaves out every exception with ``-to``, among others). The top must add them, after moving the zero budgets of these ports like the others. The block counts these bounds without the insertion of the register behind the port, which the model's arcs contain and do not name, so each bound is moved by the most or the least insertion that an arc can hold. An input bound loses ``$capture``, the latest nominal insertion of either clock derated by 0.95, which is the most that a setup arc takes off. An output bound gains ``$launch``, the earliest nominal insertion of either clock derated by 1.05, which is the least that a clock-to-output arc adds, and takes back its budget's move by ``$earliest``, the earliest derated insertion of clk::
 
-   set_max_delay [expr {1176 - $latest}] -ignore_clock_latency -from [get_ports {scan_in* rst_n presetn}]
-   set_max_delay [expr {1176 - ($latest - $earliest)}] -ignore_clock_latency -to [get_ports scan_out*]
+   set_max_delay [expr {1176 - $capture}] -ignore_clock_latency -from [get_ports {scan_in* rst_n presetn}]
+   set_max_delay [expr {1176 - $earliest + $launch}] -ignore_clock_latency -to [get_ports scan_out*]
    set_false_path -hold -to [get_ports scan_out*]
 
-Timed so, the port slacks at the top should read at most 2 ps more than the block's own sign-off and at most the derated insertion range (latest late less earliest early) less, which is what ``make check-views`` holds them to. The bound toward ``scan_out*`` was set from the views checks rather than derived.
+=======  ========================  =======================  =========================  ===========  ===========
+corner   ``$capture``              ``$launch``              ``$earliest``              input bound  output bound
+=======  ========================  =======================  =========================  ===========  ===========
+SS       272.1 ps                  244.0 ps                 220.8 ps                   903.9 ps     1199.2 ps
+FF       169.9 ps                  145.2 ps                 131.4 ps                   1006.1 ps    1189.8 ps
+=======  ========================  =======================  =========================  ===========  ===========
 
-``make check-views`` timed each view of the final layout at a top with one instance and compared every port slack with the block's own (logs in build/flow/reports/views). All six checks passed and the abstract matched the routed block. The one figure near its limit is ``scan_in[2]`` setup in func and bist at ss, which reads 1.6 ps more slack at the top than at the block. On a trial layout with narrower M6 straps the same port read 5.1 ps more and failed, so a slack that the top reads on the scan inputs in func can be a few picoseconds optimistic (record Hand-off views).
+Timed so, the port slacks at the top should read at most 2 ps more than the block's own sign-off and at most the derated insertion range (latest late less earliest early) less, which is what ``make check-views`` holds them to. The bounds above cannot read more slack at the top than at the block, whichever register is behind the port. An input bound can read less by the insertion range plus the spread between ``$capture`` and the earliest derated insertion (131.3 ps at SS and 94.9 ps at FF), and an output bound by the insertion range. The scan ports have real budgets only in shift, where they are timed against the shift models like every other port.
 
-=====  ======  ======  =============================  =================================  ===========  =======
-mode   corner  slacks  optimism, worst                pessimism, worst                   limit        verdict
-=====  ======  ======  =============================  =================================  ===========  =======
-func   ss      1758    1.6 ps (``scan_in[2]`` setup)  60.6 ps (``l2_wb_last`` hold)      2 / 80.0 ps  PASS
-func   ff      1758    0.0 ps                         54.9 ps (``l2_wb_last`` hold)      2 / 56.4 ps  PASS
-shift  ss      1776    0.0 ps                         45.8 ps (``scan_out[7]`` hold)     2 / 80.0 ps  PASS
-shift  ff      1776    0.0 ps                         47.1 ps (``l2_req_valid`` hold)    2 / 56.4 ps  PASS
-bist   ss      1758    1.6 ps (``scan_in[2]`` setup)  60.6 ps (``l2_wb_last`` hold)      2 / 80.0 ps  PASS
-bist   ff      1758    0.0 ps                         54.9 ps (``l2_wb_last`` hold)      2 / 56.4 ps  PASS
-=====  ======  ======  =============================  =================================  ===========  =======
+``make check-views`` timed each view of the final layout at a top with one instance and compared every port slack with the block's own (logs in build/flow/reports/views). All six checks passed and the abstract matched the routed block. No port read more slack at the top than at the block in any view. The bounds above read 21.9 ps (``presetn``) to 79.1 ps (``rst_n``) less at SS, and 16.7 to 59.2 ps less at FF. On a trial layout with narrower M6 straps, where a bound fitted to one layout had read ``scan_in[2]`` 5.1 ps optimistic, they read 17.9 to 66.9 ps less (record Hand-off views).
+
+=====  ======  ======  ===============  =================================  ============================  ===========  =======
+mode   corner  slacks  optimism, worst  pessimism, worst                   bounds, pessimism             limit        verdict
+=====  ======  ======  ===============  =================================  ============================  ===========  =======
+func   ss      1758    0.0 ps           60.6 ps (``l2_wb_last`` hold)      21.9 to 79.1 ps of 131.3 ps   2 / 80.0 ps  PASS
+func   ff      1758    0.0 ps           54.9 ps (``l2_wb_last`` hold)      16.7 to 59.2 ps of 94.9 ps    2 / 56.4 ps  PASS
+shift  ss      1776    0.0 ps           45.8 ps (``scan_out[7]`` hold)     none                          2 / 80.0 ps  PASS
+shift  ff      1776    0.0 ps           47.1 ps (``l2_req_valid`` hold)    none                          2 / 56.4 ps  PASS
+bist   ss      1758    0.0 ps           60.6 ps (``l2_wb_last`` hold)      21.9 to 79.1 ps of 131.3 ps   2 / 80.0 ps  PASS
+bist   ff      1758    0.0 ps           54.9 ps (``l2_wb_last`` hold)      16.7 to 59.2 ps of 94.9 ps    2 / 56.4 ps  PASS
+=====  ======  ======  ===============  =================================  ============================  ===========  =======
 
 Obligations of the neighbours
 -----------------------------
@@ -344,7 +351,7 @@ Not checked
 - LVS in full. ASAP7 has no LVS deck, so sign-off traced the GDS's metal and vias to the cells' pins and extracted no device.
 - SRAM timing and power. The macros' views are typical only, so every path through a macro, the power and every drop figure of this chapter are estimates.
 - Via resistance in the SPEF views. They are the route stage's extraction, and the technology LEF gives no via resistance. Sign-off's own extraction assigns it.
-- The bounds on the scan and reset ports at the top. Their adjustment by the insertion was set from the views checks rather than derived, and it left 1.6 ps of optimism on ``scan_in[2]`` at ss on the final layout and 5.1 ps on a trial one (Budgets and views by mode).
+- The bounds on the scan and reset ports at the top rely on the block's reference register, with the clock port's driver, seeing no more insertion than the model's latest. The port slacks confirm it on the final and a trial layout, but it is not checked on its own (Budgets and views by mode).
 - Cross-clock paths between the top and the block in shift, and hold at the top on the insertion of pclk's delayed tree, beyond the port slacks.
 - Routing over the abstract. Nothing was routed over it at a top, and no supply was joined to its pins.
 - Scan capture. Only shifting was simulated, and the equivalence proof compares the netlists with ``scan_en`` at 0, leaving ``scan_out`` out.

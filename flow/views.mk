@@ -1,5 +1,9 @@
-VIEWS_DIR     ?= $(FLOW_DIR)/views
-VIEWS_SDC_DIR ?= $(FLOW_DIR)/views_sdc
+# The views are written from the routed layout in VIEWS_LAYOUT_DIR and checked
+# against it. Another layout is read with VIEWS_LAYOUT_DIR and VIEWS_DIR set to its
+# folders, and REPORT_DIR and LOG_DIR set to keep its checks and logs apart.
+VIEWS_LAYOUT_DIR ?= $(FLOW_DIR)
+VIEWS_DIR        ?= $(VIEWS_LAYOUT_DIR)/views
+VIEWS_SDC_DIR    ?= $(FLOW_DIR)/views_sdc
 VIEWS_CORNERS  = ss ff
 VIEWS_MODES    = func shift bist
 
@@ -23,17 +27,18 @@ views_files = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _power.v $(VIEWS_MODE
 views: $(views_files)
 
 # the route stage writes these beside its database
-$(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
+$(VIEWS_LAYOUT_DIR)/final.v $(VIEWS_LAYOUT_DIR)/final.spef $(VIEWS_LAYOUT_DIR)/final.def: $(VIEWS_LAYOUT_DIR)/final.odb ;
 
-views_inputs = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(SDC_FILES) flow/setup.tcl flow/views.tcl flow/views.mk
+views_inputs = $(VIEWS_LAYOUT_DIR)/final.odb $(VIEWS_LAYOUT_DIR)/final.spef $(SDC_FILES) flow/setup.tcl flow/views.tcl flow/views.mk
+views_sum    = $(VIEWS_DIR).sum
 
-$(FLOW_DIR)/views.sum: $(views_inputs) FORCE
+$(views_sum): $(views_inputs) FORCE
 	$(call write_sum,$(views_inputs),$(layout_settings) $(VIEWS_CORNERS) $(VIEWS_MODES) $(ABSTRACT_SUPPLY_LAYERS))
 
 # a session of the layout tool: view, output, log name, constraints, settings
 define run_views
 	@mkdir -p $(VIEWS_DIR)
-	$(5) SDC_FLOW=$(4) VIEW=$(1) FLOW_INPUT=$(FLOW_DIR)/final.odb FLOW_SPEF=$(FLOW_DIR)/final.spef FLOW_OUTPUT=$(2) \
+	$(5) SDC_FLOW=$(4) VIEW=$(1) FLOW_INPUT=$(VIEWS_LAYOUT_DIR)/final.odb FLOW_SPEF=$(VIEWS_LAYOUT_DIR)/final.spef FLOW_OUTPUT=$(2) \
 	  $(LAYOUT) -log $(LOG_DIR)/$(3).log flow/views.tcl || { rm -f $@; exit 1; }
 	@if grep -E '$(unmatched_codes)' $(LOG_DIR)/$(3).log; then \
 	  rm -f $@; echo "$(3): a constraint matches nothing"; exit 1; \
@@ -48,30 +53,30 @@ $(VIEWS_SDC_DIR)/%.sdc: $(dir $(SDC_FUNC))%.sdc
 	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
 
 # timing models, one session for each mode and corner (dcu_func_ss.lib)
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/views.sum $(views_sdc)
+$(VIEWS_DIR)/$(TOP)_%.lib: $(views_sum) $(views_sdc)
 	$(call run_views,liberty,$(basename $@),views_$*,$(VIEWS_SDC_DIR)/$(notdir $(call mode_sdc,$(call view_mode,$*))),CORNERS=$(call view_corner,$*) VIEW_LIBRARY=$(TOP)_$*)
 
 # abstract
-$(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/views.sum
+$(VIEWS_DIR)/$(TOP).lef: $(views_sum)
 	$(call run_views,abstract,$(basename $@),views_abstract,$(SDC_FUNC),ABSTRACT_SUPPLY_LAYERS='$(ABSTRACT_SUPPLY_LAYERS)')
 
 # each mode's constraints as the sign-off timer reads them, with both corners
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/views.sum
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(views_sum)
 	$(call run_views,constraints,$(basename $@),views_$*_sdc,$(call mode_sdc,$*))
 
 # netlist with supply connections, for the top's layout checks
-$(VIEWS_DIR)/$(TOP)_power.v: $(FLOW_DIR)/views.sum
+$(VIEWS_DIR)/$(TOP)_power.v: $(views_sum)
 	$(call run_views,netlist,$(basename $@),views_netlist,$(SDC_FUNC))
 
 # The kit has one set of extraction rules, so the route stage's extraction serves
 # every corner and each corner's file is a copy of it.
-$(VIEWS_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/final.spef
+$(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_LAYOUT_DIR)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
 # layout and netlist as the route stage wrote them
-$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
-$(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/final.v
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_LAYOUT_DIR)/final.gds
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_LAYOUT_DIR)/final.v
 $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v:
 	@mkdir -p $(@D)
 	cp $< $@
@@ -86,10 +91,10 @@ TECH_LEF         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 VIEWS_OPTIMISM_LIMIT = 2
 
 # port slacks of the routed block, as sign-off times them
-$(CHECK_VIEWS_DIR)/block_%.rpt: $(FLOW_DIR)/final.odb $(views_spef) $(SDC_FILES) flow/setup.tcl scripts/port_slacks.tcl
+$(CHECK_VIEWS_DIR)/block_%.rpt: $(VIEWS_LAYOUT_DIR)/final.odb $(views_spef) $(SDC_FILES) flow/setup.tcl scripts/port_slacks.tcl
 	@mkdir -p $(@D)
 	CORNERS=$(call view_corner,$*) VIEW_NAME='$(subst _, ,$*)' SDC_FLOW=$(call mode_sdc,$(call view_mode,$*)) \
-	  FLOW_INPUT=$(FLOW_DIR)/final.odb FLOW_SPEF=$(VIEWS_DIR)/$(TOP)_$(call view_corner,$*).spef FLOW_OUTPUT=$@ \
+	  FLOW_INPUT=$(VIEWS_LAYOUT_DIR)/final.odb FLOW_SPEF=$(VIEWS_DIR)/$(TOP)_$(call view_corner,$*).spef FLOW_OUTPUT=$@ \
 	  $(LAYOUT) -log $(CHECK_VIEWS_DIR)/block_$*.log scripts/port_slacks.tcl || { rm -f $@; exit 1; }
 	@if grep -E '$(unmatched_codes)' $(CHECK_VIEWS_DIR)/block_$*.log; then \
 	  rm -f $@; echo "block_$*: a constraint matches nothing"; exit 1; \
@@ -106,7 +111,7 @@ endef
 
 # the abstract at the top: LEF, log
 define check_abstract
-	CHECK_LEF=$(1) CHECK_DEF=$(FLOW_DIR)/final.def TECH_LEF=$(TECH_LEF) \
+	CHECK_LEF=$(1) CHECK_DEF=$(VIEWS_LAYOUT_DIR)/final.def TECH_LEF=$(TECH_LEF) \
 	  ABSTRACT_SUPPLY_LAYERS='$(ABSTRACT_SUPPLY_LAYERS)' \
 	  $(LAYOUT) -log $(2) scripts/check_abstract.tcl
 endef
@@ -118,7 +123,7 @@ $(check_views_list:%=check-views-%): check-views-%: $(CHECK_VIEWS_DIR)/block_%.r
 	  grep -qE '^(PASS|FAIL) $*:' $(CHECK_VIEWS_DIR)/chip_$*.log || echo "FAIL $*: the check printed no verdict"; \
 	  grep -q '^PASS $*:' $(CHECK_VIEWS_DIR)/chip_$*.log && exit $$status; exit 1
 
-check-views-abstract: $(views_files) $(FLOW_DIR)/final.def
+check-views-abstract: $(views_files) $(VIEWS_LAYOUT_DIR)/final.def
 	@mkdir -p $(CHECK_VIEWS_DIR)
 	@$(call check_abstract,$(VIEWS_DIR)/$(TOP).lef,$(CHECK_VIEWS_DIR)/abstract.log) > /dev/null 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|abstract)' $(CHECK_VIEWS_DIR)/abstract.log; \
@@ -130,7 +135,7 @@ check-views: $(check_views_list:%=check-views-%) check-views-abstract
 # the bad cases must fail on each of these items, not merely stop
 bad_model_items    = tolerance section unparsed constrained
 bad_abstract_items = pins edges supply obstructions
-check-views-bad: $(views_files) $(FLOW_DIR)/final.def
+check-views-bad: $(views_files) $(VIEWS_LAYOUT_DIR)/final.def
 	@mkdir -p $(CHECK_VIEWS_DIR)
 	@if $(call check_model,func_ss,tests/cases/views_bad_ports.rpt,$(CHECK_VIEWS_DIR)/chip_bad.log) > /dev/null 2>&1; then \
 	  echo "check_views passed the bad port slacks"; exit 1; \
@@ -138,6 +143,13 @@ check-views-bad: $(views_files) $(FLOW_DIR)/final.def
 	@for item in $(bad_model_items); do \
 	  grep -q "^FAIL $$item:" $(CHECK_VIEWS_DIR)/chip_bad.log || \
 	    { echo "check_views missed $$item in the bad port slacks"; exit 1; }; \
+	done
+	@if $(call check_model,func_ss,tests/cases/views_bad_bounds.rpt,$(CHECK_VIEWS_DIR)/chip_bad_bounds.log) > /dev/null 2>&1; then \
+	  echo "check_views passed the bad bounds"; exit 1; \
+	fi
+	@for port in rst_n 'scan_out\[2\]'; do \
+	  grep -q "^FAIL bound: $$port setup" $(CHECK_VIEWS_DIR)/chip_bad_bounds.log || \
+	    { echo "check_views missed the bound on $$port in the bad bounds"; exit 1; }; \
 	done
 	@if $(call check_abstract,tests/cases/views_bad_abstract.lef,$(CHECK_VIEWS_DIR)/abstract_bad.log) > /dev/null 2>&1; then \
 	  echo "check_abstract passed the bad abstract"; exit 1; \
@@ -147,4 +159,5 @@ check-views-bad: $(views_files) $(FLOW_DIR)/final.def
 	    { echo "check_abstract missed $$item in the bad abstract"; exit 1; }; \
 	done
 	@echo "check_views failed the bad port slacks on: $(bad_model_items)"
+	@echo "check_views failed the bad bounds on: rst_n setup, scan_out[2] setup"
 	@echo "check_abstract failed the bad abstract on: $(bad_abstract_items)"

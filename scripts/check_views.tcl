@@ -100,48 +100,88 @@ foreach clock $clocks {
     puts "FAIL $view: no insertion delay to count the budgets from"
     exit 1
   }
-  set insertion($clock,early) [expr {($early - $pin_early) * $derate(early)}]
-  set insertion($clock,late) [expr {($late - $pin_late) * $derate(late)}]
+  set nominal($clock,early) [expr {$early - $pin_early}]
+  set nominal($clock,late) [expr {$late - $pin_late}]
+  set insertion($clock,early) [expr {$nominal($clock,early) * $derate(early)}]
+  set insertion($clock,late) [expr {$nominal($clock,late) * $derate(late)}]
   if {$insertion($clock,late) <= 0} {
     fail section "the model gives $clock no insertion delay"
   }
   set range [expr {max($range, $insertion($clock,late) - $insertion($clock,early))}]
   puts [format "view %s: %s insertion %.1f to %.1f ps after the pin" $view $clock $insertion($clock,early) $insertion($clock,late)]
 }
-set earliest [tcl::mathfunc::min {*}[lmap clock $clocks {set insertion($clock,early)}]]
-set latest [tcl::mathfunc::max {*}[lmap clock $clocks {set insertion($clock,late)}]]
 
 # budgets at the instance's clock pins
+# A budget without -max or -min stands for both, and each side is moved on its own.
+set bounds {}
 foreach line $held {
   if {[regexp {^(set_(input|output)_delay) ([-\d.]+) -clock \[get_clocks \{(\S+)\}\](.*) -reference_pin \[get_pins \{[^\}]*\}\](.*)$} $line \
          -> command kind value clock middle tail]} {
-    set side [expr {[regexp {\s-max\s} $line] ? "max" : "min"}]
-    if {$kind eq "input"} {
-      set value [expr {$value + $insertion($clock,[expr {$side eq "max" ? "late" : "early"}])}]
+    if {[regexp {\s-(max|min)\s} $line -> side]} {
+      set sides [list $side ""]
     } else {
-      set value [expr {$value - $insertion($clock,[expr {$side eq "max" ? "early" : "late"}])}]
+      set sides {max " -max" min " -min"}
     }
-    set line "$command $value -clock \[get_clocks {$clock}\]$middle -reference_pin \[get_pins u_block/$clock\]$tail"
-  } elseif {[regexp {^(set_max_delay -ignore_clock_latency)\s+(.*)\s+([-\d.]+)$} $line -> command objects value]} {
-    # The timer counts the shifted port delays into these bounds, and the model's arcs
-    # hold the insertion that the block leaves out, so inputs lose the latest insertion
-    # and outputs the spread between earliest and latest.
-    if {[regexp {^-from \[(list \[)?get_ports} $objects]} {
-      set value [expr {$value - $latest}]
-    } elseif {[regexp {^-to \[(list \[)?get_ports} $objects]} {
-      set value [expr {$value - ($latest - $earliest)}]
-    } else {
-      fail unparsed "exception not understood: [string range $line 0 100]"
-      continue
+    foreach {side flag} $sides {
+      if {$kind eq "input"} {
+        set moved [expr {$value + $insertion($clock,[expr {$side eq "max" ? "late" : "early"}])}]
+      } else {
+        set moved [expr {$value - $insertion($clock,[expr {$side eq "max" ? "early" : "late"}])}]
+      }
+      if {$side eq "max"} {
+        foreach port [concat {*}[subst $tail]] {
+          set shift([get_full_name $port]) [expr {$moved - $value}]
+        }
+      }
+      set budget "$command $moved -clock \[get_clocks {$clock}\]$flag$middle -reference_pin \[get_pins u_block/$clock\]$tail"
+      if {[catch {eval $budget} message]} {
+        fail unparsed "constraint not read at the top: [string range $budget 0 100] ($message)"
+      }
     }
-    set line "$command $objects $value"
+  } elseif {[regexp {^set_max_delay -ignore_clock_latency\s+(-from|-to)\s+(\[.*\])\s+([-\d.]+)$} $line -> direction objects value]
+            && ![regexp {get_(clocks|pins|cells)|\s-[a-z]} $objects]} {
+    lappend bounds $direction $objects $value
   } elseif {![regexp {^set_(input|output)_delay .*-clock} $line]} {
     fail unparsed "budget not understood: [string range $line 0 100]"
-    continue
-  }
-  if {[catch {eval $line} message]} {
+  } elseif {[catch {eval $line} message]} {
     fail unparsed "constraint not read at the top: [string range $line 0 100] ($message)"
   }
+}
+
+# bounds that ignore clock latency
+# At the block an input bound runs from the reference register's clock to the capture
+# register's data pin, and an output bound from the launch register's clock pin with
+# no reference arrival. At the top a setup arc has the capture insertion taken off,
+# early derated, and a clock-to-output arc adds the launch insertion, late derated.
+# The model does not say which register is behind a port, so an input bound loses the
+# latest insertion that a setup arc can hold, and an output bound takes back its
+# budget move and gains the earliest that a clock-to-output arc can hold. The top
+# then never reads more slack than the block, and an input bound reads less by at
+# most the range of its budget move and the spread of capture insertion.
+set capture_latest [expr {[tcl::mathfunc::max {*}[lmap clock $clocks {set nominal($clock,late)}]] * $derate(early)}]
+set launch_earliest [expr {[tcl::mathfunc::min {*}[lmap clock $clocks {set nominal($clock,early)}]] * $derate(late)}]
+set earliest [tcl::mathfunc::min {*}[lmap clock $clocks {set insertion($clock,early)}]]
+set adjusted {}
+foreach {direction objects value} $bounds {
+  foreach port [concat {*}[subst $objects]] {
+    set name [get_full_name $port]
+    if {$direction eq "-from"} {
+      set bound($name) [expr {$value - $capture_latest}]
+      set allowance($name) [expr {$range + $capture_latest - $earliest}]
+    } elseif {[info exists shift($name)]} {
+      set bound($name) [expr {$value + $shift($name) + $launch_earliest}]
+      set allowance($name) $range
+    } else {
+      fail unparsed "$name is bounded with -to but has no output budget to count from"
+      continue
+    }
+    lappend adjusted $name
+    set_max_delay -ignore_clock_latency $direction $port $bound($name)
+  }
+}
+if {[llength $adjusted]} {
+  puts [format "view %s: capture insertion up to %.1f ps in the setup arcs, launch insertion from %.1f ps in the clock-to-output arcs" \
+    $view $capture_latest $launch_earliest]
 }
 
 # port slacks at the top
@@ -187,8 +227,11 @@ if {!$ended} {
 }
 
 # comparison, top less block: above zero the model reads optimistic
+set limit $::env(OPTIMISM_LIMIT)
 set optimism {0.0 none}
 set pessimism {0.0 none}
+set bound_optimism {0.0 none}
+set bound_pessimism {0.0 none}
 set compared 0
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -220,19 +263,41 @@ foreach name [dict keys $names] {
     }
     set difference [expr {$found - $expected}]
     incr compared
-    if {$difference > [lindex $optimism 0]} {
-      set optimism [list $difference "$name $section"]
+    if {$name ni $adjusted} {
+      if {$difference > [lindex $optimism 0]} {
+        set optimism [list $difference "$name $section"]
+      }
+      if {-$difference > [lindex $pessimism 0]} {
+        set pessimism [list [expr {-$difference}] "$name $section"]
+      }
+      continue
     }
-    if {-$difference > [lindex $pessimism 0]} {
-      set pessimism [list [expr {-$difference}] "$name $section"]
+
+    # bounds that ignore clock latency, each against its own allowance
+    puts [format "view %s: %s %s bounded to %.1f ps, slack %.1f ps at the block and %.1f ps at the top, %+.1f ps within +%.1f / -%.1f ps" \
+      $view $name $section $bound($name) $expected $found $difference $limit $allowance($name)]
+    if {$difference > [lindex $bound_optimism 0]} {
+      set bound_optimism [list $difference "$name $section"]
+    }
+    if {-$difference > [lindex $bound_pessimism 0]} {
+      set bound_pessimism [list [expr {-$difference}] "$name $section"]
+    }
+    if {$difference > $limit} {
+      fail bound [format "%s %s reads %.1f ps more slack at the top, over %.1f ps" $name $section $difference $limit]
+    } elseif {-$difference > $allowance($name)} {
+      fail bound [format "%s %s reads %.1f ps less slack at the top, over its allowance of %.1f ps" \
+        $name $section [expr {-$difference}] $allowance($name)]
     }
   }
 }
 
 # verdict
-set limit $::env(OPTIMISM_LIMIT)
 puts [format "view %s: %d slacks compared, worst optimism %.1f ps (%s), worst pessimism %.1f ps (%s)" \
   $view $compared {*}$optimism {*}$pessimism]
+if {[llength $adjusted]} {
+  puts [format "view %s: %d ports under bounds that ignore clock latency, worst optimism %.1f ps (%s), worst pessimism %.1f ps (%s)" \
+    $view [llength $adjusted] {*}$bound_optimism {*}$bound_pessimism]
+}
 if {$compared == 0} {
   fail section "no slack was compared"
 }
@@ -247,5 +312,9 @@ if {$failures} {
   puts "FAIL $view: $failures failures"
   exit 1
 }
-puts [format "PASS %s: worst difference %.1f ps, optimism %.1f within %.1f ps, pessimism %.1f within %.1f ps" \
-  $view [expr {max([lindex $optimism 0], [lindex $pessimism 0])}] [lindex $optimism 0] $limit [lindex $pessimism 0] $range]
+set verdict [format "PASS %s: optimism %.1f within %.1f ps, pessimism %.1f within %.1f ps" \
+  $view [expr {max([lindex $optimism 0], [lindex $bound_optimism 0])}] $limit [lindex $pessimism 0] $range]
+if {[llength $adjusted]} {
+  append verdict [format ", bounds %.1f ps pessimistic at worst" [lindex $bound_pessimism 0]]
+}
+puts $verdict
