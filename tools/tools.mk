@@ -46,9 +46,14 @@ export UNIT_SIM = poppy verilate
 # netlists with the kit's cell models, at zero delay
 export SCAN_SIM = poppy sim --timescale 1ns/1ps -nospecify
 
-# The bench on a routed netlist starts the cells' flops at 0, because from all X the
-# netlist never reports STATUS.synced and the bench stops at its watchdog.
+# The bench on a routed netlist starts every cell's storage at 0, which puts each
+# register at 1 behind the QN-only scan flops. From all X the netlist never reports
+# STATUS.synced: the cell model of the XOR that compares the configuration sender's
+# request toggle with its acknowledge gives X for two equal unknown inputs.
 export GATE_SIM = poppy sim --timescale 1ns/1ps -nospecify -initreg 0
+
+# the same netlist from random two-state flop values, SEED replaced by each run
+export GATE_RANDOM_SIM = poppy sim --timescale 1ns/1ps -nospecify --two-state-module $(TOP) --two-state=random:SEED
 
 # equivalence of the placed netlist and the RTL
 include tools/eqcheck.mk
