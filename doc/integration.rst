@@ -199,7 +199,7 @@ port         domain  minimum width           in func and bist                   
 
 No order is required between the two. Each reset is latched in its own domain and passed to the other, which holds its end of every crossing until it acknowledges, so both ends of every crossing reset together even when a pulse is too short for the other clock. With ``test_mode`` at 1 this handshake is bypassed as well, and each domain follows its own reset alone.
 
-The chip must reset the core's load-store pipeline and the L2 interface with ``rst_n``, because a clk-domain reset empties the cache and frees every miss entry. The cache's outputs are quiet (no valid, and ``core_req_ready``, ``l2_fill_ready`` and ``l2_snp_ready`` at 0) from the fourth clk edge after ``rst_n`` falls. After either reset ends, the configuration is sent to the clk domain again, and the ready outputs rise only once it has been applied (``STATUS.synced``). What each reset clears is given in the interface chapter (Resets).
+The chip must reset the core's load-store pipeline and the L2 interface with ``rst_n``, because a clk-domain reset empties the cache and frees every miss entry. The cache's outputs are quiet (no valid, and ``core_req_ready``, ``l2_fill_ready`` and ``l2_snp_ready`` at 0) from the fourth clk edge after ``rst_n`` falls. After either reset ends, the configuration is sent to the clk domain again, and ``core_req_ready`` and ``l2_fill_ready`` rise only once it has been applied (``STATUS.synced``). ``l2_snp_ready`` rises as soon as the clk domain leaves reset, since snoops need no configuration. What each reset clears is given in the interface chapter (Resets).
 
 Scan
 ----

@@ -228,7 +228,7 @@ Registers
 =======  ================  ====  ========  ===================================================================
 address  name              type  reset     fields
 =======  ================  ====  ========  ===================================================================
-0x000    ID                RO    44435531  identification
+0x000    ID                RO    44435532  identification, 44435531 in release 1.0
 0x004    THREAD_EN         RW    0         [3:0] enable of thread 0 to 3
 0x008    THREAD_ASID       RW    0         [8t+7:8t] address-space ID of thread t
 0x00C    STATUS            RO    0         [0] synced, [1] command busy, [2] BIST busy, [3] injection armed, [4] flushed
@@ -243,6 +243,7 @@ address  name              type  reset     fields
 0x040    ECC_INJECT        WO              [6:0] check bits to invert on the next tag write
 0x050    BIST_START        WO              any value starts memory BIST
 0x054    BIST_STATUS       RO    0         [0] busy, [1] done, [2] pass, [27:16] fail of macro 11 to 0
+0x058    BIST_FIRST_FAIL   RO    0         from release 1.1: [0] valid, [4:1] macro, [11:5] bit, [14:12] element, [15] expected value
 0x060    BIST_ADDR0..11    RO    0         at 0x060 + 4m: [8] fail, [7:0] first failing address of macro m
 =======  ================  ====  ========  ===================================================================
 
@@ -258,7 +259,9 @@ ECC injection. The mask is applied to the check bits of the next tag entry writt
 
 Fault log. Four entries cross from the clk domain in a Gray-coded FIFO. Each faulting response enters its thread, op, code and effective address. An uncorrectable tag error enters code 8 with the thread and op of the access, and address bits 12:6 holding the set, 1:0 the way and 2 set when dirty data was lost. A dropped fill enters code 9 with address bits 2:0 holding its ID. An entry that finds the log full is counted in ``FAULT_OVERFLOW`` and lost. ``FAULT_INFO.valid`` is 0 when the log is empty.
 
-Memory BIST. March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) runs on every macro at clk speed through the array port, with all-zero and all-one words. Data macros are tested in pairs of halves, as a load reads them, and the four tag macros together. Macros 0 to 7 are the data macros (way ``w``, half ``b`` as ``2w+b``), 8 to 11 the tag macros of ways 0 to 3. ``BIST_STATUS.pass`` is 1 when no macro failed. The run takes about 6,500 clk cycles. While it runs, ``core_req_ready`` and ``l2_fill_ready`` are 0 and snoops are answered with hit 0. When it ends every line is invalid. ``BIST_STATUS.busy`` falls up to two pclk cycles before ``BIST_STATUS.done`` rises, because the results cross with the command's completion, so software waits for ``done`` (or ``COMMAND_DONE``) before it reads the results.
+Memory BIST. March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) runs on every macro at clk speed through the array port, with all-zero and all-one words. Data macros are tested in pairs of halves, as a load reads them, and the four tag macros together. An element visits both halves of an address before the next address, half 0 first when it counts up and half 1 first when it counts down. Macros 0 to 7 are the data macros (way ``w``, half ``b`` as ``2w+b``), 8 to 11 the tag macros of ways 0 to 3. ``BIST_STATUS.pass`` is 1 when no macro failed. The run takes about 6,500 clk cycles. While it runs, ``core_req_ready`` and ``l2_fill_ready`` are 0 and snoops are answered with hit 0. When it ends every line is invalid. ``BIST_STATUS.busy`` falls up to two pclk cycles before ``BIST_STATUS.done`` rises, because the results cross with the command's completion, so software waits for ``done`` (or ``COMMAND_DONE``) before it reads the results.
+
+First failure (release 1.1). ``BIST_FIRST_FAIL`` records the first miscompare of a run. Its macro field uses the numbering of ``BIST_STATUS``. The bit field gives the bit of that macro's word that read wrong (0 to 127 for a data macro, 0 to 63 for a tag macro), counted as the macro's own data pins are. The element field gives the March C- element of the failing read, numbered from 0 in the order above (0 is up w0, 5 is the final up r0), and the expected field the value that the element's read expected, which is 1 in elements 2 and 4 and 0 otherwise. The data macros are tested before the tag macros, so the record names a tag macro only when no data macro failed. Where several macros or bits miscompare in one read cycle, the lowest macro number is recorded, and within it the lowest bit. ``BIST_START`` and either reset clear the register with the other BIST results, and it is read, like them, once ``BIST_STATUS.done`` has risen. Software tells release 1.1 from 1.0 by ``ID``, which reads 0x44435532 from release 1.1 on, and only then finds ``BIST_FIRST_FAIL`` at 0x058. The comparison still runs at clk speed and the run length is unchanged. The miscompare of each bit is registered before it is encoded, so the record is written one cycle after the failing read is compared.
 
 Tag ECC
 -------
@@ -291,9 +294,9 @@ snoop to a line whose writeback is queued             answered hit 0 after the w
 Resets
 ------
 
-A clk-domain reset (``rst_n``) empties the cache: every line becomes invalid, miss entries and replay slots are freed, the writeback buffer and response queue are emptied and dirty data is lost. While it lasts, ``core_req_ready``, ``l2_fill_ready`` and ``l2_snp_ready`` are 0, and so is every valid output. The core and the L2 reset their side of both ports with ``rst_n``. ``THREAD_EN``, ``THREAD_ASID`` and ``COMMAND_DONE`` keep their values, and the configuration is sent again when the reset ends. The fault log, ``FAULT_OVERFLOW``, ``COUNTERS`` and the BIST results are cleared, because their sources are in the clk domain and both ends of their crossings reset together. A command cut off by the reset is never reported complete. ``core_req_ready``, ``l2_fill_ready`` and ``l2_snp_ready`` rise only when the resent configuration has been applied (``STATUS.synced``), so no fault-log entry of the first cycles after the reset is lost.
+A clk-domain reset (``rst_n``) empties the cache: every line becomes invalid, miss entries and replay slots are freed, the writeback buffer and response queue are emptied and dirty data is lost. While it lasts, ``core_req_ready``, ``l2_fill_ready`` and ``l2_snp_ready`` are 0, and so is every valid output. The core and the L2 reset their side of both ports with ``rst_n``. ``THREAD_EN``, ``THREAD_ASID`` and ``COMMAND_DONE`` keep their values, and the configuration is sent again when the reset ends. The fault log, ``FAULT_OVERFLOW``, ``COUNTERS`` and the BIST results are cleared, because their sources are in the clk domain and both ends of their crossings reset together. A command cut off by the reset is never reported complete. ``core_req_ready`` and ``l2_fill_ready`` rise only when the resent configuration has been applied (``STATUS.synced``), so no fault-log entry of the first cycles after the reset is lost. ``l2_snp_ready`` rises as soon as the clk domain leaves reset, because a snoop needs no configuration and enters nothing in the fault log.
 
-A pclk-domain reset (``presetn``) returns the registers to their reset values, which disables every thread, clears the fault log and BIST results, and sends that configuration when it ends. APB accesses while it lasts answer ``apb_pslverr``. A walk or BIST run in progress goes on, and its completion is not reported, but the next command waits for it. Until the resent configuration has been applied, the clk domain holds ``core_req_ready``, ``l2_fill_ready`` and ``l2_snp_ready`` at 0.
+A pclk-domain reset (``presetn``) returns the registers to their reset values, which disables every thread, clears the fault log and BIST results, and sends that configuration when it ends. APB accesses while it lasts answer ``apb_pslverr``. A walk or BIST run in progress goes on, and its completion is not reported, but the next command waits for it. Until the resent configuration has been applied, the clk domain holds ``core_req_ready`` and ``l2_fill_ready`` at 0. Snoops are still taken meanwhile.
 
 Each reset is latched in its own domain and synchronized into the other, which holds its end of every crossing in reset until it acknowledges. Both ends of every crossing therefore reset together, even for a reset pulse too short for the other clock to sample.
 
