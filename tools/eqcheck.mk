@@ -95,8 +95,20 @@ export eq_verdict_final_bad = $(call eq_verdict,$(EQ_FINAL_DIR)-bad)
 
 eq_spare_pattern = ^\s*($(subst $(eq_space),|,$(strip $(EQ_SPARE_CELLS))))\s
 
-eqcheck-final: EQ_NETLIST = $(EQ_FINAL_NETLIST)
+# The ECO's routed netlist against the patched RTL, with the same recipe. Its make
+# variables come from the ECO includes, read when the recipe runs.
+.PHONY: eqcheck-eco eqcheck-eco-bad
+eqcheck-eco eqcheck-eco-bad: EQ_FINAL_NETLIST = $(ECO_LAYOUT)/final.v
+eqcheck-eco eqcheck-eco-bad: EQ_STAGES = $(ECO_SYNTH_DIR)/stages
+eqcheck-eco eqcheck-eco-bad: EQ_FINAL_DIR = build/eqcheck_eco
+eqcheck-eco eqcheck-eco-bad: RTL_FILES = $(call eco_design_key,files)
+eqcheck-eco eqcheck-eco-bad: RTL_INCLUDES = $(call eco_design_key,inc)
+eqcheck-eco: $(ECO_LAYOUT)/final.odb
+eqcheck-eco-bad: $(ECO_LAYOUT)/final.odb
+
+eqcheck-final eqcheck-eco: EQ_NETLIST = $(EQ_FINAL_NETLIST)
 eqcheck-final: $(FLOW_DIR)/final.odb
+eqcheck-final eqcheck-eco:
 	@test -n "$(strip $(EQ_SPARE_CELLS))" || { echo "eqcheck: no fill or tap cells named"; exit 1; }
 	$(call eqcheck_prepare,$(EQ_FINAL_DIR))
 	$(call eq_run_final,$(EQ_FINAL_DIR)); status=$$?; grep -h 'Verdict' $(EQ_FINAL_DIR)/run.log; \
@@ -110,8 +122,9 @@ eqcheck-final: $(FLOW_DIR)/final.odb
 	  echo "eqcheck: the proof let off $$dropped instances, but the netlist holds $$spare fill and tap cells"; exit 1; \
 	fi
 
-eqcheck-final-bad: EQ_NETLIST = $(EQ_FINAL_NETLIST)
+eqcheck-final-bad eqcheck-eco-bad: EQ_NETLIST = $(EQ_FINAL_NETLIST)
 eqcheck-final-bad: $(FLOW_DIR)/final.odb
+eqcheck-final-bad eqcheck-eco-bad:
 	$(call eqcheck_prepare,$(EQ_FINAL_DIR)-bad,-swap $(foreach net,$(EQ_FAULT),'$(net)'))
 	$(call eq_run_final,$(EQ_FINAL_DIR)-bad); status=$$?; grep -h 'Verdict' $(EQ_FINAL_DIR)-bad/run.log; \
 	read verdict dropped < <(python3 -c "$$eq_verdict_final_bad") || exit 1; \
