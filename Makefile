@@ -6,6 +6,8 @@ SIGNOFF_JOBS   ?= 8
 PLACED_DEF     ?= build/flow/place.def
 
 include flow/flow.mk
+include flow/eco_source.mk
+include flow/eco.mk
 include tools/tools.mk
 include tests/scan/scan.mk
 include flow/views.mk

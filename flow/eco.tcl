@@ -1,0 +1,382 @@
+source flow/setup.tcl
+source flow/timing.tcl
+source flow/scan.tcl
+source $::env(ECO_PATCH)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $::env(REPORT_DIR)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach {layers share} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $share
+}
+
+# the start layout, as routed
+set start_status {}
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+set touched {}
+
+remove_fillers
+global_route -start_incremental
+
+proc eco_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+proc eco_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  return $net
+}
+
+# netlist changes, with new registers on their scan twins
+set added {}
+set new_flops {}
+foreach entry $eco_registers {
+  lassign $entry name master
+  set twin [scan_twin [$db findMaster $master]]
+  if {$twin eq ""} {
+    error "eco: $name has no scan twin"
+  }
+  set inst [odb::dbInst_create $block $twin $name]
+  lappend added $inst
+  lappend new_flops $inst
+}
+foreach entry $eco_cells {
+  lassign $entry name master
+  set cell [$db findMaster $master]
+  if {$cell eq "NULL"} {
+    error "eco: no master $master"
+  }
+  lappend added [odb::dbInst_create $block $cell $name]
+}
+foreach name $eco_nets {
+  odb::dbNet_create $block $name
+}
+foreach entry $eco_connections {
+  lassign $entry name pin net
+  [[eco_inst $name] findITerm $pin] connect [eco_net $net]
+  dict set touched $net 1
+}
+foreach entry $eco_reconnections {
+  lassign $entry name pin net
+  set iterm [[eco_inst $name] findITerm $pin]
+  dict set touched [[$iterm getNet] getName] 1
+  $iterm disconnect
+  $iterm connect [eco_net $net]
+  dict set touched $net 1
+}
+foreach name $eco_removed {
+  set inst [eco_inst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+puts "eco: [llength $eco_registers] registers and [llength $eco_cells] cells added,\
+  [llength $eco_reconnections] pins reconnected, [llength $eco_removed] cells removed"
+
+# New cells start at the mean place of the pins that they connect to, found by a
+# few rounds of averaging, since many connect only to other new cells.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set place {}
+foreach inst $added {
+  dict set place [$inst getName] [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+}
+for {set round 0} {$round < 12} {incr round} {
+  foreach inst $added {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK} || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      if {[llength [$net getITerms]] > 40} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        set name [$neighbour getName]
+        if {[dict exists $place $name]} {
+          lassign [dict get $place $name] x y
+        } else {
+          lassign [$neighbour getLocation] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      dict set place [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+foreach inst $added {
+  lassign [dict get $place [$inst getName]] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Only the new cells move in legalization; every start cell is locked.
+proc lock_start_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::start_status [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+proc unlock_start_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_status $name]} {
+      $inst setPlacementStatus [dict get $::start_status $name]
+    }
+  }
+}
+lock_start_cells
+detailed_placement
+unlock_start_cells
+global_connect
+
+# clock leaves and chain places of the start flops
+set leaves {}
+set chain_flops {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$inst findITerm SI] eq "NULL" || [lsearch -exact $new_flops $inst] >= 0} {
+    continue
+  }
+  set root [clock_root $clock_pin]
+  set leaf [$clock_pin getNet]
+  set driver [driver_of $leaf]
+  if {$driver ne ""} {
+    dict lappend leaves $root $leaf
+  }
+  lappend chain_flops [list $inst $root]
+}
+foreach root [dict keys $leaves] {
+  dict set leaves $root [lsort -unique [dict get $leaves $root]]
+}
+
+proc distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Each new flop hangs on the nearest leaf of its clock that still has room, so the
+# tree itself is not rebuilt. A leaf takes at most ECO_LEAF_EXTRA more sinks.
+set leaf_extra {}
+foreach entry $eco_clocks {
+  lassign $entry name root
+  set inst [eco_inst $name]
+  set port [lindex [split $root :] 1]
+  if {![string match port:* $root] || ![dict exists $leaves $port]} {
+    error "eco: no leaf of $root for $name"
+  }
+  set here [centre $inst]
+  set best ""
+  set best_distance 0
+  foreach leaf [dict get $leaves $port] {
+    set count [expr {[dict exists $leaf_extra $leaf] ? [dict get $leaf_extra $leaf] : 0}]
+    if {$count >= $::env(ECO_LEAF_EXTRA)} {
+      continue
+    }
+    set gap [distance $here [centre [[driver_of $leaf] getInst]]]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $leaf
+      set best_distance $gap
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no leaf of $port has room for $name"
+  }
+  [$inst findITerm CLK] connect $best
+  dict incr leaf_extra $best
+  dict set touched [$best getName] 1
+}
+puts "eco: [llength $eco_clocks] flops on [dict size $leaf_extra] existing clock leaves"
+
+# chains as they stand, from each scan input
+set chain_of {}
+set chain_length {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set net [past_buffers [port_net $::env(SCAN_IN)\[$chain\]]]
+  set length 0
+  while {1} {
+    set next [chain_successor $net]
+    if {$next eq ""} {
+      break
+    }
+    lassign $next kind inst
+    if {$kind eq "flop"} {
+      dict set chain_of [$inst getName] $chain
+      incr length
+      set net [[$inst findITerm QN] getNet]
+    } else {
+      set net [[$inst findITerm Q] getNet]
+    }
+  }
+  dict set chain_length $chain $length
+}
+puts "eco: chain lengths before [dict values $chain_length]"
+
+# A new flop goes in front of the nearest start flop of its own clock whose scan
+# input comes from a flop of that clock, so lockup latches stay where they are.
+# Chains fill evenly, which keeps their lengths within one flop of the start spread.
+set total [expr {[tcl::mathop::+ {*}[dict values $chain_length]] + [llength $new_flops]}]
+set chain_limit [expr {int(ceil(double($total) / $::env(SCAN_CHAINS)))}]
+foreach inst $new_flops {
+  set root [clock_root [$inst findITerm CLK]]
+  set here [centre $inst]
+  set best ""
+  set best_distance 0
+  foreach entry $chain_flops {
+    lassign $entry candidate candidate_root
+    if {$candidate_root ne $root} {
+      continue
+    }
+    set name [$candidate getName]
+    if {![dict exists $chain_of $name] || [dict get $chain_length [dict get $chain_of $name]] >= $chain_limit} {
+      continue
+    }
+    set gap [distance $here [centre $candidate]]
+    if {$best ne "" && $gap >= $best_distance} {
+      continue
+    }
+    lassign [data_source [$candidate findITerm SI]] kind source
+    if {$kind ne "register" || [clock_root [$source findITerm CLK]] ne $root} {
+      continue
+    }
+    set best $candidate
+    set best_distance $gap
+  }
+  if {$best eq ""} {
+    error "eco: no place in a chain for [$inst getName]"
+  }
+  set scan_input [$best findITerm SI]
+  set scan_net [$scan_input getNet]
+  dict set touched [$scan_net getName] 1
+  $scan_input disconnect
+  [$inst findITerm SI] connect $scan_net
+  set output [[$inst findITerm QN] getNet]
+  $scan_input connect $output
+  dict set touched [$output getName] 1
+  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+  dict set touched [[[$best findITerm SE] getNet] getName] 1
+  set chain [dict get $chain_of [$best getName]]
+  dict set chain_of [$inst getName] $chain
+  dict incr chain_length $chain
+  lappend chain_flops [list $inst $root]
+}
+puts "eco: chain lengths after [dict values $chain_length]"
+
+# repair, on the touched nets alone
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FLOW)
+set_propagated_clock [all_clocks]
+report_corner_slacks $reports/eco_placed_timing.rpt
+set held 0
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts "eco: [dict size $touched] nets open to repair, $held held"
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+lock_start_cells
+detailed_placement
+unlock_start_cells
+check_placement -verbose
+report_corner_slacks $reports/eco_repaired_timing.rpt
+
+# New and touched nets are routed again, and every other wire stays.
+set rerouted 0
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $reports/eco_route_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_antennas -report_file $reports/eco_antennas.rpt
+
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def
+write_verilog $::env(FLOW_OUTPUT).v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(FLOW_OUTPUT).spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(FLOW_OUTPUT).spef
+}
+read_sdc $::env(SDC_FLOW)
+set_propagated_clock [all_clocks]
+report_clock_skew -clock clk -digits 1 > $reports/eco_skew.rpt
+report_clock_skew -clock pclk -digits 1 >> $reports/eco_skew.rpt
+report_register_skew clk $reports/eco_skew.rpt
+report_register_skew pclk $reports/eco_skew.rpt
+report_corner_slacks $reports/eco_timing.rpt
+report_checks -path_delay max -scenes ss -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $reports/eco_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 3 -fields {slew capacitance fanout} -digits 1 >> $reports/eco_paths.rpt
