@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ba44c7e, tagged ``v1.0``. Its layout is that of run closure-route (commit d6d8016), and the commits between the two change documents only. The release was made from a clean clone of the commit, with ``build/`` a link to an empty folder, and both of the runs below passed.
+Release 1.0 is commit ba44c7e. Its layout is that of run closure-route (commit d6d8016), and the commits between the two change documents only. The release was made from a clean clone of the commit, with ``build/`` a link to an empty folder, and both of the runs below passed.
 
 Runs
 ----

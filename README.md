@@ -42,7 +42,7 @@ Closed since the first full pass: the hold margin at FF (the chains reordered al
 
 ## Release 1.0
 
-Release 1.0 is commit ba44c7e, tagged `v1.0`, whose layout is that of run `closure-route`. From a clean clone of that commit, `make signoff` gave SIGNOFF PASS with 29 checks (the record check among them) and every own check passed, in 57 minutes, and `signoff run signoff/dcu.toml --release` gave SIGNOFF PASS with 29 checks, in 44 minutes beside it. CI passed on a clean clone of the same commit. The release is signed off. The one item on `signoff/pending` is the project's own: global routing ends with 9 gcell edges one track over, which detailed routing routes with no violation. The record with commands, run times and what was not run is `runs/release.rst`.
+Release 1.0 is commit ba44c7e, whose layout is that of run `closure-route`. From a clean clone of that commit, `make signoff` gave SIGNOFF PASS with 29 checks (the record check among them) and every own check passed, in 57 minutes, and `signoff run signoff/dcu.toml --release` gave SIGNOFF PASS with 29 checks, in 44 minutes beside it. CI passed on a clean clone of the same commit. The release is signed off. The one item on `signoff/pending` is the project's own: global routing ends with 9 gcell edges one track over, which detailed routing routes with no violation. The record with commands, run times and what was not run is `runs/release.rst`.
 
 ## Layout of the repository
 
