@@ -20,7 +20,7 @@ include scripts/docs.mk
 
 # landing checks
 ci: check signoff-function place equivalence early check-floorplan check-floorplan-bad check-floorplan-routed-bad \
-    scan-placed own-checks-bad pin-table-bad
+    scan-placed own-checks-bad pin-table-bad eco-check
 
 check: unit bench bench-entries reset-x
 
@@ -50,11 +50,14 @@ signoff-function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
 
-# Sign-off from a clean checkout: layout to GDS and the hand-off views, the sign-off
-# command, then the project's own checks, which run whatever its verdict.
+# Sign-off from a clean checkout: the layout of release 1.0 to GDS, the ECO of release
+# 1.1 on it, the hand-off views of both, the sign-off command on each, then the
+# project's own checks on each, which run whatever the verdicts.
 final_checks = own-checks scan-sim reset-x check-floorplan-final eqcheck-final eqcheck-final-bad \
                bist-final bist-final-bad check-views check-views-bad
-signoff: gds views
+signoff: gds views eco-gds eco-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k $(final_checks) || status=1; \
+	$(MAKE) -k $(eco_final_checks) || status=1; \
 	exit $$status

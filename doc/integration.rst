@@ -244,23 +244,24 @@ Memory BIST
 
 Memory BIST runs March C- on all twelve macros at clk speed through the array port and is started and read over APB. The run takes about 6,500 clk cycles (about 7.6 us at 850 MHz). While it runs, ``core_req_ready`` and ``l2_fill_ready`` are 0 and snoops are answered with hit 0. Every line is invalid when it ends.
 
-====  ==================  ==========  ======  ==============================================================================
-step  register            address     access  action
-====  ==================  ==========  ======  ==============================================================================
-1     ``THREAD_EN``       0x004       write   0, which disables every thread
-2     ``STATUS``          0x00C       poll    until ``synced`` (bit 0) is 1
-3     ``FLUSH``           0x014       write   any value, which starts a flush
-4     ``STATUS``          0x00C       poll    until ``flushed`` (bit 4) is 1
-5     ``BIST_START``      0x050       write   any value, which starts BIST and clears its results
-6     ``BIST_STATUS``     0x054       poll    until ``done`` (bit 1) is 1, or poll ``COMMAND_DONE`` (0x018) until bit 0 is 1
-7     ``BIST_STATUS``     0x054       read    ``pass`` (bit 2) and the fail flags of macros 11 to 0 (bits 27:16)
-8     ``BIST_ADDR0..11``  0x060 + 4m  read    fail of macro m (bit 8) and its first failing address (bits 7:0)
-9     ``THREAD_EN``       0x004       write   the threads to run again, which start on an empty cache
-====  ==================  ==========  ======  ==============================================================================
+====  ===================  ==========  ======  ===============================================================================================================
+step  register             address     access  action
+====  ===================  ==========  ======  ===============================================================================================================
+1     ``THREAD_EN``        0x004       write   0, which disables every thread
+2     ``STATUS``           0x00C       poll    until ``synced`` (bit 0) is 1
+3     ``FLUSH``            0x014       write   any value, which starts a flush
+4     ``STATUS``           0x00C       poll    until ``flushed`` (bit 4) is 1
+5     ``BIST_START``       0x050       write   any value, which starts BIST and clears its results
+6     ``BIST_STATUS``      0x054       poll    until ``done`` (bit 1) is 1, or poll ``COMMAND_DONE`` (0x018) until bit 0 is 1
+7     ``BIST_STATUS``      0x054       read    ``pass`` (bit 2) and the fail flags of macros 11 to 0 (bits 27:16)
+8     ``BIST_ADDR0..11``   0x060 + 4m  read    fail of macro m (bit 8) and its first failing address (bits 7:0)
+9     ``BIST_FIRST_FAIL``  0x058       read    from release 1.1, where ``ID`` reads 0x44435532: macro, bit, element and expected value of the first miscompare
+10    ``THREAD_EN``        0x004       write   the threads to run again, which start on an empty cache
+====  ===================  ==========  ======  ===============================================================================================================
 
 ``BIST_START`` answers ``apb_pslverr`` and starts nothing unless every thread is disabled, ``STATUS.flushed`` is 1 and no command is busy. Software must wait for ``BIST_STATUS.done`` or ``COMMAND_DONE``, not for ``BIST_STATUS.busy`` to fall. The results are captured into pclk flops only after the clk domain's done has been seen in two pclk cycles, so busy falls up to about two pclk cycles before done rises, and results read in that gap are the cleared ones. Macros 0 to 7 are the data macros (way ``w``, half ``b`` as ``2w+b``) and 8 to 11 the tag macros of ways 0 to 3.
 
-``make bist-final`` reruns the bench's BIST case (``+test=bist``) on the final netlist in the simulator.
+``make bist-final`` reruns the bench's BIST case (``+test=bist``) on the final netlist of release 1.0 in the simulator, and ``make eco-bist-final`` runs it on the netlist of release 1.1 with a cell stuck in a data macro and one in a tag macro, checking the record that ``BIST_FIRST_FAIL`` gives for them.
 
 Power
 -----

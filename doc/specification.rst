@@ -105,6 +105,8 @@ Test
 
 Full scan uses eight chains whose lengths differ by at most 5%. Flops are swapped for scan flops after the floorplan and stitched by location after global placement, with one lockup latch where a chain passes from pclk to clk flops. Clock gates are ICG cells behind a wrapper with ``scan_en`` on their test enable.
 
+Release 1.1 adds a first-failure record to the memory BIST, which reports the failing bit, element and expected value of the first miscompare (interface chapter, Memory BIST). The compare stage of 1.0 had 192 ps of setup slack at SS after layout, because the read data comes from macros along the whole strip, and a 128-bit lowest-bit encoder with the way priority behind it takes more than that (an estimate of seven to eight mux levels at about 25 ps each, from the cell delays at SS, not from a run). So the miscompare of every bit (512 of them) is registered beside the per-way miscompare, and the encoder works in the next cycle, which the record then needs. That stage costs 512 flops without reset or enable and one XOR or mux per bit, about 1,100 cells, and the encoder, the record and its pclk capture about 1,000 more. The change is made as a functional ECO on the routed layout of 1.0, so its cells go into the space the 1.0 placement left free.
+
 Floorplan
 ---------
 

@@ -7,10 +7,13 @@ ECO_LAYOUT      = $(ECO_DIR)/layout
 ECO_REPORTS     = $(ECO_LAYOUT)/reports
 
 # A leaf buffer of the tree takes at most this many new flops, so the tree is not
-# rebuilt and its skew moves little. Hold repair keeps 10 ps in hand, below the
-# 16.8 ps that the start layout has at FF, so that repair acts on the new paths alone.
-ECO_LEAF_EXTRA  = 4
-ECO_HOLD_MARGIN = 10
+# rebuilt and its skew moves little. Hold repair keeps 15 ps in hand, below the
+# 16.8 ps that the start layout has at FF. Setup repair keeps 30 ps, which leads it
+# to put buffers between the read data nets and the loads that the patch hangs on
+# them. Repair can only change the nets that the patch touched.
+ECO_LEAF_EXTRA   = 4
+ECO_HOLD_MARGIN  = 15
+ECO_SETUP_MARGIN = 30
 
 eco_lib_dir = $(PLATFORM_DIR)/lib/NLDM
 ECO_LIBS = $(foreach vt,$(CELL_VT),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
@@ -35,15 +38,13 @@ eco-patch: $(ECO_PATCH)
 
 eco_inputs = $(ECO_PATCH) $(ECO_START) $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/scan.tcl flow/eco.tcl
 $(ECO_LAYOUT)/final.sum: $(eco_inputs) FORCE
-	$(call write_sum,$(eco_inputs),$(layout_settings) $(route_settings) $(FILL_CELLS) $(ECO_LEAF_EXTRA) $(ECO_HOLD_MARGIN) $(scan_settings))
+	$(call write_sum,$(eco_inputs),$(layout_settings) $(route_settings) $(FILL_CELLS) $(ECO_LEAF_EXTRA) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(scan_settings))
 
 $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/final.sum | eco-start
 	@mkdir -p $(ECO_REPORTS)
-	ECO_PATCH=$(ECO_PATCH) ECO_LEAF_EXTRA=$(ECO_LEAF_EXTRA) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) REPORT_DIR=$(ECO_REPORTS) \
+	ECO_PATCH=$(ECO_PATCH) ECO_LEAF_EXTRA=$(ECO_LEAF_EXTRA) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) REPORT_DIR=$(ECO_REPORTS) \
 	  FLOW_INPUT=$(ECO_START) FLOW_OUTPUT=$(basename $@) $(LAYOUT) -log $(ECO_LAYOUT)/eco.log flow/eco.tcl || { rm -f $@; exit 1; }
 	@if grep -E '$(unmatched_codes)' $(ECO_LAYOUT)/eco.log; then rm -f $@; echo "eco: a constraint matches nothing"; exit 1; fi
-
-$(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.spef: $(ECO_LAYOUT)/final.odb ;
 
 eco: $(ECO_LAYOUT)/final.odb
 
@@ -54,3 +55,62 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb $(FLOW_DIR)/klayout.lyt
 	  { rm -f $@; tail -20 $(ECO_LAYOUT)/gds.log; exit 1; }
 
 eco-gds: $(ECO_LAYOUT)/final.gds
+
+# The project's own checks on the ECO's layout, as on that of 1.0. Each reads the
+# ECO's files through the variables of its own include, or runs in the patched copy
+# where it needs the new RTL or bench.
+ECO_SIGNOFF_CONFIG = signoff/dcu_eco.toml
+ECO_SIGNOFF_RUN    = dcu_eco
+ECO_CHECK_DIR      = build/checks_eco
+ECO_GATE_RUN       = +test=bist +stuck0=u_data_array.g_bank_6.u_ram.u_macro:93:77:0 \
+                     +stuck1=u_tag_array.g_way_2.u_ram.u_macro:40:12:1
+ECO_VIEWS          = VIEWS_LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_LAYOUT)/views REPORT_DIR=$(ECO_REPORTS) \
+                     LOG_DIR=$(ECO_LAYOUT)/logs
+eco_final_checks   = eco-own-checks eco-scan-sim eco-reset-x eco-check-floorplan eqcheck-eco eqcheck-eco-bad \
+                     eco-bist-final eco-bist-final-bad eco-check-views eco-check-views-bad
+
+.PHONY: eco-views eco-own-checks eco-scan-sim eco-reset-x eco-check-floorplan eco-bist-final eco-bist-final-bad \
+        eco-check-views eco-check-views-bad eco-ir-map
+
+eco-views: $(ECO_LAYOUT)/final.gds
+	$(MAKE) --no-print-directory views $(ECO_VIEWS)
+
+eco-own-checks: $(ECO_LAYOUT)/final.odb
+	$(MAKE) --no-print-directory own-checks FINAL_DEF=$(ECO_LAYOUT)/final.def FINAL_SPEF=$(ECO_LAYOUT)/final.spef \
+	  SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) CHECK_DIR=$(ECO_CHECK_DIR)
+
+eco-scan-sim: $(ECO_LAYOUT)/final.odb
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_LAYOUT)/final.v SCAN_BUILD=build/scan_sim_eco \
+	  SCAN_REPORT=$(ECO_REPORTS)/scan_chains.rpt
+
+eco-reset-x: $(ECO_DESIGN)
+	cd $(ECO_SRC) && tests/reset/run.sh
+
+eco-check-floorplan: $(ECO_LAYOUT)/final.odb
+	@mkdir -p $(ECO_REPORTS)
+	@CHECK_DEF=$(ECO_LAYOUT)/final.def CHECK_ROUTED=1 timeout 900 openroad -exit -no_init -no_splash \
+	    scripts/check_floorplan.tcl > $(ECO_REPORTS)/check_floorplan.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|check_floorplan)' $(ECO_REPORTS)/check_floorplan.log; \
+	if [ $$status -ne 0 ] || ! grep -qx 'check_floorplan: 0 failed' $(ECO_REPORTS)/check_floorplan.log; then \
+	  echo "check_floorplan: the ECO's layout failed, see $(ECO_REPORTS)/check_floorplan.log"; exit 1; \
+	fi
+
+# The routed netlist runs the bench of the patched copy, with a cell stuck in a data
+# macro and one in a tag macro, whose record the run checks.
+eco-bist-final: $(ECO_LAYOUT)/final.odb $(ECO_DESIGN)
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/tests/gate/gate.mk bist-final \
+	  GATE_NETLIST=$(CURDIR)/$(ECO_LAYOUT)/final.v GATE_BUILD=$(CURDIR)/build/gate_eco GATE_RUN='$(ECO_GATE_RUN)'
+
+eco-bist-final-bad: $(ECO_LAYOUT)/final.odb $(ECO_DESIGN)
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/tests/gate/gate.mk bist-final-bad \
+	  GATE_NETLIST=$(CURDIR)/$(ECO_LAYOUT)/final.v GATE_BUILD=$(CURDIR)/build/gate_eco
+
+eco-check-views: eco-views
+	$(MAKE) --no-print-directory check-views $(ECO_VIEWS)
+
+eco-check-views-bad: eco-views
+	$(MAKE) --no-print-directory check-views-bad $(ECO_VIEWS)
+
+eco-ir-map:
+	$(MAKE) --no-print-directory ir-map SIGNOFF_DIR=build/signoff/$(ECO_SIGNOFF_RUN) FINAL_DEF=$(ECO_LAYOUT)/final.def \
+	  SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) IR_MAP=doc/ir_map_eco.png

@@ -11,6 +11,15 @@ foreach {layers share} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $share
 }
 
+# cells and their masters, to find what a round of repair changed
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
 # the start layout, as routed
 set start_status {}
 foreach inst [$block getInsts] {
@@ -19,6 +28,7 @@ foreach inst [$block getInsts] {
 set touched {}
 
 remove_fillers
+set start_masters [cell_masters]
 global_route -start_incremental
 
 proc eco_inst {name} {
@@ -186,39 +196,6 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Each new flop hangs on the nearest leaf of its clock that still has room, so the
-# tree itself is not rebuilt. A leaf takes at most ECO_LEAF_EXTRA more sinks.
-set leaf_extra {}
-foreach entry $eco_clocks {
-  lassign $entry name root
-  set inst [eco_inst $name]
-  set port [lindex [split $root :] 1]
-  if {![string match port:* $root] || ![dict exists $leaves $port]} {
-    error "eco: no leaf of $root for $name"
-  }
-  set here [centre $inst]
-  set best ""
-  set best_distance 0
-  foreach leaf [dict get $leaves $port] {
-    set count [expr {[dict exists $leaf_extra $leaf] ? [dict get $leaf_extra $leaf] : 0}]
-    if {$count >= $::env(ECO_LEAF_EXTRA)} {
-      continue
-    }
-    set gap [distance $here [centre [[driver_of $leaf] getInst]]]
-    if {$best eq "" || $gap < $best_distance} {
-      set best $leaf
-      set best_distance $gap
-    }
-  }
-  if {$best eq ""} {
-    error "eco: no leaf of $port has room for $name"
-  }
-  [$inst findITerm CLK] connect $best
-  dict incr leaf_extra $best
-  dict set touched [$best getName] 1
-}
-puts "eco: [llength $eco_clocks] flops on [dict size $leaf_extra] existing clock leaves"
-
 # chains as they stand, from each scan input
 set chain_of {}
 set chain_length {}
@@ -248,8 +225,17 @@ puts "eco: chain lengths before [dict values $chain_length]"
 # Chains fill evenly, which keeps their lengths within one flop of the start spread.
 set total [expr {[tcl::mathop::+ {*}[dict values $chain_length]] + [llength $new_flops]}]
 set chain_limit [expr {int(ceil(double($total) / $::env(SCAN_CHAINS)))}]
+set clock_of {}
+foreach entry $eco_clocks {
+  lassign $entry name root
+  if {![string match port:* $root]} {
+    error "eco: $name is clocked from $root, not from a clock port"
+  }
+  dict set clock_of $name [lindex [split $root :] 1]
+}
+set successor {}
 foreach inst $new_flops {
-  set root [clock_root [$inst findITerm CLK]]
+  set root [dict get $clock_of [$inst getName]]
   set here [centre $inst]
   set best ""
   set best_distance 0
@@ -267,7 +253,16 @@ foreach inst $new_flops {
       continue
     }
     lassign [data_source [$candidate findITerm SI]] kind source
-    if {$kind ne "register" || [clock_root [$source findITerm CLK]] ne $root} {
+    if {$kind ne "register"} {
+      continue
+    }
+    set source_name [$source getName]
+    if {[dict exists $clock_of $source_name]} {
+      set source_root [dict get $clock_of $source_name]
+    } else {
+      set source_root [clock_root [$source findITerm CLK]]
+    }
+    if {$source_root ne $root} {
       continue
     }
     set best $candidate
@@ -286,6 +281,7 @@ foreach inst $new_flops {
   dict set touched [$output getName] 1
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
   dict set touched [[[$best findITerm SE] getNet] getName] 1
+  dict set successor [$inst getName] $best
   set chain [dict get $chain_of [$best getName]]
   dict set chain_of [$inst getName] $chain
   dict incr chain_length $chain
@@ -293,69 +289,133 @@ foreach inst $new_flops {
 }
 puts "eco: chain lengths after [dict values $chain_length]"
 
-# repair, on the touched nets alone
+# Each new flop hangs on the clock leaf of the flop that follows it in its chain, so
+# the shift paths into and out of it see no skew, or else on the nearest leaf of its
+# clock that still has room. The tree itself is not rebuilt, and a leaf takes at most
+# ECO_LEAF_EXTRA more sinks.
+set leaf_extra {}
+set beside 0
+foreach entry $eco_clocks {
+  lassign $entry name root
+  set inst [eco_inst $name]
+  set port [dict get $clock_of $name]
+  if {![dict exists $leaves $port]} {
+    error "eco: no leaf of $port for $name"
+  }
+  set best [[[dict get $successor $name] findITerm CLK] getNet]
+  set count [expr {[dict exists $leaf_extra $best] ? [dict get $leaf_extra $best] : 0}]
+  if {$best ne "NULL" && [lsearch -exact [dict get $leaves $port] $best] >= 0 && $count < $::env(ECO_LEAF_EXTRA)} {
+    incr beside
+  } else {
+    set here [centre $inst]
+    set best ""
+    set best_distance 0
+    foreach leaf [dict get $leaves $port] {
+      set count [expr {[dict exists $leaf_extra $leaf] ? [dict get $leaf_extra $leaf] : 0}]
+      if {$count >= $::env(ECO_LEAF_EXTRA)} {
+        continue
+      }
+      set gap [distance $here [centre [[driver_of $leaf] getInst]]]
+      if {$best eq "" || $gap < $best_distance} {
+        set best $leaf
+        set best_distance $gap
+      }
+    }
+    if {$best eq ""} {
+      error "eco: no leaf of $port has room for $name"
+    }
+  }
+  [$inst findITerm CLK] connect $best
+  dict incr leaf_extra $best
+  dict set touched [$best getName] 1
+}
+puts "eco: [llength $eco_clocks] flops on [dict size $leaf_extra] existing clock leaves, $beside on the leaf of the next flop in their chain"
+
+# Repair may change only the nets that the patch touched and the cells that it added,
+# so the paths of the start layout stay as they were.
+proc repair_touched {} {
+  set block [ord::get_db_block]
+  set held 0
+  foreach net [$block getNets] {
+    if {![dict exists $::touched [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+      $net setDoNotTouch 1
+      incr held
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $::start_status [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  puts "eco: [dict size $::touched] nets open to repair, $held held"
+  repair_design
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  lock_start_cells
+  detailed_placement
+  unlock_start_cells
+  check_placement -verbose
+}
+
+# Nets of the cells that changed since the masters given are routed again, and every
+# other wire stays. The router moves cells next to the pins it reaches, unless they
+# are locked.
+proc route_changed {before nets drc_report} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        dict set nets [[$iterm getNet] getName] 1
+        dict set ::touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $nets] nets to route"
+  lock_start_cells
+  global_route -end_incremental
+  lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $drc_report -verbose 1
+  unlock_start_cells
+}
+
+# first round, on the placement
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
 report_corner_slacks $reports/eco_placed_timing.rpt
-set held 0
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
-    $net setDoNotTouch 1
-    incr held
-  }
-}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_status [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-puts "eco: [dict size $touched] nets open to repair, $held held"
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-lock_start_cells
-detailed_placement
-unlock_start_cells
-check_placement -verbose
+repair_touched
 report_corner_slacks $reports/eco_repaired_timing.rpt
+route_changed $start_masters $touched $reports/eco_route_drc.rpt
 
-# New and touched nets are routed again, and every other wire stays.
-set rerouted 0
-foreach inst [$block getInsts] {
-  if {[dict exists $start_status [$inst getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-      dict set touched [[$iterm getNet] getName] 1
-    }
-  }
+# Second round, on the extracted wires, for the slew and slack that the routes brought.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(FLOW_OUTPUT)_first.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(FLOW_OUTPUT)_first.spef
 }
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "eco: $rerouted nets to route"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $reports/eco_route_drc.rpt -verbose 1
+report_corner_slacks $reports/eco_routed_timing.rpt
+set before [cell_masters]
+global_route -start_incremental
+repair_touched
+route_changed $before {} $reports/eco_second_route_drc.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect

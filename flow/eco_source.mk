@@ -4,14 +4,13 @@
 ECO_DIR      ?= build/eco
 ECO_SRC       = $(ECO_DIR)/src
 ECO_PATCHES   = eco/bist_first_fail_rtl.patch eco/bist_first_fail_tb.patch
-ECO_COPIED    = rtl tb models tests/unit tests/run_bench.sh design.json
+ECO_COPIED    = rtl tb models tests design.json
 ECO_DESIGN    = $(ECO_DIR)/design.json
 eco_design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)")).get("$(1)") or []))')
 
 .PHONY: eco-source eco-check eco-bench eco-unit
 
-eco_source_inputs = $(ECO_PATCHES) $(shell find $(filter-out design.json tests/run_bench.sh,$(ECO_COPIED)) -type f) \
-                    design.json tests/run_bench.sh flow/eco_source.mk
+eco_source_inputs = $(ECO_PATCHES) $(shell find $(filter-out design.json,$(ECO_COPIED)) -type f) design.json flow/eco_source.mk
 
 $(ECO_DIR)/source.sum: $(eco_source_inputs) FORCE
 	$(call write_sum,$(eco_source_inputs),$(ECO_COPIED))
@@ -19,9 +18,8 @@ $(ECO_DIR)/source.sum: $(eco_source_inputs) FORCE
 # A patch that no longer applies stops here, before anything is copied over.
 $(ECO_SRC)/design.json: $(ECO_DIR)/source.sum
 	rm -rf $(ECO_SRC) $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new/tests
-	cp -r $(filter-out tests/%,$(ECO_COPIED)) $(ECO_SRC).new/
-	cp -r tests/unit tests/run_bench.sh $(ECO_SRC).new/tests/
+	mkdir -p $(ECO_SRC).new
+	cp -r $(ECO_COPIED) $(ECO_SRC).new/
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC).new -p1 --forward --batch --no-backup-if-mismatch < $$patch || \
 	    { echo "eco: $$patch does not apply"; rm -rf $(ECO_SRC).new; exit 1; }; \

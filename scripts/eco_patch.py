@@ -411,8 +411,15 @@ def main():
             fail(f"synthesized net {net} has no driver")
         name, pin = driver
         if name == "port":
-            realized[net] = net
-            return net
+            # behind the port's input buffer, as every other load of the port is
+            loads = routed.loads.get(net, [])
+            buffers = [load for load in loads if load[0] != "port"
+                       and routed.instances[load[0]][0].startswith("BUF")]
+            if len(loads) != 1 or len(buffers) != 1:
+                fail(f"input port {net} does not drive a single port buffer")
+            buffer = routed.instances[buffers[0][0]]
+            realized[net] = buffer[1]["Y"]
+            return realized[net]
         master, pins = synthesized.instances[name]
         if cells[master]["sequential"]:
             if name in routed.instances:
@@ -571,6 +578,7 @@ def main():
                                        if net in routed_values)),
         "clock_roots": sorted(set(root for name, root in clocks)),
         "masters": dict(sorted(masters.items())),
+        "removed": sorted(removed),
     }
     with open(arguments.summary, "w") as handle:
         json.dump(summary, handle, indent=2)
