@@ -103,12 +103,14 @@ eqcheck-eco eqcheck-eco-bad: EQ_STAGES = $(ECO_SYNTH_DIR)/stages
 eqcheck-eco eqcheck-eco-bad: EQ_FINAL_DIR = build/eqcheck_eco
 eqcheck-eco eqcheck-eco-bad: RTL_FILES = $(call eco_design_key,files)
 eqcheck-eco eqcheck-eco-bad: RTL_INCLUDES = $(call eco_design_key,inc)
-eqcheck-eco: $(ECO_LAYOUT)/final.odb
-eqcheck-eco-bad: $(ECO_LAYOUT)/final.odb
+# Target variables reach prerequisites too, so these two name none: with the
+# patched RTL, the layout of 1.0 behind the ECO would be rebuilt from it.
+eqcheck-eco eqcheck-eco-bad: EQ_NEEDS = $(ECO_LAYOUT)/final.v
 
 eqcheck-final eqcheck-eco: EQ_NETLIST = $(EQ_FINAL_NETLIST)
 eqcheck-final: $(FLOW_DIR)/final.odb
 eqcheck-final eqcheck-eco:
+	@test -z "$(EQ_NEEDS)" || test -f $(EQ_NEEDS) || { echo "eqcheck: $(EQ_NEEDS) is missing, run make eco first"; exit 1; }
 	@test -n "$(strip $(EQ_SPARE_CELLS))" || { echo "eqcheck: no fill or tap cells named"; exit 1; }
 	$(call eqcheck_prepare,$(EQ_FINAL_DIR))
 	$(call eq_run_final,$(EQ_FINAL_DIR)); status=$$?; grep -h 'Verdict' $(EQ_FINAL_DIR)/run.log; \
@@ -125,6 +127,7 @@ eqcheck-final eqcheck-eco:
 eqcheck-final-bad eqcheck-eco-bad: EQ_NETLIST = $(EQ_FINAL_NETLIST)
 eqcheck-final-bad: $(FLOW_DIR)/final.odb
 eqcheck-final-bad eqcheck-eco-bad:
+	@test -z "$(EQ_NEEDS)" || test -f $(EQ_NEEDS) || { echo "eqcheck: $(EQ_NEEDS) is missing, run make eco first"; exit 1; }
 	$(call eqcheck_prepare,$(EQ_FINAL_DIR)-bad,-swap $(foreach net,$(EQ_FAULT),'$(net)'))
 	$(call eq_run_final,$(EQ_FINAL_DIR)-bad); status=$$?; grep -h 'Verdict' $(EQ_FINAL_DIR)-bad/run.log; \
 	read verdict dropped < <(python3 -c "$$eq_verdict_final_bad") || exit 1; \

@@ -36,6 +36,8 @@ $(FLOW_DIR)/synth.sum: $(synth_inputs) FORCE
 
 $(NETLIST): $(FLOW_DIR)/synth.sum
 	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL files ($(DESIGN_JSON) missing or empty)"; exit 1; }
+	@test "$(strip $(RTL_FILES))" = "$(strip $(call design_key,files))" || \
+	  { echo "synthesis: the RTL files differ from those of $(DESIGN_JSON), so $(NETLIST) is not rebuilt"; exit 1; }
 	$(SYNTH) tools/synth.tcl > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
 	@grep -E '^Note: \[FLOW-040\]' $(LOG_DIR)/synth.log
 
