@@ -180,6 +180,8 @@ Mutant 7 makes the configuration sender toggle its request on every ``pclk`` cyc
 
 Mutants 100 and 108 act on the first-failure capture of tag macros 9 and 11 in the BIST unit. The first would record the last failing address instead of the first, and the second would never record a failure. The bistfault run plants two cells stuck at 1 in macro 9, where the first and last failures differ, and one cell in macro 11.
 
+A mutant that drops the store-in-T term from the sequencer's grant in the arbiter survived all twelve runs. It changes no data, because no store to a sequence's set is granted once the sequence is selected, and the snoop reads the MESI state two cycles after its tag read, when the store in the window has already written. What it changes is the owner of the slot in the T cycle of a store granted just before the snoop's sequence starts. The snoop's tag read takes that slot instead of the load behind the store, and the load then loses the next slot to the store's write, so its response comes two cycles late. The third T6 sweep takes the snoop at the load's acceptance edge behind each of its four stores and fails there, in both states. It fails in the same way when the term is dropped from the signal that gates corrections too. Inverting the term leaves every snoop without a store in flight unanswered, which every run with a snoop already catches.
+
 Figures
 -------
 
@@ -290,7 +292,7 @@ The fourteen directed cases of the protocol models chapter (Cases for the testbe
      - X in E fills the way that the pseudo-LRU will choose. Thread 0's load miss of Y and thread 1's store to X word 0 are accepted 1, 2 and 3 cycles apart, one sequence each. At 1 cycle the store must hit and X must leave as a dirty writeback whose word 0 is the stored value. At 2 and 3 cycles the store may instead miss after X is I, and X must then leave clean. Y's fill is held until then, loads of X are offered in all four cycles of its beats, and they must miss once and return X's data.
    * - T6
      - ``t_snoop``
-     - Thread 0 stores to X word 0 with X in E and in M, and the L2 model presents a snoop of X in one cycle from four before the store's R cycle to four after it, one sequence each, which includes the case's cycles 1 to 4. The snoop must be taken at the planned edge. From the R cycle on, the answer must be hit and dirty, the store must hit and the writeback data must hold the stored word. Before it, the store may instead miss and refetch after the snoop, and a store that hit must still have its word in the writeback data. A stream of 40 stores at full rate with the snoop in the twelfth store's T must be answered hit and dirty with a store in flight, and the stores after it must refetch the line once.
+     - Thread 0 stores to X word 0 with X in E and in M, and the L2 model presents a snoop of X in one cycle from four before the store's R cycle to four after it, one sequence each, which includes the case's cycles 1 to 4. The snoop must be taken at the planned edge. From the R cycle on, the answer must be hit and dirty, the store must hit and the writeback data must hold the stored word. Before it, the store may instead miss and refetch after the snoop, and a store that hit must still have its word in the writeback data. A stream of 40 stores at full rate with the snoop in the twelfth store's T must be answered hit and dirty with a store in flight, and the stores after it must refetch the line once. A third sweep accepts stores to X and to another line of its set at edges 0, 4, 8 and 12, each followed at the next edge by a load of a line in another set, and takes the snoop at every edge from -4 to 17, with X in E and in M. The answer must be hit, and dirty if and only if X was in M or a store to X was answered before X's refetch, and the writeback data must hold the words of those stores. Where a store's response rose four edges after its acceptance, no other store was writing and no fill had started, the load behind it reads in the store's T cycle. The pipeline section of the specification allows no sequencer slot there, so the load's ``core_resp_valid`` must also rise four edges after its acceptance. The run fails unless every pair was checked so with the snoop taken at the load's own acceptance edge, in both states.
    * - T7
      - ``t_fill``
      - Store misses of two threads go to X and Y of one set, and Y's fill is presented 0 to 5 cycles after X's last beat, one sequence each. Y's four beats must be consecutive, no store may write in the five cycles from Y's first beat, and one sequence must present Y's fill before the replayed store to X writes and take the first beat no earlier than that write. In a second part a load miss of X is held and the same thread's store to X follows, with X's fill presented in the store's R, A, T or M cycle. From the A cycle on, the first beat must not be taken before the store's write slot. The case has the store follow the load in the next cycle, but the cache sends the read only after that store has passed M, so the fill cannot meet it. The store is therefore sent once the read has been accepted.

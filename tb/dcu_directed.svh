@@ -910,6 +910,148 @@
     wait_core_idle();
   endtask
 
+  // T6 around four stores to the snooped set, each followed in the next cycle by a load of another set
+  task automatic case_t6_window();
+    bit [63:0] w = line_address(35'h1440, 100);
+    int        store_thread[4] = '{0, 2, 0, 2};
+    bit        reached[2][4];
+
+    foreach (reached[m, i])
+      reached[m][i] = 0;
+    fetch(1, w, STATE_E);
+    for (int modified = 0; modified < 2; modified++)
+      for (int offset = -4; offset <= 17; offset++) begin
+        int        k = 22 * modified + offset + 4;
+        bit [63:0] x = line_address(35'h1500 + 35'(k), 16 + k);
+        bit [63:0] y = line_address(35'h1580 + 35'(k), 16 + k);
+        bit [49:0] line = line_of(0, x);
+        string     label = $sformatf("T6 window, %s line, snoop at edge %0d of the stream", modified ? "M" : "E", offset);
+        bit [63:0] value[4];
+        int        store_index[4];
+        int        load_index[4];
+        int        snoops;
+        int        responses;
+        int        bursts;
+        int        fills;
+        int        requests;
+        int        reads;
+        int        found;
+        longint    base;
+        longint    refetch = -1;
+        longint    snooped;
+        bit        stored = 0;
+        bit        dirty;
+
+        fetch(2, y, STATE_E);
+        fetch(0, x, modified ? STATE_M : STATE_E);
+        reads = l2.reads_of(line);
+        snoops = seen_snoops.size();
+        responses = seen_snoop_responses.size();
+        bursts = seen_bursts.size();
+        fills = seen_fills.size();
+        requests = seen_l2_requests.size();
+        foreach (value[i]) begin
+          value[i] = random64();
+          store_index[i] = seen_accepts[store_thread[i]].size() + i / 2;
+          load_index[i] = seen_accepts[1].size() + i;
+        end
+        @(posedge clk);
+        #0.1;
+        base = current_cycle() + 6;
+
+        // stores to X and Y accepted at edges 0, 4, 8 and 12, loads of W one edge later
+        fork
+          begin
+            at_cycle(base + offset - 1);
+            l2.snoop(line);
+          end
+          begin
+            for (int i = 0; i < 4; i++) begin
+              at_cycle(base + 4 * i - 1);
+              store(store_thread[i], ((i % 2 == 0) ? x : y) + 64'(8 * i), value[i]);
+              at_cycle(base + 4 * i);
+              load(1, w + 64'(8 * i));
+            end
+          end
+        join
+        wait_core_idle();
+        quiesce();
+
+        if (seen_snoops.size() <= snoops || seen_snoops[snoops].cycle != base + offset) begin
+          report_error($sformatf("%s: snoop not taken at edge %0d", label, base + offset));
+          continue;
+        end
+        snooped = seen_snoops[snoops].cycle;
+        if (seen_snoop_responses.size() <= responses) begin
+          report_error($sformatf("%s: no snoop response", label));
+          continue;
+        end
+
+        // a store to X answered before X's refetch hit the old line, so the answer is dirty and carries its word
+        found = find_l2_request(line, 0, requests);
+        if (found >= 0)
+          refetch = seen_l2_requests[found].presented;
+        for (int i = 0; i < 4; i += 2)
+          if (seen_responses[0].size() > store_index[i]
+              && (refetch < 0 || seen_responses[0][store_index[i]].cycle < refetch))
+            stored = 1;
+        dirty = seen_snoop_responses[responses].dirty;
+        if (!seen_snoop_responses[responses].hit || dirty != (modified || stored))
+          report_error($sformatf("%s: answered hit %0d dirty %0d, expected hit 1 dirty %0d", label,
+                                 seen_snoop_responses[responses].hit, dirty, modified || stored));
+        found = find_burst(line, bursts);
+        if (dirty && found < 0)
+          report_error($sformatf("%s: no writeback data after the dirty answer", label));
+        for (int i = 0; i < 4 && dirty && found >= 0; i += 2)
+          if (seen_responses[0].size() > store_index[i]
+              && (refetch < 0 || seen_responses[0][store_index[i]].cycle < refetch)
+              && seen_bursts[found].chunk[i / 2][64 * (i % 2)+:64] != value[i])
+            report_error($sformatf("%s: the store to X word %0d hit, but the writeback carries 0x%016h, the store wrote 0x%016h",
+                                   label, i, seen_bursts[found].chunk[i / 2][64 * (i % 2)+:64], value[i]));
+        if (l2.reads_of(line) > reads + 1)
+          report_error($sformatf("%s: %0d reads of X", label, l2.reads_of(line) - reads));
+
+        // the load reads in its store's T cycle, where no sequencer slot may be granted, so its response rises
+        // four edges after acceptance whenever the store went through unheld and no store write or fill beat
+        // wanted the slot
+        for (int i = 0; i < 4; i++) begin
+          int     thread = store_thread[i];
+          longint accepted;
+          bit     clear = 1;
+
+          if (seen_responses[1].size() <= load_index[i] || seen_responses[thread].size() <= store_index[i]) begin
+            report_error($sformatf("%s: pair %0d not answered", label, i));
+            continue;
+          end
+          accepted = seen_accepts[1][load_index[i]].cycle;
+          if (seen_accepts[thread][store_index[i]].cycle != accepted - 1
+              || seen_responses[thread][store_index[i]].cycle != accepted + 4)
+            continue;
+          for (int j = 0; j < 4; j++)
+            if (seen_responses[store_thread[j]].size() > store_index[j]
+                && seen_responses[store_thread[j]][store_index[j]].cycle == accepted + 3)
+              clear = 0;
+          for (int j = fills; j < seen_fills.size(); j++)
+            if (seen_fills[j].first <= accepted + 1)
+              clear = 0;
+          if (!clear)
+            continue;
+          if (seen_responses[1][load_index[i]].cycle != accepted + 5)
+            report_error($sformatf("%s: the load after store %0d, accepted at edge %0d, was taken at edge %0d, expected %0d",
+                                   label, i, accepted, seen_responses[1][load_index[i]].cycle, accepted + 5));
+          if (snooped == accepted)
+            reached[modified][i] = 1;
+        end
+        note($sformatf("%s: answered %s, X %s", label, dirty ? "dirty" : "clean",
+                       (l2.reads_of(line) > reads) ? "refetched" : "not refetched"));
+      end
+
+    foreach (reached[m, i])
+      if (!reached[m][i])
+        report_error($sformatf("T6 window: no %s sequence took the snoop with the load after store %0d, that store unheld",
+                               m ? "M" : "E", i));
+  endtask
+
   // T13: a snoop in the cycle after the last beat of a fill, for every granted state
   task automatic case_t13();
     for (int kind = 0; kind < 4; kind++) begin
@@ -1282,6 +1424,7 @@
         begin_directed(32'h2323_2323);
         case_t6();
         case_t6_stream();
+        case_t6_window();
         case_t13();
       end
       "t_writeback": begin
