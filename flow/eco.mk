@@ -6,13 +6,14 @@ ECO_PATCH       = $(ECO_DIR)/patch.tcl
 ECO_LAYOUT      = $(ECO_DIR)/layout
 ECO_REPORTS     = $(ECO_LAYOUT)/reports
 
-# A leaf buffer of the tree takes at most this many new flops, so the tree is not
-# rebuilt and its skew moves little. Hold repair keeps 15 ps in hand, below the
-# 16.8 ps that the start layout has at FF. Setup repair keeps 30 ps, which leads it
-# to put buffers between the read data nets and the loads that the patch hangs on
-# them. Repair can only change the nets that the patch touched.
-ECO_LEAF_EXTRA   = 4
-ECO_HOLD_MARGIN  = 15
+# A leaf buffer of the tree takes at most eight new flops, so the tree is not
+# rebuilt, and with eight 329 of the 551 new flops share the leaf of the flop after
+# them in their chain, against 177 with four, which halved the hold buffers on shift
+# paths. Hold repair keeps 10 ps in hand, below the 16.8 ps that the start layout has
+# at FF. Setup repair keeps 30 ps, without which the routed layout missed by 3.9 ps.
+# Repair can only change the nets that the patch touched.
+ECO_LEAF_EXTRA   = 8
+ECO_HOLD_MARGIN  = 10
 ECO_SETUP_MARGIN = 30
 
 eco_lib_dir = $(PLATFORM_DIR)/lib/NLDM

@@ -22,8 +22,22 @@ proc cell_masters {} {
 
 # the start layout, as routed
 set start_status {}
+set start_place {}
 foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
+  dict set start_place [$inst getName] [$inst getLocation]
+}
+
+# start cells that a step moved, which must be none
+proc report_moved {step} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_place $name] && [dict get $::start_place $name] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  puts "eco: $moved start cells moved after $step"
 }
 set touched {}
 
@@ -163,6 +177,7 @@ proc unlock_start_cells {} {
 lock_start_cells
 detailed_placement
 unlock_start_cells
+report_moved "placement of the new cells"
 global_connect
 
 # clock leaves and chain places of the start flops
@@ -332,7 +347,8 @@ foreach entry $eco_clocks {
 puts "eco: [llength $eco_clocks] flops on [dict size $leaf_extra] existing clock leaves, $beside on the leaf of the next flop in their chain"
 
 # Repair may change only the nets that the patch touched and the cells that it added,
-# so the paths of the start layout stay as they were.
+# so the paths of the start layout stay as they were. It moves no cell either, which
+# timing repair otherwise does to shorten wires.
 proc repair_touched {} {
   set block [ord::get_db_block]
   set held 0
@@ -348,9 +364,16 @@ proc repair_touched {} {
     }
   }
   puts "eco: [dict size $::touched] nets open to repair, $held held"
+
+  # Repair shifts neighbouring cells to make room for its buffers unless they are locked.
+  lock_start_cells
   repair_design
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  report_moved "design repair"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
+  report_moved "setup repair"
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
+  report_moved "hold repair"
+  unlock_start_cells
   foreach net [$block getNets] {
     $net setDoNotTouch 0
   }
@@ -360,6 +383,7 @@ proc repair_touched {} {
   lock_start_cells
   detailed_placement
   unlock_start_cells
+  report_moved "legalization"
   check_placement -verbose
 }
 
@@ -393,6 +417,7 @@ proc route_changed {before nets drc_report} {
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $drc_report -verbose 1
   unlock_start_cells
+  report_moved "routing"
 }
 
 # first round, on the placement
@@ -418,6 +443,7 @@ repair_touched
 route_changed $before {} $reports/eco_second_route_drc.rpt
 
 filler_placement $::env(FILL_CELLS)
+report_moved "fill"
 global_connect
 check_placement -verbose
 check_antennas -report_file $reports/eco_antennas.rpt
