@@ -54,7 +54,7 @@ early: place
 # 1.1 on it, the hand-off views of both, the sign-off command on each, then the
 # project's own checks on each, which run whatever the verdicts.
 final_checks = own-checks scan-sim reset-x check-floorplan-final eqcheck-final eqcheck-final-bad \
-               bist-final bist-final-bad check-views check-views-bad
+               bist-final bist-final-bad gate-random gate-random-bad check-views check-views-bad
 signoff: gds views eco-gds eco-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \

@@ -138,7 +138,7 @@ Stuck cells in the macro models
 
 The project's macro models take stuck cells from plusargs of the form ``+stuckN=INSTANCE:ADDRESS:BIT:VALUE``, with N from 0 to 7. A model whose hierarchical path ends in INSTANCE returns VALUE in that bit of that address on every read. An index in the path is written ``_i``, so that a shell never expands the plusarg. A malformed plusarg, or a cell outside the array, stops the simulation. Without these plusargs the models behave as before, and the design never sees them.
 
-The testbench reads the same plusargs and derives the expected results, numbering the macros as the interface chapter does. March C- reads zeros before it reads ones, so the first failing address of a macro is its lowest address stuck at 1, else its lowest stuck at 0. The registers do not report the failing bit, so only the macro and the address are compared. The bistfault run fails when no cell is planted, when a plusarg names no macro, or when a cell lies in a set that its traffic uses (sets 1, 2, 3, 50 and every third set).
+The testbench reads the same plusargs and derives the expected results, numbering the macros as the interface chapter does. March C- reads zeros before it reads ones, so the first failing address of a macro is its lowest address stuck at 1, else its lowest stuck at 0. In release 1.0 the registers do not report the failing bit, so only the macro and the address are compared. The bistfault run fails when no cell is planted, when a plusarg names no macro, or when a cell lies in a set that its traffic uses (sets 1, 2, 3, 50 and every third set).
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +168,41 @@ The testbench reads the same plusargs and derives the expected results, numberin
      - 5
      - address 41, bit 3, stuck at 0
      - fails later in time
+
+
+Release 1.1 bench
+-----------------
+
+The bench of release 1.1 is the bench above with the changes of the release patch in ``eco/``, which make applies to a copy under ``build/eco/src`` (``make eco-bench``). Its smoke run expects ``ID`` 0x44435532, and every BIST check also reads ``BIST_FIRST_FAIL``. The expected record is found by walking March C- over the planted cells as the interface chapter orders it, with the data macros first, both halves of an address before the next address, and in one read the lowest macro and then the lowest bit. For each cell the walk gives the first element that reads it wrong, which is element 1 for a cell stuck at 1 and element 2 for one stuck at 0.
+
+The macro models of 1.1 take N from 0 to 15 and two more optional fields, ``+stuckN=INSTANCE:ADDRESS:BIT:VALUE:FROM_NS:TO_NS``, which keep a cell stuck only for reads from FROM_NS up to but not including TO_NS. A cell counts for a BIST run when its window covers the whole run. The run fails when a window opens or closes during a BIST run, when a cell is active in no run, or when a flush would fall inside a window, because a flush reads the tag arrays. After the sequence of 1.0, with its five cells windowed to 0 to 23,000 ns, the bistfault run starts BIST once in each of two more windows and once in the gap between them, and ends with an APB reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - BIST run
+     - cells
+     - ``BIST_STATUS``
+     - ``BIST_FIRST_FAIL``
+   * - first and second run of 1.0
+     - the five cells of 1.0
+     - 0x0a200002
+     - 0x1c8b (macro 5, bit 100, element 1, expected 0)
+   * - window from 25,000 to 34,000 ns
+     - tag way 2 set 95 bits 50 and 33 stuck at 0, tag way 3 set 95 bit 2 stuck at 0
+     - 0x0c000002
+     - 0xa435 (macro 10, bit 33, element 2, expected 1)
+   * - between the windows
+     - none
+     - 0x00000006
+     - 0, cleared by ``BIST_START``
+   * - window from 45,000 to 54,000 ns
+     - data bank 6 address 200 bit 5, data bank 2 address 200 bits 127 and 90, all stuck at 1
+     - 0x00440002
+     - 0x1b45 (macro 2, bit 90, element 1, expected 0)
+
+The second window shows the order rule, since macro 2 wins over the lower bit of macro 6 read in the same cycle, and bit 90 over bit 127 of macro 2. The clk reset after the second run of 1.0 and the APB reset at the end must leave every BIST register at 0, the record included, and so must both resets of the resets run. With ``+stuckN`` plusargs, ``+test=bist`` runs one BIST after a reset and a flush and checks ``BIST_STATUS``, every ``BIST_ADDR`` and ``BIST_FIRST_FAIL`` against the cells. This is the run that ``make eco-bist-final`` uses on the routed netlist of 1.1, with a data cell and a tag cell planted. Without the plusargs it runs as in 1.0 and the record must read 0. The function checks of the sign-off command on the patched copy caught 30 of 30 mutants over all modules and 20 of 20 in control logic, and the runs reached 99.06% of the lines and 98.65% of the branches. The one mutant drawn in the new logic holds the expected-value bit of the record at 0, and the bistfault run catches it.
 
 Surviving mutants
 -----------------
@@ -216,10 +251,7 @@ The throughput run prints the figures below, and the workload run prints ``FIGUR
 Running
 -------
 
-``tests/run_bench.sh`` builds the bench once with Verilator into ``build/bench`` from the files and runs listed in ``design.json``, runs them side by side, prints each run's last line and figures, and closes with ``N passed, N failed``. It exits non-zero when the build or any run fails. Each run takes 0.6 to 3.2 s, about 30 s for all twelve one after another.
-
-
-The bench also runs in the four-state simulator with the same files and plusargs.
+``tests/run_bench.sh`` runs the bench in the four-state simulator into ``build/bench``, from the files and runs listed in ``design.json``, runs them side by side, prints each run's last line and figures, and closes with ``N passed, N failed``. It exits non-zero when the build or any run fails. The sign-off command builds the same files with Verilator, where all twelve runs took 23 to 28 s one after another on a loaded machine.
 
 Checks on the layout
 --------------------
@@ -252,8 +284,11 @@ These scripts cover the targets of the specification that the sign-off command d
      - utilization, aspect ratio, macro placement and orientation, halos, pin sides, chains and routing layers of the placed design, and on the final layout the layer of every signal wire
      - as the floorplan section
    * - ``tests/gate/run.sh``
-     - the BIST run of the bench on the final routed netlist with the kit's cell models at zero delay, flops starting at 0
+     - the BIST run of the bench on the final routed netlist with the kit's cell models at zero delay, every cell's storage starting at 0, and for release 1.1 with two planted cells whose record it checks
      - the run passes
+   * - ``tests/gate/random_start.sh``
+     - the smoke run and a reset bench on the final routed netlist from random two-state flop values under three seeds, with both resets held for their minimum length
+     - every seed passes
    * - equivalence on the final netlist (``tools/eqcheck.mk``)
      - the routed netlist, after the tree, repair, routing and fill, is proved equal to the RTL with ``scan_en`` held at 0, and the instances left out are exactly the fill and tap cells
      - equivalent
@@ -261,7 +296,9 @@ These scripts cover the targets of the specification that the sign-off command d
      - the timing models timed at a top against the block's port slacks, and the abstract read back into an empty database (see the views record)
      - 2 ps optimism
 
-``make scan-placed``, ``make own-checks-bad`` and the routed floorplan bad case run in CI. ``make signoff`` runs, after the sign-off command, the own checks, the scan simulation and the floorplan check on the final layout, the final equivalence proof and the BIST run on the final netlist with their bad cases, and the read-back of the views with its bad cases.
+The four-state runs of the routed netlist start every cell's storage at 0, which puts each register at 1 because the kit's scan flops store their inverted output. From unknown values the netlist never reports ``STATUS.synced``, although the die leaves reset. The handshake flops of the reset bridge have no reset, so they are still unknown when a reset of the minimum length ends, and the configuration sender's request toggle captures that unknown as the last clear falls. The toggle and its acknowledge then stay unknown, because the kit's model of the XOR cell that compares them gives an unknown for two inputs that are equal in silicon. ``make gate-random`` shows that the netlist leaves reset from random two-state values under three seeds, and it fails on a netlist whose clk-domain reset synchronizer is cut (``make gate-random-bad``). With presetn held for three pclk edges instead of two, the four-state run also leaves reset from unknown values.
+
+``make scan-placed``, ``make own-checks-bad`` and the routed floorplan bad case run in CI. ``make signoff`` runs, after the sign-off command, the own checks, the scan simulation and the floorplan check on the final layout, the final equivalence proof, the BIST run and the runs from random starts on the final netlist with their bad cases, and the read-back of the views with its bad cases. It then runs the same checks on the layout of release 1.1, with the equivalence proof against the patched RTL and the four-state reset check on the patched copy.
 
 Protocol model cases
 --------------------
@@ -328,6 +365,9 @@ What is not checked
 - ``STATUS.flushed`` while threads keep running after a flush, and whether other spaces run while a retirement waits for its space to drain. Only the walk itself is required to let them run.
 - The exact cycle at which a configuration update is applied. Requests in flight across an update accept both outcomes.
 - The order of fault log entries between threads.
-- The failing bit of a BIST failure, which no register reports.
+- The failing bit of a BIST failure in release 1.0, which no register reports.
+- In release 1.1, elements 3 to 5 and bit 14 of the record, because a cell stuck for a whole run fails first in element 1 or 2. A fault that holds bit 14 of the record at 0 would pass.
+- ``BIST_FIRST_FAIL`` read before done has risen.
+- The resets run clears a record that a passing run left at 0, so only the bistfault run shows a set record cleared.
 - Capture through the scan flops, ``test_mode`` in functional operation and the clock gates' test enables. The scan shift simulation below covers shifting only.
 - A second cache behind the L2 for protocol model case T14. The L2 model only acts as one that serves another cache's read, so the run checks the cache's side of decision 5 and not the L2's.

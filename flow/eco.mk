@@ -80,7 +80,10 @@ eco-own-checks: $(ECO_LAYOUT)/final.odb
 	$(MAKE) --no-print-directory own-checks FINAL_DEF=$(ECO_LAYOUT)/final.def FINAL_SPEF=$(ECO_LAYOUT)/final.spef \
 	  SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) CHECK_DIR=$(ECO_CHECK_DIR)
 
-eco-scan-sim: $(ECO_LAYOUT)/final.odb
+$(ECO_REPORTS)/scan_chains.rpt: $(ECO_LAYOUT)/final.odb flow/eco_chains.tcl
+	REPORT_DIR=$(ECO_REPORTS) FLOW_INPUT=$(ECO_LAYOUT)/final.odb $(LAYOUT) -log $(ECO_LAYOUT)/chains.log flow/eco_chains.tcl
+
+eco-scan-sim: $(ECO_REPORTS)/scan_chains.rpt
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_LAYOUT)/final.v SCAN_BUILD=build/scan_sim_eco \
 	  SCAN_REPORT=$(ECO_REPORTS)/scan_chains.rpt
 
