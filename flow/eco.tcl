@@ -180,7 +180,30 @@ unlock_start_cells
 report_moved "placement of the new cells"
 global_connect
 
-# clock leaves and chain places of the start flops
+# clock port that reaches a clock pin through buffers and inverters alone, or none
+# where a clock gate lies between
+proc free_clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || ![repeater $inst]} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Clock leaves and chain places of the start flops. A leaf behind a clock gate runs
+# only while its enable is set, so new flops never hang on one.
 set leaves {}
 set chain_flops {}
 foreach inst [$block getInsts] {
@@ -191,7 +214,7 @@ foreach inst [$block getInsts] {
   set root [clock_root $clock_pin]
   set leaf [$clock_pin getNet]
   set driver [driver_of $leaf]
-  if {$driver ne ""} {
+  if {$driver ne "" && [free_clock_root $clock_pin] eq $root} {
     dict lappend leaves $root $leaf
   }
   lappend chain_flops [list $inst $root]

@@ -99,7 +99,9 @@ eq_spare_pattern = ^\s*($(subst $(eq_space),|,$(strip $(EQ_SPARE_CELLS))))\s
 # variables come from the ECO includes, read when the recipe runs.
 .PHONY: eqcheck-eco eqcheck-eco-bad
 eqcheck-eco eqcheck-eco-bad: EQ_FINAL_NETLIST = $(ECO_LAYOUT)/final.v
-eqcheck-eco eqcheck-eco-bad: EQ_STAGES = $(ECO_SYNTH_DIR)/stages
+# The inner stages of the copy's synthesis name the new logic alone, and misled
+# the search on the logic of 1.0, so the proof of the ECO runs unguided.
+eqcheck-eco eqcheck-eco-bad: EQ_STAGES = $(ECO_DIR)/no-stages
 eqcheck-eco eqcheck-eco-bad: EQ_FINAL_DIR = build/eqcheck_eco
 eqcheck-eco eqcheck-eco-bad: RTL_FILES = $(call eco_design_key,files)
 eqcheck-eco eqcheck-eco-bad: RTL_INCLUDES = $(call eco_design_key,inc)
