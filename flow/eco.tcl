@@ -271,40 +271,85 @@ foreach entry $eco_clocks {
   }
   dict set clock_of $name [lindex [split $root :] 1]
 }
-set successor {}
+# Each new flop hangs on the nearest leaf of its clock that no clock gate drives and
+# that still has room, so the tree itself is not rebuilt, and a leaf takes at most
+# ECO_LEAF_EXTRA more sinks. It then goes into a chain in front of the nearest flop of
+# that leaf whose scan input comes from a flop of the same clock, so that the shift
+# paths into and out of it see no skew and lockup latches stay where they are. Where
+# the leaf offers no such flop, the nearest one of the clock is taken.
+proc eligible {candidate root} {
+  lassign [data_source [$candidate findITerm SI]] kind source
+  if {$kind ne "register"} {
+    return 0
+  }
+  set source_name [$source getName]
+  if {[dict exists $::clock_of $source_name]} {
+    set source_root [dict get $::clock_of $source_name]
+  } else {
+    set source_root [clock_root [$source findITerm CLK]]
+  }
+  expr {$source_root eq $root}
+}
+
+set leaf_extra {}
+set beside 0
 foreach inst $new_flops {
   set root [dict get $clock_of [$inst getName]]
   set here [centre $inst]
+  if {![dict exists $leaves $root]} {
+    error "eco: no leaf of $root for [$inst getName]"
+  }
+  set leaf ""
+  set leaf_distance 0
+  foreach candidate_leaf [dict get $leaves $root] {
+    set count [expr {[dict exists $leaf_extra $candidate_leaf] ? [dict get $leaf_extra $candidate_leaf] : 0}]
+    if {$count >= $::env(ECO_LEAF_EXTRA)} {
+      continue
+    }
+    set gap [distance $here [centre [[driver_of $candidate_leaf] getInst]]]
+    if {$leaf eq "" || $gap < $leaf_distance} {
+      set leaf $candidate_leaf
+      set leaf_distance $gap
+    }
+  }
+  if {$leaf eq ""} {
+    error "eco: no leaf of $root has room for [$inst getName]"
+  }
+  [$inst findITerm CLK] connect $leaf
+  dict incr leaf_extra $leaf
+  dict set touched [$leaf getName] 1
+
   set best ""
-  set best_distance 0
-  foreach entry $chain_flops {
-    lassign $entry candidate candidate_root
-    if {$candidate_root ne $root} {
-      continue
+  foreach same_leaf {1 0} {
+    set best_distance 0
+    foreach entry $chain_flops {
+      lassign $entry candidate candidate_root
+      if {$candidate_root ne $root} {
+        continue
+      }
+      if {$same_leaf && [[$candidate findITerm CLK] getNet] ne $leaf} {
+        continue
+      }
+      set name [$candidate getName]
+      if {![dict exists $chain_of $name] || [dict get $chain_length [dict get $chain_of $name]] >= $chain_limit} {
+        continue
+      }
+      set gap [distance $here [centre $candidate]]
+      if {$best ne "" && $gap >= $best_distance} {
+        continue
+      }
+      if {![eligible $candidate $root]} {
+        continue
+      }
+      set best $candidate
+      set best_distance $gap
     }
-    set name [$candidate getName]
-    if {![dict exists $chain_of $name] || [dict get $chain_length [dict get $chain_of $name]] >= $chain_limit} {
-      continue
+    if {$best ne ""} {
+      if {$same_leaf} {
+        incr beside
+      }
+      break
     }
-    set gap [distance $here [centre $candidate]]
-    if {$best ne "" && $gap >= $best_distance} {
-      continue
-    }
-    lassign [data_source [$candidate findITerm SI]] kind source
-    if {$kind ne "register"} {
-      continue
-    }
-    set source_name [$source getName]
-    if {[dict exists $clock_of $source_name]} {
-      set source_root [dict get $clock_of $source_name]
-    } else {
-      set source_root [clock_root [$source findITerm CLK]]
-    }
-    if {$source_root ne $root} {
-      continue
-    }
-    set best $candidate
-    set best_distance $gap
   }
   if {$best eq ""} {
     error "eco: no place in a chain for [$inst getName]"
@@ -319,55 +364,13 @@ foreach inst $new_flops {
   dict set touched [$output getName] 1
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
   dict set touched [[[$best findITerm SE] getNet] getName] 1
-  dict set successor [$inst getName] $best
   set chain [dict get $chain_of [$best getName]]
   dict set chain_of [$inst getName] $chain
   dict incr chain_length $chain
   lappend chain_flops [list $inst $root]
 }
+puts "eco: [llength $new_flops] flops on [dict size $leaf_extra] existing clock leaves, $beside in front of a flop of their own leaf"
 puts "eco: chain lengths after [dict values $chain_length]"
-
-# Each new flop hangs on the clock leaf of the flop that follows it in its chain, so
-# the shift paths into and out of it see no skew, or else on the nearest leaf of its
-# clock that still has room. The tree itself is not rebuilt, and a leaf takes at most
-# ECO_LEAF_EXTRA more sinks.
-set leaf_extra {}
-set beside 0
-foreach entry $eco_clocks {
-  lassign $entry name root
-  set inst [eco_inst $name]
-  set port [dict get $clock_of $name]
-  if {![dict exists $leaves $port]} {
-    error "eco: no leaf of $port for $name"
-  }
-  set best [[[dict get $successor $name] findITerm CLK] getNet]
-  set count [expr {[dict exists $leaf_extra $best] ? [dict get $leaf_extra $best] : 0}]
-  if {$best ne "NULL" && [lsearch -exact [dict get $leaves $port] $best] >= 0 && $count < $::env(ECO_LEAF_EXTRA)} {
-    incr beside
-  } else {
-    set here [centre $inst]
-    set best ""
-    set best_distance 0
-    foreach leaf [dict get $leaves $port] {
-      set count [expr {[dict exists $leaf_extra $leaf] ? [dict get $leaf_extra $leaf] : 0}]
-      if {$count >= $::env(ECO_LEAF_EXTRA)} {
-        continue
-      }
-      set gap [distance $here [centre [[driver_of $leaf] getInst]]]
-      if {$best eq "" || $gap < $best_distance} {
-        set best $leaf
-        set best_distance $gap
-      }
-    }
-    if {$best eq ""} {
-      error "eco: no leaf of $port has room for $name"
-    }
-  }
-  [$inst findITerm CLK] connect $best
-  dict incr leaf_extra $best
-  dict set touched [$best getName] 1
-}
-puts "eco: [llength $eco_clocks] flops on [dict size $leaf_extra] existing clock leaves, $beside on the leaf of the next flop in their chain"
 
 # Repair may change only the nets that the patch touched and the cells that it added,
 # so the paths of the start layout stay as they were. It moves no cell either, which
