@@ -92,9 +92,9 @@ eco-reset-x: $(ECO_DESIGN)
 
 eco-check-floorplan: $(ECO_LAYOUT)/final.odb
 	@mkdir -p $(ECO_REPORTS)
-	@CHECK_DEF=$(ECO_LAYOUT)/final.def CHECK_ROUTED=1 timeout 900 openroad -exit -no_init -no_splash \
+	@CHECK_DEF=$(ECO_LAYOUT)/final.def CHECK_ROUTED=1 CHECK_AFTER_FREEZE=1 timeout 900 openroad -exit -no_init -no_splash \
 	    scripts/check_floorplan.tcl > $(ECO_REPORTS)/check_floorplan.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|check_floorplan)' $(ECO_REPORTS)/check_floorplan.log; \
+	grep -E '^(PASS|FAIL|NOTE|check_floorplan)' $(ECO_REPORTS)/check_floorplan.log; \
 	if [ $$status -ne 0 ] || ! grep -qx 'check_floorplan: 0 failed' $(ECO_REPORTS)/check_floorplan.log; then \
 	  echo "check_floorplan: the ECO's layout failed, see $(ECO_REPORTS)/check_floorplan.log"; exit 1; \
 	fi

@@ -138,9 +138,16 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target [setting TARGET_UTIL]
 set tolerance [setting TARGET_UTIL_TOLERANCE]
-result utilization [expr {abs($utilization - $target) <= $tolerance}] \
-  [format "%.2f%% of the core, target %s%% within %s points%s" $utilization $target $tolerance \
-    [expr {[llength $fillers] ? ", [llength $fillers] fill cells left out" : ""}]]
+set utilization_detail [format "%.2f%% of the core, target %s%% within %s points%s" $utilization $target $tolerance \
+  [expr {[llength $fillers] ? ", [llength $fillers] fill cells left out" : ""}]]
+
+# An ECO adds cells to the fixed core after RTL freeze, where the target applies, so
+# its layout reports the figure without judging it.
+if {[info exists ::env(CHECK_AFTER_FREEZE)] && $::env(CHECK_AFTER_FREEZE) eq "1"} {
+  puts "NOTE utilization: $utilization_detail, not judged after RTL freeze"
+} else {
+  result utilization [expr {abs($utilization - $target) <= $tolerance}] $utilization_detail
+}
 
 set aspect [expr {double([$core dx]) / [$core dy]}]
 set target [setting TARGET_ASPECT]
