@@ -45,8 +45,14 @@ remove_fillers
 set start_masters [cell_masters]
 global_route -start_incremental
 
+# The database keeps the brackets of a flattened name escaped, as the netlist reader
+# left them, so new registers take their names in the same form.
+proc db_name {name} {
+  string map {"\[" "\\\[" "\]" "\\\]"} $name
+}
+
 proc eco_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [[ord::get_db_block] findInst [db_name $name]]
   if {$inst eq "NULL"} {
     error "eco: no instance $name"
   }
@@ -70,7 +76,7 @@ foreach entry $eco_registers {
   if {$twin eq ""} {
     error "eco: $name has no scan twin"
   }
-  set inst [odb::dbInst_create $block $twin $name]
+  set inst [odb::dbInst_create $block $twin [db_name $name]]
   lappend added $inst
   lappend new_flops $inst
 }
@@ -269,7 +275,7 @@ foreach entry $eco_clocks {
   if {![string match port:* $root]} {
     error "eco: $name is clocked from $root, not from a clock port"
   }
-  dict set clock_of $name [lindex [split $root :] 1]
+  dict set clock_of [db_name $name] [lindex [split $root :] 1]
 }
 # Each new flop hangs on the nearest leaf of its clock that no clock gate drives and
 # that still has room, so the tree itself is not rebuilt, and a leaf takes at most
