@@ -99,9 +99,19 @@ eq_spare_pattern = ^\s*($(subst $(eq_space),|,$(strip $(EQ_SPARE_CELLS))))\s
 # variables come from the ECO includes, read when the recipe runs.
 .PHONY: eqcheck-eco eqcheck-eco-bad
 eqcheck-eco eqcheck-eco-bad: EQ_FINAL_NETLIST = $(ECO_LAYOUT)/final.v
-# The inner stages of the copy's synthesis name the new logic alone, and misled
-# the search on the logic of 1.0, so the proof of the ECO runs unguided.
+# The proof of the routed ECO netlist ended inconclusive, finding no relation
+# between the registers, with the copy's stages, with those of 1.0 and unguided.
+# It runs unguided. The synthesized netlist of the copy is proved against the
+# patched RTL with its own stages (eqcheck-eco-synth).
 eqcheck-eco eqcheck-eco-bad: EQ_STAGES = $(ECO_DIR)/no-stages
+
+.PHONY: eqcheck-eco-synth
+eqcheck-eco-synth: EQ_FINAL_NETLIST = $(ECO_NETLIST)
+eqcheck-eco-synth: EQ_NEEDS = $(ECO_NETLIST)
+eqcheck-eco-synth: EQ_STAGES = $(ECO_SYNTH_DIR)/stages
+eqcheck-eco-synth: EQ_FINAL_DIR = build/eqcheck_eco_synth
+eqcheck-eco-synth: RTL_FILES = $(call eco_design_key,files)
+eqcheck-eco-synth: RTL_INCLUDES = $(call eco_design_key,inc)
 eqcheck-eco eqcheck-eco-bad: EQ_FINAL_DIR = build/eqcheck_eco
 eqcheck-eco eqcheck-eco-bad: RTL_FILES = $(call eco_design_key,files)
 eqcheck-eco eqcheck-eco-bad: RTL_INCLUDES = $(call eco_design_key,inc)
@@ -109,9 +119,9 @@ eqcheck-eco eqcheck-eco-bad: RTL_INCLUDES = $(call eco_design_key,inc)
 # patched RTL, the layout of 1.0 behind the ECO would be rebuilt from it.
 eqcheck-eco eqcheck-eco-bad: EQ_NEEDS = $(ECO_LAYOUT)/final.v
 
-eqcheck-final eqcheck-eco: EQ_NETLIST = $(EQ_FINAL_NETLIST)
+eqcheck-final eqcheck-eco eqcheck-eco-synth: EQ_NETLIST = $(EQ_FINAL_NETLIST)
 eqcheck-final: $(FLOW_DIR)/final.odb
-eqcheck-final eqcheck-eco:
+eqcheck-final eqcheck-eco eqcheck-eco-synth:
 	@test -z "$(EQ_NEEDS)" || test -f $(EQ_NEEDS) || { echo "eqcheck: $(EQ_NEEDS) is missing, run make eco first"; exit 1; }
 	@test -n "$(strip $(EQ_SPARE_CELLS))" || { echo "eqcheck: no fill or tap cells named"; exit 1; }
 	$(call eqcheck_prepare,$(EQ_FINAL_DIR))
