@@ -529,6 +529,9 @@ def main():
 
     # logic of the routed netlist left driving nothing
     load_count = {net: len(loads) for net, loads in routed.loads.items()}
+    for name, pin, net in connections + reconnections:
+        if net in routed.driver and (name, pin) not in routed.loads.get(net, []):
+            load_count[net] = load_count.get(net, 0) + 1
     for name, pin, net in reconnections:
         old_net = routed.instances[name][1].get(pin)
         if old_net is not None:
