@@ -102,3 +102,43 @@ The plan was reviewed against the requirements before design work, and a second 
      - medium
      - Each reset is latched in its own domain and held until the other domain acknowledges it. ``core_req_ready`` stays low until the resent configuration is applied.
      - ``resets`` (short reset), configuration unit test
+
+Release 1.1
+-----------
+
+The first-failure record of release 1.1 and its ECO were reviewed in the same way, against the interface chapter, the patch and the first ECO layout. The cases that held are the record's clearing by either reset between done and the read, a failure in the last read of element 5, two failures in consecutive reads, undriven tag bits 64 to 127, the crossing of the 16 bits under the existing qualifier, and the stage without reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 8 24 14
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E-1
+     - Each new flop joined a chain before the nearest flop of its clock but hung on whichever leaf was nearest, so shift paths crossed leaves again and sign-off missed hold at FF by 3.0 ps on 12 endpoints.
+     - high
+     - Each new flop takes its leaf first and joins its chain before a flop of that leaf (539 of 551).
+     - sign-off slack of run eco-final (+15.0 ps at FF)
+   * - E-2
+     - The taps on the way read-data buses add a distant load to each way-select cell, which took the victim read into the writeback buffer from +240 ps to +3.6 ps on one trial.
+     - medium
+     - Repair keeps 30 ps of setup on the touched nets and runs again on the extracted routes.
+     - sign-off slack of run eco-final (+35.6 ps at SS)
+   * - E-3
+     - A start flop whose QN the new APB read logic loads broke the slew limit (0.483 ns against 0.32 ns on 53 pins).
+     - medium
+     - The second repair round buffers the touched nets on the extracted routes.
+     - sign-off electrical of run eco-final
+   * - E-4
+     - A statement of the plan put the bit stage one cycle after the per-way miscompare, which would pair one read's way flags with the next read's bits.
+     - low
+     - The specification registers both on the same edge, as the RTL and the interface chapter do.
+     - ``bistfault``, BIST unit test
+   * - E-5
+     - The integration notes and the verification chapter still described the BIST results of release 1.0.
+     - low
+     - Both now name ``BIST_FIRST_FAIL`` and the ``ID`` of release 1.1.
+     - documents

@@ -105,7 +105,7 @@ Test
 
 Full scan uses eight chains whose lengths differ by at most 5%. Flops are swapped for scan flops after the floorplan and stitched by location after global placement, with one lockup latch where a chain passes from pclk to clk flops. Clock gates are ICG cells behind a wrapper with ``scan_en`` on their test enable.
 
-Release 1.1 adds a first-failure record to the memory BIST, which reports the failing bit, element and expected value of the first miscompare (interface chapter, Memory BIST). The compare stage of 1.0 had 192 ps of setup slack at SS after layout, because the read data comes from macros along the whole strip, and a 128-bit lowest-bit encoder with the way priority behind it takes more than that (an estimate of seven to eight mux levels at about 25 ps each, from the cell delays at SS, not from a run). So the miscompare of every bit (512 of them) is registered beside the per-way miscompare, and the encoder works in the next cycle, which the record then needs. That stage costs 512 flops without reset or enable and one XOR or mux per bit, about 1,100 cells, and the encoder, the record and its pclk capture about 1,000 more. The change is made as a functional ECO on the routed layout of 1.0, so its cells go into the space the 1.0 placement left free.
+Release 1.1 adds a first-failure record to the memory BIST, which reports the failing bit, element and expected value of the first miscompare (interface chapter, Memory BIST). The compare stage of 1.0 had 192 ps of setup slack at SS after layout, because the read data comes from macros along the whole strip, and a 128-bit lowest-bit encoder with the way priority behind it takes more than that (an estimate of seven to eight mux levels at about 25 ps each, from the cell delays at SS, not from a run). So the miscompare of every bit (512 of them) is registered beside the per-way miscompare, and the encoder works in the next cycle, which the record then needs. Synthesis of the patched RTL gave 551 new flops (512 for that stage) and 2,116 gates, and repair on the routed layout added about 770 buffers, most of them for the nets that fan out to every bit. The change is made as a functional ECO on the routed layout of 1.0, so its cells go into the space the 1.0 placement left free.
 
 Floorplan
 ---------
@@ -185,6 +185,13 @@ Run closure-route, on the grid of step 4, passed sign-off with timing closed in 
    :width: 100%
 
    Static drop of run closure-route over the final layout, VDD above and VSS below, on a colour scale that ends at the limit. Circles are the rail's bumps and the star is its worst point. The solved grid has one node a macro, so each macro is drawn in the colour of that node, and grey marks the halos and margins, where the grid has no node. The map is drawn by ``make ir-map`` from the run's voltage files and checked against its report.
+
+The ECO of release 1.1 left the grid as it was. Its sign-off run (eco-final) gave 1.46% on VDD and 1.75% on VSS at 72.6 mW, and 1.85% at the worst clock cell at 1.25 times the virus power, with the worst point again at tag way 1.
+
+.. figure:: ir_map_eco.png
+   :width: 100%
+
+   Static drop of run eco-final, release 1.1, drawn as the map above by ``make eco-ir-map``.
 
 The macro power in these drops is an upper bound. Sign-off adds the 3.2 mW per data macro and 1.2 mW per tag macro of its locked limits to the 29.4 mW that the macros' Liberty models already give, so the macros come to 59.7 mW of the 69.8 mW, against the 30.4 mW that this specification counts for them. The SRAM models are typical-only, so every drop figure, and the power it rests on, is an estimate.
 

@@ -47,4 +47,35 @@ The goal on added cells (3,000) was written from the plan before the first run, 
 Sign-off
 --------
 
-Final figures are those of the sign-off run of the final ECO layout and of the own checks on it.
+The full sign-off run of the final layout (commit b9f7a64, ``signoff run signoff/dcu_eco.toml --record``) gave SIGNOFF FAIL: 25 checks passed, and equiv, rtl, clocks and goals failed.
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed
+   FAIL  equiv        5 of 6 items passed
+           fail registers: 16 of 7978 registers' next states differ from the synthesised netlist:
+           u_config.u_bist_capture.first_fail[0], ...
+   FAIL  clocks       21 of 24 items passed
+           fail slew/func/TT: 82.82 ps (at most 60), u_core.u_bist.compare_bits[492]$_DFF_P_/CLK; 98 of 7981 pins over
+   FAIL  goals        13 of 15 items passed
+           fail cells_added: 3440 (at most 3000)
+           fail nets_rerouted: 7069 (at most 5000)
+
+The 16 flops that differ are the pclk capture of the record. Their whole cone is new, and it was copied back to routed nets whose signatures agreed, so one of those nets differs from the synthesized logic in a case that no signature value reached. All 24 gate-level runs of the bench pass on the routed netlist, the bistfault run with its clear by ``BIST_START`` among them, so the case is not one that the bench drives. The clock slew comes from the clock tree, which the ECO may not rebuild: only 73 leaves are driven without a clock gate, so the 551 new flops hang eight to a leaf, and the leaves with the farthest new sinks exceed 60 ps at TT. The fix in view is a record with fewer flops (the miscompare encoded in groups of 16 before the register, about 160 flops), which would need about four to a leaf. The router rewired 7,069 nets against the plan's 5,000, because it moves the neighbours of the nets it routes again.
+
+=======================================  =======================  =======================
+figure                                   1.0 (closure-route)      1.1 (eco-final)
+=======================================  =======================  =======================
+setup at SS, func and bist               +38.1 ps                 +35.6 ps
+hold at FF, every mode                   +16.8 ps                 +15.0 ps
+hold at SS, shift                        +39.2 ps                 +39.9 ps
+clk skew (own check, SS and FF)          28.0 and 26.5 ps         42.0 and 38.6 ps
+drop, VDD and VSS                        1.42% and 1.72%          1.46% and 1.75%
+drop at clock cells, 1.25 times          1.58%                    1.85%
+power at the virus                       69.8 mW                  72.6 mW
+SLVT share                               1.4%                     1.8%
+standard cells                           39,041                   42,324
+routed utilization                       55.22%                   56.63%
+=======================================  =======================  =======================
+
+The own checks on the final ECO layout passed: skew, SLVT share and chains, clock-cell drop, the shift simulation of all eight chains, the floorplan and layer check (utilization reported and not judged after RTL freeze), the four-state reset check on the patched copy, the BIST run on the routed netlist with two planted cells and its bad case, the views at a top with their bad cases, and the equivalence of the copy's synthesized netlist with the patched RTL. The equivalence checker ended inconclusive on the routed ECO netlist with every guidance tried, and found the planted fault in it. Not run: a clean-clone ``make signoff`` with both configurations, and ``signoff run signoff/dcu_eco.toml --release``.

@@ -47,3 +47,8 @@ Not run or not met
 - Sign-off's DRC ran on its sample of 76 of the die's 380 windows, and the kit has no antenna rules and no LVS deck.
 - ``make model`` (the protocol models) was not run for the release. Neither the models nor the RTL changed during the closure work.
 - Every figure that rests on the macros' typical-only timing and power is an estimate.
+
+Release 1.1
+===========
+
+Release 1.1 was not made. The full sign-off run of its final ECO layout (run eco-final, commit b9f7a64) gave SIGNOFF FAIL on equiv, rtl, clocks and goals, which stand on ``signoff/pending`` with their figures and causes (see the ECO record). No clean-clone ``make signoff`` with both configurations and no ``signoff run signoff/dcu_eco.toml --release`` were run. CI, which applies the patches and runs the patched bench and unit tests, passed on a clean clone of commit 5babf73 in 10.1 minutes.

@@ -190,3 +190,42 @@ Each row is one run of the flow. Slack is setup at the slow corner (SS, 0.63 V, 
      - 39,041
      - 368.5 x 92.1
      - 55.22% routed
+   * - eco-first
+     - release 1.1 ECO on closure-route, one repair round, margins 0 and 10 ps
+     - ECO to GDS, partial sign-off (FAIL)
+     - +9.0 SS (flow)
+     - 0
+     - +9.0
+     - -3.0 FF shift (sign-off)
+     - not run (incremental)
+     - 0 router
+     - 34,439
+     - not recorded
+     - 368.5 x 92.1
+     - not recorded
+   * - eco-second-round
+     - second repair round on extracted routes, ports read behind their buffers
+     - ECO to GDS, partial sign-off (slack, electrical, placement, routing PASS; frozen FAIL)
+     - +22.0 SS (flow)
+     - 0
+     - +22.0
+     - +11.3 FF (flow)
+     - not run (incremental)
+     - 0 router
+     - 34,439
+     - not recorded
+     - 368.5 x 92.1
+     - not recorded
+   * - eco-final
+     - leaf first, then chain place; start cells locked; names escaped (commit b9f7a64)
+     - ECO to GDS, full sign-off (SIGNOFF FAIL: equiv, rtl, clocks, goals)
+     - +35.6 SS (sign-off, func)
+     - 0
+     - +35.6
+     - +15.0 FF func and shift, +39.9 SS shift
+     - not run (incremental)
+     - 0 router, 0 sign-off
+     - 34,427
+     - 42,324
+     - 368.5 x 92.1
+     - 56.63% routed

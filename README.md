@@ -44,6 +44,32 @@ Closed since the first full pass: the hold margin at FF (the chains reordered al
 
 Release 1.0 is commit ba44c7e, whose layout is that of run `closure-route`. From a clean clone of that commit, `make signoff` gave SIGNOFF PASS with 29 checks (the record check among them) and every own check passed, in 57 minutes, and `signoff run signoff/dcu.toml --release` gave SIGNOFF PASS with 29 checks, in 44 minutes beside it. CI passed on a clean clone of the same commit. The release is signed off. The one item on `signoff/pending` is the project's own: global routing ends with 9 gcell edges one track over, which detailed routing routes with no violation. The record with commands, run times and what was not run is `runs/release.rst`.
 
+## Release 1.1
+
+Release 1.1 adds the BIST first-failure record (`BIST_FIRST_FAIL` at 0x058, with the failing macro, bit, March C- element and expected value, and `ID` 0x44435532) as a functional ECO on the routed database of release 1.0. The RTL and scripts of 1.0 are unchanged; the RTL and bench changes are patches in `eco/`, applied to a copy by `make eco-source`, and `make eco` runs the ECO stage (`flow/eco.tcl`) on the rebuilt 1.0 database, whose DEF must match `eco/start.sha1`. Its sign-off configuration is `signoff/dcu_eco.toml`, with the same limits, a `[frozen]` table and its own goals. The runs that led to the final ECO layout are recorded in `runs/eco_bist_first_fail.rst`.
+
+**Release 1.1 is not signed off.** The full sign-off run of the final ECO layout (run eco-final, `signoff run signoff/dcu_eco.toml --record` on the layout of commit b9f7a64, which later commits leave unchanged) gave SIGNOFF FAIL with 25 checks passed and four failed, all now on `signoff/pending`: equiv and rtl (16 pclk capture flops of the record differ from the synthesized netlist and the RTL in a case that the patch derivation did not reach, although all 24 gate-level runs of the bench pass on the routed netlist), clocks (clock slew at TT of 82.8 ps against 60 ps on 98 sink pins, where the new flops hang eight to a leaf on the 73 leaves that no clock gate drives), and goals (3,440 cells added against the plan's 3,000, and 7,069 nets rerouted against 5,000). The equivalence checker ends inconclusive on the routed ECO netlist, and proves the copy's synthesized netlist equal to the patched RTL. Every other check passed, frozen included, and the project's own checks on the ECO layout passed. No clean-clone `make signoff` or `--release` run of release 1.1 was made. Figures resting on the macros' typical-only views are estimates.
+
+| target | 1.0 (closure-route) | 1.1 (eco-final) |
+|---|---|---|
+| setup at SS (func, bist) | +38.1 ps | +35.6 ps, estimate |
+| hold at FF (every mode) | +16.8 ps | +15.0 ps |
+| hold at SS (func, bist; shift) | +44.6 ps; +39.2 ps | +44.8 ps; +39.9 ps |
+| clock skew on clk (own check) | 28.0 ps SS, 26.5 ps FF | 42.0 ps SS, 38.6 ps FF over 7,590 flops |
+| clock slew at TT (sign-off) | within 60 ps | 82.8 ps on 98 pins, open |
+| static IR drop (limit 2.4% at the virus) | 1.42% VDD, 1.72% VSS | 1.46% VDD, 1.75% VSS, upper bound and estimate |
+| IR drop at clock cells (limit 2% at 1.25 times) | 1.58% | 1.85% at `clkbuf_leaf_103_clk`, estimate |
+| power at the virus | 69.8 mW (59.7 mW macros, counted twice) | 72.6 mW (59.8 mW macros, counted twice) |
+| SLVT share (limit 32%) | 1.4% of 39,041 | 1.8% of 42,324 |
+| utilization | 54.26% placed, 55.22% routed | 56.63% routed, after RTL freeze |
+| scan chains (within 5%) | 928 to 929 flops | 992 to 998 flops, shift simulation passes all 8 |
+| cells | 32,076 synthesized, 39,041 placed | 34,427 synthesized, 42,324 placed; 3,440 added, 157 removed, 0 moved |
+| BIST on the routed netlist | passes | passes with a data and a tag cell planted, record 0xa9ad read as expected |
+| equivalence | EQUIVALENT | sign-off's equiv and rtl fail on 16 capture flops; own proof inconclusive |
+| mutants, coverage | 100%, 100%; 99.0% lines, 98.6% branches | 100%, 100%; 99.1% lines, 98.7% branches (patched RTL) |
+| bench throughput and latency | 1000, 500, 4 cycles | unchanged |
+| sign-off | SIGNOFF PASS, released at ba44c7e | SIGNOFF FAIL, not released |
+
 ## Layout of the repository
 
 | folder | contents |
