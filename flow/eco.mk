@@ -29,11 +29,12 @@ eco-start: $(ECO_START)
 
 eco_patch_inputs = $(ECO_NETLIST) $(FLOW_DIR)/final.v scripts/eco_patch.py
 $(ECO_DIR)/patch.sum: eco-synth FORCE
-	$(call write_sum,$(eco_patch_inputs),$(ECO_LIBS) $(SCAN_OUT))
+	$(call write_sum,$(eco_patch_inputs),$(ECO_LIBS) $(SCAN_OUT) $(SCAN_ENABLE))
 
 $(ECO_PATCH): $(ECO_DIR)/patch.sum
 	python3 scripts/eco_patch.py --routed $(FLOW_DIR)/final.v --synthesized $(ECO_NETLIST) \
-	  --liberty $(ECO_LIBS) --inserted '$(SCAN_OUT)*' --tcl $@ --summary $(ECO_DIR)/patch.json
+	  --liberty $(ECO_LIBS) --inserted '$(SCAN_OUT)*' --constant $(SCAN_ENABLE)=0 \
+	  --tcl $@ --summary $(ECO_DIR)/patch.json
 
 eco-patch: $(ECO_PATCH)
 

@@ -5,9 +5,12 @@ name differs. Both netlists are simulated with the same random values on those
 sources, so that each net gets a signature. A register, macro pin or port of the new
 netlist whose input signature differs from the routed one, and every new register,
 is then rebuilt: its cone is copied from the new netlist back to nets that the routed
-netlist already has with the same signature, or to the sources. Logic of the routed
-netlist that drives nothing afterwards is removed. A matched net is only a candidate
-of equal function, so the patched netlist must be proved equal to the new RTL.
+netlist already has with the same signature, or to the sources. A net of equal
+signature is only a candidate: it is taken only where a SAT solver (z3) proves it
+equal to the new net over the registers, macros and ports; a candidate that differs
+or is left undecided is passed over, and the cell is copied. Logic of the routed
+netlist that drives nothing afterwards is removed. The patched netlist must still be
+proved equal to the new RTL as a whole.
 """
 import argparse
 import fnmatch
@@ -15,6 +18,8 @@ import gzip
 import json
 import random
 import re
+import shutil
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -24,6 +29,10 @@ MASK = (1 << WIDTH) - 1
 
 # nets whose value is rare under random inputs are copied, never matched
 RARE = 64
+
+# candidates of equal signature tried per net, and the solver's time per proof
+MATCH_TRIES = 4
+PROOF_SECONDS = 60
 
 
 def fail(message):
@@ -260,6 +269,170 @@ def simulate(netlist, cells, functions):
     return values
 
 
+# exact comparison of a matched pair of nets
+
+def smt_function(text, env):
+    """A liberty function as an SMT-LIB term over the symbols in env."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[()!*+^&|']|\d", text)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def either():
+        items = [both()]
+        while peek() in ("+", "|"):
+            take()
+            items.append(both())
+        return items[0] if len(items) == 1 else "(or " + " ".join(items) + ")"
+
+    def both():
+        items = [exclusive()]
+        while peek() is not None and peek() not in ("+", "|", ")"):
+            if peek() in ("*", "&"):
+                take()
+            items.append(exclusive())
+        return items[0] if len(items) == 1 else "(and " + " ".join(items) + ")"
+
+    def exclusive():
+        term = factor()
+        while peek() == "^":
+            take()
+            term = f"(xor {term} {factor()})"
+        return term
+
+    def factor():
+        token = take()
+        if token == "!":
+            term = f"(not {factor()})"
+        elif token == "(":
+            term = either()
+            if take() != ")":
+                raise ValueError(text)
+        elif token == "1":
+            term = "true"
+        elif token == "0":
+            term = "false"
+        elif token in env:
+            term = env[token]
+        else:
+            raise ValueError(f"{text}: no pin {token}")
+        while peek() == "'":
+            take()
+            term = f"(not {term})"
+        return term
+
+    term = either()
+    if position[0] != len(tokens):
+        raise ValueError(text)
+    return term
+
+
+class Prover:
+    """Proves a net of the new netlist equal to a net of the routed one, both taken
+    as functions of the sources (registers, macros, ports) that the two share."""
+
+    def __init__(self, cells, constants):
+        self.solver = shutil.which("z3")
+        if self.solver is None:
+            fail("z3 is not installed: matched nets cannot be proved")
+        self.cells = cells
+        self.constants = constants
+        self.symbols = {}
+        self.definitions = {}
+        self.sources = {}
+        self.counts = {"proved": 0, "differ": 0, "undecided": 0}
+        self.undecided = []
+
+    def symbol(self, netlist, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            key = (netlist.label, current)
+            if key in self.symbols:
+                stack.pop()
+                continue
+            if current in self.constants and current in netlist.ports:
+                self.symbols[key] = "true" if self.constants[current] else "false"
+                stack.pop()
+                continue
+            if netlist.is_source(current, self.cells):
+                source = netlist.source_key(current)
+                if source not in self.sources:
+                    self.sources[source] = f"s{len(self.sources)}"
+                self.symbols[key] = self.sources[source]
+                self.definitions[self.symbols[key]] = (None, [])
+                stack.pop()
+                continue
+            name, pin = netlist.driver[current]
+            master, pins = netlist.instances[name]
+            cell = self.cells[master]
+            inputs = {key_pin: value for key_pin, value in pins.items()
+                      if pin_info(cell, key_pin)[0] != "output"}
+            waiting = [value for value in inputs.values() if (netlist.label, value) not in self.symbols]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            function = cell["pins"][pin][1]
+            env = {key_pin: self.symbols[(netlist.label, value)] for key_pin, value in inputs.items()}
+            for variable in re.findall(r"[A-Za-z_]\w*", function):
+                env.setdefault(variable, "false")
+            symbol = f"n{len(self.symbols)}"
+            self.definitions[symbol] = (smt_function(function, env),
+                                        [self.symbols[(netlist.label, value)] for value in inputs.values()])
+            self.symbols[key] = symbol
+            stack.pop()
+        return self.symbols[(netlist.label, net)]
+
+    def equal(self, new, new_net, routed, routed_net, inverted):
+        """True where proved, False where the nets differ or the proof is undecided."""
+        left = self.symbol(new, new_net)
+        right = self.symbol(routed, routed_net)
+        order = []
+        seen = set()
+        for root in (left, right):
+            stack = [(root, False)]
+            while stack:
+                symbol, done = stack.pop()
+                if done:
+                    order.append(symbol)
+                    continue
+                if symbol in seen or symbol in ("true", "false"):
+                    continue
+                seen.add(symbol)
+                stack.append((symbol, True))
+                stack.extend((item, False) for item in self.definitions[symbol][1])
+        lines = []
+        for symbol in order:
+            text = self.definitions[symbol][0]
+            if text is None:
+                lines.append(f"(declare-const {symbol} Bool)")
+            else:
+                lines.append(f"(define-fun {symbol} () Bool {text})")
+        relation = "=" if inverted else "distinct"
+        lines.append(f"(assert ({relation} {left} {right}))")
+        lines.append("(check-sat)")
+        try:
+            result = subprocess.run([self.solver, "-in", f"-T:{PROOF_SECONDS}"], input="\n".join(lines) + "\n",
+                                    capture_output=True, text=True, timeout=PROOF_SECONDS + 30)
+            verdict = result.stdout.strip().splitlines()[0] if result.stdout.strip() else "none"
+        except subprocess.TimeoutExpired:
+            verdict = "timeout"
+        if verdict == "unsat":
+            self.counts["proved"] += 1
+            return True
+        if verdict == "sat":
+            self.counts["differ"] += 1
+            return False
+        self.counts["undecided"] += 1
+        self.undecided.append(f"{new_net} = {'!' if inverted else ''}{routed_net}: {verdict}")
+        return False
+
+
 def popcount(value):
     return bin(value).count("1")
 
@@ -273,6 +446,7 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--inserted", nargs="*", default=[], help="output ports that scan rewired")
+    parser.add_argument("--constant", nargs="*", default=[], help="PORT=0|1 held in function, such as scan enable")
     arguments = parser.parse_args()
 
     cells = {}
@@ -283,6 +457,14 @@ def main():
         for pin, (direction, function) in cell["pins"].items():
             if direction == "output" and function is not None and not cell["sequential"]:
                 functions[(master, pin)] = compile_function(function)
+
+    constants = {}
+    for item in arguments.constant:
+        port, _, value = item.partition("=")
+        if value not in ("0", "1"):
+            fail(f"--constant {item}: give PORT=0 or PORT=1")
+        constants[port] = value == "1"
+    prover = Prover(cells, constants)
 
     routed = Netlist(arguments.routed, cells, "routed")
     synthesized = Netlist(arguments.synthesized, cells, "synthesized")
@@ -434,10 +616,10 @@ def main():
         value = new_values[net]
         match = None
         if net not in reached and not rare(value):
-            candidates = by_signature.get(value)
-            if candidates:
-                inverted, rank, old_net = candidates[0]
-                match = (old_net, inverted)
+            for inverted, rank, old_net in by_signature.get(value, [])[:MATCH_TRIES]:
+                if prover.equal(synthesized, net, routed, old_net, inverted):
+                    match = (old_net, inverted)
+                    break
         if match is not None:
             old_net, inverted = match
             if not inverted:
@@ -580,6 +762,8 @@ def main():
         "routed_nets_tapped": len(set(net for inst, pin, net in connections + reconnections
                                        if net in routed_values)),
         "clock_roots": sorted(set(root for name, root in clocks)),
+        "matches": prover.counts,
+        "matches_undecided": prover.undecided,
         "masters": dict(sorted(masters.items())),
         "removed": sorted(removed),
     }
@@ -587,7 +771,9 @@ def main():
         json.dump(summary, handle, indent=2)
         handle.write("\n")
     print(f"eco_patch: {len(registers)} registers and {len(created_cells)} cells to add, "
-          f"{len(reconnections)} pins to reconnect, {len(removed)} cells to remove")
+          f"{len(reconnections)} pins to reconnect, {len(removed)} cells to remove; "
+          f"candidate nets {prover.counts['proved']} proved equal, {prover.counts['differ']} differ, "
+          f"{prover.counts['undecided']} undecided")
 
 
 if __name__ == "__main__":

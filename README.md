@@ -89,7 +89,7 @@ Release 1.1 adds the BIST first-failure record (`BIST_FIRST_FAIL` at 0x058, with
 
 ## Tools
 
-The flow needs the machine's synthesis, layout, simulation and equivalence tools (see `tools/README.rst` for their versions and which one runs each step), OpenROAD, KLayout, Verilator, Yosys, Python 3 with numpy and matplotlib (for `make ir-map`), ImageMagick (for `make layout-picture`) and the sign-off command `signoff`, which is the project's sign-off. The protocol models need Debian's `rumur`.
+The flow needs the machine's synthesis, layout, simulation and equivalence tools (see `tools/README.rst` for their versions and which one runs each step), OpenROAD, KLayout, Verilator, Yosys, Python 3 with numpy and matplotlib (for `make ir-map`), ImageMagick (for `make layout-picture`) and the sign-off command `signoff`, which is the project's sign-off. The protocol models need Debian's `rumur`. The ECO patch derivation (`make eco`) proves each matched net with the SAT solver z3 (Debian package `z3`).
 
 ## Use
 
