@@ -93,17 +93,18 @@ diff -ruN a/rtl/dcu_bist.sv b/rtl/dcu_bist.sv
    logic       check_half;
    logic [7:0] check_address;
    logic       comparing;
-@@ -37,6 +39,9 @@
+@@ -37,6 +39,10 @@
    logic       compare_tag;
    logic       compare_half;
    logic [7:0] compare_address;
 +  logic [2:0] compare_element;
 +  logic       compare_ones;
-+  logic [511:0] compare_bits;
++  logic [15:0] compare_groups;
++  logic [79:0] compare_group_bits;
  
    // march elements
    // 0: up w0, 1: up r0 w1, 2: up r1 w0, 3: down r0 w1, 4: down r1 w0, 5: up r0
-@@ -138,12 +143,14 @@
+@@ -138,12 +144,14 @@
        check_tag <= 1'b0;
        check_half <= 1'b0;
        check_address <= 8'd0;
@@ -118,7 +119,7 @@ diff -ruN a/rtl/dcu_bist.sv b/rtl/dcu_bist.sv
      end
    end
  
-@@ -151,6 +158,7 @@
+@@ -151,6 +159,7 @@
    // The miscompare is registered before it is recorded, because the read
    // data arrives late in the cycle from macros across the whole strip.
    logic [3:0] way_mismatch;
@@ -126,7 +127,7 @@ diff -ruN a/rtl/dcu_bist.sv b/rtl/dcu_bist.sv
  
    for (genvar w = 0; w < 4; w++) begin : g_compare
      logic [63:0] low;
-@@ -164,6 +172,8 @@
+@@ -164,6 +173,8 @@
      assign all_ones = &low && (check_tag || &high);
      assign all_zeros = !(|low) && (check_tag || !(|high));
      assign way_mismatch[w] = check_ones ? !all_ones : !all_zeros;
@@ -135,7 +136,7 @@ diff -ruN a/rtl/dcu_bist.sv b/rtl/dcu_bist.sv
    end
  
    always_ff @(posedge clk) begin
-@@ -173,15 +183,25 @@
+@@ -173,15 +184,71 @@
        compare_tag <= 1'b0;
        compare_half <= 1'b0;
        compare_address <= 8'd0;
@@ -152,16 +153,62 @@ diff -ruN a/rtl/dcu_bist.sv b/rtl/dcu_bist.sv
      end
    end
  
++  // The 512 miscompare bits are encoded in groups of 32 before the register:
++  // whether a group holds a miscompare, and the lowest such bit in it. That is
++  // 96 flops in place of 512. Each encoder is a tree of halves, five levels
++  // deep: a pair of spans passes on the lower one where it holds a miscompare,
++  // else the upper one, with one more index bit saying which. It is about as
++  // deep as the 128-bit reduction of way_mismatch beside it.
++  logic [15:0] group_any;
++  logic [79:0] group_bit;
++
++  for (genvar g = 0; g < 16; g++) begin : g_group
++    logic [31:0] any1;
++    logic [15:0] any2;
++    logic [7:0]  any4;
++    logic [3:0]  any8;
++    logic [1:0]  any16;
++    logic [15:0] index2;
++    logic [15:0] index4;
++    logic [11:0] index8;
++    logic [7:0]  index16;
++    logic [4:0]  index32;
++
++    assign any1 = bit_mismatch[32*g+:32];
++
++    for (genvar i = 0; i < 16; i++) begin : g_span2
++      assign any2[i] = any1[2*i] | any1[2*i+1];
++      assign index2[i] = !any1[2*i];
++    end
++    for (genvar i = 0; i < 8; i++) begin : g_span4
++      assign any4[i] = any2[2*i] | any2[2*i+1];
++      assign index4[2*i+:2] = any2[2*i] ? {1'b0, index2[2*i]} : {1'b1, index2[2*i+1]};
++    end
++    for (genvar i = 0; i < 4; i++) begin : g_span8
++      assign any8[i] = any4[2*i] | any4[2*i+1];
++      assign index8[3*i+:3] = any4[2*i] ? {1'b0, index4[4*i+:2]} : {1'b1, index4[4*i+2+:2]};
++    end
++    for (genvar i = 0; i < 2; i++) begin : g_span16
++      assign any16[i] = any8[2*i] | any8[2*i+1];
++      assign index16[4*i+:4] = any8[2*i] ? {1'b0, index8[6*i+:3]} : {1'b1, index8[6*i+3+:3]};
++    end
++    assign index32 = any16[0] ? {1'b0, index16[3:0]} : {1'b1, index16[7:4]};
++
++    assign group_any[g] = any16[0] | any16[1];
++    assign group_bit[5*g+:5] = index32;
++  end
++
 +  // These flops have neither reset nor enable to keep them small, because
 +  // they are read only while comparing is 1.
 +  always_ff @(posedge clk) begin
-+    compare_bits <= bit_mismatch;
++    compare_groups <= group_any;
++    compare_group_bits <= group_bit;
 +  end
 +
    // first failure per macro
    // macros 0 to 7 are data macro 2w+half, 8 to 11 tag macro of way w
    logic [11:0] macro_mismatch;
-@@ -207,6 +227,60 @@
+@@ -207,6 +274,63 @@
      end
    end
  
@@ -174,7 +221,8 @@ diff -ruN a/rtl/dcu_bist.sv b/rtl/dcu_bist.sv
 +  logic [2:0]   first_fail_element;
 +  logic         first_fail_expected;
 +  logic [1:0]   failing_way;
-+  logic [127:0] failing_bits;
++  logic [3:0]   failing_groups;
++  logic [1:0]   failing_group;
 +  logic [6:0]   failing_bit;
 +
 +  always_comb begin
@@ -185,15 +233,17 @@ diff -ruN a/rtl/dcu_bist.sv b/rtl/dcu_bist.sv
 +    end
 +  end
 +
-+  assign failing_bits = compare_bits[128*failing_way+:128];
++  assign failing_groups = compare_groups[4*failing_way+:4];
 +
 +  always_comb begin
-+    failing_bit = 7'd0;
-+    for (int b = 127; b >= 0; b--) begin
-+      if (failing_bits[b])
-+        failing_bit = 7'(b);
++    failing_group = 2'd0;
++    for (int g = 3; g >= 0; g--) begin
++      if (failing_groups[g])
++        failing_group = 2'(g);
 +    end
 +  end
++
++  assign failing_bit = {failing_group, compare_group_bits[5*(4*failing_way+failing_group)+:5]};
 +
 +  always_ff @(posedge clk) begin
 +    if (!reset_n) begin
