@@ -12,7 +12,8 @@ ECO_REPORTS     = $(ECO_LAYOUT)/reports
 # paths. Hold repair keeps 10 ps in hand, below the 16.8 ps that the start layout has
 # at FF. Setup repair keeps 30 ps, without which the routed layout missed by 3.9 ps.
 # Repair can only change the nets that the patch touched.
-ECO_LEAF_EXTRA   = 8
+ECO_LEAF_EXTRA   = 4
+ECO_KEEPOUT      = 110 0 160 30 225 0 260 30
 ECO_HOLD_MARGIN  = 10
 ECO_SETUP_MARGIN = 30
 
@@ -40,11 +41,11 @@ eco-patch: $(ECO_PATCH)
 
 eco_inputs = $(ECO_PATCH) $(ECO_START) $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/scan.tcl flow/eco.tcl
 $(ECO_LAYOUT)/final.sum: $(eco_inputs) FORCE
-	$(call write_sum,$(eco_inputs),$(layout_settings) $(route_settings) $(FILL_CELLS) $(ECO_LEAF_EXTRA) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(scan_settings))
+	$(call write_sum,$(eco_inputs),$(layout_settings) $(route_settings) $(FILL_CELLS) $(ECO_LEAF_EXTRA) $(ECO_KEEPOUT) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(scan_settings))
 
 $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/final.sum | eco-start
 	@mkdir -p $(ECO_REPORTS)
-	ECO_PATCH=$(ECO_PATCH) ECO_LEAF_EXTRA=$(ECO_LEAF_EXTRA) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) REPORT_DIR=$(ECO_REPORTS) \
+	ECO_PATCH=$(ECO_PATCH) ECO_LEAF_EXTRA=$(ECO_LEAF_EXTRA) ECO_KEEPOUT='$(ECO_KEEPOUT)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) REPORT_DIR=$(ECO_REPORTS) \
 	  FLOW_INPUT=$(ECO_START) FLOW_OUTPUT=$(basename $@) $(LAYOUT) -log $(ECO_LAYOUT)/eco.log flow/eco.tcl || { rm -f $@; exit 1; }
 	@if grep -E '$(unmatched_codes)' $(ECO_LAYOUT)/eco.log; then rm -f $@; echo "eco: a constraint matches nothing"; exit 1; fi
 
@@ -68,11 +69,25 @@ ECO_GATE_RUN       = +test=bist +stuck0=u_data_array.g_bank_6.u_ram.u_macro:93:7
                      +stuck1=u_tag_array.g_way_2.u_ram.u_macro:40:12:1
 ECO_VIEWS          = VIEWS_LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_LAYOUT)/views REPORT_DIR=$(ECO_REPORTS) \
                      LOG_DIR=$(ECO_LAYOUT)/logs
-eco_final_checks   = eco-own-checks eco-scan-sim eco-reset-x eco-check-floorplan eqcheck-eco eqcheck-eco-synth eqcheck-eco-bad \
+eco_final_checks   = eco-check-except eco-own-checks eco-scan-sim eco-reset-x eco-check-floorplan eqcheck-eco eqcheck-eco-synth eqcheck-eco-bad \
                      eco-bist-final eco-bist-final-bad eco-check-views eco-check-views-bad
 
-.PHONY: eco-views eco-own-checks eco-scan-sim eco-reset-x eco-check-floorplan eco-bist-final eco-bist-final-bad \
+.PHONY: eco-except eco-check-except eco-views eco-own-checks eco-scan-sim eco-reset-x eco-check-floorplan eco-bist-final eco-bist-final-bad \
         eco-check-views eco-check-views-bad eco-ir-map
+
+# The [frozen] exceptions of the ECO's configuration: the new registers' names, and
+# the cells that the patch derivation removed. eco-except writes them into the
+# configuration, and eco-check-except fails where the configuration lags the patch.
+ECO_NEW_REGISTERS = u_core.u_bist.compare_group* u_core.u_bist.compare_element* u_core.u_bist.compare_ones* \
+                    u_core.u_bist.check_element* u_core.u_bist.first_fail* u_config.u_bist_capture.first_fail*
+eco_except = python3 scripts/eco_frozen_except.py --patch $(ECO_DIR)/patch.json --config $(ECO_SIGNOFF_CONFIG) \
+               --registers $(foreach name,$(ECO_NEW_REGISTERS),'$(name)')
+
+eco-except: $(ECO_PATCH)
+	$(eco_except)
+
+eco-check-except: $(ECO_PATCH)
+	$(eco_except) --check
 
 eco-views: $(ECO_LAYOUT)/final.gds
 	$(MAKE) --no-print-directory views $(ECO_VIEWS)

@@ -164,6 +164,35 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
+# New cells and repair buffers keep out of the areas where the routes of 1.0 are
+# tightest, the pin edges of data macro 3 and of the tag column below the way
+# buses, where global routing of 1.0 ends one track over and where detailed routing
+# of the first ECO trials left its shorts (ECO_KEEPOUT, boxes in um). The boxes are
+# removed before fill.
+# The placement check runs with the boxes removed, since start cells lie under them.
+set keepouts {}
+proc keepouts_on {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach {x1 y1 x2 y2} $::env(ECO_KEEPOUT) {
+    lappend ::keepouts [odb::dbBlockage_create $block [expr {int($x1 * $dbu)}] [expr {int($y1 * $dbu)}] \
+      [expr {int($x2 * $dbu)}] [expr {int($y2 * $dbu)}]]
+  }
+}
+proc keepouts_off {} {
+  foreach keepout $::keepouts {
+    odb::dbBlockage_destroy $keepout
+  }
+  set ::keepouts {}
+}
+proc check_placement_free {} {
+  keepouts_off
+  check_placement -verbose
+  keepouts_on
+}
+keepouts_on
+puts "eco: [llength $keepouts] areas kept free of new cells"
+
 # Only the new cells move in legalization; every start cell is locked.
 proc lock_start_cells {} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -416,7 +445,7 @@ proc repair_touched {} {
   detailed_placement
   unlock_start_cells
   report_moved "legalization"
-  check_placement -verbose
+  check_placement_free
 }
 
 # Nets of the cells that changed since the masters given are routed again, and every
@@ -461,6 +490,7 @@ report_corner_slacks $reports/eco_placed_timing.rpt
 repair_touched
 report_corner_slacks $reports/eco_repaired_timing.rpt
 route_changed $start_masters $touched $reports/eco_route_drc.rpt
+write_db $::env(FLOW_OUTPUT)_first_route.odb
 
 # Second round, on the extracted wires, for the slew and slack that the routes brought.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -474,6 +504,7 @@ global_route -start_incremental
 repair_touched
 route_changed $before {} $reports/eco_second_route_drc.rpt
 
+keepouts_off
 filler_placement $::env(FILL_CELLS)
 report_moved "fill"
 global_connect

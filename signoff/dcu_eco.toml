@@ -144,27 +144,32 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
 # The patch removes the 1.0 APB read logic that the new read multiplexer replaces;
 # the names are those that scripts/eco_patch.py lists as removed.
-except = ["u_core.u_bist.compare_bits*", "u_core.u_bist.compare_element*", "u_core.u_bist.compare_ones*",
-          "u_core.u_bist.check_element*", "u_core.u_bist.first_fail*", "u_config.u_bist_capture.first_fail*",
-          "_33491_", "_33492_", "_33493_", "_33494_", "_33496_", "_33497_", "_33498_", "_33499_", "_33500_",
-          "_33501_", "_33502_", "_33505_", "_33506_", "_33507_", "_33508_", "_33509_", "_33510_", "_33511_",
-          "_33512_", "_33513_", "_33527_", "_33528_", "_33529_", "_33530_", "_33531_", "_33532_", "_33534_",
-          "_33535_", "_33543_", "_33546_", "_33547_", "_33548_", "_33549_", "_33551_", "_33552_", "_33554_",
-          "_33555_", "_33556_", "_33557_", "_33558_", "_33559_", "_33560_", "_33561_", "_33564_", "_33568_",
-          "_33569_", "_33570_", "_33571_", "_33572_", "_33573_", "_33574_", "_33575_", "_33576_", "_33577_",
-          "_33578_", "_33579_", "_33580_", "_33582_", "_33583_", "_33584_", "_33585_", "_33586_", "_33587_",
-          "_33588_", "_33589_", "_33590_", "_33591_", "_33592_", "_33593_", "_33594_", "_33595_", "_33596_",
-          "_33597_", "_33598_", "_33599_", "_33600_", "_33601_", "_33604_", "_33605_", "_33606_", "_33608_",
-          "_33609_", "_33610_", "_33611_", "_33612_", "_33613_", "_33614_", "_33615_", "_33616_", "_33617_",
-          "_33618_", "_33621_", "_33622_", "_33623_", "_33624_", "_33625_", "_33626_", "_33627_", "_33628_",
-          "_33629_", "_33630_", "_33631_", "_33632_", "_33633_", "_33634_", "_33635_", "_33636_", "_33637_",
-          "_33638_", "_33643_", "_33644_", "_33645_", "_33650_", "_33651_", "_33652_", "_33653_", "_33661_",
-          "_33662_", "_33663_", "_33664_", "_33665_", "_33670_", "_33671_", "_33672_", "_33675_", "_33676_",
-          "_33677_", "_33678_", "_33679_", "_33682_", "_33683_", "_33684_", "_33685_", "_33686_", "_33689_",
-          "_33690_", "_33691_", "_33692_", "_33693_", "load_slew9948", "load_slew9950", "load_slew9951",
-          "rebuffer2196", "rebuffer2197", "rebuffer2198", "rebuffer2199", "rebuffer2200", "rebuffer2206",
-          "rebuffer2207", "rebuffer2208", "rebuffer2209", "rebuffer2223", "rebuffer2224", "rebuffer2225",
-          "rebuffer3257", "rebuffer3258", "rebuffer3297"]
+# except: written by scripts/eco_frozen_except.py from patch.json
+except = ["u_core.u_bist.compare_group*", "u_core.u_bist.compare_element*",
+          "u_core.u_bist.compare_ones*", "u_core.u_bist.check_element*",
+          "u_core.u_bist.first_fail*", "u_config.u_bist_capture.first_fail*", "_33491_", "_33492_",
+          "_33493_", "_33494_", "_33496_", "_33497_", "_33498_", "_33499_", "_33500_", "_33501_",
+          "_33502_", "_33505_", "_33506_", "_33507_", "_33508_", "_33509_", "_33510_", "_33511_",
+          "_33512_", "_33513_", "_33527_", "_33528_", "_33529_", "_33530_", "_33531_", "_33532_",
+          "_33534_", "_33535_", "_33543_", "_33546_", "_33547_", "_33548_", "_33549_", "_33551_",
+          "_33552_", "_33554_", "_33555_", "_33556_", "_33557_", "_33558_", "_33559_", "_33560_",
+          "_33561_", "_33568_", "_33569_", "_33570_", "_33571_", "_33572_", "_33573_", "_33574_",
+          "_33575_", "_33576_", "_33577_", "_33578_", "_33579_", "_33580_", "_33582_", "_33583_",
+          "_33584_", "_33585_", "_33586_", "_33587_", "_33588_", "_33589_", "_33590_", "_33591_",
+          "_33592_", "_33593_", "_33594_", "_33595_", "_33596_", "_33597_", "_33598_", "_33599_",
+          "_33600_", "_33601_", "_33604_", "_33605_", "_33606_", "_33608_", "_33609_", "_33610_",
+          "_33611_", "_33612_", "_33613_", "_33614_", "_33615_", "_33616_", "_33617_", "_33618_",
+          "_33621_", "_33622_", "_33623_", "_33624_", "_33625_", "_33626_", "_33627_", "_33628_",
+          "_33629_", "_33630_", "_33631_", "_33632_", "_33633_", "_33634_", "_33635_", "_33636_",
+          "_33637_", "_33638_", "_33643_", "_33644_", "_33645_", "_33650_", "_33651_", "_33652_",
+          "_33653_", "_33661_", "_33662_", "_33663_", "_33664_", "_33665_", "_33670_", "_33671_",
+          "_33672_", "_33676_", "_33677_", "_33678_", "_33679_", "_33683_", "_33684_", "_33685_",
+          "_33686_", "_33690_", "_33691_", "_33692_", "_33693_", "load_slew9948", "load_slew9950",
+          "load_slew9951", "rebuffer2196", "rebuffer2197", "rebuffer2198", "rebuffer2199",
+          "rebuffer2200", "rebuffer2206", "rebuffer2207", "rebuffer2208", "rebuffer2209",
+          "rebuffer2223", "rebuffer2224", "rebuffer2225", "rebuffer3257", "rebuffer3258",
+          "rebuffer3297"]
+# end of except
 reason = "the new flops of the first-failure record join the clock tree on existing leaves, and the APB read logic that the patch replaces is removed"
 
 # The change's plan: 551 flops and about 2,100 gates of the synthesized patch, up to
