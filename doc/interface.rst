@@ -261,7 +261,7 @@ Fault log. Four entries cross from the clk domain in a Gray-coded FIFO. Each fau
 
 Memory BIST. March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) runs on every macro at clk speed through the array port, with all-zero and all-one words. Data macros are tested in pairs of halves, as a load reads them, and the four tag macros together. An element visits both halves of an address before the next address, half 0 first when it counts up and half 1 first when it counts down. Macros 0 to 7 are the data macros (way ``w``, half ``b`` as ``2w+b``), 8 to 11 the tag macros of ways 0 to 3. ``BIST_STATUS.pass`` is 1 when no macro failed. The run takes about 6,500 clk cycles. While it runs, ``core_req_ready`` and ``l2_fill_ready`` are 0 and snoops are answered with hit 0. When it ends every line is invalid. ``BIST_STATUS.busy`` falls up to two pclk cycles before ``BIST_STATUS.done`` rises, because the results cross with the command's completion, so software waits for ``done`` (or ``COMMAND_DONE``) before it reads the results.
 
-First failure (release 1.1). ``BIST_FIRST_FAIL`` records the first miscompare of a run. Its macro field uses the numbering of ``BIST_STATUS``. The bit field gives the bit of that macro's word that read wrong (0 to 127 for a data macro, 0 to 63 for a tag macro), counted as the macro's own data pins are. The element field gives the March C- element of the failing read, numbered from 0 in the order above (0 is up w0, 5 is the final up r0), and the expected field the value that the element's read expected, which is 1 in elements 2 and 4 and 0 otherwise. The data macros are tested before the tag macros, so the record names a tag macro only when no data macro failed. Where several macros or bits miscompare in one read cycle, the lowest macro number is recorded, and within it the lowest bit. ``BIST_START`` and either reset clear the register with the other BIST results, and it is read, like them, once ``BIST_STATUS.done`` has risen. Software tells release 1.1 from 1.0 by ``ID``, which reads 0x44435532 from release 1.1 on, and only then finds ``BIST_FIRST_FAIL`` at 0x058. The comparison still runs at clk speed and the run length is unchanged. The miscompare of each bit is registered before it is encoded, so the record is written one cycle after the failing read is compared.
+First failure (release 1.1). ``BIST_FIRST_FAIL`` records the first miscompare of a run. Its macro field uses the numbering of ``BIST_STATUS``. The bit field gives the bit of that macro's word that read wrong (0 to 127 for a data macro, 0 to 63 for a tag macro), counted as the macro's own data pins are. The element field gives the March C- element of the failing read, numbered from 0 in the order above (0 is up w0, 5 is the final up r0), and the expected field the value that the element's read expected, which is 1 in elements 2 and 4 and 0 otherwise. The data macros are tested before the tag macros, so the record names a tag macro only when no data macro failed. Where several macros or bits miscompare in one read cycle, the lowest macro number is recorded, and within it the lowest bit. ``BIST_START`` and either reset clear the register with the other BIST results, and it is read, like them, once ``BIST_STATUS.done`` has risen. Software tells release 1.1 from 1.0 by ``ID``, which reads 0x44435532 from release 1.1 on, and only then finds ``BIST_FIRST_FAIL`` at 0x058. The comparison still runs at clk speed and the run length is unchanged. The miscompares are registered in groups of 32 bits, each with its lowest failing bit, so the record is written one cycle after the failing read is compared.
 
 Tag ECC
 -------

@@ -105,7 +105,7 @@ Test
 
 Full scan uses eight chains whose lengths differ by at most 5%. Flops are swapped for scan flops after the floorplan and stitched by location after global placement, with one lockup latch where a chain passes from pclk to clk flops. Clock gates are ICG cells behind a wrapper with ``scan_en`` on their test enable.
 
-Release 1.1 adds a first-failure record to the memory BIST, which reports the failing bit, element and expected value of the first miscompare (interface chapter, Memory BIST). The compare stage of 1.0 had 192 ps of setup slack at SS after layout, because the read data comes from macros along the whole strip, and a 128-bit lowest-bit encoder with the way priority behind it takes more than that (an estimate of seven to eight mux levels at about 25 ps each, from the cell delays at SS, not from a run). So the miscompare of every bit (512 of them) is registered beside the per-way miscompare, and the encoder works in the next cycle, which the record then needs. Synthesis of the patched RTL gave 551 new flops (512 for that stage) and 2,116 gates, and repair on the routed layout added about 770 buffers, most of them for the nets that fan out to every bit. The change is made as a functional ECO on the routed layout of 1.0, so its cells go into the space the 1.0 placement left free.
+Release 1.1 adds a first-failure record to the memory BIST, which reports the failing bit, element and expected value of the first miscompare (interface chapter, Memory BIST). The compare stage of 1.0 had 192 ps of setup slack at SS after layout, because the read data comes from macros along the whole strip, and a 128-bit lowest-bit encoder with the way priority behind it takes more than that (an estimate of seven to eight mux levels at about 25 ps each, from the cell delays at SS, not from a run). So the miscompares are encoded in part before the register: each group of 32 bits keeps whether it holds a miscompare and its lowest failing bit, by a tree of halves five levels deep, and these 96 flops are registered beside the per-way miscompare. In the next cycle the lowest failing way picks its lowest failing group, and the record takes that group's bit. A first version registered all 512 miscompares (551 new flops); since the ECO may hang new flops only on the clock tree's existing leaves, and only 73 leaves are driven without a clock gate, they hung eight to a leaf and the clock slew at TT read 82.8 ps against 60 ps. Synthesis of the patched RTL gives 135 new flops and 2,308 gates, and repair on the routed layout adds 693 buffers (run eco-final-2), most of them on the group encoders' paths from the macros and on the nets that fan out to every bit. The change is made as a functional ECO on the routed layout of 1.0, so its cells go into the space the 1.0 placement left free.
 
 Floorplan
 ---------
@@ -186,12 +186,12 @@ Run closure-route, on the grid of step 4, passed sign-off with timing closed in 
 
    Static drop of run closure-route over the final layout, VDD above and VSS below, on a colour scale that ends at the limit. Circles are the rail's bumps and the star is its worst point. The solved grid has one node a macro, so each macro is drawn in the colour of that node, and grey marks the halos and margins, where the grid has no node. The map is drawn by ``make ir-map`` from the run's voltage files and checked against its report.
 
-The ECO of release 1.1 left the grid as it was. Its sign-off run (eco-final) gave 1.46% on VDD and 1.75% on VSS at 72.6 mW, and 1.85% at the worst clock cell at 1.25 times the virus power, with the worst point again at tag way 1.
+The ECO of release 1.1 left the grid as it was. Its sign-off run (eco-final-2) gave 1.44% on VDD and 1.74% on VSS at 71.4 mW, and 1.59% at the worst clock cell at 1.25 times the virus power, with the worst point again at tag way 1. These are estimates, as above.
 
 .. figure:: ir_map_eco.png
    :width: 100%
 
-   Static drop of run eco-final, release 1.1, drawn as the map above by ``make eco-ir-map``.
+   Static drop of run eco-final-2, release 1.1, drawn as the map above by ``make eco-ir-map``.
 
 The macro power in these drops is an upper bound. Sign-off adds the 3.2 mW per data macro and 1.2 mW per tag macro of its locked limits to the 29.4 mW that the macros' Liberty models already give, so the macros come to 59.7 mW of the 69.8 mW, against the 30.4 mW that this specification counts for them. The SRAM models are typical-only, so every drop figure, and the power it rests on, is an estimate.
 

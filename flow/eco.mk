@@ -6,12 +6,14 @@ ECO_PATCH       = $(ECO_DIR)/patch.tcl
 ECO_LAYOUT      = $(ECO_DIR)/layout
 ECO_REPORTS     = $(ECO_LAYOUT)/reports
 
-# A leaf buffer of the tree takes at most eight new flops, so the tree is not
-# rebuilt, and with eight 329 of the 551 new flops share the leaf of the flop after
-# them in their chain, against 177 with four, which halved the hold buffers on shift
-# paths. Hold repair keeps 10 ps in hand, below the 16.8 ps that the start layout has
-# at FF. Setup repair keeps 30 ps, without which the routed layout missed by 3.9 ps.
-# Repair can only change the nets that the patch touched.
+# A leaf buffer of the tree takes at most four new flops, so the tree is not rebuilt:
+# the 135 flops of the record hang on 38 leaves. Eight a leaf had been needed for the
+# 551 flops of the first version, whose clock slew then broke the limit, and with the
+# present record detailed routing did not converge at eight. New cells keep out of
+# the two areas in ECO_KEEPOUT (x1 y1 x2 y2 in um, see flow/eco.tcl). Hold repair
+# keeps 10 ps in hand, below the 16.8 ps that the start layout has at FF. Setup
+# repair keeps 30 ps, without which the routed layout of the first version missed by
+# 3.9 ps. Repair can only change the nets that the patch touched.
 ECO_LEAF_EXTRA   = 4
 ECO_KEEPOUT      = 110 0 160 30 225 0 260 30
 ECO_HOLD_MARGIN  = 10

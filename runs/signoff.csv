@@ -24,16 +24,16 @@ dcu_eco,bench_hit_under_miss_per_kcycle,836
 dcu_eco,bench_load_hit_latency_cycles,4
 dcu_eco,bench_load_hits_per_kcycle,1000
 dcu_eco,bench_store_hits_per_kcycle,500
-dcu_eco,cell_area_um2,6394.67
+dcu_eco,cell_area_um2,6251.16
 dcu_eco,core_area_um2,33927.4
 dcu_eco,die_area_um2,35935.7
 dcu_eco,excepted_endpoints,1260
 dcu_eco,exceptions,14
-dcu_eco,hold_slack_ns,0.014983
+dcu_eco,hold_slack_ns,0.016866
 dcu_eco,max_delays_ns,1.176
 dcu_eco,period_ns,1.176
-dcu_eco,power_mw,72.5767
-dcu_eco,setup_slack_ns,0.035586
-dcu_eco,synth_cells,34427
-dcu_eco,timed_endpoints,53044
-dcu_eco,wire_length_um,553919
+dcu_eco,power_mw,71.4228
+dcu_eco,setup_slack_ns,0.027569
+dcu_eco,synth_cells,33818
+dcu_eco,timed_endpoints,50548
+dcu_eco,wire_length_um,537969
