@@ -44,10 +44,10 @@ Four faults were found on the way, each by a check that then passed. The first p
 
 The goal on added cells (3,000) was written from the plan before the first run, which allowed 200 repair buffers. Repair needs about 430 on the final run, most of them for the nets that the patch fans out to every bit (the expected value to 512 XORs, the tag-read mask to 256) and for the new loads on the tapped read data. Setting the setup margin to 0 left setup at -3.9 ps, eight flops a leaf came to about 3,003 cells with +2.8 ps, and choosing the leaf first removed 235 hold buffers but not the buffering. The figure stands on the pending list.
 
-Sign-off
---------
+First sign-off (run eco-final)
+------------------------------
 
-The full sign-off run of the final layout (commit b9f7a64, ``signoff run signoff/dcu_eco.toml --record``) gave SIGNOFF FAIL: 25 checks passed, and equiv, rtl, clocks and goals failed.
+The full sign-off run of the first version's final layout (commit b9f7a64, ``signoff run signoff/dcu_eco.toml --record``) gave SIGNOFF FAIL: 25 checks passed, and equiv, rtl, clocks and goals failed.
 
 .. code-block:: text
 
@@ -61,7 +61,7 @@ The full sign-off run of the final layout (commit b9f7a64, ``signoff run signoff
            fail cells_added: 3440 (at most 3000)
            fail nets_rerouted: 7069 (at most 5000)
 
-The 16 flops that differ are the pclk capture of the record. Their whole cone is new, and it was copied back to routed nets whose signatures agreed, so one of those nets differs from the synthesized logic in a case that no signature value reached. All 24 gate-level runs of the bench pass on the routed netlist, the bistfault run with its clear by ``BIST_START`` among them, so the case is not one that the bench drives. The clock slew comes from the clock tree, which the ECO may not rebuild: only 73 leaves are driven without a clock gate, so the 551 new flops hang eight to a leaf, and the leaves with the farthest new sinks exceed 60 ps at TT. The fix in view is a record with fewer flops (the miscompare encoded in groups of 16 before the register, about 160 flops), which would need about four to a leaf. The router rewired 7,069 nets against the plan's 5,000, because it moves the neighbours of the nets it routes again.
+The 16 flops that differ are the pclk capture of the record. Their whole cone is new, and it was copied back to routed nets whose signatures agreed, so one of those nets differs from the synthesized logic in a case that no signature value reached. All 24 gate-level runs of the bench pass on the routed netlist, the bistfault run with its clear by ``BIST_START`` among them, so the case is not one that the bench drives. The clock slew comes from the clock tree, which the ECO may not rebuild: only 73 leaves are driven without a clock gate, so the 551 new flops hang eight to a leaf, and the leaves with the farthest new sinks exceed 60 ps at TT. The fix in view was a record with fewer flops, which the second version below makes. The router rewired 7,069 nets against the plan's 5,000, because it moves the neighbours of the nets it routes again.
 
 =======================================  =======================  =======================
 figure                                   1.0 (closure-route)      1.1 (eco-final)
@@ -78,4 +78,64 @@ standard cells                           39,041                   42,324
 routed utilization                       55.22%                   56.63%
 =======================================  =======================  =======================
 
-The own checks on the final ECO layout passed: skew, SLVT share and chains, clock-cell drop, the shift simulation of all eight chains, the floorplan and layer check (utilization reported and not judged after RTL freeze), the four-state reset check on the patched copy, the BIST run on the routed netlist with two planted cells and its bad case, the views at a top with their bad cases, and the equivalence of the copy's synthesized netlist with the patched RTL. The equivalence checker ended inconclusive on the routed ECO netlist with every guidance tried, and found the planted fault in it. Not run: a clean-clone ``make signoff`` with both configurations, and ``signoff run signoff/dcu_eco.toml --release``.
+The own checks on the eco-final layout passed: skew, SLVT share and chains, clock-cell drop, the shift simulation of all eight chains, the floorplan and layer check (utilization reported and not judged after RTL freeze), the four-state reset check on the patched copy, the BIST run on the routed netlist with two planted cells and its bad case, the views at a top with their bad cases, and the equivalence of the copy's synthesized netlist with the patched RTL. The equivalence checker ended inconclusive on the routed ECO netlist with every guidance tried, and found the planted fault in it. Not run: a clean-clone ``make signoff`` with both configurations, and ``signoff run signoff/dcu_eco.toml --release``.
+
+
+Second version
+--------------
+
+Three changes answer the first sign-off.
+
+- Proof of each match. ``scripts/eco_patch.py`` now takes a routed net of equal signature only where the SAT solver z3 proves it equal to the new net over the registers, macros and ports (up to four candidates a net, 60 s a proof, scan enable held at 0); a candidate that differs or is left undecided is passed over and the cell copied. The 16 capture flops had been tied to the routed net ``_08768_``, the clear by ``pclk_hold`` alone, in place of the new clear by ``pclk_hold`` or a write of ``BIST_START``: the write needs ten address bits, ``psel``, ``penable``, ``pwrite`` and a data bit at once, which no signature block reached. On the final patch the solver proves 643 candidates equal and refuses 8, that one among them; none is undecided.
+- A record with fewer flops. The RTL patch encodes the 512 miscompares in groups of 32 before the register, each group keeping whether it holds a miscompare and its lowest failing bit (a tree of halves, five levels deep), so that 96 flops take the place of 512 and the patch adds 135 registers and 2,308 gates in place of 551 and 2,116. The lowest failing way picks its lowest failing group in the next cycle, as before, so the record and its timing are unchanged: the unit tests (1,794 checks, and eight seeds of the config test) and the 12 bench runs pass on the new patch as on the first. A variant that keeps the index inverted through the tree, so that no level inverts its select, was synthesized and came to 2,277 gates (31 fewer, about 1%); it was not taken further.
+- Placement. With the grouped record the first two trials left shorts and spacing errors at the pin edges of data macro 3 and of the tag column, the places where global routing of 1.0 already ends one track over (``groute_overflow``). Placement blockages there (``ECO_KEEPOUT``: x 110 to 160 um and 225 to 260 um, y below 30 um) keep new cells and repair buffers out until fill, and a leaf takes at most four new flops.
+
+=================  ==========================================================  ========  ========  ================================================================================
+run                change                                                      ss setup  ff hold   outcome
+=================  ==========================================================  ========  ========  ================================================================================
+eco-group-8        grouped record, proved matches, eight flops a leaf          stopped   stopped   the first detailed route swung between 5 and 43 violations after 40 iterations, and was stopped
+eco-group-4        as eco-group-8, four flops a leaf                           n/a       n/a       the second route ended with 139 violations at x 120 to 150 and 240 um below y 30 um; extraction refused the shorts
+eco-keepout        blockages over those two areas                              n/a       n/a       the placement check failed on start cells that lie under the blockages; the check now runs with them lifted
+eco-keepout-8      blockages, eight flops a leaf                               stopped   stopped   the first route stood at 11 to 14 violations after 73 iterations, and was stopped
+eco-final-2        blockages, four flops a leaf                                +14.6     +17.7     both rounds routed clean in 10 minutes; see below
+=================  ==========================================================  ========  ========  ================================================================================
+
+Slack and hold in this table are the stage's own, from its extraction. In eco-final-2 the 135 new flops hang on 38 leaves, 123 of them in front of a flop of their own leaf, and the chains hold 940 to 946 flops. Legalization moved 1,323 new cells over more than 12 rows (up to 38.6 um), since the placement of 1.0 leaves little free space near the compare logic. Repair added 697 cells: 289 buffers for slew and load on the new nets, 402 for setup (most on the group encoders' paths from the macros, whose worst endpoint stood at -343 ps on the first placement), 4 remapped gates and 2 hold buffers; it removed 5 of the patch's cells. The [frozen] exceptions are written from ``patch.json`` by ``scripts/eco_frozen_except.py`` (``make eco-except``), and ``make eco-check-except`` fails where the configuration lags the patch; it was seen to fail on the first version's list.
+
+Sign-off (run eco-final-2)
+--------------------------
+
+The full sign-off run of the layout of commit 5e2f7a0 (``signoff run signoff/dcu_eco.toml --record``) passed 25 checks, frozen, equiv, rtl, clocks, slack, electrical, drc, lvs, gatesim, coverage and mutants among them. Equiv, rtl and clocks failed only on their pending rows, which nothing failed under any more, and which were then removed. Goals stayed open:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed
+   FAIL  equiv        6 of 7 items passed
+           fail pending/registers: nothing fails under the pending row dcu_eco:equiv:registers: remove the row
+   FAIL  clocks       24 of 25 items passed
+           fail pending/slew*: nothing fails under the pending row dcu_eco:clocks:slew*: remove the row
+   OPEN  goals        13 of 15 items passed
+           fail cells_added: 3135 (at most 3000)
+           fail nets_rerouted: 6370 (at most 5000)
+
+The goals were written from the first version's plan before its first run, and are kept. The added cells are 2,438 of the patch and 697 of repair, where the plan allowed 200 buffers. The nets rerouted are the 4,423 and then 812 touched nets that the stage routes, and the neighbours that the router moves to make way for them; neither fixed wires nor dont_touch stop it. Holding every other net as special wiring in a scratch database and splicing the routed nets back was not tried.
+
+=======================================  =======================  =======================  =======================
+figure                                   1.0 (closure-route)      1.1 first (eco-final)    1.1 (eco-final-2)
+=======================================  =======================  =======================  =======================
+setup at SS, func and bist               +38.1 ps                 +35.6 ps                 +27.6 ps
+hold at FF, every mode                   +16.8 ps                 +15.0 ps                 +16.9 ps
+hold at SS, shift                        +39.2 ps                 +39.9 ps                 +39.8 ps
+clock slew at TT (sign-off)              30.4 ps                  82.8 ps                  45.2 ps
+clk skew (own check, SS and FF)          28.0 and 26.5 ps         42.0 and 38.6 ps         29.4 and 27.2 ps
+drop, VDD and VSS                        1.42% and 1.72%          1.46% and 1.75%          1.44% and 1.74%
+drop at clock cells, 1.25 times          1.58%                    1.85%                    1.59%
+power at the virus                       69.8 mW                  72.6 mW                  71.4 mW
+SLVT share                               1.4%                     1.8%                     2.9%
+standard cells                           39,041                   42,324                   42,023
+cells added, removed, moved              n/a                      3,440, 157, 0            3,135, 153, 0
+nets rerouted                            n/a                      7,069                    6,370
+routed utilization                       55.22%                   56.63%                   56.21%
+=======================================  =======================  =======================  =======================
+
+Drop and power rest on the macros' typical-only views and are estimates.
