@@ -106,7 +106,7 @@ The plan was reviewed against the requirements before design work, and a second 
 Release 1.1
 -----------
 
-The first-failure record of release 1.1 and its ECO were reviewed in the same way, against the interface chapter, the patch and the first ECO layout. The cases that held are the record's clearing by either reset between done and the read, a failure in the last read of element 5, two failures in consecutive reads, undriven tag bits 64 to 127, the crossing of the 16 bits under the existing qualifier, and the stage without reset.
+The first-failure record of release 1.1 and its ECO were reviewed in the same way, against the interface chapter, the patch and the first ECO layout; findings E-6 to E-9 come from the first version's sign-off run and the trials of the second. The cases that held are the record's clearing by either reset between done and the read, a failure in the last read of element 5, two failures in consecutive reads, undriven tag bits 64 to 127, the crossing of the 16 bits under the existing qualifier, and the stage without reset.
 
 .. list-table::
    :header-rows: 1
@@ -120,18 +120,18 @@ The first-failure record of release 1.1 and its ECO were reviewed in the same wa
    * - E-1
      - Each new flop joined a chain before the nearest flop of its clock but hung on whichever leaf was nearest, so shift paths crossed leaves again and sign-off missed hold at FF by 3.0 ps on 12 endpoints.
      - high
-     - Each new flop takes its leaf first and joins its chain before a flop of that leaf (539 of 551).
-     - sign-off slack of run eco-final (+15.0 ps at FF)
+     - Each new flop takes its leaf first and joins its chain before a flop of that leaf (539 of 551 in the first version, 123 of 135 in the second).
+     - sign-off slack of runs eco-final (+15.0 ps at FF) and eco-final-2 (+16.9 ps)
    * - E-2
      - The taps on the way read-data buses add a distant load to each way-select cell, which took the victim read into the writeback buffer from +240 ps to +3.6 ps on one trial.
      - medium
      - Repair keeps 30 ps of setup on the touched nets and runs again on the extracted routes.
-     - sign-off slack of run eco-final (+35.6 ps at SS)
+     - sign-off slack of runs eco-final (+35.6 ps at SS) and eco-final-2 (+27.6 ps)
    * - E-3
      - A start flop whose QN the new APB read logic loads broke the slew limit (0.483 ns against 0.32 ns on 53 pins).
      - medium
      - The second repair round buffers the touched nets on the extracted routes.
-     - sign-off electrical of run eco-final
+     - sign-off electrical of runs eco-final and eco-final-2
    * - E-4
      - A statement of the plan put the bit stage one cycle after the per-way miscompare, which would pair one read's way flags with the next read's bits.
      - low
@@ -142,3 +142,23 @@ The first-failure record of release 1.1 and its ECO were reviewed in the same wa
      - low
      - Both now name ``BIST_FIRST_FAIL`` and the ``ID`` of release 1.1.
      - documents
+   * - E-6
+     - A routed net that agreed with the record's new clear on every signature value lacked its write of ``BIST_START`` (ten address bits, the APB strobes and a data bit at once), so the 16 pclk capture flops differed from the RTL.
+     - high
+     - Each match of the patch derivation is proved by a SAT solver, and a candidate that differs or stays undecided is passed over; the solver refuses 8 of 651 candidates.
+     - sign-off equiv and rtl of run eco-final-2
+   * - E-7
+     - The 551 new flops of the first version could hang only on the 73 leaves that no clock gate drives, eight to a leaf, and the clock slew at TT read 82.8 ps against 60 ps.
+     - high
+     - The record encodes the miscompares in groups of 32 before the register (135 new flops), at most four a leaf.
+     - sign-off clocks of run eco-final-2 (45.2 ps)
+   * - E-8
+     - New cells and repair buffers at the pin edges of data macro 3 and of the tag column left 60 to 140 shorts and spacing errors that detailed routing did not clear.
+     - medium
+     - Placement blockages keep new cells out of those two areas until fill.
+     - router violations and drc of run eco-final-2
+   * - E-9
+     - The [frozen] exceptions were written by hand from the first patch and would have lagged a new one.
+     - low
+     - They are written from ``patch.json``, and a check fails where the configuration lags it.
+     - ``make eco-check-except``, seen failing on the first version's list

@@ -368,7 +368,7 @@ What is not checked
 - The failing bit of a BIST failure in release 1.0, which no register reports.
 - In release 1.1, elements 3 to 5 and bit 14 of the record, because a cell stuck for a whole run fails first in element 1 or 2. A fault that holds bit 14 of the record at 0 would pass.
 - ``BIST_FIRST_FAIL`` read before done has risen.
-- The routed netlist of release 1.1 is not proved equal to the patched RTL: the equivalence checker ends inconclusive on it, and sign-off's own comparison finds 16 capture flops of the record that differ from the synthesized netlist in a case the bench does not drive.
+- The equivalence checker does not prove the routed netlist of release 1.1 equal to the patched RTL: it ends inconclusive on it, unguided and with both resets named. Sign-off's own comparisons (equiv and rtl) pass on the layout of run eco-final-2. On the first version's layout they had found 16 capture flops of the record that differed from the synthesized netlist in a case that the bench does not drive: they kept the record through a write of ``BIST_START`` until the next capture, which only a read before ``done`` would show, which the patch derivation's signature matching had missed; each match is now proved by a SAT solver.
 - The resets run clears a record that a passing run left at 0, so only the bistfault run shows a set record cleared.
 - Capture through the scan flops, ``test_mode`` in functional operation and the clock gates' test enables. The scan shift simulation below covers shifting only.
 - A second cache behind the L2 for protocol model case T14. The L2 model only acts as one that serves another cache's read, so the run checks the cache's side of decision 5 and not the L2's.

@@ -86,7 +86,7 @@ Second version
 
 Three changes answer the first sign-off.
 
-- Proof of each match. ``scripts/eco_patch.py`` now takes a routed net of equal signature only where the SAT solver z3 proves it equal to the new net over the registers, macros and ports (up to four candidates a net, 60 s a proof, scan enable held at 0); a candidate that differs or is left undecided is passed over and the cell copied. The 16 capture flops had been tied to the routed net ``_08768_``, the clear by ``pclk_hold`` alone, in place of the new clear by ``pclk_hold`` or a write of ``BIST_START``: the write needs ten address bits, ``psel``, ``penable``, ``pwrite`` and a data bit at once, which no signature block reached. On the final patch the solver proves 643 candidates equal and refuses 8, that one among them; none is undecided.
+- Proof of each match. ``scripts/eco_patch.py`` now takes a routed net of equal signature only where the SAT solver z3 proves it equal to the new net over the registers, macros and ports (up to four candidates a net, 60 s a proof, scan enable held at 0); a candidate that differs or is left undecided is passed over and the cell copied. The 16 capture flops had been tied to the routed net ``_08768_``, the clear by ``pclk_hold`` alone, in place of the new clear by ``pclk_hold`` or a write of ``BIST_START``: the write needs ten address bits, ``psel``, ``penable``, ``pwrite`` and a data bit at once, which no signature block reached. The capture of the next run overwrote the stale record before ``done`` rose, so the bench, which reads the record after ``done``, could not see it. On the final patch the solver proves 643 candidates equal and refuses 8, that one among them; none is undecided.
 - A record with fewer flops. The RTL patch encodes the 512 miscompares in groups of 32 before the register, each group keeping whether it holds a miscompare and its lowest failing bit (a tree of halves, five levels deep), so that 96 flops take the place of 512 and the patch adds 135 registers and 2,308 gates in place of 551 and 2,116. The lowest failing way picks its lowest failing group in the next cycle, as before, so the record and its timing are unchanged: the unit tests (1,794 checks, and eight seeds of the config test) and the 12 bench runs pass on the new patch as on the first. A variant that keeps the index inverted through the tree, so that no level inverts its select, was synthesized and came to 2,277 gates (31 fewer, about 1%); it was not taken further.
 - Placement. With the grouped record the first two trials left shorts and spacing errors at the pin edges of data macro 3 and of the tag column, the places where global routing of 1.0 already ends one track over (``groute_overflow``). Placement blockages there (``ECO_KEEPOUT``: x 110 to 160 um and 225 to 260 um, y below 30 um) keep new cells and repair buffers out until fill, and a leaf takes at most four new flops.
 

@@ -229,3 +229,29 @@ Each row is one run of the flow. Slack is setup at the slow corner (SS, 0.63 V, 
      - 42,324
      - 368.5 x 92.1
      - 56.63% routed
+   * - eco-group-4
+     - release 1.1 second version: record grouped by 32 before the register, proved matches, four flops a leaf
+     - ECO, second detailed route (stopped on 139 violations)
+     - -88.0 SS after the first route (flow)
+     - not recorded
+     - -88.0
+     - not recorded
+     - not run (incremental)
+     - 139 router
+     - 33,818
+     - not recorded
+     - 368.5 x 92.1
+     - not recorded
+   * - eco-final-2
+     - as eco-group-4, new cells kept out of the two tightest route areas (commit 5e2f7a0)
+     - ECO to GDS, full sign-off (SIGNOFF FAIL on stale pending rows; goals open)
+     - +27.6 SS (sign-off, func)
+     - 0
+     - +27.6
+     - +16.9 FF func and shift, +39.8 SS shift
+     - not run (incremental)
+     - 0 router, 0 sign-off
+     - 33,818
+     - 42,023
+     - 368.5 x 92.1
+     - 56.21% routed
