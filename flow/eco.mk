@@ -133,6 +133,20 @@ eco-check-views: eco-views
 eco-check-views-bad: eco-views
 	$(MAKE) --no-print-directory check-views-bad $(ECO_VIEWS)
 
+# The ECO's layout with the patch's gates (green) and registers (yellow) highlighted,
+# reduced to a 32-colour palette as the picture of 1.0.
+ECO_PICTURE = doc/layout_eco.png
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT)/final.odb
+	@mkdir -p $(PICTURE_DIR)
+	rm -f $(PICTURE_DIR)/layout_eco.png
+	IMAGE_DEF=$(ECO_LAYOUT)/final.def IMAGE=$(PICTURE_DIR)/layout_eco.png IMAGE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
+	  ECO_NEW_REGISTERS='$(ECO_NEW_REGISTERS)' openroad -exit -no_init -no_splash flow/eco_image.tcl
+	test -s $(PICTURE_DIR)/layout_eco.png
+	magick $(PICTURE_DIR)/layout_eco.png -resize $(LAYOUT_PICTURE_WIDTH)x -colors 32 $(ECO_PICTURE)
+
+# the run named in the map's title: the ECO's last full sign-off run
+ECO_IR_MAP_RUN ?= eco-final-2
 eco-ir-map:
-	$(MAKE) --no-print-directory ir-map SIGNOFF_DIR=build/signoff/$(ECO_SIGNOFF_RUN) FINAL_DEF=$(ECO_LAYOUT)/final.def \
+	$(MAKE) --no-print-directory ir-map IR_MAP_RUN=$(ECO_IR_MAP_RUN) SIGNOFF_DIR=build/signoff/$(ECO_SIGNOFF_RUN) FINAL_DEF=$(ECO_LAYOUT)/final.def \
 	  SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) IR_MAP=doc/ir_map_eco.png
