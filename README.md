@@ -48,27 +48,38 @@ Release 1.0 is commit ba44c7e, whose layout is that of run `closure-route`. From
 
 Release 1.1 adds the BIST first-failure record (`BIST_FIRST_FAIL` at 0x058, with the failing macro, bit, March C- element and expected value, and `ID` 0x44435532) as a functional ECO on the routed database of release 1.0. The RTL and scripts of 1.0 are unchanged; the RTL and bench changes are patches in `eco/`, applied to a copy by `make eco-source`, and `make eco` runs the ECO stage (`flow/eco.tcl`) on the rebuilt 1.0 database, whose DEF must match `eco/start.sha1`. Its sign-off configuration is `signoff/dcu_eco.toml`, with the same limits, a `[frozen]` table and its own goals. The runs that led to the final ECO layout are recorded in `runs/eco_bist_first_fail.rst`.
 
-**Release 1.1 is not signed off.** The full sign-off run of the final ECO layout (run eco-final, `signoff run signoff/dcu_eco.toml --record` on the layout of commit b9f7a64, which later commits leave unchanged) gave SIGNOFF FAIL with 25 checks passed and four failed, all now on `signoff/pending`: equiv and rtl (16 pclk capture flops of the record differ from the synthesized netlist and the RTL in a case that the patch derivation did not reach, although all 24 gate-level runs of the bench pass on the routed netlist), clocks (clock slew at TT of 82.8 ps against 60 ps on 98 sink pins, where the new flops hang eight to a leaf on the 73 leaves that no clock gate drives), and goals (3,440 cells added against the plan's 3,000, and 7,069 nets rerouted against 5,000). The equivalence checker ends inconclusive on the routed ECO netlist, and proves the copy's synthesized netlist equal to the patched RTL. Every other check passed, frozen included, and the project's own checks on the ECO layout passed. No clean-clone `make signoff` or `--release` run of release 1.1 was made. Figures resting on the macros' typical-only views are estimates.
+![ECO layout of release 1.1](doc/layout_eco.png)
 
-| target | 1.0 (closure-route) | 1.1 (eco-final) |
+The routed layout of release 1.1 (`make eco-picture`): the layout of 1.0 with the gates that the patch added in green and its registers in yellow; most sit between data macro 3 and the tag column, near the compare logic that they tap.
+
+**Release 1.1 is not signed off.** Its ECO layout is run eco-final-2, built by `make eco` at commit 5e2f7a0 and unchanged since. Sign-off of that layout passes every check but one: the ECO's goals stay open, with 3,135 cells added against the plan's 3,000 and 6,370 nets rerouted against 5,000. Both stand on `signoff/pending` with their causes. `signoff run signoff/dcu_eco.toml --release` on the working tree gave SIGNOFF FAIL with 29 checks passed and goals failed, as the release bars allow nothing open. The record check was among the 29 that passed.
+
+- Equivalence: the full run with `--record` passed equiv and rtl. The project's own equivalence proof of the routed ECO netlist ends inconclusive, also with both resets named, and stays on the pending list. The copy's synthesized netlist is proved equal to the patched RTL.
+- Clean clone: `make signoff` on a clean clone is recorded in `runs/release.rst`.
+- Estimates: figures that rest on the macros' typical-only views are estimates.
+- Second version: the first ECO layout (run eco-final) had failed equiv, rtl and clocks. The second version proves each net that the patch derivation reuses, encodes the record in groups of 32 before the register (135 new flops in place of 551), and keeps new cells out of the two tightest route areas.
+- The record: trials and figures of both versions are in `runs/eco_bist_first_fail.rst`.
+
+| target | 1.0 (closure-route) | 1.1 (eco-final-2) |
 |---|---|---|
-| setup at SS (func, bist) | +38.1 ps | +35.6 ps, estimate |
-| hold at FF (every mode) | +16.8 ps | +15.0 ps |
-| hold at SS (func, bist; shift) | +44.6 ps; +39.2 ps | +44.8 ps; +39.9 ps |
-| clock skew on clk (own check) | 28.0 ps SS, 26.5 ps FF | 42.0 ps SS, 38.6 ps FF over 7,590 flops |
-| clock slew at TT (sign-off) | within 60 ps | 82.8 ps on 98 pins, open |
-| static IR drop (limit 2.4% at the virus) | 1.42% VDD, 1.72% VSS | 1.46% VDD, 1.75% VSS, upper bound and estimate |
-| IR drop at clock cells (limit 2% at 1.25 times) | 1.58% | 1.85% at `clkbuf_leaf_103_clk`, estimate |
-| power at the virus | 69.8 mW (59.7 mW macros, counted twice) | 72.6 mW (59.8 mW macros, counted twice) |
-| SLVT share (limit 32%) | 1.4% of 39,041 | 1.8% of 42,324 |
-| utilization | 54.26% placed, 55.22% routed | 56.63% routed, after RTL freeze |
-| scan chains (within 5%) | 928 to 929 flops | 992 to 998 flops, shift simulation passes all 8 |
-| cells | 32,076 synthesized, 39,041 placed | 34,427 synthesized, 42,324 placed; 3,440 added, 157 removed, 0 moved |
+| setup at SS (func, bist) | +38.1 ps | +27.6 ps, estimate |
+| hold at FF (every mode) | +16.8 ps | +16.9 ps |
+| hold at SS (func, bist; shift) | +44.6 ps; +39.2 ps | +46.1 ps; +39.8 ps |
+| clock skew on clk (own check) | 28.0 ps SS, 26.5 ps FF | 29.4 ps SS, 27.2 ps FF over 7,174 flops |
+| clock slew at TT (sign-off, at most 60 ps) | 30.4 ps | 45.2 ps |
+| static IR drop (limit 2.4% at the virus) | 1.42% VDD, 1.72% VSS | 1.44% VDD, 1.74% VSS, upper bound and estimate |
+| IR drop at clock cells (limit 2% at 1.25 times) | 1.58% | 1.59%, estimate |
+| power at the virus | 69.8 mW (59.7 mW macros, counted twice) | 71.4 mW (59.8 mW macros, counted twice) |
+| SLVT share (limit 32%) | 1.4% of 39,041 | 2.9% of 42,023 |
+| utilization | 54.26% placed, 55.22% routed | 56.21% routed, after RTL freeze |
+| scan chains (within 5%) | 928 to 929 flops | 940 to 946 flops, shift simulation passes all 8 |
+| cells | 32,076 synthesized, 39,041 placed | 33,818 synthesized, 42,023 placed; 3,135 added (goal 3,000, open), 153 removed, 0 moved |
+| nets rerouted | n/a | 6,370 (goal 5,000, open) |
 | BIST on the routed netlist | passes | passes with a data and a tag cell planted, record 0xa9ad read as expected |
-| equivalence | EQUIVALENT | sign-off's equiv and rtl fail on 16 capture flops; own proof inconclusive |
+| equivalence | EQUIVALENT | sign-off's equiv and rtl pass; own proof inconclusive |
 | mutants, coverage | 100%, 100%; 99.0% lines, 98.6% branches | 100%, 100%; 99.1% lines, 98.7% branches (patched RTL) |
 | bench throughput and latency | 1000, 500, 4 cycles | unchanged |
-| sign-off | SIGNOFF PASS, released at ba44c7e | SIGNOFF FAIL, not released |
+| sign-off | SIGNOFF PASS, released at ba44c7e | goals open; `--release` FAIL on goals; not released |
 
 ## Layout of the repository
 
