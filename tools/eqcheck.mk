@@ -100,7 +100,8 @@ eq_spare_pattern = ^\s*($(subst $(eq_space),|,$(strip $(EQ_SPARE_CELLS))))\s
 .PHONY: eqcheck-eco eqcheck-eco-bad
 eqcheck-eco eqcheck-eco-bad: EQ_FINAL_NETLIST = $(ECO_LAYOUT)/final.v
 # The proof of the routed ECO netlist ended inconclusive, finding no relation
-# between the registers, with the copy's stages, with those of 1.0 and unguided.
+# between the registers, with the copy's stages, with those of 1.0, unguided, and
+# unguided with both resets named (it then used up its 600 s).
 # It runs unguided. The synthesized netlist of the copy is proved against the
 # patched RTL with its own stages (eqcheck-eco-synth).
 eqcheck-eco eqcheck-eco-bad: EQ_STAGES = $(ECO_DIR)/no-stages
