@@ -51,4 +51,54 @@ Not run or not met
 Release 1.1
 ===========
 
-Release 1.1 was not made. The full sign-off run of its final ECO layout (run eco-final, commit b9f7a64) gave SIGNOFF FAIL on equiv, rtl, clocks and goals, which stand on ``signoff/pending`` with their figures and causes (see the ECO record). No clean-clone ``make signoff`` with both configurations and no ``signoff run signoff/dcu_eco.toml --release`` were run. CI, which applies the patches and runs the patched bench and unit tests, passed on a clean clone of commit 5babf73 in 10.1 minutes.
+Release 1.1 was not made: two goals of its ECO configuration are missed, and stand on ``signoff/pending`` with their figures and causes (see the ECO record). The ECO layout is run eco-final-2, built by ``make eco`` at commit 5e2f7a0; the commits after it up to b42adea change documents and the pending list only.
+
+Runs
+----
+
+==============================================  ==========  ====================================================================================
+command                                         run time    result
+==============================================  ==========  ====================================================================================
+``make signoff`` on a clean clone of b42adea    2 h 1 min   ``signoff/dcu.toml``: SIGNOFF PASS with 29 checks; ``signoff/dcu_eco.toml``:
+                                                            SIGNOFF OPEN with 29 checks passed, the record check among them (21 of 21
+                                                            figures), and goals open; every own check passed but the ECO's own
+                                                            equivalence proof (INCONCLUSIVE, on the pending list); exit 2
+``signoff run signoff/dcu_eco.toml --release``  30 min      SIGNOFF FAIL with 29 checks passed and goals failed, since the release bars
+                                                            allow nothing open; run in the working tree at b42adea, beside the first
+``.ci/run`` (``make -j 4 ci``)                  7.9 min     passed, on a clean clone of c8b15d4, with the patched bench and unit tests
+==============================================  ==========  ====================================================================================
+
+The clean clone rebuilt both layouts byte for byte: its 1.0 DEF equals the one in ``eco/start.sha1``, and its ECO DEF the one of run eco-final-2. The open goals are cells_added (3,135 against 3,000) and nets_rerouted (6,370 against 5,000). N/A in the ECO's runs: antenna (the kit has no antenna rules), rebuilt (no committed view is compared), levels (no hardened block) and faults (none listed).
+
+Own checks on the ECO layout in ``make signoff``
+------------------------------------------------
+
+===============================================  ====================================================================================
+check                                            result
+===============================================  ====================================================================================
+[frozen] exceptions against the patch            the configuration lists the 153 removed cells of ``patch.json``
+clk skew over 7,174 flops                        29.4 ps at SS, 27.2 ps at FF (limit 80 ps)
+SLVT share                                       2.9% of 42,023 standard cells (limit 32%)
+scan chains                                      8 chains of 940 to 946 flops, 3 lockup latches
+clock-cell drop at 1.25 times the virus power    1.59% at ``clkbuf_macro7193`` over 365 clock cells (limit 2%)
+scan shift simulation                            8 of 8 chains
+reset-X on the patched copy                      passed, and its bad case failed
+floorplan and layers of the routed DEF           every item passed, utilization reported and not judged after RTL freeze
+equivalence of the routed ECO netlist            INCONCLUSIVE (no relation between the registers), on the pending list;
+                                                 the planted fault was found
+equivalence of the copy's synthesized netlist    EQUIVALENT against the patched RTL
+BIST run on the routed ECO netlist               passed with a data and a tag cell planted, and the stuck fail flag of macro 3
+                                                 was found
+timing views at a top, abstract read-back        all six views and the abstract passed, and the bad cases failed
+===============================================  ====================================================================================
+
+Not run or not met
+------------------
+
+- cells_added and nets_rerouted, the goals written from the first version's plan before its first run, are missed; the ECO record gives the attempts.
+- The equivalence checker does not prove the routed ECO netlist equal to the patched RTL. Sign-off's equiv and rtl checks pass on it.
+- Sign-off's DRC ran on its sample of 76 of the die's 380 windows, and the kit has no antenna rules and no LVS deck.
+- ``make model`` was not run for 1.1; the patch does not touch the L2 messages or the pipeline.
+- Every figure that rests on the macros' typical-only timing and power is an estimate.
+
+The first ECO layout (run eco-final, commit b9f7a64) had given SIGNOFF FAIL on equiv, rtl, clocks and goals; no clean-clone run was made of it.

@@ -55,7 +55,7 @@ The routed layout of release 1.1 (`make eco-picture`): the layout of 1.0 with th
 **Release 1.1 is not signed off.** Its ECO layout is run eco-final-2, built by `make eco` at commit 5e2f7a0 and unchanged since. Sign-off of that layout passes every check but one: the ECO's goals stay open, with 3,135 cells added against the plan's 3,000 and 6,370 nets rerouted against 5,000. Both stand on `signoff/pending` with their causes. `signoff run signoff/dcu_eco.toml --release` on the working tree gave SIGNOFF FAIL with 29 checks passed and goals failed, as the release bars allow nothing open. The record check was among the 29 that passed.
 
 - Equivalence: sign-off's equiv and rtl checks pass (the `--release` run). In the `--record` run they failed only on their pending rows, which no longer applied and were removed. The project's own equivalence proof of the routed ECO netlist ends inconclusive, also with both resets named, and stays on the pending list. The copy's synthesized netlist is proved equal to the patched RTL.
-- Clean clone: `make signoff` on a clean clone is recorded in `runs/release.rst`.
+- Clean clone: `make signoff` on a clean clone of b42adea took 2 h 1 min. It rebuilt both layouts byte for byte. `signoff/dcu.toml` gave SIGNOFF PASS, and `signoff/dcu_eco.toml` gave SIGNOFF OPEN with 29 checks passed and the goals open. Every own check passed except the ECO's own equivalence proof. The record is `runs/release.rst`.
 - Estimates: figures that rest on the macros' typical-only views are estimates.
 - Second version: the first ECO layout (run eco-final) had failed equiv, rtl and clocks. The second version proves each net that the patch derivation reuses, encodes the record in groups of 32 before the register (135 new flops in place of 551), and keeps new cells out of the two tightest route areas.
 - The record: trials and figures of both versions are in `runs/eco_bist_first_fail.rst`.
