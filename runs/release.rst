@@ -65,7 +65,8 @@ command                                         run time    result
                                                             equivalence proof (INCONCLUSIVE, on the pending list); exit 2
 ``signoff run signoff/dcu_eco.toml --release``  30 min      SIGNOFF FAIL with 29 checks passed and goals failed, since the release bars
                                                             allow nothing open; run in the working tree at b42adea, beside the first
-``.ci/run`` (``make -j 4 ci``)                  7.9 min     passed, on a clean clone of c8b15d4, with the patched bench and unit tests
+``.ci/run`` (``make -j 4 ci``)                  7.9 min     passed, on a clean clone of c8b15d4, with the patched bench and unit tests,
+                                                            and in 6.5 min on a clean clone of 07964aa
 ==============================================  ==========  ====================================================================================
 
 The clean clone rebuilt both layouts byte for byte: its 1.0 DEF equals the one in ``eco/start.sha1``, and its ECO DEF the one of run eco-final-2. The open goals are cells_added (3,135 against 3,000) and nets_rerouted (6,370 against 5,000). N/A in the ECO's runs: antenna (the kit has no antenna rules), rebuilt (no committed view is compared), levels (no hardened block) and faults (none listed).
