@@ -19,6 +19,14 @@ ECO_KEEPOUT      = 110 0 160 30 225 0 260 30
 ECO_HOLD_MARGIN  = 10
 ECO_SETUP_MARGIN = 30
 
+# ECO_HOLD_WIRES = 1 routes with every other net held as special wiring
+# (flow/eco_hold.tcl), freeing held nets within ECO_FREE_REACH (database units) of
+# what a route leaves. Run eco-hold closed the route only once 1,417 neighbours were
+# freed: 5,723 nets rerouted and -9.2 ps of setup at SS, so it stays off.
+ECO_HOLD_WIRES     = 0
+ECO_ROUTE_ATTEMPTS = 6
+ECO_FREE_REACH     = 200
+
 eco_lib_dir = $(PLATFORM_DIR)/lib/NLDM
 ECO_LIBS = $(foreach vt,$(CELL_VT),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
              $(wildcard $(eco_lib_dir)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
@@ -41,13 +49,13 @@ $(ECO_PATCH): $(ECO_DIR)/patch.sum
 
 eco-patch: $(ECO_PATCH)
 
-eco_inputs = $(ECO_PATCH) $(ECO_START) $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/scan.tcl flow/eco.tcl
+eco_inputs = $(ECO_PATCH) $(ECO_START) $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/scan.tcl flow/eco.tcl flow/eco_hold.tcl
 $(ECO_LAYOUT)/final.sum: $(eco_inputs) FORCE
-	$(call write_sum,$(eco_inputs),$(layout_settings) $(route_settings) $(FILL_CELLS) $(ECO_LEAF_EXTRA) $(ECO_KEEPOUT) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(scan_settings))
+	$(call write_sum,$(eco_inputs),$(layout_settings) $(route_settings) $(FILL_CELLS) $(ECO_LEAF_EXTRA) $(ECO_KEEPOUT) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_WIRES) $(ECO_ROUTE_ATTEMPTS) $(ECO_FREE_REACH) $(scan_settings))
 
 $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/final.sum | eco-start
 	@mkdir -p $(ECO_REPORTS)
-	ECO_PATCH=$(ECO_PATCH) ECO_LEAF_EXTRA=$(ECO_LEAF_EXTRA) ECO_KEEPOUT='$(ECO_KEEPOUT)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) REPORT_DIR=$(ECO_REPORTS) \
+	ECO_PATCH=$(ECO_PATCH) ECO_LEAF_EXTRA=$(ECO_LEAF_EXTRA) ECO_KEEPOUT='$(ECO_KEEPOUT)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_WIRES=$(ECO_HOLD_WIRES) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_FREE_REACH=$(ECO_FREE_REACH) REPORT_DIR=$(ECO_REPORTS) \
 	  FLOW_INPUT=$(ECO_START) FLOW_OUTPUT=$(basename $@) $(LAYOUT) -log $(ECO_LAYOUT)/eco.log flow/eco.tcl || { rm -f $@; exit 1; }
 	@if grep -E '$(unmatched_codes)' $(ECO_LAYOUT)/eco.log; then rm -f $@; echo "eco: a constraint matches nothing"; exit 1; fi
 

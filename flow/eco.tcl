@@ -480,6 +480,9 @@ proc route_changed {before nets drc_report} {
   unlock_start_cells
   report_moved "routing"
 }
+if {$::env(ECO_HOLD_WIRES)} {
+  source flow/eco_hold.tcl
+}
 
 # first round, on the placement
 estimate_parasitics -placement
