@@ -80,6 +80,7 @@ ECO_GATE_RUN       = +test=bist +stuck0=u_data_array.g_bank_6.u_ram.u_macro:93:7
 ECO_VIEWS          = VIEWS_LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_LAYOUT)/views REPORT_DIR=$(ECO_REPORTS) \
                      LOG_DIR=$(ECO_LAYOUT)/logs
 eco_final_checks   = eco-check-except eco-own-checks eco-scan-sim eco-reset-x eco-check-floorplan eqcheck-eco eqcheck-eco-synth eqcheck-eco-bad \
+                     equiv-eco-netlists equiv-eco-netlists-bad \
                      eco-bist-final eco-bist-final-bad eco-check-views eco-check-views-bad
 
 .PHONY: eco-except eco-check-except eco-views eco-own-checks eco-scan-sim eco-reset-x eco-check-floorplan eco-bist-final eco-bist-final-bad \
