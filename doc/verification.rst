@@ -292,13 +292,16 @@ These scripts cover the targets of the specification that the sign-off command d
    * - equivalence on the final netlist (``tools/eqcheck.mk``)
      - the routed netlist, after the tree, repair, routing and fill, is proved equal to the RTL with ``scan_en`` held at 0, and the instances left out are exactly the fill and tap cells
      - equivalent
+   * - ``scripts/netlist_equiv.sh`` (release 1.1)
+     - the routed ECO netlist against the synthesized netlist of the patched copy, cut at registers of equal name, macros as free inputs and compared pins, ``scan_en`` at 0 and both clocks tied high; the bad case turns one gate of the patch from AND4 into OR4
+     - equivalent
    * - ``scripts/check_views.tcl``, ``scripts/check_abstract.tcl``
      - the timing models timed at a top against the block's port slacks, and the abstract read back into an empty database (see the views record)
      - 2 ps optimism
 
 The four-state runs of the routed netlist start every cell's storage at 0, which puts each register at 1 because the kit's scan flops store their inverted output. From unknown values the netlist never reports ``STATUS.synced``, although the die leaves reset. The handshake flops of the reset bridge have no reset, so they are still unknown when a reset of the minimum length ends, and the configuration sender's request toggle captures that unknown as the last clear falls. The toggle and its acknowledge then stay unknown, because the kit's model of the XOR cell that compares them gives an unknown for two inputs that are equal in silicon. ``make gate-random`` shows that the netlist leaves reset from random two-state values under three seeds, and it fails on a netlist whose clk-domain reset synchronizer is cut (``make gate-random-bad``). With presetn held for three pclk edges instead of two, the four-state run also leaves reset from unknown values.
 
-``make scan-placed``, ``make own-checks-bad`` and the routed floorplan bad case run in CI. ``make signoff`` runs, after the sign-off command, the own checks, the scan simulation and the floorplan check on the final layout, the final equivalence proof, the BIST run and the runs from random starts on the final netlist with their bad cases, and the read-back of the views with its bad cases. It then runs the same checks on the layout of release 1.1, with the equivalence proof against the patched RTL and the four-state reset check on the patched copy.
+``make scan-placed``, ``make own-checks-bad`` and the routed floorplan bad case run in CI. ``make signoff`` runs, after the sign-off command, the own checks, the scan simulation and the floorplan check on the final layout, the final equivalence proof, the BIST run and the runs from random starts on the final netlist with their bad cases, and the read-back of the views with its bad cases. It then runs the same checks on the layout of release 1.1, with the equivalence proof against the patched RTL, the proof of the routed netlist against the synthesized one, and the four-state reset check on the patched copy.
 
 Protocol model cases
 --------------------
@@ -368,7 +371,7 @@ What is not checked
 - The failing bit of a BIST failure in release 1.0, which no register reports.
 - In release 1.1, elements 3 to 5 and bit 14 of the record, because a cell stuck for a whole run fails first in element 1 or 2. A fault that holds bit 14 of the record at 0 would pass.
 - ``BIST_FIRST_FAIL`` read before done has risen.
-- The equivalence checker does not prove the routed netlist of release 1.1 equal to the patched RTL: it ends inconclusive on it, unguided and with both resets named. Sign-off's own comparisons (equiv and rtl) pass on the layout of run eco-final-2. On the first version's layout they had found 16 capture flops of the record that differed from the synthesized netlist in a case that the bench does not drive: they kept the record through a write of ``BIST_START`` until the next capture, which only a read before ``done`` would show, which the patch derivation's signature matching had missed; each match is now proved by a SAT solver.
+- The equivalence checker does not prove the routed netlist of release 1.1 equal to the patched RTL: it ends inconclusive on it, unguided and with both resets named. A chain stands in. The checker proves the synthesized netlist of the patched copy equal to the patched RTL, and ``make equiv-eco-netlists`` proves the routed netlist equal to that synthesized netlist with Yosys and ABC, with the registers cut by name and both clocks tied high, so that which clock a register takes is not compared there. Sign-off's own comparisons (equiv and rtl), which compare clocks, pass on the layout of run eco-final-2. On the first version's layout they had found 16 capture flops of the record that differed from the synthesized netlist in a case that the bench does not drive: they kept the record through a write of ``BIST_START`` until the next capture, which only a read before ``done`` would show, which the patch derivation's signature matching had missed; each match is now proved by a SAT solver.
 - The resets run clears a record that a passing run left at 0, so only the bistfault run shows a set record cleared.
 - Capture through the scan flops, ``test_mode`` in functional operation and the clock gates' test enables. The scan shift simulation below covers shifting only.
 - A second cache behind the L2 for protocol model case T14. The L2 model only acts as one that serves another cache's read, so the run checks the cache's side of decision 5 and not the L2's.

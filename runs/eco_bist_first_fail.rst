@@ -118,7 +118,7 @@ The full sign-off run of the layout of commit 5e2f7a0 (``signoff run signoff/dcu
            fail cells_added: 3135 (at most 3000)
            fail nets_rerouted: 6370 (at most 5000)
 
-The goals were written from the first version's plan before its first run, and are kept. The added cells are 2,438 of the patch and 697 of repair, where the plan allowed 200 buffers. The nets rerouted are the 4,423 and then 812 touched nets that the stage routes, and the neighbours that the router moves to make way for them; neither fixed wires nor dont_touch stop it. Holding every other net as special wiring in a scratch database and splicing the routed nets back was not tried.
+The goals were written from the first version's plan before its first run, and are kept. The added cells are 2,438 of the patch and 697 of repair, where the plan allowed 200 buffers. The nets rerouted are the 4,423 and then 812 touched nets that the stage routes, and the neighbours that the router moves to make way for them; neither fixed wires nor dont_touch stop it. The attempt to hold every other net is described below.
 
 =======================================  =======================  =======================  =======================
 figure                                   1.0 (closure-route)      1.1 first (eco-final)    1.1 (eco-final-2)
@@ -139,3 +139,34 @@ routed utilization                       55.22%                   56.63%        
 =======================================  =======================  =======================  =======================
 
 Drop and power rest on the macros' typical-only views and are estimates.
+
+Held wiring and the routed netlist's proof
+------------------------------------------
+
+Of the 6,370 nets rerouted in eco-final-2, 3,135 are new and 1,402 are start nets whose pins changed, so 4,537 must be routed and 1,833 are neighbours that the router moved (counted by comparing the DEF of 1.0 with the ECO's). ``flow/eco_hold.tcl`` (``ECO_HOLD_WIRES = 1``) holds those neighbours in the stage's own database: for each route it detaches the wire of every net that keeps its wiring, puts the wire's shapes in as special wiring, which the router routes around and never moves, and attaches the wire again afterwards, so that these nets are written exactly as in the start layout. A test on the eco-final-2 database, with the wires of those 4,537 nets removed and every other net held, routed clean in about a minute.
+
+From the start layout it did not close. Nineteen new pins under held M2 wires had no access point (DRT-0073), and the 35 held nets over them were freed. The first full route then left 1,390 violations at the edges of the two keep-out areas and around the new compare cells, almost all end-of-line and spacing errors on M2 ("more nets than tracks"). Freeing only the held nets named in the violations (156, then 7) left 333 violations after six calls, none of them involving a held net. Freeing every held net with M1 to M3 wiring within 0.2 um of a violation (1,382 nets) closed the route in the next call. The result, run eco-hold, is worse than eco-final-2 on both goals' terms and on timing:
+
+.. code-block:: text
+
+   FAIL  slack        52 of 54 items passed
+           fail setup/func/SS: -0.009248 ns (at least 0), u_core.u_arbiter.read_half$_DFF_P_/QN to u_core.u_bist.compare_mismatch[0]$_DFF_P_/D
+   FAIL  goals        1 of 11 items passed
+           fail cells_added: 3025 (at most 3000)
+           fail nets_rerouted: 5723 (at most 5000)
+
+The routed nets took detours around the held wiring. On the stage's own timing, setup at SS fell from +25.1 ps after repair on the placement to -53.5 ps on the first route's extraction (to -25.6 ps in eco-final-2), and the second repair round, which may change only touched nets, brought it back only to -25.0 ps. The setting stays off, and with it off the stage rebuilds eco-final-2 byte for byte (DEF and netlist compared).
+
+Two cell-count measures were tried on the first placement and not kept. Repairing first the 59 touched nets with over 24 loads (``bist_response_tag`` alone drives 737 new loads over 276 um) and then the rest inserted 62 and 230 buffers for slew and 320 for setup, against 291 and 304 in one call. Setup repair limited to few cells a step (``-few_cells``) gave up at -341 ps on that register's paths.
+
+The equivalence checker still gives no answer on the routed netlist against the patched RTL. Open tools stand in for that one step: ``make equiv-eco-netlists`` cuts the routed netlist and the copy's synthesized netlist at their 7,562 registers, whose instance names agree, treats the 12 macros as free inputs and compared pins, holds ``scan_en`` at 0 and ties both clocks high, so that a clock gate acts as the enable of its registers. ABC's ``&cec`` proves the two equal in 13 s (3.6 min with reading), and ``make equiv-eco-netlists-bad``, which turns one AND4 of the patch into an OR4, is reported different at ``u_config.u_bist_capture.first_fail[9]``. With the checker's proof of the synthesized netlist against the patched RTL this chains to the RTL. Not covered by the chain: which clock a register takes, since both clocks are tied high (sign-off's equiv and rtl compare clocks and pass). ABC's ``dsec`` on the uncut netlists gave no verdict in 21.7 minutes.
+
+=======================================  =======================  =======================
+figure                                   1.1 (eco-final-2)        held wiring (eco-hold)
+=======================================  =======================  =======================
+setup at SS (sign-off)                   +27.6 ps                 -9.2 ps
+hold (sign-off, worst)                   +16.9 ps                 +13.2 ps
+cells added, removed, moved              3,135, 153, 0            3,025, 153, 0
+nets rerouted                            6,370                    5,723
+held nets freed                          n/a                      1,417
+=======================================  =======================  =======================

@@ -255,3 +255,16 @@ Each row is one run of the flow. Slack is setup at the slow corner (SS, 0.63 V, 
      - 42,023
      - 368.5 x 92.1
      - 56.21% routed
+   * - eco-hold
+     - as eco-final-2, every other net held as special wiring for each route (``ECO_HOLD_WIRES = 1``, commit 9263f36)
+     - ECO to routed DEF, sign-off of slack, frozen and goals only (slack FAIL, goals FAIL)
+     - -9.2 SS (sign-off, func)
+     - -9.2 (one endpoint)
+     - -9.2
+     - +13.2 (sign-off, worst)
+     - not run (incremental)
+     - 0 router
+     - 33,818
+     - 41,913
+     - 368.5 x 92.1
+     - not recorded
