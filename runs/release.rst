@@ -51,7 +51,7 @@ Not run or not met
 Release 1.1
 ===========
 
-Release 1.1 was not made: two goals of its ECO configuration are missed, and stand on ``signoff/pending`` with their figures and causes (see the ECO record). The ECO layout is run eco-final-2, built by ``make eco`` at commit 5e2f7a0; the commits after it up to b42adea change documents and the pending list only.
+Release 1.1 was not made: two goals of its ECO configuration are missed, and stand on ``signoff/pending`` with their figures and causes (see the ECO record). The ECO layout is run eco-final-2, built by ``make eco`` at commit 5e2f7a0. The commits after it up to cbbe258 add an optional route with held wiring, which is off, and the proof of the routed netlist against the synthesized one; with them ``make eco`` rebuilds the same DEF and netlist.
 
 Runs
 ----
@@ -59,6 +59,10 @@ Runs
 ==============================================  ==========  ====================================================================================
 command                                         run time    result
 ==============================================  ==========  ====================================================================================
+``make signoff`` on a clean clone of cbbe258    1 h 45 min  ``signoff/dcu.toml``: SIGNOFF PASS with 29 checks; ``signoff/dcu_eco.toml``:
+                                                            SIGNOFF OPEN with 29 checks passed and goals open; every own check passed but
+                                                            the ECO's own equivalence proof against the RTL (INCONCLUSIVE, on the pending
+                                                            list); the proof of the routed against the synthesized netlist passed; exit 2
 ``make signoff`` on a clean clone of b42adea    2 h 1 min   ``signoff/dcu.toml``: SIGNOFF PASS with 29 checks; ``signoff/dcu_eco.toml``:
                                                             SIGNOFF OPEN with 29 checks passed, the record check among them (21 of 21
                                                             figures), and goals open; every own check passed but the ECO's own
@@ -69,7 +73,7 @@ command                                         run time    result
                                                             and in 6.5 min on a clean clone of 07964aa
 ==============================================  ==========  ====================================================================================
 
-The clean clone rebuilt both layouts byte for byte: its 1.0 DEF equals the one in ``eco/start.sha1``, and its ECO DEF the one of run eco-final-2. The open goals are cells_added (3,135 against 3,000) and nets_rerouted (6,370 against 5,000). N/A in the ECO's runs: antenna (the kit has no antenna rules), rebuilt (no committed view is compared), levels (no hardened block) and faults (none listed).
+Both clean clones rebuilt both layouts byte for byte: its 1.0 DEF equals the one in ``eco/start.sha1``, and its ECO DEF the one of run eco-final-2. The open goals are cells_added (3,135 against 3,000) and nets_rerouted (6,370 against 5,000). N/A in the ECO's runs: antenna (the kit has no antenna rules), rebuilt (no committed view is compared), levels (no hardened block) and faults (none listed).
 
 Own checks on the ECO layout in ``make signoff``
 ------------------------------------------------
@@ -85,8 +89,10 @@ clock-cell drop at 1.25 times the virus power    1.59% at ``clkbuf_macro7193`` o
 scan shift simulation                            8 of 8 chains
 reset-X on the patched copy                      passed, and its bad case failed
 floorplan and layers of the routed DEF           every item passed, utilization reported and not judged after RTL freeze
-equivalence of the routed ECO netlist            INCONCLUSIVE (no relation between the registers), on the pending list;
-                                                 the planted fault was found
+equivalence of the routed ECO netlist            INCONCLUSIVE against the patched RTL (no relation between the registers), on
+                                                 the pending list; the planted fault was found
+routed against synthesized ECO netlist           EQUIVALENT (ABC's ``&cec``, 15 s), and the planted AND4-to-OR4 fault was
+                                                 reported at ``u_config.u_bist_capture.first_fail[9]``
 equivalence of the copy's synthesized netlist    EQUIVALENT against the patched RTL
 BIST run on the routed ECO netlist               passed with a data and a tag cell planted, and the stuck fail flag of macro 3
                                                  was found
@@ -97,7 +103,7 @@ Not run or not met
 ------------------
 
 - cells_added and nets_rerouted, the goals written from the first version's plan before its first run, are missed; the ECO record gives the attempts.
-- The equivalence checker does not prove the routed ECO netlist equal to the patched RTL. Sign-off's equiv and rtl checks pass on it.
+- The equivalence checker does not prove the routed ECO netlist equal to the patched RTL. The chain through the synthesized netlist stands in, without comparing register clocks. Sign-off's equiv and rtl checks pass on it.
 - Sign-off's DRC ran on its sample of 76 of the die's 380 windows, and the kit has no antenna rules and no LVS deck.
 - ``make model`` was not run for 1.1; the patch does not touch the L2 messages or the pipeline.
 - Every figure that rests on the macros' typical-only timing and power is an estimate.

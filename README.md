@@ -52,10 +52,11 @@ Release 1.1 adds the BIST first-failure record (`BIST_FIRST_FAIL` at 0x058, with
 
 The routed layout of release 1.1 (`make eco-picture`): the layout of 1.0 with the gates that the patch added in green and its registers in yellow; most sit between data macro 3 and the tag column, near the compare logic that they tap.
 
-**Release 1.1 is not signed off.** Its ECO layout is run eco-final-2, built by `make eco` at commit 5e2f7a0 and unchanged since. Sign-off of that layout passes every check but one: the ECO's goals stay open, with 3,135 cells added against the plan's 3,000 and 6,370 nets rerouted against 5,000. Both stand on `signoff/pending` with their causes. `signoff run signoff/dcu_eco.toml --release` on the working tree gave SIGNOFF FAIL with 29 checks passed and goals failed, as the release bars allow nothing open. The record check was among the 29 that passed.
+**Release 1.1 is not signed off.** Its ECO layout is run eco-final-2, built by `make eco` at commit 5e2f7a0. Later commits add an optional route with held wiring (off) and a netlist proof, and `make eco` at cbbe258 rebuilds the same DEF and netlist. Sign-off of that layout passes every check but one: the ECO's goals stay open, with 3,135 cells added against the plan's 3,000 and 6,370 nets rerouted against 5,000. Both stand on `signoff/pending` with their causes. `signoff run signoff/dcu_eco.toml --release` on the working tree gave SIGNOFF FAIL with 29 checks passed and goals failed, as the release bars allow nothing open. The record check was among the 29 that passed.
 
-- Equivalence: sign-off's equiv and rtl checks pass (the `--release` run). In the `--record` run they failed only on their pending rows, which no longer applied and were removed. The project's own equivalence proof of the routed ECO netlist ends inconclusive, also with both resets named, and stays on the pending list. The copy's synthesized netlist is proved equal to the patched RTL.
-- Clean clone: `make signoff` on a clean clone of b42adea took 2 h 1 min. It rebuilt both layouts byte for byte. `signoff/dcu.toml` gave SIGNOFF PASS, and `signoff/dcu_eco.toml` gave SIGNOFF OPEN with 29 checks passed and the goals open. Every own check passed except the ECO's own equivalence proof. The record is `runs/release.rst`.
+- Equivalence: sign-off's equiv and rtl checks pass (the `--release` run). The project's own proof of the routed ECO netlist against the patched RTL ends inconclusive, also with both resets named, and stays on the pending list as a listed miss. A chain stands in: the copy's synthesized netlist is proved equal to the patched RTL, and `make equiv-eco-netlists` proves the routed netlist equal to that synthesized netlist with Yosys and ABC (registers cut by name, both clocks tied high, so register clocks are compared only by sign-off).
+- Clean clone: `make signoff` on a clean clone of cbbe258 took 1 h 45 min. It rebuilt both layouts byte for byte. `signoff/dcu.toml` gave SIGNOFF PASS, and `signoff/dcu_eco.toml` gave SIGNOFF OPEN with 29 checks passed and the goals open. Every own check passed except the ECO's own equivalence proof against the RTL; the chained proof passed. The record is `runs/release.rst`.
+- Nets rerouted: holding every other net as special wiring (run eco-hold) closed the route only after 1,417 neighbours were freed, and gave 5,723 nets rerouted with setup at SS 9.2 ps short, so it is not used. The ECO record gives the attempts on both goals.
 - Estimates: figures that rest on the macros' typical-only views are estimates.
 - Second version: the first ECO layout (run eco-final) had failed equiv, rtl and clocks. The second version proves each net that the patch derivation reuses, encodes the record in groups of 32 before the register (135 new flops in place of 551), and keeps new cells out of the two tightest route areas.
 - The record: trials and figures of both versions are in `runs/eco_bist_first_fail.rst`.
@@ -74,9 +75,9 @@ The routed layout of release 1.1 (`make eco-picture`): the layout of 1.0 with th
 | utilization | 54.26% placed, 55.22% routed | 56.21% routed, after RTL freeze |
 | scan chains (within 5%) | 928 to 929 flops | 940 to 946 flops, shift simulation passes all 8 |
 | cells | 32,076 synthesized, 39,041 placed | 33,818 synthesized, 42,023 placed; 3,135 added (goal 3,000, open), 153 removed, 0 moved |
-| nets rerouted | n/a | 6,370 (goal 5,000, open) |
+| nets rerouted | n/a | 6,370 (goal 5,000, open; 5,723 with held wiring, run eco-hold, which missed setup) |
 | BIST on the routed netlist | passes | passes with a data and a tag cell planted, record 0xa9ad read as expected |
-| equivalence | EQUIVALENT | sign-off's equiv and rtl pass; own proof inconclusive |
+| equivalence | EQUIVALENT | sign-off's equiv and rtl pass; own proof against the RTL inconclusive; routed against synthesized netlist equal |
 | mutants, coverage | 100%, 100%; 99.0% lines, 98.6% branches | 100%, 100%; 99.1% lines, 98.7% branches (patched RTL) |
 | bench throughput and latency | 1000, 500, 4 cycles | unchanged |
 | sign-off | SIGNOFF PASS, released at ba44c7e | goals open; `--release` FAIL on goals; not released |
