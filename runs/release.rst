@@ -67,8 +67,11 @@ command                                         run time    result
                                                             SIGNOFF OPEN with 29 checks passed, the record check among them (21 of 21
                                                             figures), and goals open; every own check passed but the ECO's own
                                                             equivalence proof (INCONCLUSIVE, on the pending list); exit 2
+``signoff run signoff/dcu_eco.toml --release``  38 min      SIGNOFF FAIL with 29 checks passed and goals failed (3,135 cells added, 6,370
+                                                            nets rerouted); run in the working tree at fc6fb43
 ``signoff run signoff/dcu_eco.toml --release``  30 min      SIGNOFF FAIL with 29 checks passed and goals failed, since the release bars
                                                             allow nothing open; run in the working tree at b42adea, beside the first
+``.ci/run`` (``make -j 4 ci``)                  11.6 min    passed, on a clean clone of fc6fb43, beside the ``--release`` run above
 ``.ci/run`` (``make -j 4 ci``)                  7.9 min     passed, on a clean clone of c8b15d4, with the patched bench and unit tests,
                                                             and in 6.5 min on a clean clone of 07964aa
 ==============================================  ==========  ====================================================================================

@@ -52,7 +52,7 @@ Release 1.1 adds the BIST first-failure record (`BIST_FIRST_FAIL` at 0x058, with
 
 The routed layout of release 1.1 (`make eco-picture`): the layout of 1.0 with the gates that the patch added in green and its registers in yellow; most sit between data macro 3 and the tag column, near the compare logic that they tap.
 
-**Release 1.1 is not signed off.** Its ECO layout is run eco-final-2, built by `make eco` at commit 5e2f7a0. Later commits add an optional route with held wiring (off) and a netlist proof, and `make eco` at cbbe258 rebuilds the same DEF and netlist. Sign-off of that layout passes every check but one: the ECO's goals stay open, with 3,135 cells added against the plan's 3,000 and 6,370 nets rerouted against 5,000. Both stand on `signoff/pending` with their causes. `signoff run signoff/dcu_eco.toml --release` on the working tree gave SIGNOFF FAIL with 29 checks passed and goals failed, as the release bars allow nothing open. The record check was among the 29 that passed.
+**Release 1.1 is not signed off.** Its ECO layout is run eco-final-2, built by `make eco` at commit 5e2f7a0. Later commits add an optional route with held wiring (off) and a netlist proof, and `make eco` at cbbe258 rebuilds the same DEF and netlist. Sign-off of that layout passes every check but one: the ECO's goals stay open, with 3,135 cells added against the plan's 3,000 and 6,370 nets rerouted against 5,000. Both stand on `signoff/pending` with their causes. `signoff run signoff/dcu_eco.toml --release` on the working tree at fc6fb43 gave SIGNOFF FAIL with 29 checks passed and goals failed, as the release bars allow nothing open. The record check was among the 29 that passed.
 
 - Equivalence: sign-off's equiv and rtl checks pass (the `--release` run). The project's own proof of the routed ECO netlist against the patched RTL ends inconclusive, also with both resets named, and stays on the pending list as a listed miss. A chain stands in: the copy's synthesized netlist is proved equal to the patched RTL, and `make equiv-eco-netlists` proves the routed netlist equal to that synthesized netlist with Yosys and ABC (registers cut by name, both clocks tied high, so register clocks are compared only by sign-off).
 - Clean clone: `make signoff` on a clean clone of cbbe258 took 1 h 45 min. It rebuilt both layouts byte for byte. `signoff/dcu.toml` gave SIGNOFF PASS, and `signoff/dcu_eco.toml` gave SIGNOFF OPEN with 29 checks passed and the goals open. Every own check passed except the ECO's own equivalence proof against the RTL; the chained proof passed. The record is `runs/release.rst`.
