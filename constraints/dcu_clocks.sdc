@@ -1,5 +1,9 @@
 # clk
-create_clock -name clk -period 1176 [get_ports clk]
+# A faster grade sets clk_period before it sources these files.
+if {![info exists clk_period]} {
+  set clk_period 1176
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

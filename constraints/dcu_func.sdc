@@ -17,7 +17,7 @@ source $constraints/dcu_crossings.sdc
 # in either clock, so the ports get a zero delay on clk and are only bounded.
 set_input_delay {*}$clk_edge 0 [get_ports scan_in*]
 set_output_delay {*}$clk_edge 0 [get_ports scan_out*]
-set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
-set_max_delay 1176 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $clk_period -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] dcu_period.sdc]
+source [file join [file dirname [info script]] .. dcu_bist.sdc]

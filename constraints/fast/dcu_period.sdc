@@ -1,0 +1,2 @@
+# clk of the 1 GHz grade
+set clk_period 1000

@@ -1,0 +1,2 @@
+# shift runs at 100 MHz in both grades
+source [file join [file dirname [info script]] .. dcu_shift.sdc]
