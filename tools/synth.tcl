@@ -37,7 +37,12 @@ foreach dir $env(RTL_INCLUDES) {
   lappend options -include $dir
 }
 read_rtl -top $env(TOP) {*}$options {*}$env(RTL_FILES)
-read_sdc -read_dir $env(SDC_HELPER_DIR) $env(SDC_FUNC)
+# a grade's constraints source those of 1.0 from the folder above
+set read_dirs {}
+foreach dir [list $env(SDC_HELPER_DIR) {*}$env(SDC_READ_DIRS)] {
+  lappend read_dirs -read_dir $dir
+}
+read_sdc {*}$read_dirs $env(SDC_FUNC)
 
 # inner stages guide the equivalence check
 synthesize -effort $env(SYNTH_EFFORT) -stages $env(SYNTH_STAGES)
