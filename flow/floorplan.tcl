@@ -36,6 +36,27 @@ set margin [expr {round($::env(CORE_MARGIN) * $dbu)}]
 set core_area [expr {($cell_area * $::env(CELL_GROWTH) + $macro_area) * 100.0 / $::env(CORE_UTIL)}]
 set core_width [snap_up [expr {round(sqrt($core_area * $::env(CORE_ASPECT)) * $dbu)}] $grid_x]
 set core_height [snap_up [expr {round(sqrt($core_area / $::env(CORE_ASPECT)) * $dbu)}] $row_height]
+
+# A grade laid out again keeps the outline of the layout that it replaces.
+if {[info exists ::env(OUTLINE_SOURCE)] && $::env(OUTLINE_SOURCE) ne ""} {
+  set source [open $::env(OUTLINE_SOURCE)]
+  set outline ""
+  while {[gets $source line] >= 0} {
+    if {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $line -> source_width source_height]} {
+      set outline [list $source_width $source_height]
+      break
+    }
+  }
+  close $source
+  if {$outline eq ""} {
+    error "floorplan: no rectangular DIEAREA in $::env(OUTLINE_SOURCE)"
+  }
+  lassign $outline source_width source_height
+  puts [format "floorplan: outline of %s, core %.3f x %.3f um at the targets" $::env(OUTLINE_SOURCE) \
+    [expr {$core_width / double($dbu)}] [expr {$core_height / double($dbu)}]]
+  set core_width [expr {$source_width - 2 * $margin}]
+  set core_height [expr {$source_height - 2 * $margin}]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site [$site_master getName] \

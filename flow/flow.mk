@@ -1,4 +1,9 @@
-FLOW_DIR     ?= build/flow
+# grade: the 850 MHz layout of release 1.0, or GRADE=fast for the 1 GHz one
+GRADE        ?= base
+ifeq ($(filter base fast,$(GRADE)),)
+$(error GRADE is base or fast, not $(GRADE))
+endif
+FLOW_DIR     ?= build/$(if $(filter fast,$(GRADE)),fast,flow)
 REPORT_DIR   ?= $(FLOW_DIR)/reports
 LOG_DIR      ?= $(FLOW_DIR)/logs
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -9,9 +14,10 @@ design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 TOP          ?= dcu
 RTL_FILES    ?= $(call design_key,files)
 RTL_INCLUDES ?= $(call design_key,inc)
-SDC_FUNC     ?= constraints/dcu_func.sdc
-SDC_FLOW     ?= constraints/dcu_flow.sdc
-SDC_FILES    ?= $(wildcard $(dir $(SDC_FUNC))*.sdc)
+SDC_DIR      ?= constraints$(if $(filter fast,$(GRADE)),/fast)
+SDC_FUNC     ?= $(SDC_DIR)/dcu_func.sdc
+SDC_FLOW     ?= $(SDC_DIR)/dcu_flow.sdc
+SDC_FILES    ?= $(wildcard constraints/*.sdc) $(if $(filter fast,$(GRADE)),$(wildcard constraints/fast/*.sdc))
 NETLIST      ?= $(FLOW_DIR)/synth.v
 
 # targets of the specification, held by the floorplan check
@@ -117,6 +123,15 @@ ROUTE_OVERFLOW_LIMIT = 15
 ANTENNA_MARGIN    = 10
 FILL_CELLS        = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
+# floorplan and pins of another layout, which a grade laid out again keeps
+OUTLINE_SOURCE =
+PIN_SOURCE     =
+
+ifeq ($(GRADE),fast)
+include flow/fast.mk
+endif
+
+export OUTLINE_SOURCE PIN_SOURCE
 export PLATFORM_DIR THREADS TOP RTL_FILES RTL_INCLUDES SDC_FUNC SDC_FLOW REPORT_DIR
 export MACROS CELL_VT TAP_CELL DONT_USE_CELLS POWER_NET GROUND_NET
 export TARGET_UTIL TARGET_UTIL_TOLERANCE TARGET_ASPECT TARGET_ASPECT_TOLERANCE TARGET_CHAINS TARGET_CHAIN_SPREAD
@@ -148,9 +163,9 @@ cts_settings = $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(MACRO_CLOCK_P
                $(BALANCED_CLOCK) $(DELAYED_CLOCK) $(CLOCK_DELAY_BUFFER) $(CLOCK_BALANCE_TOLERANCE)
 route_settings = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_OVERFLOW_LIMIT) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN)
 
-floorplan_inputs = $(NETLIST) $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/floorplan.tcl
+floorplan_inputs = $(NETLIST) $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/floorplan.tcl $(OUTLINE_SOURCE) $(PIN_SOURCE)
 pdn_inputs       = $(FLOW_DIR)/floorplan.odb $(SDC_FILES) flow/setup.tcl flow/pdn.tcl
-gplace_inputs    = $(FLOW_DIR)/pdn.odb $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/fence.tcl flow/gplace.tcl
+gplace_inputs    = $(FLOW_DIR)/pdn.odb $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/fence.tcl flow/gplace.tcl $(PIN_SOURCE)
 place_inputs     = $(FLOW_DIR)/gplace.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl
 cts_inputs       = $(FLOW_DIR)/place.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/scan.tcl flow/cts.tcl
 groute_inputs    = $(FLOW_DIR)/cts.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/groute.tcl

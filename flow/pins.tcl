@@ -24,6 +24,58 @@ set halo $::env(MACRO_HALO)
 set tag_left [expr {[tcl::mathfunc::min {*}$tag_left] / double($dbu) - $halo}]
 set tag_right [expr {[tcl::mathfunc::max {*}$tag_right] / double($dbu) + $halo}]
 
+# A grade laid out again takes the pins of the layout that it replaces, which the
+# chip's wiring already meets.
+if {[info exists ::env(PIN_SOURCE)] && $::env(PIN_SOURCE) ne ""} {
+  set tech [ord::get_db_tech]
+  set source [open $::env(PIN_SOURCE)]
+  set in_pins 0
+  set copied 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^PINS } $line]} {
+      set in_pins 1
+    } elseif {[regexp {^END PINS} $line]} {
+      break
+    } elseif {$in_pins && [regexp {^\s*- (\S+) \+ NET} $line -> name]} {
+      set pin $name
+      set supply [regexp {USE (POWER|GROUND)} $line]
+    } elseif {$in_pins && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+      set shape [list $layer $x1 $y1 $x2 $y2]
+    } elseif {$in_pins && [regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> status x y orient]} {
+      if {$supply} {
+        continue
+      }
+      set bterm [$block findBTerm $pin]
+      if {$bterm eq "NULL"} {
+        error "pins: $pin of $::env(PIN_SOURCE) is not a port of this netlist"
+      }
+      if {$orient ne "N"} {
+        error "pins: $pin of $::env(PIN_SOURCE) has orientation $orient"
+      }
+      foreach old_pin [$bterm getBPins] {
+        odb::dbBPin_destroy $old_pin
+      }
+      lassign $shape layer x1 y1 x2 y2
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+      $bpin setPlacementStatus PLACED
+      incr copied
+    }
+  }
+  close $source
+  set signal_ports 0
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] ni {POWER GROUND}} {
+      incr signal_ports
+    }
+  }
+  if {$copied != $signal_ports} {
+    error "pins: $copied pins copied from $::env(PIN_SOURCE) for $signal_ports signal ports"
+  }
+  puts "pins: $copied pins copied from $::env(PIN_SOURCE)"
+  return
+}
+
 # each port to the edge of its interface
 foreach rule $::env(PIN_SIDES) {
   lassign [split $rule :] edge pattern
