@@ -17,11 +17,11 @@ include tests/gate/gate.mk
 include scripts/pictures.mk
 include scripts/docs.mk
 
-.PHONY: ci check bench bench-entries unit reset-x model signoff-function early signoff scan-placed
+.PHONY: ci check bench bench-entries unit reset-x model signoff-function early signoff scan-placed fast-early rebuilt
 
 # landing checks
 ci: check signoff-function place equivalence early check-floorplan check-floorplan-bad check-floorplan-routed-bad \
-    scan-placed own-checks-bad pin-table-bad eco-check
+    scan-placed own-checks-bad pin-table-bad eco-check fast-early
 
 check: unit bench bench-entries reset-x
 
@@ -49,16 +49,29 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/$(SIGNOFF_RUN)_early
+
+# the 1 GHz grade to placement, with its early sign-off and the proof of its placed netlist
+FAST_SIGNOFF_CONFIG = signoff/dcu_fast.toml
+fast-early:
+	$(call grade_make,fast) early equivalence
+
+# release 1.0 and the 1.1 ECO as built from this checkout, against their recorded checksums
+rebuilt: final eco
+	sha1sum --check eco/start.sha1 eco/final.sha1
 
 # Sign-off from a clean checkout: the layout of release 1.0 to GDS, the ECO of release
-# 1.1 on it, the hand-off views of both, the sign-off command on each, then the
-# project's own checks on each, which run whatever the verdicts.
+# 1.1 on it, the 1 GHz grade, the hand-off views of each, the sign-off command on
+# each, then the project's own checks on each, which run whatever the verdicts.
 final_checks = own-checks scan-sim reset-x check-floorplan-final eqcheck-final eqcheck-final-bad \
                bist-final bist-final-bad gate-random gate-random-bad check-views check-views-bad
 signoff: gds views eco-gds eco-views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
+	$(call grade_make,fast) gds views
+	status=0; $(MAKE) rebuilt || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k $(final_checks) || status=1; \
 	$(MAKE) -k $(eco_final_checks) || status=1; \
+	$(call grade_make,fast) -k $(final_checks) || status=1; \
 	exit $$status

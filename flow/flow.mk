@@ -127,6 +127,9 @@ FILL_CELLS        = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_7
 OUTLINE_SOURCE =
 PIN_SOURCE     =
 
+# a make of one grade, free of the settings that this one exports
+grade_make = env -u SDC_FUNC -u SDC_FLOW -u REPORT_DIR $(MAKE) --no-print-directory GRADE=$(1)
+
 ifeq ($(GRADE),fast)
 include flow/fast.mk
 endif

@@ -18,7 +18,8 @@ ABSTRACT_SUPPLY_LAYERS = $(TARGET_SUPPLY_LAYERS)
 mode_sdc    = $(dir $(SDC_FUNC))$(TOP)_$(1).sdc
 view_mode   = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
-views_sdc   = $(addprefix $(VIEWS_SDC_DIR)/,$(notdir $(SDC_FILES)))
+views_sdc   = $(SDC_FILES:constraints/%=$(VIEWS_SDC_DIR)/%)
+view_sdc    = $(VIEWS_SDC_DIR)/$(patsubst constraints/%,%,$(1))
 views_lib   = $(foreach mode,$(VIEWS_MODEL_MODES),$(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(TOP)_$(mode)_%.lib))
 views_spef  = $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef)
 views_files = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _power.v $(VIEWS_MODES:%=_%.sdc)) $(views_spef) $(views_lib)
@@ -48,13 +49,13 @@ endef
 # constraints for the timing models
 # The copies leave out set_driving_cell, because the timing model would count the
 # driver of the clock port into every arc.
-$(VIEWS_SDC_DIR)/%.sdc: $(dir $(SDC_FUNC))%.sdc
+$(VIEWS_SDC_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
 
 # timing models, one session for each mode and corner (dcu_func_ss.lib)
 $(VIEWS_DIR)/$(TOP)_%.lib: $(views_sum) $(views_sdc)
-	$(call run_views,liberty,$(basename $@),views_$*,$(VIEWS_SDC_DIR)/$(notdir $(call mode_sdc,$(call view_mode,$*))),CORNERS=$(call view_corner,$*) VIEW_LIBRARY=$(TOP)_$*)
+	$(call run_views,liberty,$(basename $@),views_$*,$(call view_sdc,$(call mode_sdc,$(call view_mode,$*))),CORNERS=$(call view_corner,$*) VIEW_LIBRARY=$(TOP)_$*)
 
 # abstract
 $(VIEWS_DIR)/$(TOP).lef: $(views_sum)
