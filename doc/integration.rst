@@ -103,13 +103,13 @@ pclk   ``pclk``, west, y = 17.004 um  10 ns, asynchronous to clk except in shift
 
 In shift the tester drives both clocks in phase at 100 MHz. The pclk tree is delayed at its root to about the insertion of clk, so that shift paths between the domains close at the block.
 
-The insertion is what the top's timer reads from the timing models (``dcu_func_ss.lib`` and ``dcu_func_ff.lib`` of the views of the final layout) with each clock port driven by ``BUFx2_ASAP7_75t_R`` as in sign-off, counted from the block's pin. The models give it nominal, and the derated column applies 0.95 to the earliest and 1.05 to the latest. The shift models give the same insertion. The mean clock arrival at the registers, from which the port budgets count, and the largest distance of a port register from it come from sign-off run closure-route, with the number of port registers in parentheses. The skew over all flops is that of the project's clock skew check (``make check-skew``) on the same layout, whose limit is 80 ps. The nominal insertion is the derated one of the views check divided by its derate.
+The insertion is what the top's timer reads from the timing models (``dcu_func_ss.lib`` and ``dcu_func_ff.lib`` of the views of the final layout) with each clock port driven by ``BUFx2_ASAP7_75t_R`` as in sign-off, counted from the block's pin. The models give it nominal, and the derated column applies 0.95 to the earliest and 1.05 to the latest. The shift models give the same insertion. The mean clock arrival at the registers, from which the port budgets count, and the largest distance of a port register from it come from sign-off run closure-route, with the number of port registers in parentheses. The skew over all sinks (flop and macro clock pins) is that of the project's clock skew check (``make check-skew``) on the same layout, whose limit is 80 ps. The nominal insertion is the derated one of the views check divided by its derate.
 
 =====  ======  ==================  ==================  ======================  ===========================  ===================
-clock  corner  insertion, nominal  insertion, derated  mean arrival            port registers off the mean  skew over all flops
+clock  corner  insertion, nominal  insertion, derated  mean arrival            port registers off the mean  skew over all sinks
 =====  ======  ==================  ==================  ======================  ===========================  ===================
-clk    SS      232.4 to 286.5 ps   220.8 to 300.8 ps   257.3 ps                7.5 ps (1,220)               28.0 ps (7,055)
-clk    FF      138.3 to 178.9 ps   131.4 to 187.8 ps   156.1 ps                7.8 ps (1,220)               26.5 ps (7,055)
+clk    SS      232.4 to 286.5 ps   220.8 to 300.8 ps   257.3 ps                7.5 ps (1,220)               38.9 ps (7,067)
+clk    FF      138.3 to 178.9 ps   131.4 to 187.8 ps   156.1 ps                7.8 ps (1,220)               35.2 ps (7,067)
 pclk   SS      261.4 to 281.3 ps   248.3 to 295.4 ps   274.6 ps                1.8 ps (280)                 not measured
 pclk   FF      146.8 to 158.0 ps   139.5 to 165.9 ps   154.4 ps                2.5 ps (280)                 not measured
 =====  ======  ==================  ==================  ======================  ===========================  ===================

@@ -272,7 +272,7 @@ These scripts cover the targets of the specification that the sign-off command d
      - no control output is unknown after reset, in four states
      - every output
    * - ``scripts/check_skew.tcl``
-     - spread of clk's arrival over its flops on the extracted wires, one corner a session
+     - spread of clk's late and of its early arrival over every sink of the tree (flop and macro clock pins, and latch enables) on the extracted wires, one corner a session; every leaf of the tree must be such a sink, and every macro must be clocked by clk
      - 80 ps at SS and FF
    * - ``scripts/check_cells.tcl``
      - SLVT share of the standard cells (fill and taps left out), and chain lengths traced in the final layout
@@ -300,6 +300,8 @@ These scripts cover the targets of the specification that the sign-off command d
      - 2 ps optimism
 
 The four-state runs of the routed netlist start every cell's storage at 0, which puts each register at 1 because the kit's scan flops store their inverted output. From unknown values the netlist never reports ``STATUS.synced``, although the die leaves reset. The handshake flops of the reset bridge have no reset, so they are still unknown when a reset of the minimum length ends, and the configuration sender's request toggle captures that unknown as the last clear falls. The toggle and its acknowledge then stay unknown, because the kit's model of the XOR cell that compares them gives an unknown for two inputs that are equal in silicon. ``make gate-random`` shows that the netlist leaves reset from random two-state values under three seeds, and it fails on a netlist whose clk-domain reset synchronizer is cut (``make gate-random-bad``). With presetn held for three pclk edges instead of two, the four-state run also leaves reset from unknown values.
+
+The skew check passes through the clock gates and prints their spread without judging it. The tree balances the flops behind a gate, so the gate's own clock pin is reached well before the leaves by design, and the cell's own setup and hold checks time its enable against that pin. The macros hang on buffers of their own, which can move them away from the flops, and every path between a macro and a flop sees that difference. The skew check has two bad cases in ``tests/cases``. In ``check_skew_bad`` one flop's leaf carries 70 fF of wire. In ``check_skew_macro_bad`` the three flops share one leaf, and the macro's buffer carries 45 fF of wire, which gives 98.7 ps of skew at FF and 227.8 ps at SS while the flops are within 0.1 ps. ``make own-checks-bad`` requires both to fail on the skew line at SS and FF, and the second one also with the flops alone within 80 ps.
 
 ``make scan-placed``, ``make own-checks-bad`` and the routed floorplan bad case run in CI. ``make signoff`` runs, after the sign-off command, the own checks, the scan simulation and the floorplan check on the final layout, the final equivalence proof, the BIST run and the runs from random starts on the final netlist with their bad cases, and the read-back of the views with its bad cases. It then runs the same checks on the layout of release 1.1, with the equivalence proof against the patched RTL, the proof of the routed netlist against the synthesized one, and the four-state reset check on the patched copy.
 

@@ -110,7 +110,7 @@ if {[get_clocks -quiet $clock_name] eq ""} {
   fail "$sdc defines no clock $clock_name"
 }
 
-# clock pins by kind
+# sinks by kind
 set flops {}
 set rams {}
 foreach pin [all_registers -clock $clock_name -clock_pins -edge_triggered] {
@@ -120,6 +120,21 @@ foreach pin [all_registers -clock $clock_name -clock_pins -edge_triggered] {
     lappend flops $pin
   }
 }
+set latches [all_registers -clock $clock_name -clock_pins -level_sensitive]
+if {[llength $flops] == 0} {
+  fail "no flop is clocked by $clock_name"
+}
+
+set placed_rams 0
+foreach macro $macros {
+  incr placed_rams [llength [get_cells -quiet -filter "ref_name == $macro"]]
+}
+if {[llength $rams] != $placed_rams} {
+  fail "$clock_name clocks [llength $rams] of the $placed_rams macros"
+}
+
+# Clock gates are passed through rather than judged. The tree balances the
+# flops behind each gate, so the gate's own pin is clocked early by design.
 set gates {}
 foreach cell [get_cells -quiet -filter "ref_name =~ ICG*"] {
   set pin [get_pins -quiet [get_full_name $cell]/CLK]
@@ -127,11 +142,54 @@ foreach cell [get_cells -quiet -filter "ref_name =~ ICG*"] {
     lappend gates $pin
   }
 }
-if {[llength $flops] == 0} {
-  fail "no flop is clocked by $clock_name"
+
+# every leaf of the tree is a judged sink
+set sinks [dict create]
+foreach pin [concat $flops $rams $latches] {
+  dict set sinks [get_full_name $pin] 1
+}
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+set queue [get_nets -quiet -of_objects [get_property [get_clocks $clock_name] sources]]
+set visited [dict create]
+set reached 0
+set strays {}
+while {[llength $queue] > 0} {
+  set queue [lassign $queue net]
+  if {[dict exists $visited [get_full_name $net]]} {
+    continue
+  }
+  dict set visited [get_full_name $net] 1
+  foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
+    lappend strays [get_full_name $port]
+  }
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_property $load instance]
+    if {[dict exists $sinks [get_full_name $load]]} {
+      incr reached
+      continue
+    } elseif {[dict exists $registers [get_full_name $cell]]} {
+      lappend strays [get_full_name $load]
+      continue
+    }
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      set next [get_nets -quiet -of_objects $output]
+      if {$next ne ""} {
+        lappend queue $next
+      }
+    }
+  }
+}
+if {[llength $strays] > 0} {
+  fail "$clock_name reaches [llength $strays] pins that are no clock pin of its registers: [lrange $strays 0 4]"
+}
+if {$reached != [dict size $sinks]} {
+  fail "the tree of $clock_name reaches $reached of its [dict size $sinks] sinks"
 }
 
-foreach group {flops rams gates} {
+foreach group {flops rams latches gates} {
   foreach side {max min} {
     set arrivals($group,$side) {}
     foreach pin [set $group] {
@@ -148,18 +206,20 @@ if {[tcl::mathfunc::min {*}$arrivals(flops,min)] <= 0} {
 }
 
 puts "check_skew: $clock_name at $corner, $def, $spef"
-set late [spread "flops, late arrival" $arrivals(flops,max)]
-set early [spread "flops, early arrival" $arrivals(flops,min)]
-if {[llength $rams] > 0} {
-  spread "flops and macros, late arrival" [concat $arrivals(flops,max) $arrivals(rams,max)]
-  spread "flops and macros, early arrival" [concat $arrivals(flops,min) $arrivals(rams,min)]
+foreach {group label} {flops flops rams macros latches latches} {
+  if {[llength [set $group]] > 0} {
+    spread "$label, late arrival" $arrivals($group,max)
+    spread "$label, early arrival" $arrivals($group,min)
+  }
 }
+set late [spread "all sinks, late arrival" [concat $arrivals(flops,max) $arrivals(rams,max) $arrivals(latches,max)]]
+set early [spread "all sinks, early arrival" [concat $arrivals(flops,min) $arrivals(rams,min) $arrivals(latches,min)]]
 if {[llength $gates] > 0} {
   spread "clock gates, late arrival" $arrivals(gates,max)
 }
 
-# The tool's own figure includes clock gates, macros, uncertainty and CRPR, so it
-# is printed beside the limit and not held to it.
+# The tool's own figure includes clock gates, uncertainty and CRPR, so it is
+# printed beside the limit and not held to it.
 foreach check {setup hold} {
   sta::redirect_string_begin
   report_clock_skew -$check -clock $clock_name -digits 1
@@ -171,8 +231,8 @@ foreach check {setup hold} {
 }
 
 set skew [expr {max($late, $early)}]
-puts [format "check_skew: %s skew %.1f ps at %s over %d flops, limit %s ps" $clock_name $skew $corner \
-  [llength $flops] $limit]
+puts [format "check_skew: %s skew %.1f ps at %s over %d sinks (flops %d, macros %d, latches %d), limit %s ps" \
+  $clock_name $skew $corner [dict size $sinks] [llength $flops] [llength $rams] [llength $latches] $limit]
 if {$skew > $limit} {
   puts "check_skew: FAIL"
   exit 1

@@ -49,17 +49,29 @@ check-clock-ir:
 	  $(ir_settings) > $(CHECK_DIR)/check_clock_ir.log 2>&1; \
 	$(call judge,$(CHECK_DIR)/check_clock_ir.log,check_clock_ir)
 
-# Each bad case must fail on its figure, not merely stop on an input.
+# Each bad case must fail on its figure, not merely stop on an input. In
+# check_skew_bad one flop's leaf is late. In check_skew_macro_bad the flops are
+# balanced and the macro's own buffer is late, so its flop spreads must pass.
+skew_bad_cases = check_skew_bad check_skew_macro_bad
+
 own-checks-bad:
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; \
+	for case in $(skew_bad_cases); do \
+	  for corner in $(SKEW_CORNERS); do \
+	    log=$(CHECK_DIR)/$${case}_$$corner.log; \
+	    CORNERS=$$corner CHECK_DEF=tests/cases/$$case.def CHECK_SPEF=tests/cases/$$case.spef \
+	      CHECK_SDC=tests/cases/$$case.sdc $(skew_settings) timeout 600 $(LAYOUT) scripts/check_skew.tcl > $$log 2>&1 \
+	      && { echo "check_skew passed $$case at $$corner"; failed=1; }; \
+	    grep -q '^check_skew: $(SKEW_CLOCK) skew .* over .* sinks .* limit' $$log && grep -qx 'check_skew: FAIL' $$log \
+	      || { echo "check_skew did not fail $$case on its figure at $$corner, see $$log"; failed=1; }; \
+	  done; \
+	done; \
 	for corner in $(SKEW_CORNERS); do \
-	  log=$(CHECK_DIR)/check_skew_bad_$$corner.log; \
-	  CORNERS=$$corner CHECK_DEF=tests/cases/check_skew_bad.def CHECK_SPEF=tests/cases/check_skew_bad.spef \
-	    CHECK_SDC=tests/cases/check_skew_bad.sdc $(skew_settings) timeout 600 $(LAYOUT) scripts/check_skew.tcl > $$log 2>&1 \
-	    && { echo "check_skew passed the bad case at $$corner"; failed=1; }; \
-	  grep -q '^check_skew: $(SKEW_CLOCK) skew .* limit' $$log && grep -qx 'check_skew: FAIL' $$log \
-	    || { echo "check_skew did not fail on its figure at $$corner, see $$log"; failed=1; }; \
+	  log=$(CHECK_DIR)/check_skew_macro_bad_$$corner.log; \
+	  awk -v limit=$(TARGET_CLOCK_SKEW) '/^  flops, (late|early) arrival/ { seen++; if ($$(NF-1) > limit) over++ } \
+	    END { exit !(seen == 2 && over == 0) }' $$log \
+	    || { echo "check_skew_macro_bad has no flop spreads within the limit at $$corner, see $$log"; failed=1; }; \
 	done; \
 	log=$(CHECK_DIR)/check_cells_bad.log; \
 	CHECK_DEF=tests/cases/check_cells_bad.def $(cells_settings) timeout 600 $(LAYOUT) scripts/check_cells.tcl > $$log 2>&1 \
@@ -75,4 +87,4 @@ own-checks-bad:
 	grep -q '^check_clock_ir: worst .* limit' $$log && grep -qx 'check_clock_ir: FAIL' $$log \
 	  || { echo "check_clock_ir did not fail on its figure, see $$log"; failed=1; }; \
 	if [ $$failed -ne 0 ]; then exit 1; fi; \
-	echo "own checks failed every bad case on its figure: skew at $(SKEW_CORNERS), slvt_share, scan_chains, clock IR"
+	echo "own checks failed every bad case on its figure: skew of a flop and of a macro at $(SKEW_CORNERS), slvt_share, scan_chains, clock IR"

@@ -15,7 +15,7 @@ The figures below come from run `closure-route`, the layout of commit d6d8016, a
 | setup at SS, clk 850 MHz | slack >= 0 in func, bist, shift | +38.1 ps (func, bist), estimate: the worst path starts at a tag macro | met |
 | hold at SS and FF | slack >= 0 in every mode | +44.6 ps SS, +16.8 ps FF (func and bist); +39.2 ps SS, +16.8 ps FF (shift) | met |
 | port budgets | core in 645 ps, out 590 ps, L2 470 ps, APB 4 ns | held by sign-off's sdc, slack and clocks checks | met |
-| clock skew on clk | at most 80 ps | 28.0 ps SS, 26.5 ps FF over 7,055 flops (own check); 26.4 ps by sign-off | met |
+| clock skew on clk | at most 80 ps | 38.9 ps SS, 35.2 ps FF over 7,055 flops and 12 macros (own check); 26.4 ps by sign-off | met |
 | static IR drop | 3% per rail at 1.25 times virus power (2.4% at the virus) | 1.42% VDD, 1.72% VSS at the virus power, an upper bound and an estimate (see below) | met |
 | IR drop at clock buffers and gates | 2% at 1.25 times virus power | 1.58% (own check on sign-off's per-pin voltages), estimate | met |
 | SLVT share | at most 32% of instances | 1.4% of 39,041 standard cells | met |
@@ -66,7 +66,7 @@ The routed layout of release 1.1 (`make eco-picture`): the layout of 1.0 with th
 | setup at SS (func, bist) | +38.1 ps | +27.6 ps, estimate |
 | hold at FF (every mode) | +16.8 ps | +16.9 ps |
 | hold at SS (func, bist; shift) | +44.6 ps; +39.2 ps | +46.1 ps; +39.8 ps |
-| clock skew on clk (own check) | 28.0 ps SS, 26.5 ps FF | 29.4 ps SS, 27.2 ps FF over 7,174 flops |
+| clock skew on clk (own check) | 38.9 ps SS, 35.2 ps FF over 7,055 flops and 12 macros | 40.3 ps SS, 35.9 ps FF over 7,174 flops and 12 macros |
 | clock slew at TT (sign-off, at most 60 ps) | 30.4 ps | 45.2 ps |
 | static IR drop (limit 2.4% at the virus) | 1.42% VDD, 1.72% VSS | 1.44% VDD, 1.74% VSS, upper bound and estimate |
 | IR drop at clock cells (limit 2% at 1.25 times) | 1.58% | 1.59%, estimate |
