@@ -261,7 +261,7 @@ step  register             address     access  action
 
 ``BIST_START`` answers ``apb_pslverr`` and starts nothing unless every thread is disabled, ``STATUS.flushed`` is 1 and no command is busy. Software must wait for ``BIST_STATUS.done`` or ``COMMAND_DONE``, not for ``BIST_STATUS.busy`` to fall. The results are captured into pclk flops only after the clk domain's done has been seen in two pclk cycles, so busy falls up to about two pclk cycles before done rises, and results read in that gap are the cleared ones. Macros 0 to 7 are the data macros (way ``w``, half ``b`` as ``2w+b``) and 8 to 11 the tag macros of ways 0 to 3.
 
-``make bist-final`` reruns the bench's BIST case (``+test=bist``) on the final netlist of release 1.0 in the simulator, and ``make eco-bist-final`` runs it on the netlist of release 1.1 with a cell stuck in a data macro and one in a tag macro, checking the record that ``BIST_FIRST_FAIL`` gives for them.
+``make bist-final`` reruns the bench's BIST case (``+test=bist``) on the final netlist of release 1.0 in the simulator, and ``make eco-bist-final`` runs it on the netlist of release 1.1 with a cell stuck in a data macro and one in a tag macro, and again with three coupled cells that March C- first catches in elements 3, 4 and 5, checking the record that ``BIST_FIRST_FAIL`` gives for each.
 
 Power
 -----

@@ -202,7 +202,41 @@ The macro models of 1.1 take N from 0 to 15 and two more optional fields, ``+stu
      - 0x00440002
      - 0x1b45 (macro 2, bit 90, element 1, expected 0)
 
-The second window shows the order rule, since macro 2 wins over the lower bit of macro 6 read in the same cycle, and bit 90 over bit 127 of macro 2. The clk reset after the second run of 1.0 and the APB reset at the end must leave every BIST register at 0, the record included, and so must both resets of the resets run. With ``+stuckN`` plusargs, ``+test=bist`` runs one BIST after a reset and a flush and checks ``BIST_STATUS``, every ``BIST_ADDR`` and ``BIST_FIRST_FAIL`` against the cells. This is the run that ``make eco-bist-final`` uses on the routed netlist of 1.1, with a data cell and a tag cell planted. Without the plusargs it runs as in 1.0 and the record must read 0. The function checks of the sign-off command on the patched copy caught 30 of 30 mutants over all modules and 20 of 20 in control logic, and the runs reached 99.06% of the lines and 98.65% of the branches. The one mutant drawn in the new logic holds the expected-value bit of the record at 0, and the bistfault run catches it.
+The second window shows the order rule, since macro 2 wins over the lower bit of macro 6 read in the same cycle, and bit 90 over bit 127 of macro 2. The clk reset after the second run of 1.0 and the APB reset at the end must leave every BIST register at 0, the record included, and so must both resets of the resets run. With ``+stuckN`` plusargs, ``+test=bist`` runs one BIST after a reset and a flush and checks ``BIST_STATUS``, every ``BIST_ADDR`` and ``BIST_FIRST_FAIL`` against the cells. This is the first run that ``make eco-bist-final`` makes on the routed netlist of 1.1, with a data cell and a tag cell planted. Without the plusargs it runs as in 1.0 and the record must read 0. The function checks of the sign-off command on the patched copy caught 30 of 30 mutants over all modules and 20 of 20 in control logic, and the runs reached 99.06% of the lines and 98.65% of the branches. The one mutant drawn in the new logic holds the expected-value bit of the record at 0, and the bistfault run catches it.
+
+Coupled cells
+~~~~~~~~~~~~~
+
+A cell stuck for a whole run always fails first in element 1 or 2, so the macro models of 1.1 also take coupling faults between two cells of one macro, ``+coupleN=INSTANCE:ADDRESS:BIT:EDGE:VICTIM:VICTIM_BIT:VALUE``, with N from 0 to 7 and the optional window ``FROM_NS:TO_NS`` of ``+stuckN``. A write that takes the aggressor cell (ADDRESS, BIT) through EDGE (``rise`` or ``fall``) sets the victim cell (VICTIM, VICTIM_BIT) to VALUE. A write over an unknown value is not a transition. The victim must lie in another word, because the write stores its whole word in the same edge. Without these plusargs the models behave as before. The coupled cells are in the 1.1 patch only, and the models of 1.0 are unchanged.
+
+The bench holds three directed cases, one for each of elements 3, 4 and 5, whose results were worked out by hand from March C-. Every macro sees its own addresses in the order of the element, because both halves of a data address are visited before the next address. Up w0 writes 0, so no aggressor rises in it, and the one fall that can act there (element 5) comes before the victim's own write of 0. The results therefore do not depend on what the macros held before the run.
+
+- Element 3, tag macro 9. The rise of set 90 sets set 89. Up r0 w1 writes the victim 1 before the aggressor rises, and up r1 w0 reads it as 1 and clears it. Down r0 w1 reaches set 90 first, its rise sets the victim, and the victim's r0 then reads 1.
+- Element 4, data macro 1. The rise of address 66 clears address 67. In up r0 w1 the victim is still 0 when it is cleared and is then written 1. In down r0 w1 the victim is written 1 first and then cleared by the rise of address 66, and down r1 w0 reads it first, as 0.
+- Element 5, data macro 6. The fall of address 180 sets address 181. In up r1 w0 the fall comes while the victim still holds 1. Down r1 w0 clears the victim first and then the fall sets it, and only the final up r0 reads it, as 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 14 26
+
+   * - coupled cell (``+coupleN``, without the window)
+     - ``BIST_STATUS``
+     - ``BIST_ADDR``
+     - ``BIST_FIRST_FAIL``
+   * - ``u_tag_array.g_way_1.u_ram.u_macro:90:17:rise:89:17:1``
+     - 0x02000002
+     - 9: 0x159
+     - 0x3233 (macro 9, bit 17, element 3, expected 0)
+   * - ``u_data_array.g_bank_1.u_ram.u_macro:66:99:rise:67:100:0``
+     - 0x00020002
+     - 1: 0x143
+     - 0xcc83 (macro 1, bit 100, element 4, expected 1)
+   * - ``u_data_array.g_bank_6.u_ram.u_macro:180:45:fall:181:45:1``
+     - 0x00400002
+     - 6: 0x1b5
+     - 0x55ad (macro 6, bit 45, element 5, expected 0)
+
+Every other ``BIST_ADDR`` must read 0. The bench runs BIST once in the window of each coupled cell, after a flush that must end before the window opens, and compares the three registers with the case. The run fails when a coupled cell has no case, when a case has no cell, when two windows overlap or one opens before the test, when a window closes before its run ends, and when a stuck cell is active in the run. The bistfault run plants the three cells after its stuck cells, in windows from 60,000 to 70,000, 72,000 to 82,000 and 84,000 to 94,000 ns. With ``+coupleN`` plusargs, ``+test=bist`` runs these cases alone after a reset, and ``make eco-bist-final`` runs it on the routed netlist as its second run, with windows from 4,000 to 14,000, 16,000 to 26,000 and 28,000 to 38,000 ns. Each case was seen to fail at RTL and on the routed netlist when its expected element was moved by one.
 
 Surviving mutants
 -----------------
@@ -371,7 +405,7 @@ What is not checked
 - The exact cycle at which a configuration update is applied. Requests in flight across an update accept both outcomes.
 - The order of fault log entries between threads.
 - The failing bit of a BIST failure in release 1.0, which no register reports.
-- In release 1.1, elements 3 to 5 and bit 14 of the record, because a cell stuck for a whole run fails first in element 1 or 2. A fault that holds bit 14 of the record at 0 would pass.
+- Coupling faults inside one word, and couplings that act in up w0, whose outcome depends on what the macros held before the run.
 - ``BIST_FIRST_FAIL`` read before done has risen.
 - The equivalence checker does not prove the routed netlist of release 1.1 equal to the patched RTL: it ends inconclusive on it, unguided and with both resets named. A chain stands in. The checker proves the synthesized netlist of the patched copy equal to the patched RTL, and ``make equiv-eco-netlists`` proves the routed netlist equal to that synthesized netlist with Yosys and ABC, with the registers cut by name and both clocks tied high, so that which clock a register takes is not compared there. Sign-off's own comparisons (equiv and rtl), which compare clocks, pass on the layout of run eco-final-2. On the first version's layout they had found 16 capture flops of the record that differed from the synthesized netlist in a case that the bench does not drive: they kept the record through a write of ``BIST_START`` until the next capture, which only a read before ``done`` would show, which the patch derivation's signature matching had missed; each match is now proved by a SAT solver.
 - The resets run clears a record that a passing run left at 0, so only the bistfault run shows a set record cleared.

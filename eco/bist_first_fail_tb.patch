@@ -5,7 +5,7 @@
        "+test=retire",
        "+test=ecc",
 -      "+test=bistfault +stuck0=u_tag_array.g_way_1.u_ram.u_macro:37:5:1 +stuck1=u_tag_array.g_way_1.u_ram.u_macro:101:58:1 +stuck2=u_tag_array.g_way_3.u_ram.u_macro:70:63:0 +stuck3=u_data_array.g_bank_5.u_ram.u_macro:177:100:1 +stuck4=u_data_array.g_bank_5.u_ram.u_macro:41:3:0",
-+      "+test=bistfault +stuck0=u_tag_array.g_way_1.u_ram.u_macro:37:5:1:0:23000 +stuck1=u_tag_array.g_way_1.u_ram.u_macro:101:58:1:0:23000 +stuck2=u_tag_array.g_way_3.u_ram.u_macro:70:63:0:0:23000 +stuck3=u_data_array.g_bank_5.u_ram.u_macro:177:100:1:0:23000 +stuck4=u_data_array.g_bank_5.u_ram.u_macro:41:3:0:0:23000 +stuck5=u_tag_array.g_way_2.u_ram.u_macro:95:50:0:25000:34000 +stuck6=u_tag_array.g_way_2.u_ram.u_macro:95:33:0:25000:34000 +stuck7=u_tag_array.g_way_3.u_ram.u_macro:95:2:0:25000:34000 +stuck8=u_data_array.g_bank_6.u_ram.u_macro:200:5:1:45000:54000 +stuck9=u_data_array.g_bank_2.u_ram.u_macro:200:127:1:45000:54000 +stuck10=u_data_array.g_bank_2.u_ram.u_macro:200:90:1:45000:54000",
++      "+test=bistfault +stuck0=u_tag_array.g_way_1.u_ram.u_macro:37:5:1:0:23000 +stuck1=u_tag_array.g_way_1.u_ram.u_macro:101:58:1:0:23000 +stuck2=u_tag_array.g_way_3.u_ram.u_macro:70:63:0:0:23000 +stuck3=u_data_array.g_bank_5.u_ram.u_macro:177:100:1:0:23000 +stuck4=u_data_array.g_bank_5.u_ram.u_macro:41:3:0:0:23000 +stuck5=u_tag_array.g_way_2.u_ram.u_macro:95:50:0:25000:34000 +stuck6=u_tag_array.g_way_2.u_ram.u_macro:95:33:0:25000:34000 +stuck7=u_tag_array.g_way_3.u_ram.u_macro:95:2:0:25000:34000 +stuck8=u_data_array.g_bank_6.u_ram.u_macro:200:5:1:45000:54000 +stuck9=u_data_array.g_bank_2.u_ram.u_macro:200:127:1:45000:54000 +stuck10=u_data_array.g_bank_2.u_ram.u_macro:200:90:1:45000:54000 +couple0=u_tag_array.g_way_1.u_ram.u_macro:90:17:rise:89:17:1:60000:70000 +couple1=u_data_array.g_bank_1.u_ram.u_macro:66:99:rise:67:100:0:72000:82000 +couple2=u_data_array.g_bank_6.u_ram.u_macro:180:45:fall:181:45:1:84000:94000",
        "+test=throughput",
        "+test=workload"
      ]
@@ -34,7 +34,31 @@
    string      stuck_path;
  
    function automatic int stuck_number(string text);
-@@ -38,6 +42,8 @@
+@@ -30,38 +34,131 @@
+     return text.atoi();
+   endfunction
+ 
++  function automatic void split_fields(string text, output string field[$]);
++    int start = 0;
++    field.delete();
++    for (int i = 0; i <= text.len(); i++)
++      if (i == text.len() || text[i] == ":") begin
++        field.push_back(text.substr(start, i - 1));
++        start = i + 1;
++      end
++  endfunction
++
++  function automatic bit names_this_model(string target);
++    return stuck_path.len() >= target.len()
++           && stuck_path.substr(stuck_path.len() - target.len(), stuck_path.len() - 1) == target
++           && (stuck_path.len() == target.len() || stuck_path[stuck_path.len() - target.len() - 1] == ".");
++  endfunction
++
+   function automatic void plant_stuck_cell(int n);
+     string text;
+     string field[$];
+-    string target;
+-    int    start = 0;
      int    address;
      int    bit_index;
      int    value;
@@ -42,19 +66,22 @@
 +    int    to_ns = -1;
      if (!$value$plusargs($sformatf("stuck%0d=%%s", n), text))
        return;
-     for (int i = 0; i <= text.len(); i++)
-@@ -45,8 +51,8 @@
-         field.push_back(text.substr(start, i - 1));
-         start = i + 1;
-       end
+-    for (int i = 0; i <= text.len(); i++)
+-      if (i == text.len() || text[i] == ":") begin
+-        field.push_back(text.substr(start, i - 1));
+-        start = i + 1;
+-      end
 -    if (field.size() != 4 || field[0].len() == 0)
 -      $fatal(1, "+stuck%0d=%s is not INSTANCE:ADDRESS:BIT:VALUE", n, text);
+-    target = field[0];
+-    if (stuck_path.len() < target.len()
+-        || stuck_path.substr(stuck_path.len() - target.len(), stuck_path.len() - 1) != target
+-        || (stuck_path.len() > target.len() && stuck_path[stuck_path.len() - target.len() - 1] != "."))
++    split_fields(text, field);
 +    if ((field.size() != 4 && field.size() != 6) || field[0].len() == 0)
 +      $fatal(1, "+stuck%0d=%s is not INSTANCE:ADDRESS:BIT:VALUE[:FROM_NS:TO_NS]", n, text);
-     target = field[0];
-     if (stuck_path.len() < target.len()
-         || stuck_path.substr(stuck_path.len() - target.len(), stuck_path.len() - 1) != target
-@@ -55,13 +61,25 @@
++    if (!names_this_model(field[0]))
+       return;
      address = stuck_number(field[1]);
      bit_index = stuck_number(field[2]);
      value = stuck_number(field[3]);
@@ -78,10 +105,98 @@
 +    else
 +      $display("%s: bit %0d of address %0d stuck at %0d from %0d to %0d ns", stuck_path, bit_index, address, value,
 +               from_ns, to_ns);
++  endfunction
++
++  // coupled cells
++  // +coupleN=INSTANCE:ADDRESS:BIT:EDGE:VICTIM:VICTIM_BIT:VALUE (N from 0 to 7) couples two
++  // cells of the model named as for +stuckN. A write that takes the cell at ADDRESS and BIT
++  // through EDGE (rise or fall) sets the cell at VICTIM and VICTIM_BIT to VALUE. FROM_NS:TO_NS
++  // may follow, as for +stuckN, and limits the coupling to writes in that window. Nothing
++  // changes without it.
++  localparam int COUPLE_SLOTS = 8;
++
++  int         couple_count = 0;
++  logic [6:0] couple_address [COUPLE_SLOTS];
++  logic [5:0] couple_bit [COUPLE_SLOTS];
++  logic       couple_rise [COUPLE_SLOTS];
++  logic [6:0] couple_victim [COUPLE_SLOTS];
++  logic [5:0] couple_victim_bit [COUPLE_SLOTS];
++  logic       couple_value [COUPLE_SLOTS];
++  realtime    couple_from [COUPLE_SLOTS];
++  realtime    couple_to [COUPLE_SLOTS];
++
++  function automatic void plant_coupled_cell(int n);
++    string text;
++    string field[$];
++    int    address;
++    int    bit_index;
++    int    victim;
++    int    victim_bit;
++    int    value;
++    int    from_ns = 0;
++    int    to_ns = -1;
++    if (!$value$plusargs($sformatf("couple%0d=%%s", n), text))
++      return;
++    split_fields(text, field);
++    if ((field.size() != 7 && field.size() != 9) || field[0].len() == 0)
++      $fatal(1, "+couple%0d=%s is not INSTANCE:ADDRESS:BIT:EDGE:VICTIM:VICTIM_BIT:VALUE[:FROM_NS:TO_NS]", n, text);
++    if (!names_this_model(field[0]))
++      return;
++    address = stuck_number(field[1]);
++    bit_index = stuck_number(field[2]);
++    victim = stuck_number(field[4]);
++    victim_bit = stuck_number(field[5]);
++    value = stuck_number(field[6]);
++    if (field[3] != "rise" && field[3] != "fall")
++      $fatal(1, "+couple%0d=%s has the edge %s, not rise or fall", n, text, field[3]);
++    if (field.size() == 9) begin
++      from_ns = stuck_number(field[7]);
++      to_ns = stuck_number(field[8]);
++      if (from_ns < 0 || to_ns <= from_ns)
++        $fatal(1, "+couple%0d=%s has no window FROM_NS:TO_NS with FROM_NS below TO_NS", n, text);
++    end
++    if (address < 0 || address > 127 || bit_index < 0 || bit_index > 63 || victim < 0 || victim > 127
++        || victim_bit < 0 || victim_bit > 63 || value < 0 || value > 1)
++      $fatal(1, "+couple%0d=%s does not name two cells of the 128 x 64 array of %s", n, text, stuck_path);
++
++    // The write stores its whole word in the same edge, so a victim in that word is refused.
++    if (victim == address)
++      $fatal(1, "+couple%0d=%s couples two cells of one word", n, text);
++    couple_address[couple_count] = 7'(address);
++    couple_bit[couple_count] = 6'(bit_index);
++    couple_rise[couple_count] = field[3] == "rise";
++    couple_victim[couple_count] = 7'(victim);
++    couple_victim_bit[couple_count] = 6'(victim_bit);
++    couple_value[couple_count] = 1'(value);
++    couple_from[couple_count] = from_ns;
++    couple_to[couple_count] = to_ns < 0 ? 1.0e15 : to_ns;
++    couple_count++;
++    if (to_ns < 0)
++      $display("%s: bit %0d of address %0d set to %0d on a %s of bit %0d of address %0d", stuck_path, victim_bit, victim,
++               value, field[3], bit_index, address);
++    else
++      $display("%s: bit %0d of address %0d set to %0d on a %s of bit %0d of address %0d from %0d to %0d ns", stuck_path,
++               victim_bit, victim, value, field[3], bit_index, address, from_ns, to_ns);
    endfunction
  
    function automatic string without_brackets(string text);
-@@ -88,7 +106,7 @@
+@@ -78,6 +175,8 @@
+     stuck_path = without_brackets($sformatf("%m"));
+     for (int n = 0; n < STUCK_SLOTS; n++)
+       plant_stuck_cell(n);
++    for (int n = 0; n < COUPLE_SLOTS; n++)
++      plant_coupled_cell(n);
+   end
+ 
+   // read data is valid only in the cycle after a read
+@@ -85,10 +184,14 @@
+     if (ce_in && we_in) begin
+       memory[addr_in] <= wd_in;
+       rd_out <= 'x;
++      for (int n = 0; n < couple_count; n++)
++        if (addr_in == couple_address[n] && memory[addr_in][couple_bit[n]] === !couple_rise[n]
++            && wd_in[couple_bit[n]] === couple_rise[n] && $realtime >= couple_from[n] && $realtime < couple_to[n])
++          memory[couple_victim[n]][couple_victim_bit[n]] <= couple_value[n];
      end else if (ce_in) begin
        rd_out <= memory[addr_in];
        for (int n = 0; n < stuck_count; n++)
@@ -115,7 +230,31 @@
    string      stuck_path;
  
    function automatic int stuck_number(string text);
-@@ -38,6 +42,8 @@
+@@ -30,38 +34,131 @@
+     return text.atoi();
+   endfunction
+ 
++  function automatic void split_fields(string text, output string field[$]);
++    int start = 0;
++    field.delete();
++    for (int i = 0; i <= text.len(); i++)
++      if (i == text.len() || text[i] == ":") begin
++        field.push_back(text.substr(start, i - 1));
++        start = i + 1;
++      end
++  endfunction
++
++  function automatic bit names_this_model(string target);
++    return stuck_path.len() >= target.len()
++           && stuck_path.substr(stuck_path.len() - target.len(), stuck_path.len() - 1) == target
++           && (stuck_path.len() == target.len() || stuck_path[stuck_path.len() - target.len() - 1] == ".");
++  endfunction
++
+   function automatic void plant_stuck_cell(int n);
+     string text;
+     string field[$];
+-    string target;
+-    int    start = 0;
      int    address;
      int    bit_index;
      int    value;
@@ -123,19 +262,22 @@
 +    int    to_ns = -1;
      if (!$value$plusargs($sformatf("stuck%0d=%%s", n), text))
        return;
-     for (int i = 0; i <= text.len(); i++)
-@@ -45,8 +51,8 @@
-         field.push_back(text.substr(start, i - 1));
-         start = i + 1;
-       end
+-    for (int i = 0; i <= text.len(); i++)
+-      if (i == text.len() || text[i] == ":") begin
+-        field.push_back(text.substr(start, i - 1));
+-        start = i + 1;
+-      end
 -    if (field.size() != 4 || field[0].len() == 0)
 -      $fatal(1, "+stuck%0d=%s is not INSTANCE:ADDRESS:BIT:VALUE", n, text);
+-    target = field[0];
+-    if (stuck_path.len() < target.len()
+-        || stuck_path.substr(stuck_path.len() - target.len(), stuck_path.len() - 1) != target
+-        || (stuck_path.len() > target.len() && stuck_path[stuck_path.len() - target.len() - 1] != "."))
++    split_fields(text, field);
 +    if ((field.size() != 4 && field.size() != 6) || field[0].len() == 0)
 +      $fatal(1, "+stuck%0d=%s is not INSTANCE:ADDRESS:BIT:VALUE[:FROM_NS:TO_NS]", n, text);
-     target = field[0];
-     if (stuck_path.len() < target.len()
-         || stuck_path.substr(stuck_path.len() - target.len(), stuck_path.len() - 1) != target
-@@ -55,13 +61,25 @@
++    if (!names_this_model(field[0]))
+       return;
      address = stuck_number(field[1]);
      bit_index = stuck_number(field[2]);
      value = stuck_number(field[3]);
@@ -159,10 +301,98 @@
 +    else
 +      $display("%s: bit %0d of address %0d stuck at %0d from %0d to %0d ns", stuck_path, bit_index, address, value,
 +               from_ns, to_ns);
++  endfunction
++
++  // coupled cells
++  // +coupleN=INSTANCE:ADDRESS:BIT:EDGE:VICTIM:VICTIM_BIT:VALUE (N from 0 to 7) couples two
++  // cells of the model named as for +stuckN. A write that takes the cell at ADDRESS and BIT
++  // through EDGE (rise or fall) sets the cell at VICTIM and VICTIM_BIT to VALUE. FROM_NS:TO_NS
++  // may follow, as for +stuckN, and limits the coupling to writes in that window. Nothing
++  // changes without it.
++  localparam int COUPLE_SLOTS = 8;
++
++  int         couple_count = 0;
++  logic [7:0] couple_address [COUPLE_SLOTS];
++  logic [6:0] couple_bit [COUPLE_SLOTS];
++  logic       couple_rise [COUPLE_SLOTS];
++  logic [7:0] couple_victim [COUPLE_SLOTS];
++  logic [6:0] couple_victim_bit [COUPLE_SLOTS];
++  logic       couple_value [COUPLE_SLOTS];
++  realtime    couple_from [COUPLE_SLOTS];
++  realtime    couple_to [COUPLE_SLOTS];
++
++  function automatic void plant_coupled_cell(int n);
++    string text;
++    string field[$];
++    int    address;
++    int    bit_index;
++    int    victim;
++    int    victim_bit;
++    int    value;
++    int    from_ns = 0;
++    int    to_ns = -1;
++    if (!$value$plusargs($sformatf("couple%0d=%%s", n), text))
++      return;
++    split_fields(text, field);
++    if ((field.size() != 7 && field.size() != 9) || field[0].len() == 0)
++      $fatal(1, "+couple%0d=%s is not INSTANCE:ADDRESS:BIT:EDGE:VICTIM:VICTIM_BIT:VALUE[:FROM_NS:TO_NS]", n, text);
++    if (!names_this_model(field[0]))
++      return;
++    address = stuck_number(field[1]);
++    bit_index = stuck_number(field[2]);
++    victim = stuck_number(field[4]);
++    victim_bit = stuck_number(field[5]);
++    value = stuck_number(field[6]);
++    if (field[3] != "rise" && field[3] != "fall")
++      $fatal(1, "+couple%0d=%s has the edge %s, not rise or fall", n, text, field[3]);
++    if (field.size() == 9) begin
++      from_ns = stuck_number(field[7]);
++      to_ns = stuck_number(field[8]);
++      if (from_ns < 0 || to_ns <= from_ns)
++        $fatal(1, "+couple%0d=%s has no window FROM_NS:TO_NS with FROM_NS below TO_NS", n, text);
++    end
++    if (address < 0 || address > 255 || bit_index < 0 || bit_index > 127 || victim < 0 || victim > 255
++        || victim_bit < 0 || victim_bit > 127 || value < 0 || value > 1)
++      $fatal(1, "+couple%0d=%s does not name two cells of the 256 x 128 array of %s", n, text, stuck_path);
++
++    // The write stores its whole word in the same edge, so a victim in that word is refused.
++    if (victim == address)
++      $fatal(1, "+couple%0d=%s couples two cells of one word", n, text);
++    couple_address[couple_count] = 8'(address);
++    couple_bit[couple_count] = 7'(bit_index);
++    couple_rise[couple_count] = field[3] == "rise";
++    couple_victim[couple_count] = 8'(victim);
++    couple_victim_bit[couple_count] = 7'(victim_bit);
++    couple_value[couple_count] = 1'(value);
++    couple_from[couple_count] = from_ns;
++    couple_to[couple_count] = to_ns < 0 ? 1.0e15 : to_ns;
++    couple_count++;
++    if (to_ns < 0)
++      $display("%s: bit %0d of address %0d set to %0d on a %s of bit %0d of address %0d", stuck_path, victim_bit, victim,
++               value, field[3], bit_index, address);
++    else
++      $display("%s: bit %0d of address %0d set to %0d on a %s of bit %0d of address %0d from %0d to %0d ns", stuck_path,
++               victim_bit, victim, value, field[3], bit_index, address, from_ns, to_ns);
    endfunction
  
    function automatic string without_brackets(string text);
-@@ -88,7 +106,7 @@
+@@ -78,6 +175,8 @@
+     stuck_path = without_brackets($sformatf("%m"));
+     for (int n = 0; n < STUCK_SLOTS; n++)
+       plant_stuck_cell(n);
++    for (int n = 0; n < COUPLE_SLOTS; n++)
++      plant_coupled_cell(n);
+   end
+ 
+   // read data is valid only in the cycle after a read
+@@ -85,10 +184,14 @@
+     if (ce_in && we_in) begin
+       memory[addr_in] <= wd_in;
+       rd_out <= 'x;
++      for (int n = 0; n < couple_count; n++)
++        if (addr_in == couple_address[n] && memory[addr_in][couple_bit[n]] === !couple_rise[n]
++            && wd_in[couple_bit[n]] === couple_rise[n] && $realtime >= couple_from[n] && $realtime < couple_to[n])
++          memory[couple_victim[n]][couple_victim_bit[n]] <= couple_value[n];
      end else if (ce_in) begin
        rd_out <= memory[addr_in];
        for (int n = 0; n < stuck_count; n++)
@@ -439,7 +669,7 @@
      apb_write(REG_BIST_START, 1);
      expect_register(REG_BIST_STATUS, 32'hffff_fffe, 0, "BIST_STATUS after a second BIST_START");
      for (int m = 0; m < 12; m++)
-@@ -2473,6 +2593,81 @@
+@@ -2473,6 +2593,216 @@
      finish_test();
    endtask
  
@@ -518,27 +748,170 @@
 +    finish_test();
 +  endtask
 +
++  // coupled cells that +coupleN=INSTANCE:ADDRESS:BIT:EDGE:VICTIM:VICTIM_BIT:VALUE:FROM_NS:TO_NS plants
++  typedef struct {
++    string   fault;
++    realtime from_ns;
++    realtime to_ns;
++  } coupled_cell_t;
++
++  coupled_cell_t coupled_cells[$];
++
++  function automatic void read_coupled_cells();
++    coupled_cells.delete();
++    for (int n = 0; n < 8; n++) begin
++      string text;
++      string field[$];
++      string fault;
++      int    start = 0;
++      if (!$value$plusargs($sformatf("couple%0d=%%s", n), text))
++        continue;
++      for (int i = 0; i <= text.len(); i++)
++        if (i == text.len() || text[i] == ":") begin
++          field.push_back(text.substr(start, i - 1));
++          start = i + 1;
++        end
++      if (field.size() != 9 || decimal(field[7]) < 0 || decimal(field[8]) <= decimal(field[7])) begin
++        report_error($sformatf("+couple%0d=%s is not INSTANCE:ADDRESS:BIT:EDGE:VICTIM:VICTIM_BIT:VALUE:FROM_NS:TO_NS", n, text));
++        continue;
++      end
++      fault = field[0];
++      for (int i = 1; i < 7; i++)
++        fault = {fault, ":", field[i]};
++      coupled_cells.push_back('{fault: fault, from_ns: decimal(field[7]), to_ns: decimal(field[8])});
++    end
++  endfunction
++
++  // directed cases, whose victims March C- first reads wrong in elements 3, 4 and 5
++  // 3: the rise of tag set 90 in down r0 w1 sets set 89, which that element reads next.
++  // 4: the rise of address 66 in down r0 w1 clears 67 after it was written 1, and down r1 w0 reads 67 first.
++  // 5: the fall of address 180 in down r1 w0 sets 181 after it was written 0, and up r0 reads it last.
++  typedef struct {
++    string     fault;
++    bit [31:0] status;
++    bit [31:0] address;
++    bit [15:0] record;
++  } coupling_case_t;
++
++  localparam int COUPLING_CASES = 3;
++
++  function automatic coupling_case_t coupling_case(int k);
++    case (k)
++      0: return '{fault: "u_tag_array.g_way_1.u_ram.u_macro:90:17:rise:89:17:1", status: 32'h0200_0002,
++                  address: 32'h159, record: {1'b0, 3'd3, 7'd17, 4'd9, 1'b1}};
++      1: return '{fault: "u_data_array.g_bank_1.u_ram.u_macro:66:99:rise:67:100:0", status: 32'h0002_0002,
++                  address: 32'h143, record: {1'b1, 3'd4, 7'd100, 4'd1, 1'b1}};
++      default: return '{fault: "u_data_array.g_bank_6.u_ram.u_macro:180:45:fall:181:45:1", status: 32'h0040_0002,
++                        address: 32'h1b5, record: {1'b0, 3'd5, 7'd45, 4'd6, 1'b1}};
++    endcase
++  endfunction
++
++  task automatic check_coupling_results(bit [31:0] status, coupling_case_t expected, string label);
++    bit [31:0] value;
++    bit [31:0] address;
++    if (status != expected.status)
++      report_error($sformatf("%s: BIST_STATUS 0x%08h, expected 0x%08h", label, status, expected.status));
++    for (int m = 0; m < 12; m++) begin
++      address = m == int'(expected.record[4:1]) ? expected.address : 0;
++      apb_read(REG_BIST_ADDR + 12'(4 * m), value);
++      if (value != address)
++        report_error($sformatf("%s: BIST_ADDR%0d reads 0x%03h, expected 0x%03h", label, m, value, address));
++    end
++    apb_read(REG_BIST_FIRST_FAIL, value);
++    note($sformatf("%s: BIST_STATUS 0x%08h, BIST_FIRST_FAIL %s", label, status, record_text(value)));
++    if (value != 32'(expected.record))
++      report_error($sformatf("%s: BIST_FIRST_FAIL reads %s, expected %s", label, record_text(value),
++                             record_text(32'(expected.record))));
++  endtask
++
++  // One BIST run in the window of each coupled cell, checked against its directed case. Every
++  // case must run, and each window must open after the flush before it.
++  task automatic test_bist_coupling();
++    realtime first_ns = $realtime;
++    bit      ran[COUPLING_CASES];
++    read_coupled_cells();
++    coupled_cells.sort() with (item.from_ns);
++    foreach (coupled_cells[i])
++      if (longint'(coupled_cells[i].to_ns / clock_period_ns) + 10000 > watchdog_cycles)
++        watchdog_cycles = longint'(coupled_cells[i].to_ns / clock_period_ns) + 10000;
++
++    foreach (coupled_cells[i]) begin
++      coupled_cell_t  coupled = coupled_cells[i];
++      coupling_case_t expected;
++      string          label = $sformatf("BIST with the coupled cell %s", coupled.fault);
++      bit [31:0]      status;
++      int             k = -1;
++      for (int c = 0; c < COUPLING_CASES; c++)
++        if (coupling_case(c).fault == coupled.fault)
++          k = c;
++      if (k < 0) begin
++        report_error($sformatf("no directed case for the coupled cell %s", coupled.fault));
++        continue;
++      end
++      expected = coupling_case(k);
++      if (coupled.from_ns < first_ns || (i > 0 && coupled.from_ns < coupled_cells[i - 1].to_ns)) begin
++        report_error($sformatf("%s: its window opens at %0.0f ns, before the previous run or window ended", label,
++                               coupled.from_ns));
++        continue;
++      end
++
++      flush_for_bist();
++      if ($realtime > coupled.from_ns) begin
++        report_error($sformatf("%s: BIST ready at %0.0f ns, after the window opened", label, $realtime));
++        continue;
++      end
++      #(coupled.from_ns - $realtime);
++      bist_start_ns = $realtime;
++      command(REG_BIST_START, 1);
++      apb_read(REG_BIST_STATUS, status);
++      if ($realtime >= coupled.to_ns)
++        report_error($sformatf("%s: the window closed at %0.0f ns, before the run ended", label, coupled.to_ns));
++      select_active_cells($realtime, label);
++      if (active_cells.size() != 0)
++        report_error($sformatf("%s: %0d stuck cells active in the run", label, active_cells.size()));
++      check_coupling_results(status, expected, label);
++      ran[k] = 1;
++      if ($realtime < coupled.to_ns)
++        #(coupled.to_ns - $realtime);
++    end
++
++    for (int k = 0; k < COUPLING_CASES; k++)
++      if (!ran[k])
++        report_error($sformatf("the directed case of element %0d did not run: it needs +coupleN=%s:FROM_NS:TO_NS",
++                               coupling_case(k).record[14:12], coupling_case(k).fault));
++    configure(4'hf, 32'h0a0a_0000);
++    finish_test();
++  endtask
++
    // throughput figures
  
    task automatic test_throughput();
-@@ -2809,7 +3004,11 @@
+@@ -2809,7 +3139,18 @@
    initial begin
      #1;
      if (test_name == "bist") begin
 -      test_bist(0);
 +      read_stuck_cells();
-+      if (stuck_cells.size() == 0)
++      read_coupled_cells();
++      if (coupled_cells.size() != 0) begin
++        if (stuck_cells.size() != 0)
++          report_error("stuck and coupled cells planted in one bist run");
++        watchdog_cycles = 20000;
++        start_run(4'h0, 32'h0a0a_0a0a);
++        test_bist_coupling();
++      end else if (stuck_cells.size() == 0)
 +        test_bist(0);
 +      else
 +        test_bist_once();
        finish_run();
      end
    end
-@@ -2818,6 +3017,7 @@
+@@ -2818,6 +3159,8 @@
      #1;
      if (test_name == "bistfault") begin
        test_bist(1);
 +      test_bist_windows();
++      test_bist_coupling();
        finish_run();
      end
    end

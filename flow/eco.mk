@@ -77,6 +77,9 @@ ECO_SIGNOFF_RUN    = dcu_eco
 ECO_CHECK_DIR      = build/checks_eco
 ECO_GATE_RUN       = +test=bist +stuck0=u_data_array.g_bank_6.u_ram.u_macro:93:77:0 \
                      +stuck1=u_tag_array.g_way_2.u_ram.u_macro:40:12:1
+ECO_GATE_COUPLING  = +test=bist +couple0=u_tag_array.g_way_1.u_ram.u_macro:90:17:rise:89:17:1:4000:14000 \
+                     +couple1=u_data_array.g_bank_1.u_ram.u_macro:66:99:rise:67:100:0:16000:26000 \
+                     +couple2=u_data_array.g_bank_6.u_ram.u_macro:180:45:fall:181:45:1:28000:38000
 ECO_VIEWS          = VIEWS_LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_LAYOUT)/views REPORT_DIR=$(ECO_REPORTS) \
                      LOG_DIR=$(ECO_LAYOUT)/logs
 eco_final_checks   = eco-check-except eco-own-checks eco-scan-sim eco-reset-x eco-check-floorplan eqcheck-eco eqcheck-eco-synth eqcheck-eco-bad \
@@ -126,11 +129,15 @@ eco-check-floorplan: $(ECO_LAYOUT)/final.odb
 	  echo "check_floorplan: the ECO's layout failed, see $(ECO_REPORTS)/check_floorplan.log"; exit 1; \
 	fi
 
-# The routed netlist runs the bench of the patched copy, with a cell stuck in a data
-# macro and one in a tag macro, whose record the run checks.
+# The routed netlist runs the bench of the patched copy twice. The first run has a cell
+# stuck in a data macro and one in a tag macro. The second has the three coupled cells
+# of the bench's directed cases, which March C- first catches in elements 3, 4 and 5,
+# one BIST run in each window. Each run checks the record.
 eco-bist-final: $(ECO_LAYOUT)/final.odb $(ECO_DESIGN)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/tests/gate/gate.mk bist-final \
 	  GATE_NETLIST=$(CURDIR)/$(ECO_LAYOUT)/final.v GATE_BUILD=$(CURDIR)/build/gate_eco GATE_RUN='$(ECO_GATE_RUN)'
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/tests/gate/gate.mk bist-final \
+	  GATE_NETLIST=$(CURDIR)/$(ECO_LAYOUT)/final.v GATE_BUILD=$(CURDIR)/build/gate_eco/coupling GATE_RUN='$(ECO_GATE_COUPLING)'
 
 eco-bist-final-bad: $(ECO_LAYOUT)/final.odb $(ECO_DESIGN)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/tests/gate/gate.mk bist-final-bad \
