@@ -4,7 +4,7 @@ OUTLINE_SOURCE = $(BASE_FLOW_DIR)/final.def
 PIN_SOURCE     = $(BASE_FLOW_DIR)/final.def
 
 $(BASE_FLOW_DIR)/final.def: FORCE
-	$(call grade_make,base) final
+	$(call grade_make,base) FLOW_DIR=$(BASE_FLOW_DIR) final
 
 # the grade's design description, for its sign-off configuration
 GRADE_DESIGN = $(FLOW_DIR)/design.json

@@ -73,6 +73,7 @@ PIN_SIDES        = top:core_* bottom:l2_* left:apb_* left:clk left:pclk left:rst
 MESH_PITCH  = 5
 MESH_WIDTH  = 1.4
 MESH_OFFSET = 2.5
+GRID_M5_PITCH = 5.4
 
 # scan
 SCAN_CHAINS       = $(TARGET_CHAINS)
@@ -127,8 +128,8 @@ FILL_CELLS        = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_7
 OUTLINE_SOURCE =
 PIN_SOURCE     =
 
-# a make of one grade, free of the settings that this one exports
-grade_make = env -u SDC_FUNC -u SDC_FLOW -u REPORT_DIR $(MAKE) --no-print-directory GRADE=$(1)
+# a make of one grade, free of the settings and command-line variables of this one
+grade_make = env -u SDC_FUNC -u SDC_FLOW -u REPORT_DIR -u MAKEFLAGS $(MAKE) --no-print-directory THREADS=$(THREADS) GRADE=$(1)
 
 ifeq ($(GRADE),fast)
 include flow/fast.mk
@@ -141,7 +142,7 @@ export TARGET_UTIL TARGET_UTIL_TOLERANCE TARGET_ASPECT TARGET_ASPECT_TOLERANCE T
 export TARGET_TOP_SIGNAL_LAYER TARGET_SUPPLY_LAYERS
 export CORE_UTIL CORE_ASPECT CELL_GROWTH CORE_MARGIN MACRO_GRID_X
 export MACRO_HALO MACRO_CHANNEL WEST_BAND EAST_BAND NORTH_BAND TAG_ORIENT TAG_POSITION TAG_GAP TAG_STACK_GAP TAP_DISTANCE
-export PIN_LAYER_H PIN_LAYER_V PIN_SIDES MESH_PITCH MESH_WIDTH MESH_OFFSET
+export PIN_LAYER_H PIN_LAYER_V PIN_SIDES MESH_PITCH MESH_WIDTH MESH_OFFSET GRID_M5_PITCH
 export SCAN_CHAINS SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_BAND SCAN_DOMAIN_ORDER LOCKUP_CELL ASYNC_INPUTS
 export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PORT_BUFFER CLOCK_PORTS SETUP_MARGIN MACRO_READ_PIN SELECT_FENCE_WIDTH
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW MACRO_CLOCK_PIN HOLD_MARGIN
@@ -188,7 +189,7 @@ FORCE:
 $(FLOW_DIR)/floorplan.sum: $(floorplan_inputs) FORCE
 	$(call write_sum,$(floorplan_inputs),$(layout_settings) $(floorplan_settings))
 $(FLOW_DIR)/pdn.sum: $(pdn_inputs) FORCE
-	$(call write_sum,$(pdn_inputs),$(layout_settings) $(MACRO_HALO) $(MESH_PITCH) $(MESH_WIDTH) $(MESH_OFFSET))
+	$(call write_sum,$(pdn_inputs),$(layout_settings) $(MACRO_HALO) $(MESH_PITCH) $(MESH_WIDTH) $(MESH_OFFSET) $(GRID_M5_PITCH))
 $(FLOW_DIR)/gplace.sum: $(gplace_inputs) FORCE
 	$(call write_sum,$(gplace_inputs),$(layout_settings) $(PIN_SIDES) $(PIN_LAYER_H) $(PIN_LAYER_V) $(scan_settings) $(place_settings) $(fence_settings))
 $(FLOW_DIR)/place.sum: $(place_inputs) FORCE

@@ -103,6 +103,32 @@ proc data_source {iterm} {
   return {logic {}}
 }
 
+# registers that reach a pin through at most depth combinational cells
+proc source_registers {iterm depth} {
+  set found {}
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return $found
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return $found
+  }
+  set inst [$driver getInst]
+  if {[$inst findITerm CLK] ne "NULL"} {
+    return [list $inst]
+  }
+  if {$depth == 0} {
+    return $found
+  }
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal]} {
+      lappend found {*}[source_registers $input [expr {$depth - 1}]]
+    }
+  }
+  return $found
+}
+
 proc scan_stitch {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -139,6 +165,16 @@ proc scan_stitch {} {
       ($kind eq "port" && [lsearch -exact $::env(ASYNC_INPUTS) $source] >= 0) ||
       ($kind eq "register" && [info exists domains($source)] && $domains($source) ne $domains($inst))
     }]
+
+    # Synthesis may put a synchronizer's reset gating in front of its first stage,
+    # which the buffer trace above stops at.
+    if {!$first($inst) && $kind eq "logic"} {
+      foreach register [source_registers [$inst findITerm D] 2] {
+        if {[info exists domains($register)] && $domains($register) ne $domains($inst)} {
+          set first($inst) 1
+        }
+      }
+    }
   }
 
   # slices west to east, each a serpentine of horizontal bands
