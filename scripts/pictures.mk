@@ -1,7 +1,7 @@
 # pictures for the documents, from the final layout and its sign-off run
 PICTURE_DIR          ?= build/pictures
 IR_MAP               ?= doc/ir_map.png
-IR_MAP_RUN           ?= third-route
+IR_MAP_RUN           ?= closure-route
 LAYOUT_PICTURE       ?= doc/layout.png
 LAYOUT_PICTURE_WIDTH ?= 1200
 

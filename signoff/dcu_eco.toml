@@ -172,8 +172,9 @@ except = ["u_core.u_bist.compare_group*", "u_core.u_bist.compare_element*",
 # end of except
 reason = "the new flops of the first-failure record join the clock tree on existing leaves, and the APB read logic that the patch replaces is removed"
 
-# The change's plan: 551 flops and about 2,100 gates of the synthesized patch, up to
-# 200 repair buffers, the APB read logic it replaces, and the nets it taps or adds.
+# These goals were written for the first version of the record before its first run,
+# from its plan of 551 flops, about 2,100 gates and up to 200 repair buffers, and are
+# kept unchanged for the second version.
 [[goal]]
 figure = "cells_added"
 max = 3000
