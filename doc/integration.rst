@@ -138,7 +138,7 @@ ports                                              clock      input max / min   
 ``test_mode``, ``scan_en``                                    held at 1                                     shift
 =================================================  =========  =====================  =====================  ==========
 
-The bounds on the reset and scan ports ignore clock latency and have no hold check. In shift the resets are timed like data inputs, because their synchronizers are bypassed. Every input of the core and L2 ports is registered at the edge of the block, and every output of those ports leaves a register. ``apb_prdata`` and ``apb_pslverr`` are decoded in the access phase from ``apb_psel``, ``apb_penable``, ``apb_pwrite`` and ``apb_paddr``, so they are combinational from those inputs within the 4 ns budgets.
+The bounds on the reset and scan ports ignore clock latency and have no hold check. In shift the resets are timed like data inputs, because their synchronizers are bypassed. Every data input of the core and L2 ports is registered at the edge of the block, and every output of those ports leaves a register. The handshake inputs ``core_req_valid`` and ``core_resp_ready`` are not. They form the accept and pop terms, which feed the ready count, the select of the 72-bit output register and nine clock-gate enables, whose setup is checked at the gates' clock pins. On the final layout of 1.0 at SS they keep 85.2 ps (``core_req_valid``, to the ``core_req_ready`` register) and 63.0 ps (``core_resp_ready``, to the output register), and the clock-gate enables 110.5 and 122.8 ps, by the project's timer on sign-off's extraction (``make grade-plan``). ``apb_prdata`` and ``apb_pslverr`` are decoded in the access phase from ``apb_psel``, ``apb_penable``, ``apb_pwrite`` and ``apb_paddr``, so they are combinational from those inputs within the 4 ns budgets.
 
 =====  ==========================================  ==================  ==============================================================
 mode   timing models                               constraints         conditions

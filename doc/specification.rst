@@ -214,6 +214,55 @@ clock skew on clk           at most 80 ps
 
 SLVT cells are at most 32% of instances.
 
+1 GHz grade
+-----------
+
+The 1 GHz grade is the same RTL laid out again for a clk period of 1,000 ps, and is signed off under ``signoff/dcu_fast.toml``. It keeps the outline, the pins and their order, the macro places and orientations, the scan plan and the M8 and M9 straps of release 1.0, so that a chip built at that grade takes it in place of 1.0. Its configuration holds the pins, pin order, outline and the M8, V8 and M9 shapes to the final DEF of 1.0. pclk, shift at 100 MHz and the APB budgets are unchanged. ``make GRADE=fast`` builds it in ``build/fast`` from the constraints in ``constraints/fast``, which set the period and source those of 1.0, so the bounds on the scan, reset and crossing paths follow the period.
+
+The port budgets stay in picoseconds, because the share of the core and of the L2 interface is mostly wire along the strip. With 35 ps of uncertainty and the 5% derate, they leave the following inside the block.
+
+============================  =================================================================================
+path                          budget at 1,000 ps
+============================  =================================================================================
+core input to its register    about 320 ps
+core handshake inputs         about 320 ps through the accept and pop terms to the ready count, the output
+                              register's select and nine clock-gate enables, checked at the gates' clock pins
+register to a core output     about 375 ps, with 80 ps of hold toward the core
+L2 port                       about 495 ps each way
+T stage                       macro access (about 240 ps with its derate), tag compare, ECC and way select into
+                              M, about 915 ps less the clock skew
+clock skew on clk             at most 80 ps over every sink, macros included
+============================  =================================================================================
+
+Plan from the reports
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed layout of 1.0 was timed at 1,000 ps with sign-off's settings (run grade-plan). Hold passed in every mode and corner. Setup failed at SS in func and bist on 773 endpoints (worst -137.9 ps), and the core outputs on 69 (worst -42.1 ps). ``make grade-plan`` sorts the failing endpoints into groups, one path an endpoint, with the project's own timer on sign-off's SS extraction (the counts include the clock-gate enables and the outputs, so they exceed sign-off's).
+
+=======================================  =========  ============  ==============================================  ===============
+group                                    endpoints  worst (ps)    lever                                           expected gain
+=======================================  =========  ============  ==============================================  ===============
+tag macro through ECC into M             76         -138.3        synthesis at 1,000 ps, then SLVT and sizing     140 ps
+macro reads into other logic             74         -125.2        as above                                        125 ps
+M stage (bounds unit into M)             16         -136.2        synthesis at 1,000 ps                           140 ps
+line state (from the replay slots)       475        -62.0         synthesis, SLVT on the set decode               60 ps
+replay queue                             31         -95.0         synthesis, SLVT                                 95 ps
+miss queue and sequencer                 29         -92.3         synthesis, SLVT                                 90 ps
+core handshake inputs                    91         -113.0        synthesis, placement of the request port        115 ps
+other core and L2 inputs                 54         -114.7        placement toward the north edge, sizing         115 ps
+core outputs                             73         -68.8         sizing of the output drivers                    70 ps
+write into the tag macros                7          -8.1          sizing                                          10 ps
+way select into M, index add, BIST       0          --            none                                            --
+=======================================  =========  ============  ==============================================  ===============
+
+The handshake inputs read -90.8 ps (``core_req_valid``, 9 endpoints, 2 clock-gate enables at -65.5 ps) and -113.0 ps (``core_resp_ready``, 95 endpoints, 8 enables at -53.2 ps). Synthesis at 1,000 ps estimated the period met with 13 ps to spare, with 31,904 cells against 32,088 at 850 MHz.
+
+For each macro the report gives the read slack beside the worst write and address slack into it. A store drives its merged chunk from M onto the macro pins, so advancing a macro's clock or delaying the M registers moves slack between the read and the write path and takes it from the address path. The tag macros read -100 to -138 ps with their writes at -1.6 to -8.1 ps, so read and write sum to -108 to -146 ps, and no skew can close them. The data macros pass on all three. Useful skew is therefore not used, and the 80 ps limit stays for the tree as built (1.0 spreads 39 ps over all sinks at SS).
+
+SLVT is the second lever, aimed at about 20% of instances, which leaves 12 points to the 32% limit. Hold is repaired to 25 ps in the flow, because 20 ps there gave 16.6 ps at FF in sign-off, and the scan inputs are repaired as shift times them.
+
+The macro power scales with the clock to 3.77 mW per data macro and 1.42 mW per tag macro, and the cells' power by about 1.18. From run closure-route that gives about 1.7% on VDD and 2.0% on VSS at the virus power, against 2.4%, and about 1.86% at the worst clock cell at 1.25 times, against 2%. Should a clock cell pass 2%, the M5 straps over the cells go from a 5.4 um to a 2.7 um pitch, which halves the longest run of cell rail to a strap and takes none of the M6 tracks that the way buses use over the macros.
+
 Size
 ----
 
