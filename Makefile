@@ -53,7 +53,7 @@ early: place
 
 # the 1 GHz grade to placement, with its early sign-off and the proof of its placed netlist
 FAST_SIGNOFF_CONFIG = signoff/dcu_fast.toml
-fast-early:
+fast-early: final
 	$(call grade_make,fast) early equivalence
 
 # release 1.0 and the 1.1 ECO as built from this checkout, against their recorded checksums
