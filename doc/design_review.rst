@@ -162,3 +162,163 @@ The first-failure record of release 1.1 and its ECO were reviewed in the same wa
      - low
      - They are written from ``patch.json``, and a check fails where the configuration lags it.
      - ``make eco-check-except``, seen failing on the first version's list
+
+Review of release 1.1
+---------------------
+
+The released 1.1 was read once more against its records and checks. Each finding below was fixed for release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 8 24 14
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-10
+     - ``BIST_FIRST_FAIL`` is never seen with element 3, 4 or 5 (bit 14 never set), because a stuck cell always fails first in element 1 or 2.
+     - medium
+     - The copy's macro models take coupled cells by plusarg (``+coupleN``), and the 1.1 bench patch reads the record for faults first caught in elements 3, 4 and 5 (0x3233, 0xCC83, 0x55AD).
+     - ``bistfault`` on the patched RTL, ``make eco-bist-final`` on the routed ECO netlist, each seen failing with the element moved by one
+   * - E-11
+     - The comment above the ECO's goals gives the first version's plan as if it were the second's.
+     - low
+     - The comment says the goals were written for the first version before its first run and kept.
+     - ``signoff/dcu_eco.toml``
+   * - E-12
+     - ``make ir-map`` names a 1.0 run other than the one whose map the specification shows.
+     - low
+     - Each picture takes the run of its own layout (closure-route, eco-final-2, grade-final).
+     - ``scripts/pictures.mk``, ``flow/eco.mk``, ``flow/fast.mk``
+   * - E-13
+     - The skew check judges flops only, so a macro clocked 138 ps early would pass.
+     - medium
+     - Flops and macros are judged together against 80 ps on 1.0, 1.1 and the grade.
+     - ``make own-checks-bad`` (``check_skew_macro_bad``: flops within 0.1 ps, 98.7 ps at FF with the macro)
+   * - E-14
+     - The integration notes say that every core and L2 input is registered at the edge, but the handshake inputs pass logic and clock-gate enables first.
+     - medium
+     - The notes name both inputs and give their slack on 1.0 and on the grade.
+     - ``make grade-plan``
+
+Review of the 1 GHz grade
+-------------------------
+
+The plan of the 1 GHz grade was reviewed before layout against the requirements, the 850 MHz limits and the built design (FG-1 to FG-5). The grade's section of the specification was then reviewed by reading against the budgets, the constraints and the reports of the plan and of the grade's first layouts (FR-1 to FR-16). Findings without a fix are answered in the reason column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 8 24 14
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - FG-1
+     - A new synthesis moves ``core_req_valid`` from 187.5 um, and a grid change on M8 or M9 moves the abstract's supply pins, so the chip's bump map no longer fits.
+     - high
+     - The grade copies its pins and outline from the final DEF of 1.0, and its configuration freezes ports, pins, pin order and outline with M8, M9 and V8 against that DEF.
+     - sign-off's frozen check on ``dcu_fast.toml``
+   * - FG-2
+     - The skew check judges flops only.
+     - medium
+     - As E-13.
+     - ``make own-checks-bad``, ``make GRADE=fast check-skew``
+   * - FG-3
+     - Useful skew between a macro and the M registers only moves slack round the loop of read and write paths.
+     - medium
+     - The plan reports each macro's read, write and address slack. The tag macros' read and write sum to -108 to -146 ps at 1,000 ps, so no skew is used.
+     - ``make grade-plan`` (run grade-plan)
+   * - FG-4
+     - Taking the period from one place edits the constraints from which 1.0 and its ECO rebuild.
+     - medium
+     - The constraint change is a commit of its own, accepted after 1.0 rebuilt to ``eco/start.sha1`` and the ECO to ``eco/final.sha1``.
+     - ``make rebuilt`` in ``make signoff``
+   * - FG-5
+     - The core handshake inputs pass logic and clock-gate enables before any register.
+     - medium
+     - Their slack is reported on 1.0 and the grade, and the integration notes are corrected.
+     - ``make grade-plan``, sign-off's port budgets
+   * - FR-1
+     - The clock-gate enables behind the handshake inputs are checked at the gates' clock pins, which the tree reaches about 146 ps before the reference register at SS, so their budget is nearer 120 ps than 320 ps.
+     - high
+     - The specification gives the enables' budget on its own. They keep 26.5 ps (``core_resp_ready``) and 38.3 ps (``core_req_valid``) on the final layout.
+     - sign-off's slack check (gating), ``make grade-plan``
+   * - FR-2
+     - The port budgets are quoted as net of the derate but are the period less delay and uncertainty only.
+     - medium
+     - The budgets are given as the period less the delay and the uncertainty, and the derate is left to the timer.
+     - specification, 1 GHz grade
+   * - FR-3
+     - Core inputs have a minimum input delay of 0, so hold buffers on them at FF cost about twice their delay in setup at SS. The worst setup path of run grade-scan (``core_req_cursor[29]``) carried five hold buffers.
+     - high
+     - No change to the 25 ps margin: the final layout keeps +16.5 ps of setup with it, and the core's hold obligation is a chip decision. The trade-off is stated in the specification.
+     - run grade-final
+   * - FR-4
+     - The plan table leaves out 57 failing endpoints (request port and other), and the BIST control fan-out that synthesis reported as its worst path.
+     - medium
+     - Both groups are in the table. The BIST element register's fan-out into the replay queue met timing on every layout.
+     - ``make grade-plan``
+   * - FR-5
+     - The handshake group counts 91 endpoints where the inputs reach 95 and 9, and the enables are ten, not nine.
+     - medium
+     - The text gives ten enables (two for accept, eight for pop) and the endpoints per input.
+     - ``make grade-plan``
+   * - FR-6
+     - The project's timer reads the worst core output 26.7 ps worse than sign-off, while it agrees within 0.4 ps on the tag path.
+     - medium
+     - None made. The timer is used for grouping only, and the specification quotes sign-off's figures where the two differ. Listed as a weakness of the timer.
+     - runs/grade.rst
+   * - FR-7
+     - The expected gains are the deficits rounded up, and synthesis's own estimate is not a measurement.
+     - medium
+     - The table gives the deficits as the gains needed, and the measured result of synthesis at 1,000 ps beside them.
+     - run grade-first
+   * - FR-8
+     - The section plans levers that the first layout made unnecessary and still calls the grid change conditional.
+     - medium
+     - The section gives the result and the settings adopted.
+     - runs/grade.rst
+   * - FR-9
+     - The clock-cell drop was predicted at 1.86% by scaling 1.0, and measured 2.42% on run grade-hold, because the tree was placed anew.
+     - high
+     - M5 straps every 2.7 um, 1.73% on run grade-grid and 1.68% on grade-final.
+     - ``make GRADE=fast check-clock-ir``
+   * - FR-10
+     - The skew argument holds for a skewed macro clock only, not for read-capture registers that launch no write.
+     - medium
+     - The text says so. No skew is used, because the grade closed without it.
+     - specification, 1 GHz grade
+   * - FR-11
+     - The grade is built from the RTL of 1.0, so a chip that swaps 1.1 for it loses ``BIST_FIRST_FAIL``.
+     - medium
+     - The integration notes say that the grade is release 1.0's function.
+     - integration notes, 1 GHz grade
+   * - FR-12
+     - The integration notes give only 1.0's 1,176 ps bounds and power.
+     - high
+     - The notes have a section for the grade with its bounds, insertion, power and drop share.
+     - integration notes, ``make GRADE=fast check-views``
+   * - FR-13
+     - The chains are stitched anew, so 1.0's test patterns do not carry over.
+     - medium
+     - The integration notes say so.
+     - ``make GRADE=fast scan-sim``
+   * - FR-14
+     - The frozen start is rebuilt at every run, and nothing ties it to the released DEF.
+     - low
+     - ``make signoff`` checks the rebuilt DEF against ``eco/start.sha1`` before sign-off. Macro places are not frozen, as the grade's configuration asks only for pins and outline, but the floorplan script places them from the same outline.
+     - ``make rebuilt``
+   * - FR-15
+     - Hold on the core outputs at FF falls from 55.0 ps (1.0 at 1,000 ps) to 33.2 ps on the grade.
+     - low
+     - None. The 80 ps of hold toward the core is in the output budget, and 33 ps is left beyond it.
+     - sign-off's output hold
+   * - FR-16
+     - A comment gave 1.0's hold at FF as 16.6 ps, where it is 16.8 ps.
+     - low
+     - Corrected.
+     - ``flow/fast.mk``

@@ -138,7 +138,7 @@ ports                                              clock      input max / min   
 ``test_mode``, ``scan_en``                                    held at 1                                     shift
 =================================================  =========  =====================  =====================  ==========
 
-The bounds on the reset and scan ports ignore clock latency and have no hold check. In shift the resets are timed like data inputs, because their synchronizers are bypassed. Every data input of the core and L2 ports is registered at the edge of the block, and every output of those ports leaves a register. The handshake inputs ``core_req_valid`` and ``core_resp_ready`` are not. They form the accept and pop terms, which feed the ready count, the select of the 72-bit output register and nine clock-gate enables, whose setup is checked at the gates' clock pins. On the final layout of 1.0 at SS they keep 85.2 ps (``core_req_valid``, to the ``core_req_ready`` register) and 63.0 ps (``core_resp_ready``, to the output register), and the clock-gate enables 110.5 and 122.8 ps, by the project's timer on sign-off's extraction (``make grade-plan``). ``apb_prdata`` and ``apb_pslverr`` are decoded in the access phase from ``apb_psel``, ``apb_penable``, ``apb_pwrite`` and ``apb_paddr``, so they are combinational from those inputs within the 4 ns budgets.
+The bounds on the reset and scan ports ignore clock latency and have no hold check. In shift the resets are timed like data inputs, because their synchronizers are bypassed. Every data input of the core and L2 ports is registered at the edge of the block, and every output of those ports leaves a register. The handshake inputs ``core_req_valid`` and ``core_resp_ready`` are not. They form the accept and pop terms, which feed the ready count, the select of the 72-bit output register and ten clock-gate enables, whose setup is checked at the gates' clock pins. On the final layout of 1.0 at SS they keep 85.2 ps (``core_req_valid``, to the ``core_req_ready`` register) and 63.0 ps (``core_resp_ready``, to the output register), and the clock-gate enables 110.5 and 122.8 ps, by the project's timer on sign-off's extraction (``make grade-plan``). ``apb_prdata`` and ``apb_pslverr`` are decoded in the access phase from ``apb_psel``, ``apb_penable``, ``apb_pwrite`` and ``apb_paddr``, so they are combinational from those inputs within the 4 ns budgets.
 
 =====  ==========================================  ==================  ==============================================================
 mode   timing models                               constraints         conditions
@@ -343,6 +343,32 @@ closure-route               full sign-off of the final layout of commit d6d8016,
 views of the final layout   ``make views`` and ``make check-views`` on that layout                        all six timing views and the abstract
 final checks                skew, cells, clock-cell drop, scan shift, BIST, equivalence, floorplan        all passed
 ==========================  ===========================================================================  ======================================
+
+1 GHz grade
+-----------
+
+The 1 GHz grade (``signoff/dcu_fast.toml``, built by ``make GRADE=fast``) takes the place of release 1.0 on a chip whose clk runs at 1,000 ps. It is built from the RTL of release 1.0, so it has the function and ``ID`` of 1.0 and no ``BIST_FIRST_FAIL``, which only release 1.1 adds. Its outline, pins, pin order and M8 and M9 straps equal those of 1.0, which its sign-off holds against 1.0's final DEF, so the pin list, the supply bumps and the abstract's supply pins above serve both. Only the figures below differ. They come from sign-off run grade-final and from the views of that layout, and every figure that rests on the macros is an estimate.
+
+===============================  ===================================================================
+item                             1 GHz grade
+===============================  ===================================================================
+clk                              1.000 ns, 35 ps / 8 ps uncertainty, 10 ns in shift
+port budgets                     as 1.0 in picoseconds: core in 645 ps, out 590 ps with 80 ps of
+                                 hold, L2 470 ps each way, APB 4 ns
+bounds on scan and reset ports   1,000 ps in func and bist
+clk insertion, derated           220.1 to 286.4 ps at SS, 131.9 to 180.5 ps at FF
+pclk insertion, derated          246.7 to 295.1 ps at SS, 138.2 to 165.8 ps at FF
+handshake inputs                 20.9 ps (``core_req_valid``) and 16.6 ps (``core_resp_ready``) at SS,
+                                 clock-gate enables 38.3 and 26.5 ps (``make grade-plan``)
+power at the workload            81.9 mW, with the macro figures scaled to 3.77 and 1.42 mW
+``VDD`` drop                     1.66% at the virus power, 2.08% at 1.25 times (limit 3%)
+``VSS`` drop                     2.01% at the virus power, 2.51% at 1.25 times (limit 3%)
+clock buffers and gates          1.68% at 1.25 times (limit 2%)
+===============================  ===================================================================
+
+The bounds on the scan and reset ports at the top (Budgets and views by mode) take 1000 in place of 1176 for the grade. The clock-gate enables behind ``core_req_valid`` and ``core_resp_ready`` are checked at the gates' clock pins, which the tree reaches about 146 ps before the reference register at SS, so these inputs leave less inside the block than the data inputs. The scan chains keep their count, lengths within 5% and lockup latches, but are stitched anew from the grade's placement, so test patterns must be generated for the grade and those of 1.0 do not apply.
+
+The grade's timing models, constraints and netlists are written by ``make GRADE=fast views`` into ``build/fast/views`` under the same names as those of 1.0, and ``make GRADE=fast check-views`` reads them back at a top as for 1.0. The grade draws 1.17 times the power of 1.0 at the workload, so the chip's drop budget must allow the larger share above.
 
 Not checked
 -----------

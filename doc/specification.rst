@@ -219,14 +219,17 @@ SLVT cells are at most 32% of instances.
 
 The 1 GHz grade is the same RTL laid out again for a clk period of 1,000 ps, and is signed off under ``signoff/dcu_fast.toml``. It keeps the outline, the pins and their order, the macro places and orientations, the scan plan and the M8 and M9 straps of release 1.0, so that a chip built at that grade takes it in place of 1.0. Its configuration holds the pins, pin order, outline and the M8, V8 and M9 shapes to the final DEF of 1.0. pclk, shift at 100 MHz and the APB budgets are unchanged. ``make GRADE=fast`` builds it in ``build/fast`` from the constraints in ``constraints/fast``, which set the period and source those of 1.0, so the bounds on the scan, reset and crossing paths follow the period.
 
-The port budgets stay in picoseconds, because the share of the core and of the L2 interface is mostly wire along the strip. With 35 ps of uncertainty and the 5% derate, they leave the following inside the block.
+The port budgets stay in picoseconds, because the share of the core and of the L2 interface is mostly wire along the strip. Less the 35 ps of uncertainty, they leave the following inside the block, from which the timer still takes the 5% derate and the registers' setup.
 
 ============================  =================================================================================
 path                          budget at 1,000 ps
 ============================  =================================================================================
 core input to its register    about 320 ps
-core handshake inputs         about 320 ps through the accept and pop terms to the ready count, the output
-                              register's select and nine clock-gate enables, checked at the gates' clock pins
+core handshake inputs         about 320 ps through the accept and pop terms to the ready count and the
+                              output register's select
+handshake clock-gate enables  about 120 ps at SS to ten enables (two for accept, eight for pop), checked at
+                              the gates' clock pins, which the tree reaches about 146 ps before the
+                              reference register
 register to a core output     about 375 ps, with 80 ps of hold toward the core
 L2 port                       about 495 ps each way
 T stage                       macro access (about 240 ps with its derate), tag compare, ECC and way select into
@@ -252,16 +255,37 @@ core handshake inputs                    91         -113.0        synthesis, pla
 other core and L2 inputs                 54         -114.7        placement toward the north edge, sizing         115 ps
 core outputs                             73         -68.8         sizing of the output drivers                    70 ps
 write into the tag macros                7          -8.1          sizing                                          10 ps
+request port (other inputs)              3          -4.3          sizing                                          5 ps
+other (correction data and set)          54         -27.8         synthesis                                       30 ps
 way select into M, index add, BIST       0          --            none                                            --
 =======================================  =========  ============  ==============================================  ===============
 
-The handshake inputs read -90.8 ps (``core_req_valid``, 9 endpoints, 2 clock-gate enables at -65.5 ps) and -113.0 ps (``core_resp_ready``, 95 endpoints, 8 enables at -53.2 ps). Synthesis at 1,000 ps estimated the period met with 13 ps to spare, with 31,904 cells against 32,088 at 850 MHz.
+The expected gain is the deficit that each lever must make up, not a measurement. The handshake inputs read -90.8 ps (``core_req_valid``, 9 endpoints, 2 clock-gate enables at -65.5 ps) and -113.0 ps (``core_resp_ready``, 95 endpoints, 8 enables at -53.2 ps), and the group counts each failing endpoint once, under the first input that reaches it. Synthesis's own layout estimate put the period met with 13 ps to spare, with 31,904 cells against 32,088 at 850 MHz. The BIST element register's fan-out into the replay queue and the correction registers was synthesis's worst path with ideal clocks, and met timing on every layout. The project's timer reads the worst core output 26.7 ps worse than sign-off, while it agrees within 0.5 ps on the tag path, so the table serves for grouping and sign-off's figures stand where the two differ.
 
-For each macro the report gives the read slack beside the worst write and address slack into it. A store drives its merged chunk from M onto the macro pins, so advancing a macro's clock or delaying the M registers moves slack between the read and the write path and takes it from the address path. The tag macros read -100 to -138 ps with their writes at -1.6 to -8.1 ps, so read and write sum to -108 to -146 ps, and no skew can close them. The data macros pass on all three. Useful skew is therefore not used, and the 80 ps limit stays for the tree as built (1.0 spreads 39 ps over all sinks at SS).
+For each macro the report gives the read slack beside the worst write and address slack into it. A store drives its merged chunk from M onto the macro pins, so advancing a macro's clock or delaying the M registers moves slack between the read and the write path and takes it from the address path. The tag macros read -100 to -138 ps with their writes at -1.6 to -8.1 ps, so read and write sum to -108 to -146 ps, and no skew of a tag macro's clock can close them. Skew on read-capture registers that launch no write (``m_error_dirty``, ``m_new_faults``) would trade with their own successors, which the report does not give. The data macros pass on all three. Useful skew is therefore not planned, and the 80 ps limit stays for the tree as built (1.0 spreads 38.9 ps over all sinks at SS).
 
-SLVT is the second lever, aimed at about 20% of instances, which leaves 12 points to the 32% limit. Hold is repaired to 25 ps in the flow, because 20 ps there gave 16.6 ps at FF in sign-off, and the scan inputs are repaired as shift times them.
+SLVT is the second lever, aimed at about 20% of instances, which leaves 12 points to the 32% limit. Hold is repaired to 25 ps in the flow, because 20 ps there gave 16.6 ps at FF in sign-off, and the scan inputs are repaired as shift times them. The core inputs have a minimum delay of 0, and a cell is about twice as slow at SS as at FF, so each hold buffer on a core input costs about twice its FF delay in setup. The worst setup path of run grade-scan (``core_req_cursor[29]``) carried five of them.
 
 The macro power scales with the clock to 3.77 mW per data macro and 1.42 mW per tag macro, and the cells' power by about 1.18. From run closure-route that gives about 1.7% on VDD and 2.0% on VSS at the virus power, against 2.4%, and about 1.86% at the worst clock cell at 1.25 times, against 2%. Should a clock cell pass 2%, the M5 straps over the cells go from a 5.4 um to a 2.7 um pitch, which halves the longest run of cell rail to a strap and takes none of the M6 tracks that the way buses use over the macros.
+
+Result
+~~~~~~
+
+Synthesis at 1,000 ps closed every group on the first layout (run grade-first, setup +20.4 ps at SS with 4.5% SLVT), so SLVT, sizing, placement and skew were never needed as planned. The clock-cell prediction failed: the new tree put a clock buffer at the end of a row beside the tag column's halo, 4 um of cell rail from the next M5 strap, at 2.42% (run grade-hold). The M5 straps over the cells therefore run every 2.7 um in the grade, which gave 1.73%. The layout of the grade is run grade-final.
+
+=============================  ======================  =============================================
+figure                         1.0 at 1,000 ps (plan)  grade-final
+=============================  ======================  =============================================
+setup at SS                    -137.9 ps               +16.5 ps
+hold at FF                     +16.8 ps                +21.9 ps
+tag macro reads                -100 to -138 ps         +41.7 to +67.2 ps
+handshake inputs               -113.0 and -90.8 ps     +16.6 and +20.9 ps (enables +26.5 and +38.3)
+SLVT share                     1.4%                    9.1% of 41,406 cells
+VDD and VSS drop (virus)       1.7%, 2.0% predicted    1.66% and 2.01%
+clock cell at 1.25 times       1.86% predicted         1.68%
+M5 pitch over the cells        5.4 um                  2.7 um
+=============================  ======================  =============================================
+
 
 Size
 ----

@@ -27,7 +27,7 @@ SETUP_MARGIN = 15
 
 # clock tree and routing
 # Sign-off read 3.4 ps less hold than the flow's 20 ps margin on the first layout
-# (16.6 ps at FF, as on 1.0), so the grade repairs to 25 ps to keep 20 in hand.
+# (16.6 ps at FF, against 16.8 ps on 1.0), so the grade repairs to 25 ps to keep 20 in hand.
 HOLD_MARGIN = 25
 
 # checks of the grade's layout, apart from those of 1.0
