@@ -37,3 +37,22 @@ dcu_eco,setup_slack_ns,0.027569
 dcu_eco,synth_cells,33818
 dcu_eco,timed_endpoints,50548
 dcu_eco,wire_length_um,537969
+dcu_fast,bench_cycles,17102
+dcu_fast,bench_fill_cycles,4
+dcu_fast,bench_hit_under_miss_per_kcycle,837
+dcu_fast,bench_load_hit_latency_cycles,4
+dcu_fast,bench_load_hits_per_kcycle,1000
+dcu_fast,bench_store_hits_per_kcycle,500
+dcu_fast,cell_area_um2,6124.87
+dcu_fast,core_area_um2,33927.4
+dcu_fast,die_area_um2,35935.7
+dcu_fast,excepted_endpoints,1196
+dcu_fast,exceptions,14
+dcu_fast,hold_slack_ns,0.02185
+dcu_fast,max_delays_ns,1
+dcu_fast,period_ns,1
+dcu_fast,power_mw,81.8794
+dcu_fast,setup_slack_ns,0.016513
+dcu_fast,synth_cells,31892
+dcu_fast,timed_endpoints,49738
+dcu_fast,wire_length_um,434839
