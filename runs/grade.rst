@@ -43,7 +43,16 @@ The stitch now also looks two cells behind a flop's D pin for a register of anot
 Sign-off of grade-final
 -----------------------
 
-Not yet recorded.
+``signoff run signoff/dcu_fast.toml --record`` on the layout of commit afd68fb gave SIGNOFF PASS with 29 checks, and wrote the grade's figures into ``runs/signoff.csv``::
+
+  PASS  frozen       7 of 7 items passed
+  PASS  crossings    7 of 7 items passed
+  PASS  slack        54 of 54 items passed
+  PASS  ir           2 of 2 items passed
+  figures: power_mw=81.879 period_ns=1 setup_slack_ns=0.016513 hold_slack_ns=0.02185
+  SIGNOFF PASS dcu_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The rails dropped 1.66% (VDD) and 2.01% (VSS) at the virus power, both at the tag macro of way 1. The project's own checks on the same layout (``make GRADE=fast`` with the targets of ``make signoff``) all passed: clk skew 28.5 ps at SS and 27.8 ps at FF over 7,055 flops and 12 macros, SLVT 9.1% of 41,406 cells, chains of 928 to 929 flops with the shift simulation passing all eight, the worst clock cell at 1.68% at 1.25 times (``clkbuf_4_7__f_clk``), the routed floorplan check, the routed netlist proved equal to the RTL, the BIST run and the runs from random starts on the routed netlist, and the views read back at a top, each with its bad case.
 
 Not checked
 -----------

@@ -268,3 +268,81 @@ Each row is one run of the flow. Slack is setup at the slow corner (SS, 0.63 V, 
      - 41,913
      - 368.5 x 92.1
      - not recorded
+   * - grade-plan
+     - 1.0's routed layout timed at 1,000 ps (sign-off, slack and clocks only)
+     - routed (1.0)
+     - -137.9 SS (sign-off, func)
+     - -32,370 (773 endpoints)
+     - -137.9
+     - +16.8 (sign-off, FF)
+     - 9 edges (1.0)
+     - 0 router
+     - 32,076
+     - 39,041
+     - 368.5 x 92.1
+     - 55.22% routed
+   * - grade-first
+     - synthesis at 1,000 ps, 1.0's settings, outline and pins (6d670a2)
+     - routed, sign-off of slack, clocks, electrical, frozen
+     - +20.4 SS (sign-off)
+     - 0
+     - +20.4
+     - +16.6 (sign-off, FF)
+     - not recorded
+     - 0 router
+     - 31,904
+     - 40,502
+     - 368.5 x 92.1
+     - 54.27% placed
+   * - grade-hold
+     - hold repaired to 25 ps (f544661), full sign-off (crossings FAIL)
+     - routed, full sign-off
+     - +6.4 SS (sign-off)
+     - 0
+     - +6.4
+     - +21.6 (sign-off, FF)
+     - not recorded
+     - 0 router
+     - 31,892
+     - 40,502
+     - 368.5 x 92.1
+     - not recorded
+   * - grade-scan
+     - first stages behind reset gating, scan_in hold repaired (55e9387)
+     - routed, sign-off of slack and crossings
+     - +5.7 SS (sign-off)
+     - 0
+     - +5.7
+     - +21.4 (sign-off, FF)
+     - not recorded
+     - 0 router
+     - 31,904
+     - not recorded
+     - 368.5 x 92.1
+     - not recorded
+   * - grade-grid
+     - M5 straps every 2.7 um
+     - routed, sign-off of slack, crossings, frozen, power, IR
+     - +15.2 SS (sign-off)
+     - 0
+     - +15.2
+     - +20.4 (sign-off, FF)
+     - 5 edges
+     - 0 router
+     - 31,904
+     - 40,498
+     - 368.5 x 92.1
+     - not recorded
+   * - grade-final
+     - repair 15 ps past the period (afd68fb)
+     - routed, full sign-off (SIGNOFF PASS)
+     - +16.5 SS (sign-off)
+     - 0
+     - +16.5
+     - +21.9 (sign-off, FF)
+     - 3 edges
+     - 0 router
+     - 31,892
+     - 40,523
+     - 368.5 x 92.1
+     - not recorded

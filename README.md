@@ -82,6 +82,37 @@ The routed layout of release 1.1 (`make eco-picture`): the layout of 1.0 with th
 | bench throughput and latency | 1000, 500, 4 cycles | unchanged |
 | sign-off | SIGNOFF PASS, released at ba44c7e | goals open; `--release` FAIL on goals; not released |
 
+## Release 1.2: the 1 GHz grade
+
+Release 1.2 is the RTL of 1.0 laid out again for clk at 1,000 ps (`make GRADE=fast`, built in `build/fast`), signed off under `signoff/dcu_fast.toml`. It keeps the outline, the pins and their order, the macro places and the M8 and M9 straps of 1.0, which its configuration freezes against 1.0's final DEF, so a chip built at that grade takes it in place of 1.0. The constraints in `constraints/fast` set the period and source those of 1.0, and `make` still rebuilds 1.0 to `eco/start.sha1` and `make eco` the 1.1 DEF and netlist to `eco/final.sha1`. The plan, the runs and the result are in the specification (1 GHz grade) and `runs/grade.rst`.
+
+![layout of the 1 GHz grade](doc/layout_fast.png)
+
+The grade's layout (`make GRADE=fast layout-picture`), colours as above.
+
+The figures of the grade come from run grade-final, the layout of commit afd68fb, and its full sign-off `signoff run signoff/dcu_fast.toml --record`, which gave SIGNOFF PASS with 29 checks in the working tree at that commit. The own checks on that layout passed: skew, SLVT share, chains, clock-cell drop, the scan shift simulation of all eight chains, the floorplan and layer check on the routed DEF, the equivalence proof of the routed netlist against the RTL, the BIST run and the runs from random starts on the routed netlist, and the views read back at a top, each with its bad case.
+
+| target | 1.0 (closure-route) | 1 GHz grade (grade-final) |
+|---|---|---|
+| clk | 1.176 ns | 1.000 ns |
+| setup at SS (every mode) | +38.1 ps | +16.5 ps, estimate (core_resp_ready to the output register) |
+| hold at FF (every mode) | +16.8 ps | +21.9 ps |
+| port budgets | met | met, same budgets in ps |
+| clock skew on clk (own check, 80 ps) | 38.9 ps SS, 35.2 ps FF | 28.5 ps SS, 27.8 ps FF over 7,055 flops and 12 macros |
+| clock slew at TT (60 ps) | 30.4 ps | passes (sign-off clocks check) |
+| static IR drop (2.4% at the virus) | 1.42% VDD, 1.72% VSS | 1.66% VDD, 2.01% VSS at 81.9 mW, estimate |
+| IR drop at clock cells (2% at 1.25 times) | 1.58% | 1.68%, with M5 straps every 2.7 um, estimate |
+| SLVT share (32%) | 1.4% of 39,041 | 9.1% of 41,406 |
+| scan chains (within 5%) | 928 to 929 flops | 928 to 929 flops, shift simulation passes all 8 |
+| cells | 32,076 synthesized | 31,892 synthesized |
+| mutants, coverage | 100%, 100%; 99.0%, 98.6% | 100%, 100%; 99.0% lines, 98.6% branches |
+| equivalence | EQUIVALENT | EQUIVALENT (routed netlist against the RTL), sign-off's equiv and rtl pass |
+| BIST on the routed netlist | passes | passes |
+| global route | 9 edges one track over | 3 edges one track over, routed with no violation |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) |
+
+Release 1.2 status: see `runs/release.rst` for the clean-clone `make signoff` and the `--release` run.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -105,6 +136,6 @@ The flow needs the machine's synthesis, layout, simulation and equivalence tools
 
 ## Use
 
-`make ci` is the test command, and `.ci/run` calls it. It runs the unit tests, every bench run, the bench at 2 and 6 miss entries, the four-state check that no control output is unknown after reset, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan check with its placed and routed bad cases, the scan shift simulation of the placed netlist, and the bad cases of the project's own checks.
+`make ci` is the test command, and `.ci/run` calls it. It runs the unit tests, every bench run, the bench at 2 and 6 miss entries, the four-state check that no control output is unknown after reset, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the grade's flow through placement with its own early run and equivalence proof (`make fast-early`), the floorplan check with its placed and routed bad cases, the scan shift simulation of the placed netlist, and the bad cases of the project's own checks.
 
-`make signoff` rebuilds everything from a clean checkout: synthesis, the layout to GDS (`make gds`, about 3 minutes on 8 threads), the hand-off views in `build/flow/views/` (`make views`), the full sign-off run (about 40 minutes on 8 jobs), then the project's own checks on the final layout with their bad cases. `make views` writes a Liberty model for func and shift at SS and FF (bist uses func's), each mode's SDC, SPEF per corner, the netlist with and without supply connections, the GDS with fill and the abstract LEF, and `make check-views` times them at a top and reads the abstract back. `make bist-final` reruns the BIST case on the routed netlist. `make ir-map` and `make layout-picture` redraw the two pictures in `doc/`, and `make pin-table` the pin list of the integration notes. `make model` runs the protocol models. Build outputs go to `build/`.
+`make signoff` rebuilds everything from a clean checkout: synthesis, the layout of 1.0 to GDS (`make gds`, about 3 minutes on 8 threads), the 1.1 ECO on it, the 1 GHz grade (`make GRADE=fast gds views`), the hand-off views of each, a check of the rebuilt 1.0 and ECO layouts against their checksums (`make rebuilt`), the sign-off run of each configuration (about 30 to 40 minutes each on 8 jobs), then the project's own checks on each layout with their bad cases. `make GRADE=fast grade-plan` times 1.0's layout at the grade's period and sorts the failing paths. `make views` writes a Liberty model for func and shift at SS and FF (bist uses func's), each mode's SDC, SPEF per corner, the netlist with and without supply connections, the GDS with fill and the abstract LEF, and `make check-views` times them at a top and reads the abstract back. `make bist-final` reruns the BIST case on the routed netlist. `make ir-map` and `make layout-picture` redraw the two pictures in `doc/`, and `make pin-table` the pin list of the integration notes. `make model` runs the protocol models. Build outputs go to `build/`.
