@@ -99,7 +99,7 @@ The figures of the grade come from run grade-final, the layout of commit afd68fb
 | hold at FF (every mode) | +16.8 ps | +21.9 ps |
 | port budgets | met | met, same budgets in ps |
 | clock skew on clk (own check, 80 ps) | 38.9 ps SS, 35.2 ps FF | 28.5 ps SS, 27.8 ps FF over 7,055 flops and 12 macros |
-| clock slew at TT (60 ps) | 30.4 ps | passes (sign-off clocks check) |
+| clock slew at TT (60 ps) | 30.4 ps | 33.1 ps |
 | static IR drop (2.4% at the virus) | 1.42% VDD, 1.72% VSS | 1.66% VDD, 2.01% VSS at 81.9 mW, estimate |
 | IR drop at clock cells (2% at 1.25 times) | 1.58% | 1.68%, with M5 straps every 2.7 um, estimate |
 | SLVT share (32%) | 1.4% of 39,041 | 9.1% of 41,406 |
