@@ -12,7 +12,7 @@ $(GRADE_DESIGN): design.json $(SDC_DIR)/dcu_period.sdc scripts/grade_design.py
 	@mkdir -p $(@D)
 	python3 scripts/grade_design.py design.json $(SDC_DIR)/dcu_period.sdc $(SDC_FUNC) $@
 
-place final: $(GRADE_DESIGN)
+place final gds views: $(GRADE_DESIGN)
 
 # power grid
 # At the scaled power a clock buffer at the end of a row beside the tag column's
