@@ -112,3 +112,52 @@ Not run or not met
 - Every figure that rests on the macros' typical-only timing and power is an estimate.
 
 The first ECO layout (run eco-final, commit b9f7a64) had given SIGNOFF FAIL on equiv, rtl, clocks and goals; no clean-clone run was made of it.
+
+Release 1.2
+===========
+
+Release 1.2 is the 1 GHz grade of the design of 1.0 (``signoff/dcu_fast.toml``), whose layout is run grade-final. ``make signoff`` ran on a clean clone of commit 9887e94, with ``build/`` a link to an empty folder, and ``signoff run signoff/dcu_fast.toml --release`` ran in the working tree at the same commit beside it.
+
+Runs
+----
+
+==================================================  ==========  ====================================================================================
+command                                             run time    result
+==================================================  ==========  ====================================================================================
+``make signoff`` on a clean clone of 9887e94        1 h 15 min  ``make rebuilt``: 1.0's DEF equals ``eco/start.sha1``, the ECO's DEF and netlist
+                                                                ``eco/final.sha1``; ``signoff/dcu.toml``: SIGNOFF PASS with 29 checks;
+                                                                ``signoff/dcu_eco.toml``: SIGNOFF OPEN with 29 checks passed and goals open;
+                                                                ``signoff/dcu_fast.toml``: SIGNOFF FAIL, because the grade's design description
+                                                                had not been written (every check that reads it stopped on its absence); exit 2
+``signoff run signoff/dcu_fast.toml`` in the same   23 min      SIGNOFF PASS with 30 checks, the record check among them (21 of 21 figures)
+clone after the fix (commit 87a45f1)
+``signoff run signoff/dcu_fast.toml --release``     36 min      SIGNOFF PASS with 30 checks, the record check among them (21 of 21 figures);
+                                                                run in the working tree at 9887e94, beside the clean clone's ``make signoff``
+``.ci/run`` (``make -j 4 ci``)                      8.1 min     passed, on a clean clone of 87a45f1, with the grade's flow to placement, its
+                                                                early sign-off and the proof of its placed netlist
+==================================================  ==========  ====================================================================================
+
+The grade's DEF in the clean clone equals that of run grade-final byte for byte. ``make signoff`` built the grade with ``make GRADE=fast gds views``, which did not write ``build/fast/design.json``, since only the grade's ``place`` and ``final`` targets named it. Commit 87a45f1 makes ``gds`` and ``views`` name it too. The clone was brought to that commit, the file was written by make, and the grade's sign-off was run again in the clone. The commits between 9887e94 and 87a45f1 change documents and that dependency only, and leave every layout as it was.
+
+Own checks in ``make signoff``
+------------------------------
+
+===============================================  ==============================  ==============================  ==============================
+check                                            1.0                             1.1 ECO                         1 GHz grade
+===============================================  ==============================  ==============================  ==============================
+clk skew over flops and macros (80 ps)           38.9 ps SS, 35.2 ps FF          40.3 ps SS, 35.9 ps FF          28.5 ps SS, 27.8 ps FF
+SLVT share (32%)                                 1.4% of 39,041                  2.9% of 42,023                  9.1% of 41,406
+clock-cell drop at 1.25 times (2%)               1.58%                           1.59%                           1.68%
+scan shift simulation                            8 of 8 chains                   8 of 8 chains                   8 of 8 chains
+reset-X and its bad case                         passed                          passed (patched copy)           passed
+floorplan and layers of the routed DEF           0 failed                        0 failed                        0 failed
+equivalence of the routed netlist and the RTL    EQUIVALENT, fault found         INCONCLUSIVE (listed miss),     EQUIVALENT, fault found
+                                                                                 fault found
+routed against synthesized netlist               --                              EQUIVALENT, fault found         --
+BIST run on the routed netlist                   passed, bad case failed         stuck and coupled cells         passed, bad case failed
+                                                                                 passed, bad case failed
+runs from random starts                          passed, bad case failed         --                              passed, bad case failed
+views read back at a top                         passed, bad cases failed        passed, bad cases failed        passed, bad cases failed
+===============================================  ==============================  ==============================  ==============================
+
+The grade's clock-cell check in ``make signoff`` failed because it read ``build/signoff/dcu_fast/report.json`` while the grade's second sign-off run had emptied that folder. It was run again in the clone once that run had ended (1.68% at ``clkbuf_4_7__f_clk``, PASS).
