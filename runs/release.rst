@@ -137,7 +137,9 @@ clone after the fix (commit 87a45f1)
                                                                 early sign-off and the proof of its placed netlist
 ==================================================  ==========  ====================================================================================
 
-The grade's DEF in the clean clone equals that of run grade-final byte for byte. ``make signoff`` built the grade with ``make GRADE=fast gds views``, which did not write ``build/fast/design.json``, since only the grade's ``place`` and ``final`` targets named it. Commit 87a45f1 makes ``gds`` and ``views`` name it too. The clone was brought to that commit, the file was written by make, and the grade's sign-off was run again in the clone. The commits between 9887e94 and 87a45f1 change documents and that dependency only, and leave every layout as it was.
+A second ``make signoff`` on a clean clone of 87a45f1 rebuilt 1.0 and the ECO to their checksums and gave SIGNOFF PASS for ``signoff/dcu.toml`` with 29 checks in its first 47 minutes. It was stopped there, during the ECO's sign-off, because it would not have ended before the session did, so no uninterrupted clean-clone run of the fixed commit reached the grade.
+
+The grade's DEF in the first clean clone equals that of run grade-final byte for byte. ``make signoff`` built the grade with ``make GRADE=fast gds views``, which did not write ``build/fast/design.json``, since only the grade's ``place`` and ``final`` targets named it. Commit 87a45f1 makes ``gds`` and ``views`` name it too. The clone was brought to that commit, the file was written by make, and the grade's sign-off was run again in the clone. The commits between 9887e94 and 87a45f1 change documents and that dependency only, and leave every layout as it was.
 
 Own checks in ``make signoff``
 ------------------------------
