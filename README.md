@@ -111,7 +111,7 @@ The figures of the grade come from run grade-final, the layout of commit afd68fb
 | global route | 9 edges one track over | 3 edges one track over, routed with no violation |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) |
 
-**Release 1.2 status.** `signoff run signoff/dcu_fast.toml --release` gave SIGNOFF PASS with 30 checks at commit 9887e94. In `make signoff` on a clean clone of 9887e94, 1.0 and its ECO rebuilt to their checksums, `dcu.toml` gave SIGNOFF PASS and `dcu_eco.toml` SIGNOFF OPEN on its two listed goals. The grade's run stopped on a design file that make had not yet written for it. After the fix (87a45f1) the grade's sign-off in the same clone gave SIGNOFF PASS with 30 checks. Every own check passed on all three layouts except the ECO's own equivalence proof against the RTL, which stays a listed miss of release 1.1 (INCONCLUSIVE, on `signoff/pending`). The record is `runs/release.rst`.
+**Release 1.2 status.** `signoff run signoff/dcu_fast.toml --release` gave SIGNOFF PASS with 30 checks at commit 9887e94. In `make signoff` on a clean clone of 9887e94, 1.0 and its ECO rebuilt to their checksums, `dcu.toml` gave SIGNOFF PASS and `dcu_eco.toml` SIGNOFF OPEN on its two listed goals. The grade's run stopped on a design file that make had not yet written for it. After the fix (87a45f1) the grade's sign-off in the same clone gave SIGNOFF PASS with 30 checks. A second clean clone of 87a45f1 was stopped after 1.0's PASS for lack of time, so no uninterrupted `make signoff` of the fixed commit has reached the grade. Every own check passed on all three layouts except the ECO's own equivalence proof against the RTL, which stays a listed miss of release 1.1 (INCONCLUSIVE, on `signoff/pending`). The record is `runs/release.rst`.
 
 ## Layout of the repository
 
