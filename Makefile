@@ -56,9 +56,10 @@ FAST_SIGNOFF_CONFIG = signoff/dcu_fast.toml
 fast-early: final
 	$(call grade_make,fast) early equivalence
 
-# release 1.0 and the 1.1 ECO as built from this checkout, against their recorded checksums
+# releases 1.0, 1.1 and 1.2 as built from this checkout, against their recorded checksums
 rebuilt: final eco
-	sha1sum --check eco/start.sha1 eco/final.sha1
+	$(call grade_make,fast) final
+	sha1sum --check eco/start.sha1 eco/final.sha1 flow/fast.sha1
 
 # Sign-off from a clean checkout: the layout of release 1.0 to GDS, the ECO of release
 # 1.1 on it, the 1 GHz grade, the hand-off views of each, the sign-off command on
