@@ -210,6 +210,69 @@ foreach way {0 1 2 3} {
 result macro_orientation [expr {[llength $bad] == 0}] \
   [expr {[llength $bad] ? [join $bad ", "] : "data banks upright, each way's pins face its channel"}]
 
+# tag macros in a column, or in two pairs facing their channels
+set arrangement column
+if {[info exists ::env(TAG_ARRANGEMENT)] && $::env(TAG_ARRANGEMENT) ne ""} {
+  set arrangement $::env(TAG_ARRANGEMENT)
+}
+set bad {}
+switch $arrangement {
+  column {
+    set orient [setting TAG_ORIENT]
+    dict for {way inst} $tags {
+      if {[$inst getOrient] ne $orient} {
+        lappend bad "way $way is [$inst getOrient]"
+      }
+    }
+    set detail "[dict size $tags] tag macros in a column, all $orient"
+  }
+  pairs {
+    foreach pair {{0 1} {3 2}} {
+      lassign $pair first second
+      if {![dict exists $tags $first] || ![dict exists $tags $second]} {
+        lappend bad "pair of ways $first and $second is incomplete"
+        continue
+      }
+      set order [lsort -integer -index 1 [lmap way $pair {
+        set inst [dict get $tags $way]
+        list $inst [[$inst getBBox] xMin]
+      }]]
+      set west [lindex $order 0 0]
+      set east [lindex $order 1 0]
+      set west_box [$west getBBox]
+      set east_box [$east getBBox]
+      if {[$west_box yMin] != [$east_box yMin]} {
+        lappend bad "ways $first and $second stand at different heights"
+      } elseif {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+        lappend bad "ways $first and $second are [$west getOrient] and [$east getOrient] from west to east, pins not facing"
+      } elseif {[$west_box xMax] >= [$east_box xMin]} {
+        lappend bad "ways $first and $second have no channel between them"
+      } else {
+        set left [$west_box xMax]
+        set right [$east_box xMin]
+        set bottom [$west_box yMin]
+        set top [expr {max([$west_box yMax], [$east_box yMax])}]
+        foreach inst $macros {
+          set box [$inst getBBox]
+          if {$inst ne $west && $inst ne $east && [$box xMin] < $right && [$box xMax] > $left
+              && [$box yMin] < $top && [$box yMax] > $bottom} {
+            lappend bad "[$inst getName] stands in the channel of ways $first and $second"
+          }
+        }
+      }
+    }
+    set detail "ways 0 and 1, 3 and 2 face each other across clear channels"
+  }
+  default {
+    error "check_floorplan: TAG_ARRANGEMENT is column or pairs, not $arrangement"
+  }
+}
+if {[dict size $tags] == 0} {
+  puts "NOTE tag_orientation: no tag macros to judge, left to macro_count"
+} else {
+  result tag_orientation [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join $bad ", "] : $detail}]
+}
+
 set bad {}
 dict for {bank inst} $data {
   if {[[$inst getBBox] yMin] != [$core yMin]} {
@@ -218,6 +281,96 @@ dict for {bank inst} $data {
 }
 result macro_flush [expr {[llength $bad] == 0}] \
   [expr {[llength $bad] ? [join $bad ", "] : "data banks on the south core edge at [microns [$core yMin]] um"}]
+
+# macro places against a reference layout
+# The reference DEF is parsed as text because the database takes one block per
+# chip (ODB-0251 on a second read_def).
+if {![info exists ::env(MACRO_PLACE_SOURCE)] || $::env(MACRO_PLACE_SOURCE) eq ""} {
+  puts "NOTE macro_places: no MACRO_PLACE_SOURCE, not judged"
+} else {
+  set source $::env(MACRO_PLACE_SOURCE)
+  if {[catch {open $source} channel]} {
+    error "check_floorplan: cannot read MACRO_PLACE_SOURCE $source"
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  # read_def takes DEF's E as R270 and W as R90, and this table follows it.
+  set orients {N R0 FN MY S R180 FS MX E R270 FE MYR90 W R90 FW MXR90}
+  set units ""
+  set inside 0
+  set statement ""
+  set blocks {}
+  set reference {}
+  while {[gets $channel line] >= 0} {
+    if {!$inside} {
+      if {[regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> units]} {
+        continue
+      }
+      set inside [regexp {^\s*COMPONENTS\s} $line]
+      continue
+    }
+    if {[regexp {^\s*END\s+COMPONENTS} $line]} {
+      break
+    }
+    append statement " " $line
+    if {[string first ";" $line] < 0} {
+      continue
+    }
+    set component $statement
+    set statement ""
+    if {![regexp {^\s*-\s+(\S+)\s+(\S+)} $component -> name master]} {
+      continue
+    }
+    if {![dict exists $blocks $master]} {
+      set cell [[ord::get_db] findMaster $master]
+      if {$cell eq "NULL"} {
+        close $channel
+        error "check_floorplan: master $master of $source is in no LEF read"
+      }
+      dict set blocks $master [$cell isBlock]
+    }
+    if {![dict get $blocks $master]} {
+      continue
+    }
+    if {$units eq ""} {
+      close $channel
+      error "check_floorplan: $source gives no UNITS DISTANCE MICRONS before its components"
+    }
+    if {[regexp {\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)} $component -> x y orient]} {
+      dict set reference $name [list [expr {round($x * $dbu / double($units))}] [expr {round($y * $dbu / double($units))}] \
+        [expr {[dict exists $orients $orient] ? [dict get $orients $orient] : $orient}]]
+    } else {
+      dict set reference $name unplaced
+    }
+  }
+  close $channel
+  if {[dict size $reference] == 0} {
+    error "check_floorplan: no macro in the components of $source"
+  }
+
+  set placed {}
+  foreach inst $macros {
+    dict set placed [$inst getName] [expr {[$inst isPlaced] ? [concat [$inst getLocation] [$inst getOrient]] : "unplaced"}]
+  }
+  set bad {}
+  set names [lsort -unique [concat [dict keys $placed] [dict keys $reference]]]
+  foreach name $names {
+    if {![dict exists $reference $name]} {
+      lappend bad "$name not in the reference"
+    } elseif {![dict exists $placed $name]} {
+      lappend bad "$name missing"
+    } elseif {[dict get $placed $name] ne [dict get $reference $name]} {
+      set where {}
+      foreach place [list [dict get $placed $name] [dict get $reference $name]] {
+        lappend where [expr {$place eq "unplaced" ? $place : [format "%s %s %s" [microns [lindex $place 0]] \
+          [microns [lindex $place 1]] [lindex $place 2]]}]
+      }
+      lappend bad "$name at [lindex $where 0] against [lindex $where 1]"
+    }
+  }
+  result macro_places [expr {[llength $bad] == 0}] [expr {[llength $bad]
+    ? "[llength $bad] of [llength $names] macros differ from $source: [join $bad ", "]"
+    : "[llength $macros] macros at the origins and orientations of $source"}]
+}
 
 # no cell inside a macro halo
 set halo [expr {round([setting MACRO_HALO] * [[ord::get_db_tech] getDbUnitsPerMicron])}]

@@ -12,6 +12,11 @@ TARGET_SLVT_SHARE = 32
 TARGET_CLOCK_IR   = 2
 VIRUS_SCALE       = 1.25
 
+# floorplan check against another layout's macros, and the tag macros' arrangement
+MACRO_PLACE_SOURCE ?=
+TAG_ARRANGEMENT    ?= column
+export MACRO_PLACE_SOURCE TAG_ARRANGEMENT
+
 skew_settings  = SKEW_CLOCK=$(SKEW_CLOCK) TARGET_CLOCK_SKEW=$(TARGET_CLOCK_SKEW)
 cells_settings = TARGET_SLVT_SHARE=$(TARGET_SLVT_SHARE)
 ir_settings    = --limit $(TARGET_CLOCK_IR) --scale $(VIRUS_SCALE) --clocks $(CLOCK_PORTS)
@@ -88,3 +93,35 @@ own-checks-bad:
 	  || { echo "check_clock_ir did not fail on its figure, see $$log"; failed=1; }; \
 	if [ $$failed -ne 0 ]; then exit 1; fi; \
 	echo "own checks failed every bad case on its figure: skew of a flop and of a macro at $(SKEW_CORNERS), slvt_share, scan_chains, clock IR"
+
+# The moved case is a copy of a final layout with its first tag macro shifted east,
+# checked against the original, and must fail on macro_places alone, naming that
+# macro. The shift stays inside the 4 um gap to bank 7, because at 4.32 um the two
+# overlap and macro_legal fails as well.
+MOVED_BAD_SOURCE ?= build/flow/final.def
+MOVED_BAD_SHIFT  ?= 2.16
+MOVED_BAD_DEF     = $(REPORT_DIR)/check_floorplan_moved_bad.def
+MOVED_BAD_LOG     = $(REPORT_DIR)/check_floorplan_moved_bad.log
+
+.PHONY: check-floorplan-moved-bad
+check-floorplan-moved-bad:
+	@mkdir -p $(REPORT_DIR)
+	@macro=$$(python3 -c 'import os, re, sys; \
+	  text = open(sys.argv[1]).read(); \
+	  units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1)); \
+	  masters = "|".join(map(re.escape, os.environ["MACROS"].split())); \
+	  place = re.search(r"^[ \t]*- (\S*g_way\\?\[\d\\?\]\S*) (?:" + masters + r") \+ (?:FIXED|PLACED) \( (-?\d+)", text, re.M); \
+	  place or sys.exit("no tag macro in " + sys.argv[1]); \
+	  x = int(place.group(2)) + round(float(sys.argv[3]) * units); \
+	  open(sys.argv[2], "w").write(text[:place.start(2)] + str(x) + text[place.end(2):]); \
+	  print(place.group(1))' $(MOVED_BAD_SOURCE) $(MOVED_BAD_DEF) $(MOVED_BAD_SHIFT)) || exit 1; \
+	if CHECK_DEF=$(MOVED_BAD_DEF) CHECK_ROUTED=1 MACRO_PLACE_SOURCE=$(MOVED_BAD_SOURCE) timeout 900 \
+	    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(MOVED_BAD_LOG) 2>&1; then \
+	  echo "check_floorplan passed the moved case"; exit 1; \
+	fi; \
+	grep -E '^(FAIL|check_floorplan)|Error' $(MOVED_BAD_LOG); \
+	if [ "$$(grep -c '^FAIL ' $(MOVED_BAD_LOG))" != 1 ] || ! grep -q '^FAIL macro_places: 1 of ' $(MOVED_BAD_LOG) || \
+	    ! grep '^FAIL ' $(MOVED_BAD_LOG) | grep -qF ": $$macro at "; then \
+	  echo "check_floorplan did not fail the moved case on macro_places of $$macro alone, see $(MOVED_BAD_LOG)"; exit 1; \
+	fi; \
+	echo "check_floorplan failed the moved case on macro_places of $$macro alone, as it must"

@@ -31,6 +31,11 @@ synth_inputs = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 .PHONY: synth
 synth: $(NETLIST)
 
+# A layout of another grade's netlist has that grade make it.
+ifneq ($(SYNTH_GRADE),)
+$(NETLIST): FORCE
+	$(call grade_make,$(SYNTH_GRADE)) synth
+else
 $(FLOW_DIR)/synth.sum: $(synth_inputs) FORCE
 	$(call write_sum,$(synth_inputs),$(TOP) $(RTL_INCLUDES) $(PLATFORM_DIR) $(MACROS) $(SYNTH_VT) $(SYNTH_EFFORT) \
 	  $(SYNTH_LEAK_PRICE) $(SYNTH_MEMORY_BITS) $(SYNTH_DONT_USE))
@@ -41,6 +46,7 @@ $(NETLIST): $(FLOW_DIR)/synth.sum
 	  { echo "synthesis: the RTL files differ from those of $(DESIGN_JSON), so $(NETLIST) is not rebuilt"; exit 1; }
 	$(SYNTH) tools/synth.tcl > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
 	@grep -E '^Note: \[FLOW-040\]' $(LOG_DIR)/synth.log
+endif
 
 # simulation, in four states
 export BENCH_SIM = poppy sim --timescale 1ns/1ps
