@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 SIGNOFF_CONFIG ?= signoff/dcu.toml
 SIGNOFF_JOBS   ?= 8
-PLACED_DEF     ?= build/flow/place.def
+PLACED_DEF     ?= $(FLOW_DIR)/place.def
 
 include flow/flow.mk
 include flow/eco_source.mk
@@ -17,11 +17,11 @@ include tests/gate/gate.mk
 include scripts/pictures.mk
 include scripts/docs.mk
 
-.PHONY: ci check bench bench-entries unit reset-x model signoff-function early signoff scan-placed fast-early rebuilt
+.PHONY: ci check bench bench-entries unit reset-x model signoff-function early signoff scan-placed fast-early narrow-early rebuilt
 
 # landing checks
 ci: check signoff-function place equivalence early check-floorplan check-floorplan-bad check-floorplan-routed-bad \
-    scan-placed own-checks-bad pin-table-bad eco-check fast-early
+    scan-placed own-checks-bad pin-table-bad eco-check fast-early narrow-early check-floorplan-moved-bad
 
 check: unit bench bench-entries reset-x
 
@@ -56,23 +56,36 @@ FAST_SIGNOFF_CONFIG = signoff/dcu_fast.toml
 fast-early: final
 	$(call grade_make,fast) early equivalence
 
+# the narrow derivative to placement, with its early sign-off and the proof of its placed netlist
+narrow-early:
+	$(call grade_make,narrow) early equivalence
+
 # releases 1.0, 1.1 and 1.2 as built from this checkout, against their recorded checksums
 rebuilt: final eco
 	$(call grade_make,fast) final
 	sha1sum --check eco/start.sha1 eco/final.sha1 flow/fast.sha1
 
-# Sign-off from a clean checkout: the layout of release 1.0 to GDS, the ECO of release
-# 1.1 on it, the 1 GHz grade, the hand-off views of each, the sign-off command on
-# each, then the project's own checks on each, which run whatever the verdicts.
+# Sign-off from a clean checkout: the layouts of release 1.0, the ECO of release 1.1
+# on it, the 1 GHz grade and the narrow derivative to GDS with the hand-off views of
+# each, the sign-off command on each, two runs side by side, then the project's own
+# checks on each, which run whatever the verdicts.
+NARROW_SIGNOFF_CONFIG = signoff/dcu_narrow.toml
+SIGNOFF_PAIR_JOBS    ?= 7
 final_checks = own-checks scan-sim reset-x check-floorplan-final eqcheck-final eqcheck-final-bad \
                bist-final bist-final-bad gate-random gate-random-bad check-views check-views-bad
+signoff_log  = build/signoff_$(basename $(notdir $(1))).log
+signoff_pair = signoff run $(1) -j $(SIGNOFF_PAIR_JOBS) > $(call signoff_log,$(1)) 2>&1 & first=$$!; \
+	signoff run $(2) -j $(SIGNOFF_PAIR_JOBS) > $(call signoff_log,$(2)) 2>&1 || status=1; \
+	wait $$first || status=1; \
+	for log in $(call signoff_log,$(1)) $(call signoff_log,$(2)); do echo "$$log: $$(tail -n 1 $$log)"; done
 signoff: gds views eco-gds eco-views
 	$(call grade_make,fast) gds views
+	$(call grade_make,narrow) gds views
 	status=0; $(MAKE) rebuilt || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(call signoff_pair,$(SIGNOFF_CONFIG),$(ECO_SIGNOFF_CONFIG)); \
+	$(call signoff_pair,$(FAST_SIGNOFF_CONFIG),$(NARROW_SIGNOFF_CONFIG)); \
 	$(MAKE) -k $(final_checks) || status=1; \
 	$(MAKE) -k $(eco_final_checks) || status=1; \
-	$(call grade_make,fast) -k $(final_checks) || status=1; \
+	$(call grade_make,fast) -k $(final_checks) check-floorplan-moved-bad || status=1; \
+	$(call grade_make,narrow) -k $(final_checks) || status=1; \
 	exit $$status

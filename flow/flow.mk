@@ -1,9 +1,10 @@
-# grade: the 850 MHz layout of release 1.0, or GRADE=fast for the 1 GHz one
+# grade: the 850 MHz layout of release 1.0, GRADE=fast for the 1 GHz one, or
+# GRADE=narrow for the narrow derivative in its 2:1 outline
 GRADE        ?= base
-ifeq ($(filter base fast,$(GRADE)),)
-$(error GRADE is base or fast, not $(GRADE))
+ifeq ($(filter base fast narrow,$(GRADE)),)
+$(error GRADE is base, fast or narrow, not $(GRADE))
 endif
-FLOW_DIR     ?= build/$(if $(filter fast,$(GRADE)),fast,flow)
+FLOW_DIR     ?= build/$(if $(filter base,$(GRADE)),flow,$(GRADE))
 REPORT_DIR   ?= $(FLOW_DIR)/reports
 LOG_DIR      ?= $(FLOW_DIR)/logs
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -41,6 +42,7 @@ GROUND_NET     = VSS
 # floorplan
 CORE_UTIL        = $(TARGET_UTIL)
 CORE_ASPECT      = $(TARGET_ASPECT)
+DIE_SIZE         =
 
 # Taps and placement repair added 8% to the synthesized cell area with scan flops,
 # so the core is sized for that much more to land on the target after placement.
@@ -60,10 +62,17 @@ TAG_POSITION     = east
 TAG_GAP          = 4
 TAG_STACK_GAP    = 0.96
 TAP_DISTANCE     = 25
+MACRO_PLACES     =
+
+# pins
+# The core and L2 pins stand between the inner data macros, and no L2 pin under
+# the tag column.
 PIN_LAYER_H      = M4
 PIN_LAYER_V      = M5
 PIN_SIDES        = top:core_* bottom:l2_* left:apb_* left:clk left:pclk left:rst_n left:presetn \
                    left:test_mode left:scan_*
+PIN_REGIONS      = top:centre bottom:centre left:* right:*
+PIN_EXCLUDES     = bottom:tags
 
 # power grid
 # The bumps stand at the package's 50 um pitch in two staggered rows, VDD and VSS
@@ -134,15 +143,18 @@ grade_make = env -u SDC_FUNC -u SDC_FLOW -u REPORT_DIR -u MAKEFLAGS $(MAKE) --no
 ifeq ($(GRADE),fast)
 include flow/fast.mk
 endif
+ifeq ($(GRADE),narrow)
+include flow/narrow.mk
+endif
 
 export OUTLINE_SOURCE PIN_SOURCE
 export PLATFORM_DIR THREADS TOP RTL_FILES RTL_INCLUDES SDC_FUNC SDC_FLOW REPORT_DIR
 export MACROS CELL_VT TAP_CELL DONT_USE_CELLS POWER_NET GROUND_NET
 export TARGET_UTIL TARGET_UTIL_TOLERANCE TARGET_ASPECT TARGET_ASPECT_TOLERANCE TARGET_CHAINS TARGET_CHAIN_SPREAD
 export TARGET_TOP_SIGNAL_LAYER TARGET_SUPPLY_LAYERS
-export CORE_UTIL CORE_ASPECT CELL_GROWTH CORE_MARGIN MACRO_GRID_X
+export CORE_UTIL CORE_ASPECT DIE_SIZE CELL_GROWTH CORE_MARGIN MACRO_GRID_X MACRO_PLACES
 export MACRO_HALO MACRO_CHANNEL WEST_BAND EAST_BAND NORTH_BAND TAG_ORIENT TAG_POSITION TAG_GAP TAG_STACK_GAP TAP_DISTANCE
-export PIN_LAYER_H PIN_LAYER_V PIN_SIDES MESH_PITCH MESH_WIDTH MESH_OFFSET GRID_M5_PITCH
+export PIN_LAYER_H PIN_LAYER_V PIN_SIDES PIN_REGIONS PIN_EXCLUDES MESH_PITCH MESH_WIDTH MESH_OFFSET GRID_M5_PITCH
 export SCAN_CHAINS SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_BAND SCAN_DOMAIN_ORDER LOCKUP_CELL ASYNC_INPUTS
 export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PORT_BUFFER CLOCK_PORTS SETUP_MARGIN MACRO_READ_PIN SELECT_FENCE_WIDTH
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW MACRO_CLOCK_PIN HOLD_MARGIN
@@ -159,7 +171,8 @@ endef
 layout_settings = $(PLATFORM_DIR) $(TOP) $(MACROS) $(CELL_VT) $(TAP_CELL) $(DONT_USE_CELLS) $(POWER_NET) $(GROUND_NET)
 floorplan_settings = $(CORE_UTIL) $(CORE_ASPECT) $(CELL_GROWTH) $(CORE_MARGIN) $(MACRO_GRID_X) $(MACRO_HALO) \
                      $(MACRO_CHANNEL) $(WEST_BAND) $(EAST_BAND) $(NORTH_BAND) $(TAG_ORIENT) $(TAG_POSITION) $(TAG_GAP) $(TAG_STACK_GAP) $(TAP_DISTANCE) \
-                     $(PIN_LAYER_H) $(PIN_LAYER_V) $(PIN_SIDES) $(SCAN_ENABLE)
+                     $(PIN_LAYER_H) $(PIN_LAYER_V) $(PIN_SIDES) $(SCAN_ENABLE) \
+                     $(DIE_SIZE) $(MACRO_PLACES) $(PIN_REGIONS) $(PIN_EXCLUDES)
 scan_settings = $(SCAN_CHAINS) $(SCAN_IN) $(SCAN_OUT) $(SCAN_BAND) $(SCAN_DOMAIN_ORDER) $(LOCKUP_CELL) $(ASYNC_INPUTS)
 place_settings = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(PORT_BUFFER) $(CLOCK_PORTS)
 fence_settings = $(MACRO_HALO) $(MACRO_READ_PIN) $(SELECT_FENCE_WIDTH)
@@ -191,7 +204,7 @@ $(FLOW_DIR)/floorplan.sum: $(floorplan_inputs) FORCE
 $(FLOW_DIR)/pdn.sum: $(pdn_inputs) FORCE
 	$(call write_sum,$(pdn_inputs),$(layout_settings) $(MACRO_HALO) $(MESH_PITCH) $(MESH_WIDTH) $(MESH_OFFSET) $(GRID_M5_PITCH))
 $(FLOW_DIR)/gplace.sum: $(gplace_inputs) FORCE
-	$(call write_sum,$(gplace_inputs),$(layout_settings) $(PIN_SIDES) $(PIN_LAYER_H) $(PIN_LAYER_V) $(scan_settings) $(place_settings) $(fence_settings))
+	$(call write_sum,$(gplace_inputs),$(layout_settings) $(PIN_SIDES) $(PIN_LAYER_H) $(PIN_LAYER_V) $(PIN_REGIONS) $(PIN_EXCLUDES) $(scan_settings) $(place_settings) $(fence_settings))
 $(FLOW_DIR)/place.sum: $(place_inputs) FORCE
 	$(call write_sum,$(place_inputs),$(layout_settings) $(place_settings) $(SETUP_MARGIN))
 $(FLOW_DIR)/cts.sum: $(cts_inputs) FORCE

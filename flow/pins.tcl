@@ -104,16 +104,35 @@ foreach port [$block getBTerms] {
   lappend ports($side) $name
 }
 
-set core_span [format "%.3f-%.3f" [expr {$centre_left + $halo}] [expr {$centre_right - $halo}]]
-foreach edge {top bottom} {
-  if {[llength $ports($edge)] > 0} {
-    set_io_pin_constraint -pin_names $ports($edge) -region $edge:$core_span
+# Each edge's region is the centre between the data macro groups, the whole edge, or a
+# span in um; an exclusion is the tag macros' halo span or a span in um.
+proc pin_span {spec} {
+  global centre_left centre_right tag_left tag_right halo
+  switch -regexp -- $spec {
+    {^centre$} { return [format "%.3f-%.3f" [expr {$centre_left + $halo}] [expr {$centre_right - $halo}]] }
+    {^tags$}   { return [format "%.3f-%.3f" $tag_left $tag_right] }
+    {^\*$}     { return * }
+    {^[0-9.]+-[0-9.]+$} { return $spec }
+    default    { error "pins: span $spec is neither centre, tags, * nor a range in um" }
   }
 }
-foreach edge {left right} {
-  if {[llength $ports($edge)] > 0} {
-    set_io_pin_constraint -pin_names $ports($edge) -region $edge:*
-  }
+
+foreach rule $::env(PIN_REGIONS) {
+  lassign [split $rule :] edge spec
+  set pin_region($edge) [pin_span $spec]
 }
-place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) \
-  -exclude [format "bottom:%.3f-%.3f" $tag_left $tag_right]
+foreach edge {top bottom left right} {
+  if {[llength $ports($edge)] == 0} {
+    continue
+  }
+  if {![info exists pin_region($edge)]} {
+    error "pins: ports on the $edge edge and no region for it in PIN_REGIONS"
+  }
+  set_io_pin_constraint -pin_names $ports($edge) -region $edge:$pin_region($edge)
+}
+set excludes {}
+foreach rule $::env(PIN_EXCLUDES) {
+  lassign [split $rule :] edge spec
+  lappend excludes -exclude $edge:[pin_span $spec]
+}
+place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) {*}$excludes

@@ -1,10 +1,6 @@
 #!/usr/bin/env python3
+import argparse
 import sys
-
-# bump map: two staggered rows at the package's 50 um pitch, nets alternating along each row
-PITCH = 50.0
-ROWS = [(23.06, 14.66, ["VSS", "VDD"]), (73.06, 39.66, ["VDD", "VSS"])]
-DIE_WIDTH = 372.816
 
 # M9 straps: VSS every MESH_PITCH from MESH_FIRST, VDD half a pitch on
 MESH_PITCH = 5.0
@@ -12,23 +8,36 @@ MESH_FIRST = 4.66
 PAD_REACH = 7.0
 PAD_POINTS = (-6.0, 0.0, 6.0)
 
+# release 1.0: two staggered rows at the package's 50 um pitch, nets alternating along each row
+PITCH = 50.0
+BASE_ROWS = ["23.06:14.66:VSS,VDD", "73.06:39.66:VDD,VSS"]
+BASE_DIE_WIDTH = 372.816
 
-def straps(net):
+
+def straps(net, die_width):
     first = MESH_FIRST if net == "VSS" else MESH_FIRST + MESH_PITCH / 2
     x = first
-    while x < DIE_WIDTH:
+    while x < die_width:
         yield x
         x += MESH_PITCH
 
 
 def main():
+    parser = argparse.ArgumentParser(description="sign-off supply sources under the bumps")
+    parser.add_argument("--die-width", type=float, default=BASE_DIE_WIDTH)
+    parser.add_argument("--row", action="append", metavar="Y:FIRST_X:NET,NET",
+                        help="a bump row: its y, the x of its first bump and the nets in turn")
+    args = parser.parse_args()
+
     sources = {"VDD": [], "VSS": []}
-    for y, start, nets in ROWS:
+    for row in args.row or BASE_ROWS:
+        y, start, nets = row.split(":")
+        y, start, nets = float(y), float(start), nets.split(",")
         column = 0
         x = start
-        while x < DIE_WIDTH:
+        while x < args.die_width:
             net = nets[column % 2]
-            under = [strap for strap in straps(net) if abs(strap - x) <= PAD_REACH]
+            under = [strap for strap in straps(net, args.die_width) if abs(strap - x) <= PAD_REACH]
             if not under:
                 sys.exit(f"bump_sources: no {net} strap under the bump at {x:.2f}, {y:.2f}")
             for strap in under:
