@@ -3,6 +3,9 @@ BASE_FLOW_DIR  = build/flow
 OUTLINE_SOURCE = $(BASE_FLOW_DIR)/final.def
 PIN_SOURCE     = $(BASE_FLOW_DIR)/final.def
 
+# the floorplan check holds the macros to their places in release 1.0
+MACRO_PLACE_SOURCE = $(BASE_FLOW_DIR)/final.def
+
 $(BASE_FLOW_DIR)/final.def: FORCE
 	$(call grade_make,base) FLOW_DIR=$(BASE_FLOW_DIR) final
 
