@@ -167,8 +167,8 @@ dict for {name direction} $pins {
   lassign [lindex $found 0] layer x1 y1 x2 y2
   set touches [dict create left [expr {$x1 == $edge(left)}] right [expr {$x2 == $edge(right)}] \
                  bottom [expr {$y1 == $edge(bottom)}] top [expr {$y2 == $edge(top)}]]
-  if {![dict get $touches $side] || $layer ne $layer_of($side)} {
-    fail edges "$name is on $layer away from the $side edge, where the floorplan puts it on $layer_of($side)"
+  if {![dict get $touches $side] || $layer ni $layer_of($side)} {
+    fail edges "$name is on $layer, [expr {[dict get $touches $side] ? {at} : {away from}}] the $side edge, where the floorplan puts it on [join $layer_of($side) { or }]"
     continue
   }
   incr on_edge
