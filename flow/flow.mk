@@ -136,6 +136,7 @@ FILL_CELLS        = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_7
 # floorplan and pins of another layout, which a grade laid out again keeps
 OUTLINE_SOURCE =
 PIN_SOURCE     =
+PIN_ORDER_SOURCE =
 
 # a make of one grade, free of the settings and command-line variables of this one
 grade_make = env -u SDC_FUNC -u SDC_FLOW -u REPORT_DIR -u MAKEFLAGS $(MAKE) --no-print-directory THREADS=$(THREADS) GRADE=$(1)
@@ -147,7 +148,7 @@ ifeq ($(GRADE),narrow)
 include flow/narrow.mk
 endif
 
-export OUTLINE_SOURCE PIN_SOURCE
+export OUTLINE_SOURCE PIN_SOURCE PIN_ORDER_SOURCE
 export PLATFORM_DIR THREADS TOP RTL_FILES RTL_INCLUDES SDC_FUNC SDC_FLOW REPORT_DIR
 export MACROS CELL_VT TAP_CELL DONT_USE_CELLS POWER_NET GROUND_NET
 export TARGET_UTIL TARGET_UTIL_TOLERANCE TARGET_ASPECT TARGET_ASPECT_TOLERANCE TARGET_CHAINS TARGET_CHAIN_SPREAD
@@ -180,9 +181,9 @@ cts_settings = $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(MACRO_CLOCK_P
                $(BALANCED_CLOCK) $(DELAYED_CLOCK) $(CLOCK_DELAY_BUFFER) $(CLOCK_BALANCE_TOLERANCE)
 route_settings = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_OVERFLOW_LIMIT) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN)
 
-floorplan_inputs = $(NETLIST) $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/floorplan.tcl $(OUTLINE_SOURCE) $(PIN_SOURCE)
+floorplan_inputs = $(NETLIST) $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/floorplan.tcl $(OUTLINE_SOURCE) $(PIN_SOURCE) $(PIN_ORDER_SOURCE)
 pdn_inputs       = $(FLOW_DIR)/floorplan.odb $(SDC_FILES) flow/setup.tcl flow/pdn.tcl
-gplace_inputs    = $(FLOW_DIR)/pdn.odb $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/fence.tcl flow/gplace.tcl $(PIN_SOURCE)
+gplace_inputs    = $(FLOW_DIR)/pdn.odb $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/fence.tcl flow/gplace.tcl $(PIN_SOURCE) $(PIN_ORDER_SOURCE)
 place_inputs     = $(FLOW_DIR)/gplace.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl
 cts_inputs       = $(FLOW_DIR)/place.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/scan.tcl flow/cts.tcl
 groute_inputs    = $(FLOW_DIR)/cts.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/groute.tcl

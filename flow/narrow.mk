@@ -4,6 +4,10 @@ SYNTH_GRADE   = base
 NETLIST       = $(BASE_FLOW_DIR)/synth.v
 EQ_STAGES     = $(BASE_FLOW_DIR)/stages
 
+# Sign-off reads 1.0's constraints; the layout's own wraps 1.0's flow constraints.
+SDC_FLOW      = constraints/narrow/dcu_flow.sdc
+SDC_FILES    += $(SDC_FLOW)
+
 # floorplan
 # The chip sets the outline: a core of 4,889 sites by 480 rows at 2.16 um margins.
 TARGET_ASPECT = 2
@@ -20,11 +24,16 @@ MACRO_PLACES  = bank0:2.160:2.160:MY bank1:41.040:2.160:R0 bank2:57.888:2.160:MY
 TAG_ARRANGEMENT = pairs
 
 # pins
-# The core pins spread over the whole north edge, the L2 pins fill the gap between
-# the data macros on two layers, and the west pins stay above way 0's macros.
+# Each edge keeps the pin order of release 1.0 at new offsets, spread evenly over its
+# region: the core pins over the whole north edge, the L2 pins over the gap between
+# the data macros, on M5 and M7 in turn, and the west pins above way 0's macros.
+PIN_ORDER_SOURCE = $(BASE_FLOW_DIR)/final.def
 PIN_REGIONS   = top:* bottom:centre left:88.560-131.760
 PIN_EXCLUDES  =
 PIN_LAYER_V   = M5 M7
+
+$(BASE_FLOW_DIR)/final.def: FORCE
+	$(call grade_make,base) FLOW_DIR=$(BASE_FLOW_DIR) final
 
 # power grid
 # M5 straps every 2.7 um from the start, as in the 1 GHz grade, for the clock
@@ -51,10 +60,10 @@ PLACE_DENSITY = 0.70
 # repaired to 25 ps to keep 20 in hand.
 HOLD_MARGIN = 25
 
-# Global routing ends with 39 to 63 gcell edges one track over in the south margin
-# under the inner data macros, as the placement varies, and detailed routing clears
-# them (see the derivative's record). The stage stops on more than 70.
-ROUTE_OVERFLOW_LIMIT = 70
+# Global routing ends with about 16 gcell edges one track over near the south edge
+# of the L2 corridor, which detailed routing clears (see the derivative's record).
+# The stage stops on more than 30.
+ROUTE_OVERFLOW_LIMIT = 30
 
 # checks of the derivative's layout, apart from those of 1.0
 SIGNOFF_CONFIG = signoff/dcu_narrow.toml

@@ -121,6 +121,100 @@ foreach rule $::env(PIN_REGIONS) {
   lassign [split $rule :] edge spec
   set pin_region($edge) [pin_span $spec]
 }
+
+# A layout that keeps another's pin order spreads each edge's pins evenly over the
+# edge's region in that order, taking the edge's layers in turn, each pin on a track.
+if {[info exists ::env(PIN_ORDER_SOURCE)] && $::env(PIN_ORDER_SOURCE) ne ""} {
+  set tech [ord::get_db_tech]
+  set source [open $::env(PIN_ORDER_SOURCE)]
+  set in_pins 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^PINS } $line]} {
+      set in_pins 1
+    } elseif {[regexp {^END PINS} $line]} {
+      break
+    } elseif {$in_pins && [regexp {^\s*- (\S+) \+ NET} $line -> name]} {
+      set pin $name
+    } elseif {$in_pins && [regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $line -> status x y]} {
+      set source_place($pin) [list $x $y]
+    }
+  }
+  close $source
+
+  set die [$block getDieArea]
+  # pin shapes as the pin placer draws them: half width and length into the die
+  set shape_of(M4) {12 84}
+  set shape_of(M5) {12 84}
+  set shape_of(M7) {16 69}
+  foreach edge {top bottom left right} {
+    if {[llength $ports($edge)] == 0} {
+      continue
+    }
+    set along [expr {$edge in {top bottom} ? 0 : 1}]
+    set layers [expr {$along == 0 ? $::env(PIN_LAYER_V) : $::env(PIN_LAYER_H)}]
+    set order {}
+    foreach name $ports($edge) {
+      if {![info exists source_place($name)]} {
+        error "pins: $name has no place in $::env(PIN_ORDER_SOURCE)"
+      }
+      lappend order [list $name [lindex $source_place($name) $along]]
+    }
+    set order [lsort -integer -index 1 $order]
+    if {![info exists pin_region($edge)]} {
+      error "pins: ports on the $edge edge and no region for it in PIN_REGIONS"
+    }
+    if {$pin_region($edge) eq "*"} {
+      set low [expr {$along == 0 ? [$die xMin] : [$die yMin]}]
+      set high [expr {$along == 0 ? [$die xMax] : [$die yMax]}]
+    } else {
+      lassign [split $pin_region($edge) -] low high
+      set low [expr {round($low * $dbu)}]
+      set high [expr {round($high * $dbu)}]
+    }
+    set step [expr {double($high - $low) / [llength $order]}]
+    foreach layer_name $layers {
+      set layer [$tech findLayer $layer_name]
+      set grid [$block findTrackGrid $layer]
+      set tracks($layer_name) [expr {$along == 0 ? [$grid getGridX] : [$grid getGridY]}]
+      set last($layer_name) ""
+    }
+    set index 0
+    foreach entry $order {
+      set name [lindex $entry 0]
+      set layer_name [lindex $layers [expr {$index % [llength $layers]}]]
+      set target [expr {$low + ($index + 0.5) * $step}]
+      set centre ""
+      foreach track $tracks($layer_name) {
+        if {$centre eq "" || abs($track - $target) < abs($centre - $target)} {
+          set centre $track
+        }
+      }
+      set pitch [expr {[[$tech findLayer $layer_name] getPitch]}]
+      if {$last($layer_name) ne "" && $centre - $last($layer_name) < 2 * $pitch} {
+        error "pins: $name on $layer_name lands within two tracks of the pin before it on the $edge edge"
+      }
+      set last($layer_name) $centre
+      lassign $shape_of($layer_name) half length
+      switch $edge {
+        top    { set box [list [expr {$centre - $half}] [expr {[$die yMax] - $length}] [expr {$centre + $half}] [$die yMax]] }
+        bottom { set box [list [expr {$centre - $half}] [$die yMin] [expr {$centre + $half}] [expr {[$die yMin] + $length}]] }
+        left   { set box [list [$die xMin] [expr {$centre - $half}] [expr {[$die xMin] + $length}] [expr {$centre + $half}]] }
+        right  { set box [list [expr {[$die xMax] - $length}] [expr {$centre - $half}] [$die xMax] [expr {$centre + $half}]] }
+      }
+      set bterm [$block findBTerm $name]
+      foreach old_pin [$bterm getBPins] {
+        odb::dbBPin_destroy $old_pin
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$tech findLayer $layer_name] {*}$box
+      $bpin setPlacementStatus PLACED
+      incr index
+    }
+    puts [format "pins: %d %s pins in the order of %s from %.3f to %.3f um on %s" [llength $order] $edge \
+      $::env(PIN_ORDER_SOURCE) [expr {$low / double($dbu)}] [expr {$high / double($dbu)}] [join $layers { and }]]
+  }
+  return
+}
 foreach edge {top bottom left right} {
   if {[llength $ports($edge)] == 0} {
     continue

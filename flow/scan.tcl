@@ -177,14 +177,55 @@ proc scan_stitch {} {
     }
   }
 
-  # slices west to east, each a serpentine of horizontal bands
+  # slices west to east
   set flops [lsort -real -index 1 $flops]
-  set band $::env(SCAN_BAND)
   for {set chain 0} {$chain < $chains} {incr chain} {
     set begin [expr {$chain * $total / $chains}]
     set end [expr {($chain + 1) * $total / $chains - 1}]
+    set items($chain) [lrange $flops $begin $end]
+  }
+
+  # A slice whose flops of one clock are all synchronizer first stages hands them to
+  # a neighbour that has other flops of that clock to end its segment on.
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    foreach domain $domain_order {
+      set stages {}
+      set others 0
+      foreach item $items($chain) {
+        set inst [lindex $item 0]
+        if {$domains($inst) ne $domain} continue
+        if {$first($inst)} {
+          lappend stages $item
+        } else {
+          incr others
+        }
+      }
+      if {[llength $stages] == 0 || $others > 0} continue
+      set taker ""
+      foreach neighbour [list [expr {$chain - 1}] [expr {$chain + 1}]] {
+        if {$taker ne "" || $neighbour < 0 || $neighbour >= $chains} continue
+        foreach item $items($neighbour) {
+          set inst [lindex $item 0]
+          if {$domains($inst) eq $domain && !$first($inst)} {
+            set taker $neighbour
+            break
+          }
+        }
+      }
+      if {$taker eq ""} {
+        error "scan: chain $chain has only synchronizer first stages in $domain, and no neighbour takes them"
+      }
+      set items($chain) [lmap item $items($chain) { expr {$item in $stages ? [continue] : $item} }]
+      lappend items($taker) {*}$stages
+      puts "scan: [llength $stages] first stages in $domain move from chain $chain to chain $taker"
+    }
+  }
+
+  # each slice a serpentine of horizontal bands
+  set band $::env(SCAN_BAND)
+  for {set chain 0} {$chain < $chains} {incr chain} {
     set slice {}
-    foreach item [lrange $flops $begin $end] {
+    foreach item $items($chain) {
       lassign $item inst x y
       set row [expr {int($y / $band)}]
       set key [expr {$row % 2 ? -$x : $x}]

@@ -12,12 +12,15 @@ PAD_POINTS = (-6.0, 0.0, 6.0)
 PITCH = 50.0
 BASE_ROWS = ["23.06:14.66:VSS,VDD", "73.06:39.66:VDD,VSS"]
 BASE_DIE_WIDTH = 372.816
+CORE_MARGIN = 2.16
+MESH_WIDTH = 1.4
 
 
+# the mesh stops at the core's edge
 def straps(net, die_width):
     first = MESH_FIRST if net == "VSS" else MESH_FIRST + MESH_PITCH / 2
     x = first
-    while x < die_width:
+    while x + MESH_WIDTH / 2 <= die_width - CORE_MARGIN:
         yield x
         x += MESH_PITCH
 

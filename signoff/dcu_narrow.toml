@@ -111,17 +111,15 @@ workload = "test=workload"
 sources.VDD = [["M9", 62.16, 10.96], ["M9", 62.16, 16.96], ["M9", 62.16, 22.96], ["M9", 67.16, 10.96],
                ["M9", 67.16, 16.96], ["M9", 67.16, 22.96], ["M9", 162.16, 10.96], ["M9", 162.16, 16.96],
                ["M9", 162.16, 22.96], ["M9", 167.16, 10.96], ["M9", 167.16, 16.96], ["M9", 167.16, 22.96],
-               ["M9", 262.16, 10.96], ["M9", 262.16, 16.96], ["M9", 262.16, 22.96], ["M9", 267.16, 10.96],
-               ["M9", 267.16, 16.96], ["M9", 267.16, 22.96], ["M9", 37.16, 60.96], ["M9", 37.16, 66.96],
-               ["M9", 37.16, 72.96], ["M9", 42.16, 60.96], ["M9", 42.16, 66.96], ["M9", 42.16, 72.96],
-               ["M9", 137.16, 60.96], ["M9", 137.16, 66.96], ["M9", 137.16, 72.96], ["M9", 142.16, 60.96],
-               ["M9", 142.16, 66.96], ["M9", 142.16, 72.96], ["M9", 237.16, 60.96], ["M9", 237.16, 66.96],
-               ["M9", 237.16, 72.96], ["M9", 242.16, 60.96], ["M9", 242.16, 66.96], ["M9", 242.16, 72.96],
-               ["M9", 62.16, 110.96], ["M9", 62.16, 116.96], ["M9", 62.16, 122.96], ["M9", 67.16, 110.96],
-               ["M9", 67.16, 116.96], ["M9", 67.16, 122.96], ["M9", 162.16, 110.96], ["M9", 162.16, 116.96],
-               ["M9", 162.16, 122.96], ["M9", 167.16, 110.96], ["M9", 167.16, 116.96], ["M9", 167.16, 122.96],
-               ["M9", 262.16, 110.96], ["M9", 262.16, 116.96], ["M9", 262.16, 122.96], ["M9", 267.16, 110.96],
-               ["M9", 267.16, 116.96], ["M9", 267.16, 122.96]]
+               ["M9", 262.16, 10.96], ["M9", 262.16, 16.96], ["M9", 262.16, 22.96], ["M9", 37.16, 60.96],
+               ["M9", 37.16, 66.96], ["M9", 37.16, 72.96], ["M9", 42.16, 60.96], ["M9", 42.16, 66.96],
+               ["M9", 42.16, 72.96], ["M9", 137.16, 60.96], ["M9", 137.16, 66.96], ["M9", 137.16, 72.96],
+               ["M9", 142.16, 60.96], ["M9", 142.16, 66.96], ["M9", 142.16, 72.96], ["M9", 237.16, 60.96],
+               ["M9", 237.16, 66.96], ["M9", 237.16, 72.96], ["M9", 242.16, 60.96], ["M9", 242.16, 66.96],
+               ["M9", 242.16, 72.96], ["M9", 62.16, 110.96], ["M9", 62.16, 116.96], ["M9", 62.16, 122.96],
+               ["M9", 67.16, 110.96], ["M9", 67.16, 116.96], ["M9", 67.16, 122.96], ["M9", 162.16, 110.96],
+               ["M9", 162.16, 116.96], ["M9", 162.16, 122.96], ["M9", 167.16, 110.96], ["M9", 167.16, 116.96],
+               ["M9", 167.16, 122.96], ["M9", 262.16, 110.96], ["M9", 262.16, 116.96], ["M9", 262.16, 122.96]]
 sources.VSS = [["M9", 9.66, 10.96], ["M9", 9.66, 16.96], ["M9", 9.66, 22.96], ["M9", 14.66, 10.96],
                ["M9", 14.66, 16.96], ["M9", 14.66, 22.96], ["M9", 19.66, 10.96], ["M9", 19.66, 16.96],
                ["M9", 19.66, 22.96], ["M9", 109.66, 10.96], ["M9", 109.66, 16.96], ["M9", 109.66, 22.96],
