@@ -20,16 +20,18 @@ Layouts
 
 Figures are sign-off's unless the row says otherwise (setup at SS and hold at FF, worst over func, bist and shift). Each run changed one lever, chosen from the paths of the run before it.
 
-==============  ==========================================================  ========  ========  ============  ==========  ======================================================
-run             change                                                      setup     hold      clock cell    SLVT        outcome
-==============  ==========================================================  ========  ========  ============  ==========  ======================================================
-grade-first     synthesis at 1,000 ps, 1.0's flow settings (6d670a2)        +20.4     +16.6     not run       4.5%        slack, clocks, electrical and frozen passed; hold 3.4 ps short of the 20 ps margin at FF (``a_wdata`` to ``t_wdata``)
-grade-hold      hold repaired to 25 ps (f544661), full sign-off             +6.4      +21.6     2.42%         4.5%        crossings failed: chain 1 ended its pclk run on the first stage of event counter 2's Gray synchronizer; the clock cell check failed
-grade-scan      first stages found behind reset gating, scan_in hold        +5.7      +21.4     not run       4.5%        crossings passed; without the scan_in repair shift hold read 14.6 ps at ``scan_in[4]``
+==============  ==========================================================  ========  ========  ============  ============  ======================================================
+run             change                                                      setup     hold      clock cell    SLVT, placed  outcome
+==============  ==========================================================  ========  ========  ============  ============  ======================================================
+grade-first     synthesis at 1,000 ps, 1.0's flow settings (6d670a2)        +20.4     +16.6     not run       4.5%          slack, clocks, electrical and frozen passed; hold 3.4 ps short of the 20 ps margin at FF (``a_wdata`` to ``t_wdata``)
+grade-hold      hold repaired to 25 ps (f544661), full sign-off             +6.4      +21.6     2.42%         4.5%          crossings failed: chain 1 ended its pclk run on the first stage of event counter 2's Gray synchronizer; the clock cell check failed
+grade-scan      first stages found behind reset gating, scan_in hold        +5.7      +21.4     not run       4.5%          crossings passed; without the scan_in repair shift hold read 14.6 ps at ``scan_in[4]``
                 repaired (55e9387), slack and crossings only
-grade-grid      M5 straps every 2.7 um instead of 5.4 um                    +15.2     +20.4     1.73%         4.8%        rails 1.66% VDD and 2.00% VSS at the virus power
-grade-final     repair 15 ps past the period (afd68fb)                      +16.5     +21.9     1.68%         5.8%        rails 1.66% and 2.01%; taken as the grade's layout
-==============  ==========================================================  ========  ========  ============  ==========  ======================================================
+grade-grid      M5 straps every 2.7 um instead of 5.4 um                    +15.2     +20.4     1.73%         4.8%          rails 1.66% VDD and 2.00% VSS at the virus power
+grade-final     repair 15 ps past the period (afd68fb)                      +16.5     +21.9     1.68%         5.8%          rails 1.66% and 2.01%; taken as the grade's layout
+==============  ==========================================================  ========  ========  ============  ============  ======================================================
+
+The SLVT column is the flow's share of the placed cells, before the clock tree and hold repair (``reports/place_summary.rpt``, 2,339 of 40,523 cells on grade-final). The share on the routed layout, counted by the project's cell check over the standard cells without fill and taps, is 9.1% of 41,406 cells on grade-final, which is the figure the text and the README give.
 
 Synthesis at 1,000 ps closed every group of the plan on the first layout, from -138 ps to +20.4 ps, with 4.5% SLVT. On that layout the tag macros' reads keep 20.9 to 23.2 ps and the handshake inputs 19.6 ps (``core_resp_ready``) and 19.9 ps (``core_req_valid``), with their clock-gate enables at 35.7 and 38.9 ps. On grade-final the tag macros' reads keep 41.7 to 67.2 ps, with 104 to 115 ps on their writes, and the handshake inputs 16.6 ps (``core_resp_ready``) and 20.9 ps (``core_req_valid``), with the enables at 26.5 and 38.3 ps.
 
