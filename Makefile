@@ -56,9 +56,12 @@ FAST_SIGNOFF_CONFIG = signoff/dcu_fast.toml
 fast-early: final
 	$(call grade_make,fast) early equivalence
 
-# the narrow derivative to placement, with its early sign-off and the proof of its placed netlist
-narrow-early:
+# the narrow derivative to placement, with its early sign-off and the proof of its placed
+# netlist, after the grade's, because both make 1.0's layout first
+narrow-early: fast-early
 	$(call grade_make,narrow) early equivalence
+
+check-floorplan-moved-bad: final
 
 # releases 1.0, 1.1 and 1.2 as built from this checkout, against their recorded checksums
 rebuilt: final eco
