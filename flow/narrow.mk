@@ -41,8 +41,9 @@ $(BASE_FLOW_DIR)/final.def: FORCE
 GRID_M5_PITCH = 2.7
 
 # Three staggered bump rows at the package's 50 um pitch, so that the north band
-# lies under bumps of both rails.
-BUMP_ROWS = 16.96:14.66:VSS,VDD 66.96:39.66:VDD,VSS 116.96:14.66:VSS,VDD
+# lies under bumps of both rails. The rows start 9.66 um in, which keeps every pad
+# inside the outline and over straps of its net on both sides.
+BUMP_ROWS = 16.96:9.66:VSS,VDD 66.96:34.66:VDD,VSS 116.96:9.66:VSS,VDD
 
 .PHONY: bump-sources
 bump-sources:

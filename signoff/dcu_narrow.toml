@@ -108,36 +108,38 @@ workload = "test=workload"
 # and 116.96 um, VDD and VSS alternating along each. A bump's pad feeds the straps of
 # its net within 7 um of its centre, each given as three points 6 um apart. Written
 # by scripts/bump_sources.py (make GRADE=narrow bump-sources).
-sources.VDD = [["M9", 62.16, 10.96], ["M9", 62.16, 16.96], ["M9", 62.16, 22.96], ["M9", 67.16, 10.96],
-               ["M9", 67.16, 16.96], ["M9", 67.16, 22.96], ["M9", 162.16, 10.96], ["M9", 162.16, 16.96],
-               ["M9", 162.16, 22.96], ["M9", 167.16, 10.96], ["M9", 167.16, 16.96], ["M9", 167.16, 22.96],
-               ["M9", 262.16, 10.96], ["M9", 262.16, 16.96], ["M9", 262.16, 22.96], ["M9", 37.16, 60.96],
-               ["M9", 37.16, 66.96], ["M9", 37.16, 72.96], ["M9", 42.16, 60.96], ["M9", 42.16, 66.96],
-               ["M9", 42.16, 72.96], ["M9", 137.16, 60.96], ["M9", 137.16, 66.96], ["M9", 137.16, 72.96],
-               ["M9", 142.16, 60.96], ["M9", 142.16, 66.96], ["M9", 142.16, 72.96], ["M9", 237.16, 60.96],
-               ["M9", 237.16, 66.96], ["M9", 237.16, 72.96], ["M9", 242.16, 60.96], ["M9", 242.16, 66.96],
-               ["M9", 242.16, 72.96], ["M9", 62.16, 110.96], ["M9", 62.16, 116.96], ["M9", 62.16, 122.96],
-               ["M9", 67.16, 110.96], ["M9", 67.16, 116.96], ["M9", 67.16, 122.96], ["M9", 162.16, 110.96],
-               ["M9", 162.16, 116.96], ["M9", 162.16, 122.96], ["M9", 167.16, 110.96], ["M9", 167.16, 116.96],
-               ["M9", 167.16, 122.96], ["M9", 262.16, 110.96], ["M9", 262.16, 116.96], ["M9", 262.16, 122.96]]
-sources.VSS = [["M9", 9.66, 10.96], ["M9", 9.66, 16.96], ["M9", 9.66, 22.96], ["M9", 14.66, 10.96],
-               ["M9", 14.66, 16.96], ["M9", 14.66, 22.96], ["M9", 19.66, 10.96], ["M9", 19.66, 16.96],
-               ["M9", 19.66, 22.96], ["M9", 109.66, 10.96], ["M9", 109.66, 16.96], ["M9", 109.66, 22.96],
-               ["M9", 114.66, 10.96], ["M9", 114.66, 16.96], ["M9", 114.66, 22.96], ["M9", 119.66, 10.96],
-               ["M9", 119.66, 16.96], ["M9", 119.66, 22.96], ["M9", 209.66, 10.96], ["M9", 209.66, 16.96],
-               ["M9", 209.66, 22.96], ["M9", 214.66, 10.96], ["M9", 214.66, 16.96], ["M9", 214.66, 22.96],
-               ["M9", 219.66, 10.96], ["M9", 219.66, 16.96], ["M9", 219.66, 22.96], ["M9", 84.66, 60.96],
-               ["M9", 84.66, 66.96], ["M9", 84.66, 72.96], ["M9", 89.66, 60.96], ["M9", 89.66, 66.96],
-               ["M9", 89.66, 72.96], ["M9", 94.66, 60.96], ["M9", 94.66, 66.96], ["M9", 94.66, 72.96],
-               ["M9", 184.66, 60.96], ["M9", 184.66, 66.96], ["M9", 184.66, 72.96], ["M9", 189.66, 60.96],
-               ["M9", 189.66, 66.96], ["M9", 189.66, 72.96], ["M9", 194.66, 60.96], ["M9", 194.66, 66.96],
-               ["M9", 194.66, 72.96], ["M9", 9.66, 110.96], ["M9", 9.66, 116.96], ["M9", 9.66, 122.96],
-               ["M9", 14.66, 110.96], ["M9", 14.66, 116.96], ["M9", 14.66, 122.96], ["M9", 19.66, 110.96],
-               ["M9", 19.66, 116.96], ["M9", 19.66, 122.96], ["M9", 109.66, 110.96], ["M9", 109.66, 116.96],
-               ["M9", 109.66, 122.96], ["M9", 114.66, 110.96], ["M9", 114.66, 116.96], ["M9", 114.66, 122.96],
-               ["M9", 119.66, 110.96], ["M9", 119.66, 116.96], ["M9", 119.66, 122.96], ["M9", 209.66, 110.96],
-               ["M9", 209.66, 116.96], ["M9", 209.66, 122.96], ["M9", 214.66, 110.96], ["M9", 214.66, 116.96],
-               ["M9", 214.66, 122.96], ["M9", 219.66, 110.96], ["M9", 219.66, 116.96], ["M9", 219.66, 122.96]]
+sources.VDD = [["M9", 57.16, 10.96], ["M9", 57.16, 16.96], ["M9", 57.16, 22.96], ["M9", 62.16, 10.96],
+               ["M9", 62.16, 16.96], ["M9", 62.16, 22.96], ["M9", 157.16, 10.96], ["M9", 157.16, 16.96],
+               ["M9", 157.16, 22.96], ["M9", 162.16, 10.96], ["M9", 162.16, 16.96], ["M9", 162.16, 22.96],
+               ["M9", 257.16, 10.96], ["M9", 257.16, 16.96], ["M9", 257.16, 22.96], ["M9", 262.16, 10.96],
+               ["M9", 262.16, 16.96], ["M9", 262.16, 22.96], ["M9", 32.16, 60.96], ["M9", 32.16, 66.96],
+               ["M9", 32.16, 72.96], ["M9", 37.16, 60.96], ["M9", 37.16, 66.96], ["M9", 37.16, 72.96],
+               ["M9", 132.16, 60.96], ["M9", 132.16, 66.96], ["M9", 132.16, 72.96], ["M9", 137.16, 60.96],
+               ["M9", 137.16, 66.96], ["M9", 137.16, 72.96], ["M9", 232.16, 60.96], ["M9", 232.16, 66.96],
+               ["M9", 232.16, 72.96], ["M9", 237.16, 60.96], ["M9", 237.16, 66.96], ["M9", 237.16, 72.96],
+               ["M9", 57.16, 110.96], ["M9", 57.16, 116.96], ["M9", 57.16, 122.96], ["M9", 62.16, 110.96],
+               ["M9", 62.16, 116.96], ["M9", 62.16, 122.96], ["M9", 157.16, 110.96], ["M9", 157.16, 116.96],
+               ["M9", 157.16, 122.96], ["M9", 162.16, 110.96], ["M9", 162.16, 116.96], ["M9", 162.16, 122.96],
+               ["M9", 257.16, 110.96], ["M9", 257.16, 116.96], ["M9", 257.16, 122.96], ["M9", 262.16, 110.96],
+               ["M9", 262.16, 116.96], ["M9", 262.16, 122.96]]
+sources.VSS = [["M9", 4.66, 10.96], ["M9", 4.66, 16.96], ["M9", 4.66, 22.96], ["M9", 9.66, 10.96],
+               ["M9", 9.66, 16.96], ["M9", 9.66, 22.96], ["M9", 14.66, 10.96], ["M9", 14.66, 16.96],
+               ["M9", 14.66, 22.96], ["M9", 104.66, 10.96], ["M9", 104.66, 16.96], ["M9", 104.66, 22.96],
+               ["M9", 109.66, 10.96], ["M9", 109.66, 16.96], ["M9", 109.66, 22.96], ["M9", 114.66, 10.96],
+               ["M9", 114.66, 16.96], ["M9", 114.66, 22.96], ["M9", 204.66, 10.96], ["M9", 204.66, 16.96],
+               ["M9", 204.66, 22.96], ["M9", 209.66, 10.96], ["M9", 209.66, 16.96], ["M9", 209.66, 22.96],
+               ["M9", 214.66, 10.96], ["M9", 214.66, 16.96], ["M9", 214.66, 22.96], ["M9", 79.66, 60.96],
+               ["M9", 79.66, 66.96], ["M9", 79.66, 72.96], ["M9", 84.66, 60.96], ["M9", 84.66, 66.96],
+               ["M9", 84.66, 72.96], ["M9", 89.66, 60.96], ["M9", 89.66, 66.96], ["M9", 89.66, 72.96],
+               ["M9", 179.66, 60.96], ["M9", 179.66, 66.96], ["M9", 179.66, 72.96], ["M9", 184.66, 60.96],
+               ["M9", 184.66, 66.96], ["M9", 184.66, 72.96], ["M9", 189.66, 60.96], ["M9", 189.66, 66.96],
+               ["M9", 189.66, 72.96], ["M9", 4.66, 110.96], ["M9", 4.66, 116.96], ["M9", 4.66, 122.96],
+               ["M9", 9.66, 110.96], ["M9", 9.66, 116.96], ["M9", 9.66, 122.96], ["M9", 14.66, 110.96],
+               ["M9", 14.66, 116.96], ["M9", 14.66, 122.96], ["M9", 104.66, 110.96], ["M9", 104.66, 116.96],
+               ["M9", 104.66, 122.96], ["M9", 109.66, 110.96], ["M9", 109.66, 116.96], ["M9", 109.66, 122.96],
+               ["M9", 114.66, 110.96], ["M9", 114.66, 116.96], ["M9", 114.66, 122.96], ["M9", 204.66, 110.96],
+               ["M9", 204.66, 116.96], ["M9", 204.66, 122.96], ["M9", 209.66, 110.96], ["M9", 209.66, 116.96],
+               ["M9", 209.66, 122.96], ["M9", 214.66, 110.96], ["M9", 214.66, 116.96], ["M9", 214.66, 122.96]]
 
 # the derivative's core
 [[goal]]
@@ -149,3 +151,9 @@ max = 264.01
 figure = "core_height_um"
 min = 129.59
 max = 129.61
+
+# Each pin keeps its edge and its order along the edge from release 1.0, at the
+# derivative's own offsets.
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pin_order"]
