@@ -322,3 +322,88 @@ The plan of the 1 GHz grade was reviewed before layout against the requirements,
      - low
      - Corrected.
      - ``flow/fast.mk``
+
+Review of the narrow derivative
+-------------------------------
+
+The plan of the narrow derivative was reviewed against the requirements, the macro abstracts and the documents and scripts of release 1.0 before layout (ND-1 to ND-4). The derivative's section of the specification was then reviewed by reading against the budgets, the abstracts and the derivative's first routed layout (NR-1 to NR-6). The review of release 1.2 as a new user would meet it added four findings (RR-1 to RR-4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 8 24 14
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - ND-1
+     - 1.0's pin rule holds core and L2 pins between the inner data macros, about 37 um and 386 slots at 0.096 um for 419 core pins in the 2:1 outline, and tags over the centre would shut out the 385 L2 pins. A west pin below 86 um meets data macro 0's obstruction.
+     - high
+     - Each edge has its own region in the derivative's settings: core pins over the whole north edge, L2 pins in the corridor on M5 and M7, west pins within the band.
+     - ``make GRADE=narrow check-floorplan-final`` (pin sides), sign-off's placement and routing checks
+   * - ND-2
+     - All 138 signal pins of a tag macro lie on one 21.6 um edge, so in a row of four two face a neighbour.
+     - medium
+     - Two facing pairs around 12.2 um compare channels over the corridor.
+     - tag_orientation of the floorplan check, the first global route (run narrow-first)
+   * - ND-3
+     - At 5.4 um M5 straps a clock buffer at a row end beside a tag halo would read about 2.06% at 1.25 times.
+     - medium
+     - M5 straps over the cells every 2.7 um from the start.
+     - ``make GRADE=narrow check-clock-ir``
+   * - ND-4
+     - The read pins lie in the macros' lowest 37 um, so the farthest way's bus is as long as in 1.0.
+     - low
+     - The plan quotes the run and keeps 1.0's T-stage estimate, and the result gives the measured read paths.
+     - sign-off's setup at SS, the derivative's timed layout
+   * - NR-1
+     - The sign-off sources fed VDD at x = 267.16 um, where the mesh has no strap because it stops at the core edge, so the drop was not computed, and the east bumps overhung the outline.
+     - high
+     - The bump script uses only straps inside the core, and the rows start 9.66 um in, so every pad lies inside the outline over two or three straps of its net.
+     - sign-off's ir check on ``dcu_narrow.toml``
+   * - NR-2
+     - In shift, ``scan_in[0]`` missed hold at FF by 17.7 ps into the first flop of chain 0, and ``rst_n`` and ``presetn`` kept about 3 ps, because 1.0's flow constraints leave these inputs unrepaired.
+     - high
+     - The derivative's flow constraints wrap 1.0's and repair hold on these inputs, as the 1 GHz grade does for ``scan_in``.
+     - sign-off's slack check in shift (run narrow-final)
+   * - NR-3
+     - The section put the request registers, the pipeline and the miss entries in the north band, where the layout put much of them in the corridor and way 3's channel, and it omitted the overflow and the placement and hold settings.
+     - medium
+     - The section describes the placement as built and gives the derivative's own placement, hold and overflow settings with their runs.
+     - the derivative's record
+   * - NR-4
+     - The west pins did not keep 1.0's order (``scan_en`` first, where 1.0 has it 93rd).
+     - medium
+     - Every edge keeps 1.0's pin order at new offsets, spread evenly over its region.
+     - sign-off's frozen check on ``pin_order`` against 1.0's final DEF
+   * - NR-5
+     - The T-stage paragraph said the bus is no shorter than in 1.0 while giving a shorter run, and quoted the estimate where the layout gives measured paths.
+     - low
+     - The paragraph gives the measured read paths and their slack.
+     - sign-off's setup at SS
+   * - NR-6
+     - The bump nets repeat every 100 um, and the derivative is 268.326 um wide, so abutted instances do not land their bumps where the table puts them.
+     - low
+     - The integration notes give the placement rule for the bump lattice.
+     - the integration notes
+   * - RR-1
+     - The README said that no uninterrupted clean-clone run of release 1.2 reached the grade, which the clean-clone run of the new user did.
+     - low
+     - The release 1.3 clean-clone run covers the grade, and the README gives its outcome.
+     - the release record
+   * - RR-2
+     - The grade's record gave 5.8% SLVT for grade-final in its table and 9.1% of 41,406 cells in its text.
+     - low
+     - Each figure says what it counts.
+     - the grade's record
+   * - RR-3
+     - Nothing compared the grade's macro places and orientations with 1.0's.
+     - medium
+     - The floorplan check compares each macro's origin and orientation with a reference DEF (1.0's final DEF for the grade), with a bad case in which one macro is moved.
+     - ``make GRADE=fast check-floorplan-final``, ``make check-floorplan-moved-bad``
+   * - RR-4
+     - The grade's final DEF and netlist had no checksum.
+     - medium
+     - ``flow/fast.sha1`` was recorded from a clean clone before the first flow change, and ``make rebuilt`` checks it.
+     - ``make rebuilt`` in ``make signoff``

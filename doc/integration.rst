@@ -370,6 +370,48 @@ The bounds on the scan and reset ports at the top (Budgets and views by mode) ta
 
 The grade's timing models, constraints and netlists are written by ``make GRADE=fast views`` into ``build/fast/views`` under the same names as those of 1.0, and ``make GRADE=fast check-views`` reads them back at a top as for 1.0. The grade draws 1.17 times the power of 1.0 at the workload, so the chip's drop budget must allow the larger share above.
 
+Narrow derivative
+-----------------
+
+The narrow derivative (``signoff/dcu_narrow.toml``, built by ``make GRADE=narrow``) is release 1.0's netlist laid out in the 2:1 outline of a chip whose core has a narrower load-store unit. It has the function, ``ID``, registers, modes, clocks and port budgets of release 1.0, and only the physical figures below differ. Each pin keeps its edge and its order along the edge from 1.0, at new offsets, which sign-off holds against 1.0's final DEF, so the chip's wiring meets the groups in the same sequence. The figures come from sign-off run narrow-final and from the views of that layout, and every figure that rests on the macros is an estimate.
+
+===============================  ===================================================================
+item                             narrow derivative
+===============================  ===================================================================
+outline                          268.326 x 133.920 um, origin at the south-west corner
+core                             264.006 x 129.600 um, 2.16 um in from every edge
+core pins                        419 along the north edge, 0.30 to 268.00 um, M5 and M7 in turn,
+                                 about 0.64 um apart, at least 1.248 um on one layer
+L2 pins                          385 along the south edge, 115.55 to 152.60 um, M5 and M7 in turn,
+                                 about 0.096 um apart, at least 0.192 um on one layer
+west pins                        103 on M4, 88.76 to 131.53 um, 0.384 um apart; clk at 125.676 um,
+                                 pclk at 122.748 um
+pin list                         ``doc/pins_narrow.csv``, written by ``make GRADE=narrow pin-table``
+supply                           M8 and M9 straps as 1.0, 1.4 um wide, VSS from 4.66 um and VDD from
+                                 7.16 um, every 5 um on each rail, inside the core
+port budgets                     as 1.0: core in 645 ps, out 590 ps with 80 ps of hold, L2 470 ps
+                                 each way, APB 4 ns
+clk insertion, derated           220.8 to 294.0 ps at SS, 132.5 to 182.6 ps at FF
+pclk insertion, derated          242.1 to 287.0 ps at SS, 135.3 to 160.5 ps at FF
+clk skew over all sinks          33.0 ps at SS and 28.4 ps at FF over 7,067 sinks (limit 80 ps)
+power at the workload            69.64 mW (the macros counted as in 1.0)
+``VDD`` drop                     1.26% at the virus power, 1.57% at 1.25 times (limit 3%)
+``VSS`` drop                     1.26% at the virus power, 1.58% at 1.25 times (limit 3%)
+clock buffers and gates          1.18% at 1.25 times (limit 2%), ``clkbuf_macro7330``
+===============================  ===================================================================
+
+The block assumes the bumps below, three staggered rows at the package's 50 um pitch with the nets alternating along each row. Because the nets repeat every 100 um along a row and the block is 268.326 um wide, instances placed side by side must stand 300 um apart (or any multiple of 100 um of at least 268.326 um) for each to meet the bumps where this table puts them, and the chip must then check the drop at its own placement. Each pad feeds the M9 straps of its net within 7 um of its centre.
+
+====  ======  ========================  =========  =====
+row   y (um)  bump x (um)               first net  bumps
+====  ======  ========================  =========  =====
+1     16.96   9.66 to 259.66 every 50   VSS        6
+2     66.96   34.66 to 234.66 every 50  VDD        5
+3     116.96  9.66 to 259.66 every 50   VSS        6
+====  ======  ========================  =========  =====
+
+The derivative's scan chains keep the count, the lengths within 5% (918 to 939 flops) and the lockup latches, but are stitched from its own placement, so test patterns must be generated for it. Its timing models, constraints, netlists, SPEF, LEF and GDS are written by ``make GRADE=narrow views`` into ``build/narrow/views`` under the names of 1.0's, and ``make GRADE=narrow check-views`` reads them back at a top.
+
 Not checked
 -----------
 

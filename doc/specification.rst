@@ -286,6 +286,100 @@ clock cell at 1.25 times       1.86% predicted         1.68%
 M5 pitch over the cells        5.4 um                  2.7 um
 =============================  ======================  =============================================
 
+Narrow derivative
+-----------------
+
+The narrow derivative is the netlist of release 1.0 laid out again in the 2:1 outline of a second chip, whose core has a narrower load-store unit. It is signed off under ``signoff/dcu_narrow.toml``. The RTL, the synthesized netlist, the constraints, clk at 850 MHz, pclk, shift at 100 MHz, the modes, the port budgets, the scan plan and every limit are those of release 1.0, and the interfaces keep their edges and the order of their groups along each edge. ``make GRADE=narrow`` builds it in ``build/narrow`` from 1.0's synthesized netlist, with its own settings in ``flow/narrow.mk``: the outline, the macro places, the pin regions, the grid and bumps, a placement density of 0.70 where 1.0 has 0.60, hold repaired to 25 ps, and flow constraints that wrap 1.0's and repair hold on ``scan_in``, ``rst_n`` and ``presetn``. Sign-off reads 1.0's constraints. No report has given a reason to synthesize again.
+
+=======================  ==============================================================
+outline                  narrow derivative
+=======================  ==============================================================
+die                      268.326 x 133.920 um (35,934.2 um2), set by the chip
+core                     264.006 x 129.600 um (34,214.4 um2), 4,889 sites by 480 rows
+aspect ratio             2.037 to 1
+core margin              2.16 um on every side
+utilization, placed      53.83% (5,739 um2 of cells and taps, 12,680 um2 of macros)
+=======================  ==============================================================
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The data macros have all their pins on M4 along one 84 um edge, so they stand upright, and at 84 um only one row of them fits in the 129.6 um core. They stand flush with the south core edge in the order of release 1.0, ways 0 and 1 from the west and ways 3 and 2 mirrored from the east, each way's pair facing its channel with the half-select fence down the middle as in 1.0. The gap between ways 1 and 3 is the corridor of the L2 port. A tag macro has all 138 signal pins on one 21.6 um edge, so a row of four would leave two of them facing a neighbour. The tag macros therefore stand as two facing pairs over the corridor, each around a compare channel, on the first multiple of 2.16 um above the data macros' halo, which keeps their pins on M4 tracks and their edges on the rows.
+
+==================  =================  =======  ===========
+macro               x (um)             y (um)   orientation
+==================  =================  =======  ===========
+data 0, 1 (way 0)   2.160, 41.040      2.160    MY, R0
+data 2, 3 (way 1)   57.888, 96.768     2.160    MY, R0
+data 7, 6 (way 3)   154.656, 193.536   2.160    MY, R0
+data 5, 4 (way 2)   210.384, 249.264   2.160    MY, R0
+tag 0, 1            85.536, 114.480    90.720   MY, R0
+tag 3, 2            136.944, 165.888   90.720   MY, R0
+==================  =================  =======  ===========
+
+This leaves four data channels of 22.16 um, a corridor of 41.17 um (113.488 to 154.656 um), tag compare channels of 12.22 um and 5.74 um between the pairs. The tag block covers 97.1 x 21.6 um, 101.1 x 25.6 um with its halos. The north band runs from the data macros' halo at 88.16 um to the core edge at 131.76 um, 43.6 um over the whole width (11,510 um2, of which 8,923 um2 lie outside the tag halos).
+
+The placer puts the line state, the configuration and fault log, the BIST and about half of the request port and the pipeline in the north band, and the L2 port, the miss queue, the sequencer and the rest of the request port and pipeline in the corridor, beside the L2 pins and the way select. The corridor is the densest part of the block, and at 1.0's placement density of 0.60 its logic spilled into the south ends of the channels of ways 1 and 3, whose nets then ran under the inner data macros in the south margin. A density of 0.70 keeps more of it in the corridor. Global routing still ends with 16 to 20 gcell edges one track over near the corridor's south end, which detailed routing clears, so the stage stops only on more than 30 (the derivative's record).
+
+The read pins lie in the macros' lowest 37 um, so each way's half-selected bus leaves its channel low down and runs along the south rows to the way select in the corridor, about 110 um for the outer ways. That is shorter than the 190 um of 1.0's plan, and 1.0's T-stage estimate of about 550 ps stands. On the routed layout the data macros' reads keep 180 to 233 ps of setup slack at SS and the tag macros' reads, through the compare and ECC into M, 28 to 55 ps (the flow's extraction, read by ``scripts/grade_plan.tcl``). Buses cross the macros on M6, the only horizontal layer over them. Signals route on M1 to M7.
+
+Pins
+~~~~
+
+1.0's pin rule, which holds the core and L2 pins between the data macros of ways 1 and 2 and keeps L2 pins from under the tag column, leaves no room in this outline. Each edge of the derivative has its own region, and keeps the order of 1.0's pins along it at new offsets, so that the chip's wiring meets the groups in the same sequence. The pins of an edge are spread evenly over its region in that order, on the edge's layers in turn, each on a routing track.
+
+=====  ===================================  =====  ===================  ===================  ============================
+edge   group                                pins   layers               span (um)            pitch (um)
+=====  ===================================  =====  ===================  ===================  ============================
+north  core port                            419    M5 (210), M7 (209)   0.30 to 268.00       0.64, 1.25 on one layer
+south  L2 port                              385    M5 (193), M7 (192)   115.55 to 152.60     0.096, 0.192 on one layer
+west   APB, clocks, resets, test and scan   103    M4                   88.76 to 131.53      0.384
+=====  ===================================  =====  ===================  ===================  ============================
+
+The 385 L2 pins would need about 37 um on M5 alone at 0.096 um, the whole corridor, so they alternate between M5 and M7, which leaves 0.192 um between pins of one layer. The north edge is free of macros over its whole length, so the core pins spread over it. The west pins stay within the band's height, because an M4 pin below 88 um would meet data macro 0's obstruction 2.16 um in. The clocks enter on the west edge at 125.68 um (clk) and 122.75 um (pclk), at the west end of the band, from where the tree fans out over the band and down the channels and the corridor. The pin table is ``doc/pins_narrow.csv``, and sign-off holds every pin's edge and order to 1.0's final DEF.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps 1.0's layers and widths, with the M5 straps over the cells every 2.7 um from the start, as in the 1 GHz grade. In that grade a clock buffer at a row end beside a tag halo, 4 um of cell rail from a strap, dropped 13.5 mV at 81.9 mW, which at 1.0's 69.8 mW would be 1.64% at the virus power and 2.06% at 1.25 times with 5.4 um straps, and the band here has several tag halo sides with rows. The bumps keep the package's 50 um pitch in three staggered rows, VDD and VSS alternating along each, so that the north band lies under bumps of both rails.
+
+=====  ======  =================  =================  =====
+row    y (um)  first bump x (um)  nets, in turn      bumps
+=====  ======  =================  =================  =====
+1      16.96   9.66               VSS, VDD           6
+2      66.96   34.66              VDD, VSS           5
+3      116.96  9.66               VSS, VDD           6
+=====  ======  =================  =================  =====
+
+That is 17 bumps for 35,934 um2, against 15 for the same area in 1.0. The rows start 9.66 um in, so every pad lies inside the outline and over two or three straps of its net. The plan therefore expects about 1.0's drops, 1.4% on VDD and 1.7% on VSS at the virus power, against 2.4%, and about 1.6% at the worst clock cell at 1.25 times, against 2%. The drops were checked on the first routed layout and were below the plan, so no further grid change was made.
+
+Result
+~~~~~~
+
+The derivative's layout is run narrow-final, and its sign-off run gave SIGNOFF PASS with 29 checks. The figures below are sign-off's unless the row names the project's own check, and every figure that rests on the macros is an estimate. The runs that led to it are in ``runs/narrow.rst``.
+
+=============================  ======================  ===========================================================
+figure                         plan                    narrow-final
+=============================  ======================  ===========================================================
+setup at SS (every mode)       met                     +34.2 ps (tag way 0 read through ECC into M)
+hold at FF (every mode)        20 ps in the flow       +21.3 ps
+clk skew (own check)           within 80 ps            33.0 ps at SS, 28.4 ps at FF over 7,055 flops and 12 macros
+clock slew at TT               within 60 ps            28.2 ps
+SLVT share (own check)         within 32%              0.6% of 41,970 cells
+utilization                    53.8% placed            53.87% placed, 55.44% routed
+VDD and VSS drop (virus)       1.4%, 1.7%              1.26% and 1.26% at 69.64 mW, both at tag macros
+clock cell at 1.25 times       1.6%                    1.18% (``clkbuf_macro7330``)
+scan chains                    eight within 5%         918 to 939 flops, 6 lockup latches
+global route                   no overflow             20 gcell edges one track over, routed with no violation
+=============================  ======================  ===========================================================
+
+Global routing does not end without overflow. Six levers, each chosen from the congestion map, brought it from 63 to 16 to 20 edges, and detailed routing clears the rest, so the item stands on the pending list beside 1.0's. The drops are lower than 1.0's because each bump serves a shorter run of strap, and the worst points of both rails are tag macros in the band, whose current passes through the M5 straps over them.
+
+.. figure:: ir_map_narrow.png
+   :width: 100%
+
+   Static drop of run narrow-final over the derivative's layout, VDD left and VSS right, drawn as the maps above by ``make GRADE=narrow ir-map``.
+
 
 Size
 ----

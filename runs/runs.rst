@@ -346,3 +346,107 @@ Each row is one run of the flow. Slack is setup at the slow corner (SS, 0.63 V, 
      - 40,523
      - 368.5 x 92.1
      - not recorded
+   * - narrow-first
+     - 1.0's netlist in the plan's 2:1 floorplan, 1.0's flow settings
+     - global route (stopped at the overflow limit)
+     - +28.2 (placement estimate)
+     - 0
+     - +28.2
+     - not run
+     - 63 edges
+     - not run
+     - 32,076
+     - 41,244
+     - 264.0 x 129.6
+     - 53.83% placed
+   * - narrow-region
+     - M6 reserve 0.10 over macros and halos, M2 and M4 0.10 in the margin
+     - global route
+     - not read
+     - not read
+     - not read
+     - not run
+     - 2,274 edges
+     - not run
+     - 32,076
+     - not recorded
+     - 264.0 x 129.6
+     - not recorded
+   * - narrow-fence
+     - half-select fences from 18 um (and 37 um) above the macro bottom
+     - global route
+     - not read
+     - not read
+     - not read
+     - not run
+     - 133 edges (158)
+     - not run
+     - 32,076
+     - not recorded
+     - 264.0 x 129.6
+     - not recorded
+   * - narrow-tags
+     - tag pairs raised to y = 101.52 um
+     - global route
+     - not read
+     - not read
+     - not read
+     - not run
+     - 138 edges
+     - not run
+     - 32,076
+     - not recorded
+     - 264.0 x 129.6
+     - not recorded
+   * - narrow-corridor
+     - data channels of 18 um, corridor of 56.7 um
+     - global route
+     - not read
+     - not read
+     - not read
+     - not run
+     - 86 edges
+     - not run
+     - 32,076
+     - not recorded
+     - 264.0 x 129.6
+     - not recorded
+   * - narrow-density
+     - placement density 0.70 (0.75 gave 89 edges); rebuilt with hold repaired to 25 ps for sign-off
+     - routed, full sign-off (SIGNOFF FAIL: ir, slack, electrical, record)
+     - +76.1 SS (sign-off)
+     - 0
+     - +76.1
+     - -20.3 (sign-off, shift FF)
+     - 39 edges (52 at hold 25 ps)
+     - 0 router
+     - 32,076
+     - not recorded
+     - 264.0 x 129.6
+     - 55.26% routed
+   * - narrow-order
+     - 1.0's pin order on every edge, spread over each region
+     - routed, sign-off slack, electrical and ir
+     - +38.4 SS (sign-off)
+     - 0
+     - +38.4
+     - -13.7 (sign-off, shift FF)
+     - 16 edges
+     - 0 router
+     - 32,076
+     - not recorded
+     - 264.0 x 129.6
+     - not recorded
+   * - narrow-final
+     - flow constraints repair hold on scan_in, rst_n, presetn (f956946)
+     - routed, full sign-off (SIGNOFF PASS)
+     - +34.2 SS (sign-off)
+     - 0
+     - +34.2
+     - +21.3 (sign-off, FF)
+     - 20 edges
+     - 0 router
+     - 32,076
+     - 41,429
+     - 264.0 x 129.6
+     - 53.87% placed, 55.44% routed

@@ -56,3 +56,22 @@ dcu_fast,setup_slack_ns,0.016513
 dcu_fast,synth_cells,31892
 dcu_fast,timed_endpoints,49738
 dcu_fast,wire_length_um,434839
+dcu_narrow,bench_cycles,17001
+dcu_narrow,bench_fill_cycles,4
+dcu_narrow,bench_hit_under_miss_per_kcycle,836
+dcu_narrow,bench_load_hit_latency_cycles,4
+dcu_narrow,bench_load_hits_per_kcycle,1000
+dcu_narrow,bench_store_hits_per_kcycle,500
+dcu_narrow,cell_area_um2,6140.37
+dcu_narrow,core_area_um2,34215.2
+dcu_narrow,die_area_um2,35934.2
+dcu_narrow,excepted_endpoints,1220
+dcu_narrow,exceptions,14
+dcu_narrow,hold_slack_ns,0.02126
+dcu_narrow,max_delays_ns,1.176
+dcu_narrow,period_ns,1.176
+dcu_narrow,power_mw,69.6397
+dcu_narrow,setup_slack_ns,0.034184
+dcu_narrow,synth_cells,32076
+dcu_narrow,timed_endpoints,49747
+dcu_narrow,wire_length_um,426250

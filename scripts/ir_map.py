@@ -232,7 +232,11 @@ def draw(options, die, macros, bumps, maps, limit, power_mw):
     columns = int(math.ceil((x1 - x0) / BIN_UM))
     rows = int(math.ceil((y1 - y0) / BIN_UM))
 
-    figure, axes = pyplot.subplots(2, 1, figsize=(9.6, 5.6), dpi=110, layout="constrained")
+    # a strip has its rails one above the other, a squarer block side by side
+    if (x1 - x0) / (y1 - y0) >= 3:
+        figure, axes = pyplot.subplots(2, 1, figsize=(9.6, 5.6), dpi=110, layout="constrained")
+    else:
+        figure, axes = pyplot.subplots(1, 2, figsize=(11.0, 4.2), dpi=110, layout="constrained")
     for axis, rail in zip(axes, RAILS):
         names, xs, ys, percents, worst = maps[rail]
 

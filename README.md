@@ -113,6 +113,36 @@ The figures of the grade come from run grade-final, the layout of commit afd68fb
 
 **Release 1.2 status.** `signoff run signoff/dcu_fast.toml --release` gave SIGNOFF PASS with 30 checks at commit 9887e94. In `make signoff` on a clean clone of 9887e94, 1.0 and its ECO rebuilt to their checksums, `dcu.toml` gave SIGNOFF PASS and `dcu_eco.toml` SIGNOFF OPEN on its two listed goals. The grade's run stopped on a design file that make had not yet written for it. After the fix (87a45f1) the grade's sign-off in the same clone gave SIGNOFF PASS with 30 checks. A second clean clone of 87a45f1 was stopped after 1.0's PASS for lack of time, so no uninterrupted `make signoff` of the fixed commit has reached the grade. Every own check passed on all three layouts except the ECO's own equivalence proof against the RTL, which stays a listed miss of release 1.1 (INCONCLUSIVE, on `signoff/pending`). The record is `runs/release.rst`.
 
+## Release 1.3: the narrow derivative
+
+Release 1.3 is the synthesized netlist of 1.0 laid out again in the 2:1 outline of a second chip, 268.326 x 133.920 um (`make GRADE=narrow`, built in `build/narrow`), signed off under `signoff/dcu_narrow.toml`. It keeps the RTL, the netlist, the sign-off constraints, the clocks, the modes, the port budgets, the scan plan and every limit of 1.0. The eight data macros stand in one row on the south edge, the tag macros as two facing pairs over the L2 corridor between ways 1 and 3, and every pin keeps its edge and its order from 1.0 at new offsets, which sign-off holds against 1.0's final DEF. The plan, its review and the result are in the specification (Narrow derivative), `doc/design_review.rst` and `runs/narrow.rst`, and the chip's side in the integration notes.
+
+![layout of the narrow derivative](doc/layout_narrow.png)
+
+The derivative's layout (`make GRADE=narrow layout-picture`), colours as above.
+
+The figures come from run narrow-final, the layout of commit f956946, and its full sign-off `signoff run signoff/dcu_narrow.toml --record` at commit 29336b8, which gave SIGNOFF PASS with 29 checks. The own checks on that layout passed: skew, SLVT share, chains, clock-cell drop, the scan shift simulation of all eight chains, reset-X, the floorplan and layer check on the routed DEF with the derivative's pin sides and tag pairs, the equivalence proof of the routed netlist against the RTL, the BIST run and the runs from random starts on the routed netlist, and the views read back at a top, each with its bad case.
+
+| target | 1.0 (closure-route) | narrow derivative (narrow-final) |
+|---|---|---|
+| outline | 372.816 x 96.390 um, 4:1 | 268.326 x 133.920 um (35,934.2 um2), 2:1 |
+| setup at SS (every mode) | +38.1 ps | +34.2 ps, estimate (tag way 0 read into M) |
+| hold at FF (every mode) | +16.8 ps | +21.3 ps |
+| clock skew on clk (own check, 80 ps) | 38.9 ps SS, 35.2 ps FF | 33.0 ps SS, 28.4 ps FF over 7,055 flops and 12 macros |
+| clock slew at TT (60 ps) | 30.4 ps | 28.2 ps |
+| static IR drop (2.4% at the virus) | 1.42% VDD, 1.72% VSS | 1.26% VDD, 1.26% VSS at 69.64 mW, estimate |
+| IR drop at clock cells (2% at 1.25 times) | 1.58% | 1.18%, estimate |
+| SLVT share (32%) | 1.4% of 39,041 | 0.6% of 41,970 |
+| utilization (54%) | 54.26% placed, 55.22% routed | 53.87% placed, 55.44% routed |
+| scan chains (within 5%) | 928 to 929 flops | 918 to 939 flops, shift simulation passes all 8 |
+| pins | 907, order by the pin placer | 907, 1.0's order on every edge (frozen check) |
+| equivalence | EQUIVALENT | EQUIVALENT (routed netlist against the RTL), sign-off's equiv and rtl pass |
+| BIST on the routed netlist | passes | passes |
+| global route | 9 edges one track over | 20 edges one track over (best 16), routed with no violation, open on the pending list |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) |
+
+**Release 1.3 status.** The clean-clone `make signoff` and the `--release` run of release 1.3 follow this commit; `runs/release.rst` gives their outcome.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -136,6 +166,6 @@ The flow needs the machine's synthesis, layout, simulation and equivalence tools
 
 ## Use
 
-`make ci` is the test command, and `.ci/run` calls it. It runs the unit tests, every bench run, the bench at 2 and 6 miss entries, the four-state check that no control output is unknown after reset, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the grade's flow through placement with its own early run and equivalence proof (`make fast-early`), the floorplan check with its placed and routed bad cases, the scan shift simulation of the placed netlist, and the bad cases of the project's own checks.
+`make ci` is the test command, and `.ci/run` calls it. It runs the unit tests, every bench run, the bench at 2 and 6 miss entries, the four-state check that no control output is unknown after reset, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the grade's flow through placement with its own early run and equivalence proof (`make fast-early`), the same for the narrow derivative (`make narrow-early`), the floorplan check with its placed and routed bad cases and the case with one macro moved, the scan shift simulation of the placed netlist, and the bad cases of the project's own checks.
 
-`make signoff` rebuilds everything from a clean checkout: synthesis, the layout of 1.0 to GDS (`make gds`, about 3 minutes on 8 threads), the 1.1 ECO on it, the 1 GHz grade (`make GRADE=fast gds views`), the hand-off views of each, a check of the rebuilt 1.0 and ECO layouts against their checksums (`make rebuilt`), the sign-off run of each configuration (about 30 to 40 minutes each on 8 jobs), then the project's own checks on each layout with their bad cases. `make GRADE=fast grade-plan` times 1.0's layout at the grade's period and sorts the failing paths. `make views` writes a Liberty model for func and shift at SS and FF (bist uses func's), each mode's SDC, SPEF per corner, the netlist with and without supply connections, the GDS with fill and the abstract LEF, and `make check-views` times them at a top and reads the abstract back. `make bist-final` reruns the BIST case on the routed netlist. `make ir-map` and `make layout-picture` redraw the two pictures in `doc/`, and `make pin-table` the pin list of the integration notes. `make model` runs the protocol models. Build outputs go to `build/`.
+`make signoff` rebuilds everything from a clean checkout: synthesis, the layout of 1.0 to GDS (`make gds`, about 3 minutes on 8 threads), the 1.1 ECO on it, the 1 GHz grade (`make GRADE=fast gds views`), the narrow derivative (`make GRADE=narrow gds views`), the hand-off views of each, a check of the rebuilt 1.0, ECO and grade layouts against their checksums (`make rebuilt`), the sign-off runs of the four configurations two side by side with 7 jobs each, then the project's own checks on each layout with their bad cases. `make GRADE=fast grade-plan` times 1.0's layout at the grade's period and sorts the failing paths. `make views` writes a Liberty model for func and shift at SS and FF (bist uses func's), each mode's SDC, SPEF per corner, the netlist with and without supply connections, the GDS with fill and the abstract LEF, and `make check-views` times them at a top and reads the abstract back. `make bist-final` reruns the BIST case on the routed netlist. `make ir-map` and `make layout-picture` redraw the two pictures in `doc/`, and `make pin-table` the pin list of the integration notes. `make model` runs the protocol models. Build outputs go to `build/`.
