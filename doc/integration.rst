@@ -342,6 +342,8 @@ name                        what ran                                            
 closure-route               full sign-off of the final layout of commit d6d8016, with ``--record``       SIGNOFF PASS, 28 checks
 views of the final layout   ``make views`` and ``make check-views`` on that layout                        all six timing views and the abstract
 final checks                skew, cells, clock-cell drop, scan shift, BIST, equivalence, floorplan        all passed
+narrow-final                full sign-off of the derivative's layout (commit f956946) at 29336b8, with   SIGNOFF PASS, 29 checks
+                            ``--record``, and its views and own checks
 ==========================  ===========================================================================  ======================================
 
 1 GHz grade

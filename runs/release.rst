@@ -163,3 +163,48 @@ views read back at a top                         passed, bad cases failed       
 ===============================================  ==============================  ==============================  ==============================
 
 The grade's clock-cell check in ``make signoff`` failed because it read ``build/signoff/dcu_fast/report.json`` while the grade's second sign-off run had emptied that folder. It was run again in the clone once that run had ended (1.68% at ``clkbuf_4_7__f_clk``, PASS).
+
+Release 1.3
+===========
+
+Release 1.3 adds the narrow derivative (``signoff/dcu_narrow.toml``), whose layout is run narrow-final. ``make signoff`` ran on a clean clone of commit f7731fe, with ``build/`` a link to an empty folder, and ``signoff run signoff/dcu_narrow.toml --release`` ran in the same clone once the four sign-off runs of ``make signoff`` had ended, with its own output folder, beside the own checks.
+
+Runs
+----
+
+==================================================  ==========  ====================================================================================
+command                                             run time    result
+==================================================  ==========  ====================================================================================
+``make signoff`` on a clean clone of f7731fe        74 min      ``make rebuilt``: 1.0's DEF equals ``eco/start.sha1``, the ECO's DEF and netlist
+                                                                ``eco/final.sha1``, the grade's DEF and netlist ``flow/fast.sha1``;
+                                                                ``signoff/dcu.toml``: SIGNOFF PASS with 29 checks; ``signoff/dcu_eco.toml``:
+                                                                SIGNOFF OPEN with 29 checks passed and goals open; ``signoff/dcu_fast.toml``:
+                                                                SIGNOFF PASS with 30 checks; ``signoff/dcu_narrow.toml``: SIGNOFF PASS with 30
+                                                                checks; every own check passed but the ECO's own equivalence proof, a listed miss
+                                                                (INCONCLUSIVE), so make ended with exit 2
+``signoff run signoff/dcu_narrow.toml --release``   21 min      SIGNOFF PASS with 30 checks, the record check among them (21 of 21 figures), in the
+                                                                clean clone with ``--out build/signoff/dcu_narrow_release``
+``.ci/run`` (``make -j 4 ci``)                      7.7 min     passed, on a clean clone of 29336b8, with the narrow derivative's flow to placement,
+                                                                its early sign-off and the proof of its placed netlist
+==================================================  ==========  ====================================================================================
+
+The layouts of 1.0, the ECO and the grade rebuilt byte for byte, and the derivative's DEF and netlist in the clone equal those of run narrow-final (sha1 9fb8677b and 6efcab95). The sign-off runs went two side by side with 7 jobs each, 1.0 beside the ECO (21 min) and then the grade beside the derivative (23 min); the layouts and views took 10 min before them and the own checks of the four layouts 20 min after. The grade's run is the first uninterrupted clean-clone ``make signoff`` since release 1.2 to reach it, and it passed.
+
+Own checks in ``make signoff``
+------------------------------
+
+=============================================  ========================  ========================================  =====================================  ========================
+check                                          1.0                       1.1 ECO                                   1 GHz grade                            narrow derivative
+=============================================  ========================  ========================================  =====================================  ========================
+clk skew over flops and macros (80 ps)         38.9 ps SS, 35.2 ps FF    40.3 ps SS, 35.9 ps FF                    28.5 ps SS, 27.8 ps FF                 33.0 ps SS, 28.4 ps FF
+SLVT share (32%)                               1.4% of 39,041            2.9% of 42,023                            9.1% of 41,406                         0.6% of 41,970
+clock-cell drop at 1.25 times (2%)             1.58%                     1.59%                                     1.68%                                  1.18%
+scan shift simulation                          8 of 8 chains             8 of 8 chains                             8 of 8 chains                          8 of 8 chains
+reset-X and its bad case                       passed                    passed (patched copy)                     passed                                 passed
+floorplan and layers of the routed DEF         0 failed                  0 failed                                  0 failed, macro places equal to 1.0's  0 failed, tag pairs
+moved-macro bad case                           --                        --                                        failed on macro_places alone           --
+equivalence of the routed netlist and the RTL  EQUIVALENT, fault found   INCONCLUSIVE (listed miss), fault found   EQUIVALENT, fault found                EQUIVALENT, fault found
+BIST run on the routed netlist                 passed, bad case failed   passed, bad case failed                   passed, bad case failed                passed, bad case failed
+runs from random starts                        passed, bad case failed   --                                        passed, bad case failed                passed, bad case failed
+views read back at a top                       passed, bad cases failed  passed, bad cases failed                  passed, bad cases failed               passed, bad cases failed
+=============================================  ========================  ========================================  =====================================  ========================

@@ -111,7 +111,7 @@ The figures of the grade come from run grade-final, the layout of commit afd68fb
 | global route | 9 edges one track over | 3 edges one track over, routed with no violation |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) |
 
-**Release 1.2 status.** `signoff run signoff/dcu_fast.toml --release` gave SIGNOFF PASS with 30 checks at commit 9887e94. In `make signoff` on a clean clone of 9887e94, 1.0 and its ECO rebuilt to their checksums, `dcu.toml` gave SIGNOFF PASS and `dcu_eco.toml` SIGNOFF OPEN on its two listed goals. The grade's run stopped on a design file that make had not yet written for it. After the fix (87a45f1) the grade's sign-off in the same clone gave SIGNOFF PASS with 30 checks. A second clean clone of 87a45f1 was stopped after 1.0's PASS for lack of time, so no uninterrupted `make signoff` of the fixed commit has reached the grade. Every own check passed on all three layouts except the ECO's own equivalence proof against the RTL, which stays a listed miss of release 1.1 (INCONCLUSIVE, on `signoff/pending`). The record is `runs/release.rst`.
+**Release 1.2 status.** `signoff run signoff/dcu_fast.toml --release` gave SIGNOFF PASS with 30 checks at commit 9887e94. In `make signoff` on a clean clone of 9887e94, 1.0 and its ECO rebuilt to their checksums, `dcu.toml` gave SIGNOFF PASS and `dcu_eco.toml` SIGNOFF OPEN on its two listed goals. The grade's run stopped on a design file that make had not yet written for it. After the fix (87a45f1) the grade's sign-off in the same clone gave SIGNOFF PASS with 30 checks. A second clean clone of 87a45f1 was stopped after 1.0's PASS for lack of time. The uninterrupted clean-clone `make signoff` of release 1.3 (f7731fe) rebuilt the grade to `flow/fast.sha1` and gave SIGNOFF PASS for it with 30 checks. Every own check passed on all three layouts except the ECO's own equivalence proof against the RTL, which stays a listed miss of release 1.1 (INCONCLUSIVE, on `signoff/pending`). The record is `runs/release.rst`.
 
 ## Release 1.3: the narrow derivative
 
@@ -141,7 +141,7 @@ The figures come from run narrow-final, the layout of commit f956946, and its fu
 | global route | 9 edges one track over | 20 edges one track over (best 16), routed with no violation, open on the pending list |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) |
 
-**Release 1.3 status.** The clean-clone `make signoff` and the `--release` run of release 1.3 follow this commit; `runs/release.rst` gives their outcome.
+**Release 1.3 status: signed off.** `make signoff` on a clean clone of f7731fe took 74 minutes: 1.0, the 1.1 ECO and the grade rebuilt to their checksums, `dcu.toml` gave SIGNOFF PASS (29 checks), `dcu_eco.toml` SIGNOFF OPEN on its two listed goals, `dcu_fast.toml` and `dcu_narrow.toml` SIGNOFF PASS (30 checks each), and every own check of the four layouts passed but the ECO's own equivalence proof, the listed miss of release 1.1. `signoff run signoff/dcu_narrow.toml --release` in the same clone gave SIGNOFF PASS with 30 checks. The derivative's global route overflow (20 edges, best 16) is the project's own item on `signoff/pending`. The record is `runs/release.rst`.
 
 ## Layout of the repository
 
@@ -168,4 +168,4 @@ The flow needs the machine's synthesis, layout, simulation and equivalence tools
 
 `make ci` is the test command, and `.ci/run` calls it. It runs the unit tests, every bench run, the bench at 2 and 6 miss entries, the four-state check that no control output is unknown after reset, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the grade's flow through placement with its own early run and equivalence proof (`make fast-early`), the same for the narrow derivative (`make narrow-early`), the floorplan check with its placed and routed bad cases and the case with one macro moved, the scan shift simulation of the placed netlist, and the bad cases of the project's own checks.
 
-`make signoff` rebuilds everything from a clean checkout: synthesis, the layout of 1.0 to GDS (`make gds`, about 3 minutes on 8 threads), the 1.1 ECO on it, the 1 GHz grade (`make GRADE=fast gds views`), the narrow derivative (`make GRADE=narrow gds views`), the hand-off views of each, a check of the rebuilt 1.0, ECO and grade layouts against their checksums (`make rebuilt`), the sign-off runs of the four configurations two side by side with 7 jobs each, then the project's own checks on each layout with their bad cases. `make GRADE=fast grade-plan` times 1.0's layout at the grade's period and sorts the failing paths. `make views` writes a Liberty model for func and shift at SS and FF (bist uses func's), each mode's SDC, SPEF per corner, the netlist with and without supply connections, the GDS with fill and the abstract LEF, and `make check-views` times them at a top and reads the abstract back. `make bist-final` reruns the BIST case on the routed netlist. `make ir-map` and `make layout-picture` redraw the two pictures in `doc/`, and `make pin-table` the pin list of the integration notes. `make model` runs the protocol models. Build outputs go to `build/`.
+`make signoff` rebuilds everything from a clean checkout: synthesis, the layout of 1.0 to GDS (`make gds`, about 3 minutes on 8 threads), the 1.1 ECO on it, the 1 GHz grade (`make GRADE=fast gds views`), the narrow derivative (`make GRADE=narrow gds views`), the hand-off views of each, a check of the rebuilt 1.0, ECO and grade layouts against their checksums (`make rebuilt`), the sign-off runs of the four configurations two side by side with 7 jobs each, then the project's own checks on each layout with their bad cases. On a clean clone of f7731fe it took 74 minutes (layouts 10, sign-off 44, own checks 20). `make GRADE=fast grade-plan` times 1.0's layout at the grade's period and sorts the failing paths. `make views` writes a Liberty model for func and shift at SS and FF (bist uses func's), each mode's SDC, SPEF per corner, the netlist with and without supply connections, the GDS with fill and the abstract LEF, and `make check-views` times them at a top and reads the abstract back. `make bist-final` reruns the BIST case on the routed netlist. `make ir-map` and `make layout-picture` redraw the two pictures in `doc/`, and `make pin-table` the pin list of the integration notes. `make model` runs the protocol models. Build outputs go to `build/`.
