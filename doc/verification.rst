@@ -337,7 +337,7 @@ The four-state runs of the routed netlist start every cell's storage at 0, which
 
 The skew check passes through the clock gates and prints their spread without judging it. The tree balances the flops behind a gate, so the gate's own clock pin is reached well before the leaves by design, and the cell's own setup and hold checks time its enable against that pin. The macros hang on buffers of their own, which can move them away from the flops, and every path between a macro and a flop sees that difference. The skew check has two bad cases in ``tests/cases``. In ``check_skew_bad`` one flop's leaf carries 70 fF of wire. In ``check_skew_macro_bad`` the three flops share one leaf, and the macro's buffer carries 45 fF of wire, which gives 98.7 ps of skew at FF and 227.8 ps at SS while the flops are within 0.1 ps. ``make own-checks-bad`` requires both to fail on the skew line at SS and FF, and the second one also with the flops alone within 80 ps.
 
-``make scan-placed``, ``make own-checks-bad`` and the routed floorplan bad case run in CI. ``make signoff`` runs, after the sign-off command, the own checks, the scan simulation and the floorplan check on the final layout, the final equivalence proof, the BIST run and the runs from random starts on the final netlist with their bad cases, and the read-back of the views with its bad cases. It then runs the same checks on the layout of release 1.1, with the equivalence proof against the patched RTL, the proof of the routed netlist against the synthesized one, and the four-state reset check on the patched copy, and then on the layout of the 1 GHz grade (``make GRADE=fast``), whose checks use the grade's constraints and build folder. Before the sign-off runs, ``make rebuilt`` compares the rebuilt 1.0 DEF with ``eco/start.sha1`` and the ECO's DEF and netlist with ``eco/final.sha1``. In CI, ``make fast-early`` takes the grade through placement, runs ``signoff run signoff/dcu_fast.toml --early`` on its placed DEF and proves its placed netlist equal to the RTL.
+``make scan-placed``, ``make own-checks-bad`` and the routed floorplan bad case run in CI. ``make signoff`` runs, after the sign-off command, the own checks, the scan simulation and the floorplan check on the final layout, the final equivalence proof, the BIST run and the runs from random starts on the final netlist with their bad cases, and the read-back of the views with its bad cases. It then runs the same checks on the layout of release 1.1, with the equivalence proof against the patched RTL, the proof of the routed netlist against the synthesized one, and the four-state reset check on the patched copy, then on the layout of the 1 GHz grade (``make GRADE=fast``), whose checks use the grade's constraints and build folder and whose floorplan check compares every macro's place and orientation with 1.0's final DEF, with the moved-macro bad case, and last on the narrow derivative (``make GRADE=narrow``), whose floorplan check takes its own pin sides and the facing tag pairs. Before the sign-off runs, ``make rebuilt`` compares the rebuilt 1.0 DEF with ``eco/start.sha1``, the ECO's DEF and netlist with ``eco/final.sha1`` and the grade's with ``flow/fast.sha1``. In CI, ``make fast-early`` and ``make narrow-early`` take the grade and the derivative through placement, run ``signoff run --early`` of their configurations on the placed DEF and prove the placed netlist equal to the RTL, and ``make check-floorplan-moved-bad`` runs the moved-macro case on 1.0's final DEF.
 
 Protocol model cases
 --------------------
