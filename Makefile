@@ -63,10 +63,11 @@ narrow-early: fast-early
 
 check-floorplan-moved-bad: final
 
-# releases 1.0, 1.1 and 1.2 as built from this checkout, against their recorded checksums
+# releases 1.0, 1.1, 1.2 and 1.3 as built from this checkout, against their recorded checksums
 rebuilt: final eco
 	$(call grade_make,fast) final
-	sha1sum --check eco/start.sha1 eco/final.sha1 flow/fast.sha1
+	$(call grade_make,narrow) final
+	sha1sum --check eco/start.sha1 eco/final.sha1 flow/fast.sha1 flow/narrow.sha1
 
 # Sign-off from a clean checkout: the layouts of release 1.0, the ECO of release 1.1
 # on it, the 1 GHz grade and the narrow derivative to GDS with the hand-off views of
