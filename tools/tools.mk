@@ -31,10 +31,11 @@ synth_inputs = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 .PHONY: synth
 synth: $(NETLIST)
 
-# A layout of another grade's netlist has that grade make it.
+# A layout of another grade's netlist has that grade make it, by its target SYNTH_TARGET.
+SYNTH_TARGET ?= synth
 ifneq ($(SYNTH_GRADE),)
 $(NETLIST): FORCE
-	$(call grade_make,$(SYNTH_GRADE)) synth
+	$(call grade_make,$(SYNTH_GRADE)) $(SYNTH_TARGET)
 else
 $(FLOW_DIR)/synth.sum: $(synth_inputs) FORCE
 	$(call write_sum,$(synth_inputs),$(TOP) $(RTL_INCLUDES) $(PLATFORM_DIR) $(MACROS) $(SYNTH_VT) $(SYNTH_EFFORT) \
