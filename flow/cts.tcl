@@ -84,6 +84,19 @@ detailed_placement
 # chains along the clock leaves
 scan_restitch
 
+# The spare flip-flops are dont_touch from here on, once the tree and the restitch
+# have connected their clock and scan pins.
+if {$::env(SPARE_GROUP) ne ""} {
+  set spare_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]] && [$inst findITerm SI] ne "NULL"} {
+      $inst setDoNotTouch 1
+      incr spare_flops
+    }
+  }
+  puts "cts: $spare_flops spare flip-flops dont_touch"
+}
+
 # port budgets against the built tree
 estimate_parasitics -placement
 set ::clock_tree_built 1

@@ -1,8 +1,9 @@
-# grade: the 850 MHz layout of release 1.0, GRADE=fast for the 1 GHz one, or
-# GRADE=narrow for the narrow derivative in its 2:1 outline
+# grade: the 850 MHz layout of release 1.0, GRADE=fast for the 1 GHz one,
+# GRADE=narrow for the narrow derivative in its 2:1 outline, or GRADE=spare for the
+# spare-cell base with the function of release 1.1
 GRADE        ?= base
-ifeq ($(filter base fast narrow,$(GRADE)),)
-$(error GRADE is base, fast or narrow, not $(GRADE))
+ifeq ($(filter base fast narrow spare,$(GRADE)),)
+$(error GRADE is base, fast, narrow or spare, not $(GRADE))
 endif
 FLOW_DIR     ?= build/$(if $(filter base,$(GRADE)),flow,$(GRADE))
 REPORT_DIR   ?= $(FLOW_DIR)/reports
@@ -99,8 +100,19 @@ SIGNAL_LAYERS  = M2-M7
 CLOCK_LAYERS   = M4-M7
 PLACE_DENSITY  = 0.60
 PORT_BUFFER    = BUFx4_ASAP7_75t_R
+# 1 makes the nets between ports and their buffers dont_touch
+PORT_NET_GUARD = 0
 CLOCK_PORTS    = clk pclk
 SETUP_MARGIN   = 0
+
+# spare cells, none unless a grade names a group (flow/spares.tcl)
+SPARE_PREFIX        = spare_
+SPARE_GROUP         =
+SPARE_PITCH         =
+SPARE_LATTICE_PITCH =
+SPARE_SEARCH        =
+SPARE_CLOCK         =
+SPARE_KEEPOUT       =
 
 # fences for the half-select cells on the data macros' read pins
 MACRO_READ_PIN     = rd_out
@@ -139,13 +151,16 @@ PIN_SOURCE     =
 PIN_ORDER_SOURCE =
 
 # a make of one grade, free of the settings and command-line variables of this one
-grade_make = env -u SDC_FUNC -u SDC_FLOW -u REPORT_DIR -u MAKEFLAGS $(MAKE) --no-print-directory THREADS=$(THREADS) GRADE=$(1)
+grade_make = env -u SDC_FUNC -u SDC_FLOW -u REPORT_DIR -u RTL_FILES -u RTL_INCLUDES -u MAKEFLAGS $(MAKE) --no-print-directory THREADS=$(THREADS) GRADE=$(1)
 
 ifeq ($(GRADE),fast)
 include flow/fast.mk
 endif
 ifeq ($(GRADE),narrow)
 include flow/narrow.mk
+endif
+ifeq ($(GRADE),spare)
+include flow/spare.mk
 endif
 
 export OUTLINE_SOURCE PIN_SOURCE PIN_ORDER_SOURCE
@@ -157,6 +172,7 @@ export CORE_UTIL CORE_ASPECT DIE_SIZE CELL_GROWTH CORE_MARGIN MACRO_GRID_X MACRO
 export MACRO_HALO MACRO_CHANNEL WEST_BAND EAST_BAND NORTH_BAND TAG_ORIENT TAG_POSITION TAG_GAP TAG_STACK_GAP TAP_DISTANCE
 export PIN_LAYER_H PIN_LAYER_V PIN_SIDES PIN_REGIONS PIN_EXCLUDES MESH_PITCH MESH_WIDTH MESH_OFFSET GRID_M5_PITCH
 export SCAN_CHAINS SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_BAND SCAN_DOMAIN_ORDER LOCKUP_CELL ASYNC_INPUTS
+export SPARE_PREFIX SPARE_GROUP SPARE_PITCH SPARE_LATTICE_PITCH SPARE_SEARCH SPARE_CLOCK SPARE_KEEPOUT PORT_NET_GUARD
 export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PORT_BUFFER CLOCK_PORTS SETUP_MARGIN MACRO_READ_PIN SELECT_FENCE_WIDTH
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW MACRO_CLOCK_PIN HOLD_MARGIN
 export BALANCED_CLOCK DELAYED_CLOCK CLOCK_DELAY_BUFFER CLOCK_BALANCE_TOLERANCE
@@ -177,13 +193,15 @@ floorplan_settings = $(CORE_UTIL) $(CORE_ASPECT) $(CELL_GROWTH) $(CORE_MARGIN) $
 scan_settings = $(SCAN_CHAINS) $(SCAN_IN) $(SCAN_OUT) $(SCAN_BAND) $(SCAN_DOMAIN_ORDER) $(LOCKUP_CELL) $(ASYNC_INPUTS)
 place_settings = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(PORT_BUFFER) $(CLOCK_PORTS)
 fence_settings = $(MACRO_HALO) $(MACRO_READ_PIN) $(SELECT_FENCE_WIDTH)
+spare_settings = $(if $(SPARE_GROUP),$(SPARE_PREFIX) $(SPARE_GROUP) $(SPARE_PITCH) $(SPARE_LATTICE_PITCH) $(SPARE_SEARCH) $(SPARE_CLOCK) $(SPARE_KEEPOUT))
+spare_script   = $(if $(SPARE_GROUP),flow/spares.tcl)
 cts_settings = $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(MACRO_CLOCK_PIN) $(SETUP_MARGIN) $(HOLD_MARGIN) \
                $(BALANCED_CLOCK) $(DELAYED_CLOCK) $(CLOCK_DELAY_BUFFER) $(CLOCK_BALANCE_TOLERANCE)
 route_settings = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_OVERFLOW_LIMIT) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN)
 
 floorplan_inputs = $(NETLIST) $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/floorplan.tcl $(OUTLINE_SOURCE) $(PIN_SOURCE) $(PIN_ORDER_SOURCE)
 pdn_inputs       = $(FLOW_DIR)/floorplan.odb $(SDC_FILES) flow/setup.tcl flow/pdn.tcl
-gplace_inputs    = $(FLOW_DIR)/pdn.odb $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/fence.tcl flow/gplace.tcl $(PIN_SOURCE) $(PIN_ORDER_SOURCE)
+gplace_inputs    = $(FLOW_DIR)/pdn.odb $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/fence.tcl flow/gplace.tcl $(PIN_SOURCE) $(PIN_ORDER_SOURCE) $(spare_script)
 place_inputs     = $(FLOW_DIR)/gplace.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl
 cts_inputs       = $(FLOW_DIR)/place.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/scan.tcl flow/cts.tcl
 groute_inputs    = $(FLOW_DIR)/cts.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/groute.tcl
@@ -205,11 +223,11 @@ $(FLOW_DIR)/floorplan.sum: $(floorplan_inputs) FORCE
 $(FLOW_DIR)/pdn.sum: $(pdn_inputs) FORCE
 	$(call write_sum,$(pdn_inputs),$(layout_settings) $(MACRO_HALO) $(MESH_PITCH) $(MESH_WIDTH) $(MESH_OFFSET) $(GRID_M5_PITCH))
 $(FLOW_DIR)/gplace.sum: $(gplace_inputs) FORCE
-	$(call write_sum,$(gplace_inputs),$(layout_settings) $(PIN_SIDES) $(PIN_LAYER_H) $(PIN_LAYER_V) $(PIN_REGIONS) $(PIN_EXCLUDES) $(scan_settings) $(place_settings) $(fence_settings))
+	$(call write_sum,$(gplace_inputs),$(layout_settings) $(PIN_SIDES) $(PIN_LAYER_H) $(PIN_LAYER_V) $(PIN_REGIONS) $(PIN_EXCLUDES) $(scan_settings) $(place_settings) $(fence_settings) $(spare_settings))
 $(FLOW_DIR)/place.sum: $(place_inputs) FORCE
-	$(call write_sum,$(place_inputs),$(layout_settings) $(place_settings) $(SETUP_MARGIN))
+	$(call write_sum,$(place_inputs),$(layout_settings) $(place_settings) $(SETUP_MARGIN) $(if $(filter 1,$(PORT_NET_GUARD)),port-net-guard))
 $(FLOW_DIR)/cts.sum: $(cts_inputs) FORCE
-	$(call write_sum,$(cts_inputs),$(layout_settings) $(place_settings) $(cts_settings))
+	$(call write_sum,$(cts_inputs),$(layout_settings) $(place_settings) $(cts_settings) $(spare_settings))
 $(FLOW_DIR)/groute.sum: $(groute_inputs) FORCE
 	$(call write_sum,$(groute_inputs),$(layout_settings) $(route_settings))
 $(FLOW_DIR)/final.sum: $(route_inputs) FORCE

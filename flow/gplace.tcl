@@ -5,6 +5,11 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 source flow/fence.tcl
 
+# spare cells, placed and fixed before the logic
+if {$::env(SPARE_GROUP) ne ""} {
+  source flow/spares.tcl
+}
+
 # pins follow a first placement of the cells
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/pins.tcl

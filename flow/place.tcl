@@ -18,6 +18,21 @@ foreach port [[ord::get_db_block] getBTerms] {
   insert_buffer -net [[$port getNet] getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name $label -net_name $label
 }
 
+# A port's net keeps its port buffer alone: with the guard on, the nets between the
+# ports and their buffers are dont_touch, so that no repair puts a load beside the
+# buffer. The clock ports are left to the tree builder.
+if {$::env(PORT_NET_GUARD)} {
+  set guarded 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getSigType] ne "SIGNAL" || [$port getName] in $::env(CLOCK_PORTS) || [$port getNet] eq "NULL"} {
+      continue
+    }
+    [$port getNet] setDoNotTouch 1
+    incr guarded
+  }
+  puts "place: $guarded port nets dont_touch"
+}
+
 # repair at the slow corner, which sets setup
 estimate_parasitics -placement
 repair_design

@@ -397,7 +397,7 @@ proc chain_successor {net {depth 0}} {
   return ""
 }
 
-# repeaters left driving nothing
+# repeaters left driving nothing, apart from dont_touch ones such as spare cells
 proc remove_idle_repeaters {} {
   set block [ord::get_db_block]
   set removed 0
@@ -405,7 +405,7 @@ proc remove_idle_repeaters {} {
   while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-      if {![repeater $inst]} {
+      if {![repeater $inst] || [$inst isDoNotTouch]} {
         continue
       }
       set net [[$inst findITerm Y] getNet]

@@ -1,0 +1,69 @@
+# the spare-cell base: the function of release 1.1 laid out afresh in the outline, on
+# the pins and with the macro places of release 1.0, with spare cells for metal-only
+# changes
+BASE_FLOW_DIR = build/flow
+
+# synthesis: the patched copy of release 1.1, with 1.0's synthesis script and
+# constraints, in the ECO's synthesis folder
+SYNTH_GRADE   = base
+SYNTH_TARGET  = eco-synth
+NETLIST       = build/eco/synthesis/synth.v
+EQ_STAGES     = build/eco/synthesis/stages
+DESIGN_JSON   = build/eco/design.json
+
+# floorplan: 1.0's outline, macros and pins, held by the floorplan check and by
+# sign-off's frozen table
+OUTLINE_SOURCE     = $(BASE_FLOW_DIR)/final.def
+PIN_SOURCE         = $(BASE_FLOW_DIR)/final.def
+MACRO_PLACE_SOURCE = $(BASE_FLOW_DIR)/final.def
+
+$(BASE_FLOW_DIR)/final.def: FORCE
+	$(call grade_make,base) FLOW_DIR=$(BASE_FLOW_DIR) final
+
+# power grid
+# M5 straps every 2.7 um from the first run: a new clock tree can again put a buffer
+# at a row end beside the tag column's halo, which read 2.42% at 1.25 times with the
+# 5.4 um pitch in the 1 GHz grade (2.10% scaled to 1.1's power).
+GRID_M5_PITCH = 2.7
+
+# spare cells (flow/spares.tcl)
+# A group holds the cell types that 1.1's patch and its repair used most, one of
+# each kind: two inverters, NAND2, NOR2, AO32 (AND-OR), OA211 (OR-AND), XOR2, AOI22
+# (the multiplexer's equivalent), a strong buffer, two scan flip-flops and a tie-high
+# and a tie-low cell, all in the regular threshold that holds 94% of 1.0's cells.
+SPARE_PREFIX  = spare_
+SPARE_GROUP   = inv0:INVx1_ASAP7_75t_R inv1:INVx1_ASAP7_75t_R nand:NAND2x1_ASAP7_75t_R nor:NOR2x1_ASAP7_75t_R \
+                ao:AO32x1_ASAP7_75t_R oa:OA211x2_ASAP7_75t_R xor:XOR2x2_ASAP7_75t_R aoi:AOI22x1_ASAP7_75t_R \
+                buf:BUFx4f_ASAP7_75t_R ff0:SDFHx1_ASAP7_75t_R ff1:SDFHx1_ASAP7_75t_R \
+                tiehi:TIEHIx1_ASAP7_75t_R tielo:TIELOx1_ASAP7_75t_R
+# Columns in the channel strips and the north band row every 22 um, a lattice of
+# 20 um elsewhere, for a reach of about 20 um as routed length.
+SPARE_PITCH         = 22
+SPARE_LATTICE_PITCH = 20
+SPARE_SEARCH        = 5
+SPARE_CLOCK         = clk
+# No group in the areas that the 1.1 ECO kept free to route, below y = 30 um, which
+# also hold 1.0's overflowing gcells at the pin edges of data macro 3 and of the tag
+# column (x1 y1 x2 y2 in um).
+SPARE_KEEPOUT       = 110 0 160 30 225 0 260 30
+
+# placement
+# The nets between the ports and their buffers are dont_touch, so that repair puts no
+# load beside a port buffer.
+PORT_NET_GUARD = 1
+
+# clock tree and routing
+# Sign-off read hold a few ps below the flow's margin on the 1 GHz grade and the
+# narrow derivative, so hold is repaired to 25 ps to keep 20 in hand.
+HOLD_MARGIN = 25
+
+# checks of the base's layout, apart from those of 1.0
+SIGNOFF_CONFIG = signoff/dcu_spare.toml
+SIGNOFF_RUN    = dcu_spare
+CHECK_DIR      = $(FLOW_DIR)/checks
+EQ_DIR         = $(FLOW_DIR)/eqcheck
+EQ_FINAL_DIR   = $(FLOW_DIR)/eqcheck_final
+SCAN_BUILD     = $(FLOW_DIR)/scan_sim
+GATE_BUILD     = $(FLOW_DIR)/gate
+DOCS_BUILD     = $(FLOW_DIR)/docs
+PICTURE_DIR    = $(FLOW_DIR)/pictures
