@@ -12,6 +12,7 @@ include tools/tools.mk
 include tests/scan/scan.mk
 include flow/views.mk
 include scripts/checks.mk
+include scripts/spares.mk
 include scripts/netlist_equiv.mk
 include tests/gate/gate.mk
 include scripts/pictures.mk

@@ -99,6 +99,8 @@ ASYNC_INPUTS      = rst_n presetn
 SIGNAL_LAYERS  = M2-M7
 CLOCK_LAYERS   = M4-M7
 PLACE_DENSITY  = 0.60
+# partial blockages for global placement, x1 y1 x2 y2 (um) and the density each allows
+PLACE_BLOCKAGES =
 PORT_BUFFER    = BUFx4_ASAP7_75t_R
 # 1 makes the nets between ports and their buffers dont_touch
 PORT_NET_GUARD = 0
@@ -142,6 +144,8 @@ ROUTE_ADJUSTMENTS = M2-M7 0.25
 # the macros (see the route overflow record). The stage passes up to 15, the most
 # seen since the tag column moved, and stops on more.
 ROUTE_OVERFLOW_LIMIT = 15
+# reserves of single areas, layer x1 y1 x2 y2 (um) and share
+ROUTE_REGION_ADJUSTMENTS =
 ANTENNA_MARGIN    = 10
 FILL_CELLS        = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
@@ -176,6 +180,7 @@ export SPARE_PREFIX SPARE_GROUP SPARE_PITCH SPARE_LATTICE_PITCH SPARE_SEARCH SPA
 export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PORT_BUFFER CLOCK_PORTS SETUP_MARGIN MACRO_READ_PIN SELECT_FENCE_WIDTH
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW MACRO_CLOCK_PIN HOLD_MARGIN
 export BALANCED_CLOCK DELAYED_CLOCK CLOCK_DELAY_BUFFER CLOCK_BALANCE_TOLERANCE
+export PLACE_BLOCKAGES ROUTE_REGION_ADJUSTMENTS
 export ROUTE_ADJUSTMENTS ROUTE_OVERFLOW_LIMIT ANTENNA_MARGIN FILL_CELLS
 
 # a stage reruns when the sum of its inputs and settings changes, whatever the file dates say
@@ -223,13 +228,13 @@ $(FLOW_DIR)/floorplan.sum: $(floorplan_inputs) FORCE
 $(FLOW_DIR)/pdn.sum: $(pdn_inputs) FORCE
 	$(call write_sum,$(pdn_inputs),$(layout_settings) $(MACRO_HALO) $(MESH_PITCH) $(MESH_WIDTH) $(MESH_OFFSET) $(GRID_M5_PITCH))
 $(FLOW_DIR)/gplace.sum: $(gplace_inputs) FORCE
-	$(call write_sum,$(gplace_inputs),$(layout_settings) $(PIN_SIDES) $(PIN_LAYER_H) $(PIN_LAYER_V) $(PIN_REGIONS) $(PIN_EXCLUDES) $(scan_settings) $(place_settings) $(fence_settings) $(spare_settings))
+	$(call write_sum,$(gplace_inputs),$(layout_settings) $(PIN_SIDES) $(PIN_LAYER_H) $(PIN_LAYER_V) $(PIN_REGIONS) $(PIN_EXCLUDES) $(scan_settings) $(place_settings) $(fence_settings) $(spare_settings)$(if $(PLACE_BLOCKAGES), $(PLACE_BLOCKAGES)))
 $(FLOW_DIR)/place.sum: $(place_inputs) FORCE
 	$(call write_sum,$(place_inputs),$(layout_settings) $(place_settings) $(SETUP_MARGIN) $(if $(filter 1,$(PORT_NET_GUARD)),port-net-guard))
 $(FLOW_DIR)/cts.sum: $(cts_inputs) FORCE
 	$(call write_sum,$(cts_inputs),$(layout_settings) $(place_settings) $(cts_settings) $(spare_settings))
 $(FLOW_DIR)/groute.sum: $(groute_inputs) FORCE
-	$(call write_sum,$(groute_inputs),$(layout_settings) $(route_settings))
+	$(call write_sum,$(groute_inputs),$(layout_settings) $(route_settings)$(if $(ROUTE_REGION_ADJUSTMENTS), $(ROUTE_REGION_ADJUSTMENTS)))
 $(FLOW_DIR)/final.sum: $(route_inputs) FORCE
 	$(call write_sum,$(route_inputs),$(layout_settings) $(route_settings) $(FILL_CELLS))
 

@@ -5,6 +5,11 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 source flow/fence.tcl
 
+# partial blockages: x1 y1 x2 y2 (um) and the share of the area that cells may take
+foreach {x1 y1 x2 y2 density} $::env(PLACE_BLOCKAGES) {
+  create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $density
+}
+
 # spare cells, placed and fixed before the logic
 if {$::env(SPARE_GROUP) ne ""} {
   source flow/spares.tcl
@@ -14,6 +19,11 @@ if {$::env(SPARE_GROUP) ne ""} {
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/pins.tcl
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# the partial blockages serve global placement alone
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 
 scan_stitch
 

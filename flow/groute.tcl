@@ -5,6 +5,9 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach {layers share} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $share
 }
+foreach {layer x1 y1 x2 y2 share} $::env(ROUTE_REGION_ADJUSTMENTS) {
+  set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer $layer -adjustment $share
+}
 
 # port budgets against the built tree
 estimate_parasitics -placement

@@ -27,6 +27,20 @@ if {$::env(PORT_NET_GUARD)} {
     if {[$port getSigType] ne "SIGNAL" || [$port getName] in $::env(CLOCK_PORTS) || [$port getNet] eq "NULL"} {
       continue
     }
+    # an unread input's idle buffer is removed later, which a guarded net refuses
+    set read 1
+    if {[$port getIoType] eq "INPUT"} {
+      set read 0
+      foreach iterm [[$port getNet] getITerms] {
+        set output [[$iterm getInst] findITerm Y]
+        if {$output eq "NULL" || [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+          set read 1
+        }
+      }
+    }
+    if {!$read} {
+      continue
+    }
     [$port getNet] setDoNotTouch 1
     incr guarded
   }

@@ -36,9 +36,10 @@ SPARE_GROUP   = inv0:INVx1_ASAP7_75t_R inv1:INVx1_ASAP7_75t_R nand:NAND2x1_ASAP7
                 ao:AO32x1_ASAP7_75t_R oa:OA211x2_ASAP7_75t_R xor:XOR2x2_ASAP7_75t_R aoi:AOI22x1_ASAP7_75t_R \
                 buf:BUFx4f_ASAP7_75t_R ff0:SDFHx1_ASAP7_75t_R ff1:SDFHx1_ASAP7_75t_R \
                 tiehi:TIEHIx1_ASAP7_75t_R tielo:TIELOx1_ASAP7_75t_R
-# Columns in the channel strips and the north band row every 22 um, a lattice of
-# 20 um elsewhere, for a reach of about 20 um as routed length.
-SPARE_PITCH         = 22
+# Columns in the channel strips and the north band row, and a lattice elsewhere,
+# every 20 um, for a reach within 20 um as routed length. At 22 um in the columns 115
+# cells were over 20 um, next to the keep-outs (run spare-first).
+SPARE_PITCH         = 20
 SPARE_LATTICE_PITCH = 20
 SPARE_SEARCH        = 5
 SPARE_CLOCK         = clk
@@ -47,10 +48,26 @@ SPARE_CLOCK         = clk
 # column (x1 y1 x2 y2 in um).
 SPARE_KEEPOUT       = 110 0 160 30 225 0 260 30
 
+# spare-cell check (scripts/check_spares.py): the groups placed, and the reach as
+# Manhattan length from a logic cell to the nearest spare of each type
+SPARE_GROUPS          = 91
+SPARE_REACH           = 20
+# Inside the keep-outs the farthest place a cell centre can take, on the first row
+# at x = 249 um in the east box, lies 43.98 um from the nearest spare. The groups are
+# fixed before the logic, so 44 um holds for any placement and is broken only by a
+# missing or moved group.
+SPARE_EXCEPTION_REACH = 44
+
 # placement
 # The nets between the ports and their buffers are dont_touch, so that repair puts no
 # load beside a port buffer.
 PORT_NET_GUARD = 1
+
+# Global placement fills the centre beside data macro 3's and the tag column's pin
+# edges below 15 um only to 30%, so that the logic the way buses feed moves up and
+# the buses cross the macros over more M6 tracks: 6 overflowing gcell edges against
+# 26 without (runs spare-pitch and spare-blockage).
+PLACE_BLOCKAGES = 135.8 2.16 165 15 0.3 226 2.16 236.4 15 0.3
 
 # clock tree and routing
 # Sign-off read hold a few ps below the flow's margin on the 1 GHz grade and the

@@ -8,9 +8,9 @@
 #    SPARE_PITCH um up the macro height;
 #  - any other gap wide enough for a group gets a lattice of SPARE_LATTICE_PITCH um;
 #  - the north band over the macros gets a row of groups every SPARE_PITCH um.
-# A group whose place lies in a box of SPARE_KEEPOUT (x1 y1 x2 y2 ... in um) is left
-# out. Each group takes the nearest free two-row slot to its place, clear of taps,
-# fences, keep-outs and other groups.
+# No group stands in a box of SPARE_KEEPOUT (x1 y1 x2 y2 ... in um): a place there
+# moves just outside it (see below). Each group takes the nearest free two-row slot to
+# its place, clear of taps, fences, keep-outs and other groups.
 #
 # Every gate input and each flip-flop's D takes the group's tie-low cell; gate
 # outputs and the tie-high cell's output are left open. The flip-flops are clocked
@@ -249,21 +249,63 @@ if {[$core yMax] - $band_top >= 2 * $row_height} {
   }
 }
 
-# groups in keep-outs are left out
-set kept {}
-set left_out 0
-foreach place $places {
-  lassign $place region x y
-  set out 0
+# A place in a keep-out moves to the nearest point just outside it, through its top or
+# a side, unless a group already stands within half a lattice pitch of there.
+proc outside_keepouts {x y} {
+  upvar #0 keepouts keepouts
   foreach box $keepouts {
     if {[inside_box $x $y $box]} {
-      set out 1
+      return 0
     }
   }
-  if {$out} {
+  return 1
+}
+set kept {}
+set moved {}
+foreach place $places {
+  lassign $place region x y
+  if {[outside_keepouts $x $y]} {
+    lappend kept $place
+  } else {
+    lappend moved $place
+  }
+}
+set left_out 0
+set margin_x [expr {$group_width / 2 + $site_width}]
+foreach place $moved {
+  lassign $place region x y
+  set exits {}
+  foreach box $keepouts {
+    if {![inside_box $x $y $box]} {
+      continue
+    }
+    lassign $box x1 y1 x2 y2
+    lappend exits [list $x [expr {$y2 + $row_height}]] [list [expr {$x1 - $margin_x}] $y] [list [expr {$x2 + $margin_x}] $y]
+  }
+  set best ""
+  foreach exit $exits {
+    lassign $exit ex ey
+    if {$ex < [$core xMin] || $ex > [$core xMax] || $ey < [$core yMin] || $ey > [$core yMax] || ![outside_keepouts $ex $ey]} {
+      continue
+    }
+    set distance [expr {abs($ex - $x) + abs($ey - $y)}]
+    if {$best eq "" || $distance < [lindex $best 2]} {
+      set best [list $ex $ey $distance]
+    }
+  }
+  set near 0
+  if {$best ne ""} {
+    lassign $best ex ey
+    foreach other $kept {
+      if {abs([lindex $other 1] - $ex) + abs([lindex $other 2] - $ey) < $lattice / 2} {
+        set near 1
+      }
+    }
+  }
+  if {$best eq "" || $near} {
     incr left_out
   } else {
-    lappend kept $place
+    lappend kept [list moved $ex $ey]
   }
 }
 
@@ -286,6 +328,10 @@ set area 0
 foreach place $kept {
   lassign $place region tx ty
   set slot [find_slot $tx $ty]
+  if {$slot eq "" && $region eq "moved"} {
+    incr left_out
+    continue
+  }
   if {$slot eq ""} {
     puts "spares: no slot within $::env(SPARE_SEARCH) um of [expr {$tx / double($dbu)}] [expr {$ty / double($dbu)}] ($region)"
     incr failed
@@ -340,7 +386,7 @@ foreach place $kept {
   puts $report [format "%-6s %-8s %10.3f %10.3f %10.3f %10.3f" $group $region [expr {$tx / double($dbu)}] [expr {$ty / double($dbu)}] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
-puts $report [format "groups %d, left out in keep-outs %d, in a taller macro's halo %d, cells %d, area %.1f um2" $index $left_out $thin \
+puts $report [format "groups %d, left out at keep-outs %d, in a taller macro's halo %d, cells %d, area %.1f um2" $index $left_out $thin \
   [expr {$index * [llength $cells]}] [expr {$area / double($dbu) / $dbu}]]
 close $report
 if {$failed > 0} {
