@@ -298,7 +298,7 @@ die                      268.326 x 133.920 um (35,934.2 um2), set by the chip
 core                     264.006 x 129.600 um (34,214.4 um2), 4,889 sites by 480 rows
 aspect ratio             2.037 to 1
 core margin              2.16 um on every side
-utilization, placed      53.83% (5,739 um2 of cells and taps, 12,680 um2 of macros)
+utilization, placed      53.87% in run narrow-final (5,752 um2 of cells and taps, 12,680 um2 of macros)
 =======================  ==============================================================
 
 Macro arrangement
