@@ -381,6 +381,95 @@ Global routing does not end without overflow. Six levers, each chosen from the c
    Static drop of run narrow-final over the derivative's layout, VDD left and VSS right, drawn as the maps above by ``make GRADE=narrow ir-map``.
 
 
+Spare-cell base
+---------------
+
+The spare-cell base is the function of release 1.1, that is 1.0's RTL with the BIST first-failure record, synthesized and laid out afresh in 1.0's outline with spare cells spread through the standard-cell area, so that a later functional fix can be made in the metal layers alone. It is signed off under ``signoff/dcu_spare.toml`` and replaces the ECO layout of release 1.1 as the layout that a chip takes for that function. ``make GRADE=spare`` builds it in ``build/spare``. Its netlist is the synthesis of the patched copy in ``build/eco/synthesis``, made with 1.0's synthesis script and constraints, so registers keep 1.0's names. The RTL of 1.0 and the 1.1 patches in ``eco/`` stay as they are, and 1.0, the 1.1 ECO, the 1 GHz grade and the narrow derivative rebuild byte for byte from the same checkout (``make rebuilt``).
+
+The function, the register map, ``ID`` (0x44435532), ``MISS_ENTRIES``, the clocks, the modes, 1.0's constraints, the port budgets, the scan plan and every limit are those of release 1.1. The outline, the pins (shapes, layers, edges and order), the macro places and orientations, the M8 and M9 straps and the bumps are 1.0's, and sign-off freezes ports, pins, pin order, outline and the M8, V8 and M9 layers against 1.0's final DEF. A chip therefore swaps the base for 1.0 or 1.1 with no change to its wiring. What differs is inside the outline: the placement, the clock tree, the M1 to M7 wiring, the timing views and the power (see the integration notes).
+
+The settings that differ from 1.0 stand in ``flow/spare.mk``. The M5 straps over the cells stand every 2.7 um from the first run, because a new clock tree can put a buffer at a row end beside the tag column's halo, which read 2.42% at 1.25 times with the 5.4 um pitch in the 1 GHz grade. Hold is repaired to 25 ps, as in the grade and the derivative. The nets between the ports and their buffers are dont_touch (``PORT_NET_GUARD``), so that no repair puts a load beside a port buffer. The released layouts keep the guard off, so that they rebuild unchanged. Global placement fills the centre below 15 um beside the pin edges of data macro 3 and of the tag column to 30% at most, for the reason given under Result.
+
+Utilization
+~~~~~~~~~~~
+
+=============================  =================================  ========================================
+layout                         utilization                        run
+=============================  =================================  ========================================
+1.0 at RTL freeze              54.26% placed                      the outline's figure
+1.1 ECO on 1.0                 56.21% routed, 3,135 cells added   eco-final-2
+spare-cell base                @PLACED@ placed, @ROUTED@ routed          @RUN@
+of which spare cells           0.47 points (157.9 um2)            @RUN@
+=============================  =================================  ========================================
+
+The base has 1.1's cells, placed and repaired afresh, and the spares. The spares add @SPARE_SHARE@ of the cells but only 0.47 points, because they are small. The outline is fixed, so the figure is reported as it is and not held to 54%.
+
+Spare groups
+~~~~~~~~~~~~
+
+A spare group is a fixed set of 13 cells placed together in two adjacent rows, 3.24 um wide and 0.54 um high (1.73 um2). Its types are those that 1.1's patch and its repair used most, and all are in the regular threshold, which holds 94% of 1.0's cells.
+
+=====  ===========  ==========  ======================================================================
+role   cell         width (um)  taken from
+=====  ===========  ==========  ======================================================================
+inv0   INVx1        0.162       the patch's most used cell (515)
+inv1   INVx1        0.162       a second inverter, for a polarity fix next to another use
+nand   NAND2x1      0.324       two-input NAND (26 in the patch)
+nor    NOR2x1       0.324       two-input NOR (23)
+ao     AO32x1       0.432       the patch's most used AND-OR (368), AO21 with two inputs tied
+oa     OA211x2      0.432       the patch's most used OR-AND (91)
+xor    XOR2x2       0.594       the compare logic's exclusive OR (117)
+aoi    AOI22x1      0.540       a multiplexer with an inverter, in one cell
+buf    BUFx4f       0.432       a strong buffer, as repair used BUFx2 to BUFx12f (614)
+ff0    SDFHx1       1.350       the record's new flops (126 of 135 were SDFHx1)
+ff1    SDFHx1       1.350       a second flop
+tiehi  TIEHIx1      0.162       a constant 1 for a fix
+tielo  TIELOx1      0.162       the tie of every spare input
+=====  ===========  ==========  ======================================================================
+
+Groups are placed by region, because each 22 um channel leaves only two strips of about 6 um between the 2 um halos and the 6 um half-select fence, where one lattice reaches all four channels only for an origin within a 0.45 um window. ``flow/spares.tcl`` finds the macros with their halos, the fences, the rows and the keep-outs by query of the floorplan and places the groups before the logic.
+
+================  =======================================================================  ======
+region            rule                                                                     groups
+================  =======================================================================  ======
+channel strips    one column in each of the eight strips beside a fence, every 20 um         38
+north band        one row over the macros, every 20 um, none in the tag column's halo       18
+west band         a lattice of 20 um                                                          5
+centre            a lattice of 20 um between data macro 3 and the tag column's halos         26
+keep-out edges    places inside a keep-out moved just outside it                              4
+total                                                                                        91
+================  =======================================================================  ======
+
+Each group takes the nearest free two-row slot within 5 um of its place, clear of taps, fences and keep-outs, The groups hold 1,183 cells (about 2.6% of the logic) and 157.9 um2.
+
+Reach is the Manhattan length from the centre of a placed logic cell to the centre of the nearest spare of each type, which is the routed length where no macro stands between them. It must be within 20 um outside the keep-outs. At 22 um between the groups of a column, 115 cells beside the keep-outs lay up to 24.1 um from a flop (run spare-first), so every region has a 20 um pitch.
+
+Keep-outs
+~~~~~~~~~
+
+No group stands in the two areas that the 1.1 ECO had to keep free before it would route, x 110 to 160 um and 225 to 260 um below y = 30 um. They also hold 1.0's overflowing gcells at the pin edges of data macro 3 and of the tag column, and way 1's east strip low down. Six places fall inside them. Four move just outside, through the top or the nearer side, and two are left out, because a group already stands within 10 um of the point outside. A cell inside a keep-out may lie up to 44 um from a spare, which is the stated exception, and the own check holds it.
+
+Rules of the spares
+~~~~~~~~~~~~~~~~~~~
+
+* Every input of a spare gate is tied to its group's tie-low cell (net ``spare_NNN_tie_lo``), and so is the D input of each spare flop. The tie-high cell's output and every gate output are left open.
+* The spare flops are clocked by clk from an ungated leaf of the tree, take ``scan_en`` on SE and are stitched into the chains by location, like any flop. Their CLK, SE, SI and QN pins are the exception to the tie and open rules. The chains hold 182 spare flops, about 23 a chain, and stay within 5%.
+* Spares are placed before the logic and fixed. Spare gates, tie cells and the tie nets are dont_touch from placement on, and the flops from the end of the scan restitch after the clock tree, because the tree builder and the restitch reconnect their clock and scan pins. The scan stitch leaves dont_touch repeaters in place, since a spare inverter or buffer drives nothing.
+* Sign-off's equivalence and structure checks take the spares as cells that the RTL lacks. The base's configuration needed no entry for them.
+
+The own spare check (``make GRADE=spare check-spares``) counts the spares of each type against the 91 groups, measures the worst reach of each type outside and inside the keep-outs, and confirms the tie and open rules. Its bad copies (``check-spares-bad``) remove one group, connect one spare output to a logic net and move one spare input from its tie net to a logic net, and each must fail on its own rules alone.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A fix on this base is made by rewiring M1 to M7 and the vias between them. A spare input is freed by cutting it from the tie net, and a spare output is connected to the nets that the fix needs. Within 20 um of any cell outside the keep-outs there is at least one of each type, so a fix of a few gates routes locally. A spare flop can take a new register of the clk domain. It is already clocked from an ungated leaf and already in a chain, so using one changes neither the tree nor the chains, but its D then comes from logic and the scan patterns must be generated again. A metal-only fix cannot add a register in the pclk domain or behind a clock gate, change a clock gate, a macro, a pin or the supply grid, change a cell's threshold or drive beyond the spare types, or use more spares in one place than the groups nearby hold. Inside the keep-outs a fix reaches up to 44 um. A fix on the base is a later release, which this section does not plan.
+
+Result
+~~~~~~
+
+@RESULT@
+
+
 Size
 ----
 

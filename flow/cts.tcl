@@ -139,6 +139,10 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
+if {$::env(SPARE_GROUP) ne ""} {
+  source flow/spare_guard.tcl
+  spare_guard 0
+}
 
 # timing after the tree
 estimate_parasitics -placement

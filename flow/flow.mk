@@ -200,6 +200,7 @@ place_settings = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(PORT_BUFFER
 fence_settings = $(MACRO_HALO) $(MACRO_READ_PIN) $(SELECT_FENCE_WIDTH)
 spare_settings = $(if $(SPARE_GROUP),$(SPARE_PREFIX) $(SPARE_GROUP) $(SPARE_PITCH) $(SPARE_LATTICE_PITCH) $(SPARE_SEARCH) $(SPARE_CLOCK) $(SPARE_KEEPOUT))
 spare_script   = $(if $(SPARE_GROUP),flow/spares.tcl)
+spare_guard    = $(if $(SPARE_GROUP),flow/spare_guard.tcl)
 cts_settings = $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(MACRO_CLOCK_PIN) $(SETUP_MARGIN) $(HOLD_MARGIN) \
                $(BALANCED_CLOCK) $(DELAYED_CLOCK) $(CLOCK_DELAY_BUFFER) $(CLOCK_BALANCE_TOLERANCE)
 route_settings = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_OVERFLOW_LIMIT) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN)
@@ -207,10 +208,10 @@ route_settings = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_O
 floorplan_inputs = $(NETLIST) $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/floorplan.tcl $(OUTLINE_SOURCE) $(PIN_SOURCE) $(PIN_ORDER_SOURCE)
 pdn_inputs       = $(FLOW_DIR)/floorplan.odb $(SDC_FILES) flow/setup.tcl flow/pdn.tcl
 gplace_inputs    = $(FLOW_DIR)/pdn.odb $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/fence.tcl flow/gplace.tcl $(PIN_SOURCE) $(PIN_ORDER_SOURCE) $(spare_script)
-place_inputs     = $(FLOW_DIR)/gplace.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl
-cts_inputs       = $(FLOW_DIR)/place.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/scan.tcl flow/cts.tcl
+place_inputs     = $(FLOW_DIR)/gplace.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl $(spare_guard)
+cts_inputs       = $(FLOW_DIR)/place.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/scan.tcl flow/cts.tcl $(spare_guard)
 groute_inputs    = $(FLOW_DIR)/cts.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/groute.tcl
-route_inputs     = $(FLOW_DIR)/groute.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/route.tcl
+route_inputs     = $(FLOW_DIR)/groute.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/route.tcl $(spare_guard)
 
 .PHONY: floorplan pdn gplace place cts groute final gds check-floorplan check-floorplan-bad layout-image FORCE
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -298,9 +299,11 @@ check-floorplan-bad:
 # the same targets on the routed layout, whose signal nets must have wires
 .PHONY: check-floorplan-final check-floorplan-routed-bad
 FINAL_CHECK_LOG = $(REPORT_DIR)/check_floorplan_final.log
+# 1 reports utilization without judging it, for a layout in an outline set before
+CHECK_AFTER_FREEZE ?=
 check-floorplan-final: $(FLOW_DIR)/final.odb
 	@mkdir -p $(REPORT_DIR)
-	@CHECK_DEF=$(FLOW_DIR)/final.def CHECK_ROUTED=1 timeout 900 openroad -exit -no_init -no_splash \
+	@CHECK_DEF=$(FLOW_DIR)/final.def CHECK_ROUTED=1 CHECK_AFTER_FREEZE=$(CHECK_AFTER_FREEZE) timeout 900 openroad -exit -no_init -no_splash \
 	    scripts/check_floorplan.tcl > $(FINAL_CHECK_LOG) 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|check_floorplan)' $(FINAL_CHECK_LOG); \
 	if [ $$status -ne 0 ] || ! grep -qx 'check_floorplan: 0 failed' $(FINAL_CHECK_LOG); then \
@@ -331,9 +334,10 @@ check-floorplan-routed-bad:
 IMAGE_DEF   ?= $(FLOW_DIR)/place.def
 IMAGE       ?= $(REPORT_DIR)/place.png
 IMAGE_WIDTH ?= 2400
+IMAGE_MARKED ?=
 layout-image:
 	@mkdir -p $(dir $(IMAGE))
 	rm -f $(IMAGE)
-	IMAGE_DEF=$(IMAGE_DEF) IMAGE=$(IMAGE) IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(IMAGE_DEF) IMAGE=$(IMAGE) IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_MARKED='$(IMAGE_MARKED)' QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/image.tcl
 	test -s $(IMAGE)

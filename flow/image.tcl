@@ -29,6 +29,11 @@ gui::show {
   select -type Inst -name clkbuf* -highlight 0
   select -type Net -name {clknet_[0-9]*} -highlight 1
   select -type Net -name clknet_macro* -highlight 1
+
+  # cells named by IMAGE_MARKED, such as spare cells
+  if {[info exists ::env(IMAGE_MARKED)] && $::env(IMAGE_MARKED) ne ""} {
+    select -type Inst -name $::env(IMAGE_MARKED) -highlight 4
+  }
   gui::clear_selections
 
   save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)

@@ -53,6 +53,10 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
+if {$::env(SPARE_GROUP) ne ""} {
+  source flow/spare_guard.tcl
+  spare_guard 1
+}
 check_power_grid -net $::env(POWER_NET)
 check_power_grid -net $::env(GROUND_NET)
 

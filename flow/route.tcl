@@ -20,6 +20,10 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+if {$::env(SPARE_GROUP) ne ""} {
+  source flow/spare_guard.tcl
+  spare_guard 0
+}
 check_antennas -report_file $reports/route_antennas.rpt
 
 # The extraction below drops the router's patches, so the layout is written first.

@@ -70,9 +70,10 @@ PORT_NET_GUARD = 1
 PLACE_BLOCKAGES = 135.8 2.16 165 15 0.3 226 2.16 236.4 15 0.3
 
 # clock tree and routing
-# Sign-off read hold a few ps below the flow's margin on the 1 GHz grade and the
-# narrow derivative, so hold is repaired to 25 ps to keep 20 in hand.
-HOLD_MARGIN = 25
+# Hold repaired to 25 ps fell to 22.1 ps at global route and 18.5 ps after detailed
+# routing, and sign-off read 18.7 ps at FF (run spare-blockage), so the base repairs
+# to 30 ps to keep 20 in hand.
+HOLD_MARGIN = 30
 
 # checks of the base's layout, apart from those of 1.0
 SIGNOFF_CONFIG = signoff/dcu_spare.toml
@@ -84,3 +85,50 @@ SCAN_BUILD     = $(FLOW_DIR)/scan_sim
 GATE_BUILD     = $(FLOW_DIR)/gate
 DOCS_BUILD     = $(FLOW_DIR)/docs
 PICTURE_DIR    = $(FLOW_DIR)/pictures
+
+# the outline is 1.0's, so utilization is reported as it is
+CHECK_AFTER_FREEZE = 1
+
+# the base's pin table, which must equal 1.0's but for its header line
+PIN_TABLE = $(DOCS_BUILD)/pins.csv
+.PHONY: spare-pin-table
+spare-pin-table: pin-table
+	diff <(grep -v '^#' doc/pins.csv) <(grep -v '^#' $(PIN_TABLE)) > $(DOCS_BUILD)/pins.diff || \
+	  { head -20 $(DOCS_BUILD)/pins.diff; echo "pin table: the base's pins differ from 1.0's in doc/pins.csv"; exit 1; }
+	@echo "pin table: the base's $$(grep -vc '^#' $(PIN_TABLE)) lines equal 1.0's"
+
+# pictures of the base's layout, with the spare groups marked, and of its drop
+IR_MAP         = doc/ir_map_spare.png
+IR_MAP_RUN     = spare-final
+LAYOUT_PICTURE = doc/layout_spare.png
+
+# The checks that need the function of release 1.1 run the bench of the patched copy
+# on the base's routed netlist: the BIST run with the first-failure record's directed
+# cases, its bad case, and the runs from random flop values.
+spare_gate = $(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/tests/gate/gate.mk \
+               GATE_NETLIST=$(CURDIR)/$(FLOW_DIR)/final.v
+.PHONY: spare-bist-final spare-bist-final-bad spare-gate-random spare-gate-random-bad spare-final-checks spare-early
+spare-bist-final: $(FLOW_DIR)/final.odb build/eco/design.json
+	$(spare_gate) bist-final GATE_BUILD=$(CURDIR)/$(GATE_BUILD) GATE_RUN='$(ECO_GATE_RUN)'
+	$(spare_gate) bist-final GATE_BUILD=$(CURDIR)/$(GATE_BUILD)/coupling GATE_RUN='$(ECO_GATE_COUPLING)'
+
+spare-bist-final-bad: $(FLOW_DIR)/final.odb build/eco/design.json
+	$(spare_gate) bist-final-bad GATE_BUILD=$(CURDIR)/$(GATE_BUILD)
+
+spare-gate-random: $(FLOW_DIR)/final.odb build/eco/design.json
+	$(spare_gate) gate-random GATE_BUILD=$(CURDIR)/$(GATE_BUILD)
+
+spare-gate-random-bad: $(FLOW_DIR)/final.odb build/eco/design.json
+	$(spare_gate) gate-random-bad GATE_BUILD=$(CURDIR)/$(GATE_BUILD)
+
+# the own checks of the base's routed layout
+spare_final_checks = own-checks scan-sim eco-reset-x check-floorplan-final eqcheck-final eqcheck-final-bad \
+                     spare-bist-final spare-bist-final-bad spare-gate-random spare-gate-random-bad \
+                     check-spares check-spares-bad check-views check-views-bad spare-pin-table
+spare-final-checks: $(spare_final_checks)
+
+# CI: the base to placement, its early sign-off, the proof of its placed netlist
+# against the patched RTL, and the spare check with its bad copies on the placed DEF
+spare-early: early equivalence
+	$(MAKE) --no-print-directory check-spares check-spares-bad SPARE_CHECK_DEF=$(PLACED_DEF)
+IMAGE_MARKED   = spare_*
