@@ -52,11 +52,13 @@ SPARE_KEEPOUT       = 110 0 160 30 225 0 260 30
 # Manhattan length from a logic cell to the nearest spare of each type
 SPARE_GROUPS          = 91
 SPARE_REACH           = 20
-# Inside the keep-outs the farthest place a cell centre can take, on the first row
-# at x = 249 um in the east box, lies 43.98 um from the nearest spare. The groups are
-# fixed before the logic, so 44 um holds for any placement and is broken only by a
-# missing or moved group.
-SPARE_EXCEPTION_REACH = 44
+# One reach for each keep-out, in the order of SPARE_KEEPOUT: the worst cell of the
+# placed and the routed layout (36.40 um from _47294_ in the west box, 22.30 um from
+# _48028_ in the east one) with 1.6 and 1.7 um in hand. A single bound of 44 um, taken
+# on a tag macro where no cell stands, would still pass the east box without its
+# nearest group (33.21 um). A new placement can move the worst cell, so the limits are
+# measured again after one.
+SPARE_EXCEPTION_REACH = 38 24
 
 # placement
 # The nets between the ports and their buffers are dont_touch, so that repair puts no

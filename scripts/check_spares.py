@@ -411,7 +411,17 @@ def logic_cells(components, masters, spares, units):
     return cells
 
 
+def box_label(index, box):
+    return f"keep-out {index + 1} (x {box[0]:g} to {box[2]:g} um)"
+
+
+def places_of(keepouts):
+    return ["outside"] + list(range(len(keepouts)))
+
+
 def measure_reach(cells, components, masters, spares, units, keepouts, limits, left_out=()):
+    """Worst reach per role and place, where a place is "outside" or the index of the
+    keep-out that holds the cell; limits are in um by place."""
     role_index = {role: index for index, (role, _) in enumerate(spares.roles)}
     points = []
     for name, (group, role) in spares.cells.items():
@@ -423,14 +433,16 @@ def measure_reach(cells, components, masters, spares, units, keepouts, limits, l
         points.append((*centre(component, masters, units), role_index[role], name))
     boxes = [tuple(value * units for value in box) for box in keepouts]
     nearest = nearest_spares(points, [(x, y) for _, x, y in cells], 10 * units)
-    worst = {role: {"outside": None, "inside": None} for role in role_index}
+    places = places_of(keepouts)
+    worst = {role: {place: None for place in places} for role in role_index}
     counted = Counter()
     over = Counter()
     for (name, x, y), found in zip(cells, nearest):
         place = "outside"
-        for x1, y1, x2, y2 in boxes:
+        for index, (x1, y1, x2, y2) in enumerate(boxes):
             if x1 <= x <= x2 and y1 <= y <= y2:
-                place = "inside"
+                place = index
+                break
         counted[place] += 1
         if any(item is None or item[0] > limits[place] * units + 1e-6 for item in found):
             over[place] += 1
@@ -448,10 +460,10 @@ def measure_reach(cells, components, masters, spares, units, keepouts, limits, l
     return worst, counted, over
 
 
-def reach_verdict(worst, counted, over, limits):
+def reach_verdict(worst, counted, over, limits, keepouts):
     verdicts = []
-    for place in ("outside", "inside"):
-        label = f"{place} the keep-outs"
+    for place in places_of(keepouts):
+        label = "outside the keep-outs" if place == "outside" else f"inside {box_label(place, keepouts[place])}"
         figures = [(worst[role][place], role) for role in worst if worst[role][place] is not None]
         missing = [role for role in worst if worst[role][place] is None]
         if not counted[place]:
@@ -465,6 +477,14 @@ def reach_verdict(worst, counted, over, limits):
                 f"{over[place]} of {counted[place]} cells over {limits[place]:g} um")
         verdicts.append((over[place] > 0, text))
     return verdicts
+
+
+def reach_limits(outside, inside, keepouts):
+    if len(inside) != len(keepouts):
+        raise CheckError(f"{len(inside)} exception reaches for {len(keepouts)} keep-outs, one each is needed")
+    limits = {"outside": outside}
+    limits.update(enumerate(inside))
+    return limits
 
 
 def check_tied(spares, components, masters, nets, pins, flop_pins):
@@ -534,6 +554,199 @@ def check_open(spares, components, masters, nets, pins, flop_pins):
     return problems, excepted, checked
 
 
+# Repeaters are known by their ASAP7 master names, since a LEF gives no function.
+REPEATER = re.compile(r"(BUF|HB\d|INV|CKINV)")
+INVERTER = re.compile(r"(INV|CKINV)")
+TREE_DEPTH = 64
+
+
+def port_matches(port, name):
+    return re.fullmatch(re.escape(name) + r"(\[\d+\])?", port) is not None
+
+
+class Wiring:
+    def __init__(self, components, masters, nets, pins, flop_pins, lockup_cell):
+        self.components = components
+        self.masters = masters
+        self.nets = nets
+        self.pins = pins
+        self.flop_pins = flop_pins
+        self.repeaters = {}
+        for name, master in masters.items():
+            if master.kind != "logic" or not REPEATER.match(name):
+                continue
+            inputs, outputs = signal_pins(master)
+            if len(inputs) == 1 and len(outputs) == 1:
+                self.repeaters[name] = (inputs[0], outputs[0], INVERTER.match(name) is not None)
+        if lockup_cell not in masters:
+            raise CheckError(f"lockup cell {lockup_cell} is in no LEF")
+        self.lockup_cell = lockup_cell
+        inputs, outputs = signal_pins(masters[lockup_cell], skip_clock=True)
+        if len(inputs) != 1 or len(outputs) != 1:
+            raise CheckError(f"lockup cell {lockup_cell} needs one data input and one output")
+        self.latch_input, self.latch_output = inputs[0], outputs[0]
+
+    def master(self, owner):
+        return self.masters[self.components[owner].master]
+
+    def is_flop(self, owner):
+        return all(pin in self.master(owner).pins for pin in self.flop_pins)
+
+    def is_latch(self, owner):
+        return self.components[owner].master == self.lockup_cell
+
+    def direction(self, owner, pin):
+        return self.master(owner).pins[pin].direction
+
+    def source(self, net):
+        """The cell output that drives a net, or its port where no cell does."""
+        connections = self.nets[net]
+        outputs = [item for item in connections if item[0] != "PIN" and self.direction(*item) == "OUTPUT"]
+        if len(outputs) > 1:
+            return None, f"{net} has {len(outputs)} drivers"
+        if outputs:
+            return outputs[0], None
+        ports = [item for item in connections if item[0] == "PIN"]
+        if len(ports) == 1:
+            return ports[0], None
+        return None, f"{net} has no driver"
+
+    def trace_back(self, owner, pin, limit):
+        """From an input pin back through repeaters to the first other driver:
+        (driver, repeaters, inverters) or None and the reason."""
+        repeaters = inverters = 0
+        while True:
+            net = self.pins.get((owner, pin))
+            if net is None:
+                return None, f"{owner} {pin} is on no net"
+            driver, problem = self.source(net)
+            if driver is None:
+                return None, problem
+            if driver[0] == "PIN" or self.components[driver[0]].master not in self.repeaters:
+                return (driver, repeaters, inverters), None
+            if repeaters == limit:
+                return None, f"more than {limit} repeaters before {net}"
+            input_pin, _, inverting = self.repeaters[self.components[driver[0]].master]
+            owner, pin = driver[0], input_pin
+            repeaters += 1
+            inverters += inverting
+
+    def trace_forward(self, owner, pin, limit):
+        """From an output pin through single-load repeaters to the first other load."""
+        repeaters = 0
+        while True:
+            net = self.pins.get((owner, pin))
+            if net is None:
+                return None, f"{owner} {pin} is on no net"
+            loads = [item for item in self.nets[net] if item != (owner, pin)
+                     and (item[0] == "PIN" or self.direction(*item) == "INPUT")]
+            if len(loads) != 1:
+                return None, f"{net} has {len(loads)} loads"
+            load = loads[0]
+            if load[0] == "PIN" or self.components[load[0]].master not in self.repeaters:
+                return (load, repeaters), None
+            if repeaters == limit:
+                return None, f"more than {limit} repeaters after {owner} {pin}"
+            owner, pin = load[0], self.repeaters[self.components[load[0]].master][1]
+            repeaters += 1
+
+    def describe(self, item):
+        owner, pin = item
+        return f"port {pin}" if owner == "PIN" else f"{owner} {pin} ({self.components[owner].master})"
+
+
+def signal_pins(master, skip_clock=False):
+    inputs = [pin for pin, info in master.pins.items() if info.direction == "INPUT"
+              and info.use not in ("POWER", "GROUND") and not (skip_clock and info.use == "CLOCK")]
+    outputs = [pin for pin, info in master.pins.items() if info.direction == "OUTPUT" and info.use not in ("POWER", "GROUND")]
+    return inputs, outputs
+
+
+def trace_to_port(wiring, name, pin, port):
+    found, problem = wiring.trace_back(name, pin, TREE_DEPTH)
+    if found is None:
+        return None, f"{name} {pin}: {problem}"
+    driver, repeaters, inverters = found
+    if driver[0] != "PIN" or not port_matches(driver[1], port):
+        return None, f"{name} {pin} reaches {wiring.describe(driver)}, not port {port}, after {repeaters} repeaters"
+    if inverters % 2:
+        return None, f"{name} {pin} reaches port {port} through {inverters} inverters, an odd number"
+    return repeaters, None
+
+
+def check_flops(spares, wiring, clock, enable, scan_in, scan_out, chain_repeaters):
+    clock_pin, enable_pin, in_pin, out_pin = wiring.flop_pins
+    problems = []
+    lines = []
+    depths = {clock_pin: [], enable_pin: []}
+    in_chain = set()
+    flops = sorted(name for name in spares.cells if wiring.is_flop(name))
+    for name in flops:
+        line = [name]
+        for pin, port in ((clock_pin, clock), (enable_pin, enable)):
+            depth, problem = trace_to_port(wiring, name, pin, port)
+            if problem:
+                problems.append(problem)
+                line.append("-")
+            else:
+                depths[pin].append(depth)
+                line.append(str(depth))
+
+        # back along the chain to a scan input port
+        walked = []
+        owner, pin = name, in_pin
+        while True:
+            found, problem = wiring.trace_back(owner, pin, chain_repeaters)
+            if found is None:
+                problems.append(f"{name} {in_pin}: {problem}")
+                break
+            driver = found[0]
+            if not walked:
+                line.append(wiring.describe(driver))
+            if driver[0] == "PIN" and port_matches(driver[1], scan_in):
+                in_chain.update(walked + [name])
+                break
+            if driver[0] == "PIN" or driver[0] in walked or driver[0] == name:
+                problems.append(f"{name} {in_pin}: the chain reaches {wiring.describe(driver)}, not port {scan_in}")
+                break
+            if driver[0] in in_chain:
+                in_chain.update(walked + [name])
+                break
+            if wiring.is_flop(driver[0]) and driver[1] == out_pin:
+                owner, pin = driver[0], in_pin
+            elif wiring.is_latch(driver[0]) and driver[1] == wiring.latch_output:
+                owner, pin = driver[0], wiring.latch_input
+            else:
+                problems.append(f"{name} {in_pin}: the chain reaches {wiring.describe(driver)}, neither a flop's {out_pin} "
+                                f"nor a lockup latch's {wiring.latch_output}")
+                break
+            walked.append(owner)
+        if len(line) == 3:
+            line.append("-")
+
+        found, problem = wiring.trace_forward(name, out_pin, chain_repeaters)
+        if found is None:
+            problems.append(f"{name} {out_pin}: {problem}")
+            line.append("-")
+        else:
+            load, repeaters = found
+            chained = (load[0] == "PIN" and port_matches(load[1], scan_out)) or \
+                (load[0] != "PIN" and load[0] != name and wiring.is_flop(load[0]) and load[1] == in_pin) or \
+                (load[0] != "PIN" and wiring.is_latch(load[0]) and load[1] == wiring.latch_input)
+            if not chained:
+                problems.append(f"{name} {out_pin} reaches {wiring.describe(load)}, not a flop's {in_pin}, "
+                                f"a lockup latch's {wiring.latch_input} or port {scan_out}")
+            line.append(f"{wiring.describe(load)}, {repeaters} repeaters")
+        lines.append(line)
+    if not flops:
+        problems.append("no spare flop")
+    span = {pin: f"{min(values)} to {max(values)}" if values else "-" for pin, values in depths.items()}
+    summary = (f"{len(flops)} flops, {clock_pin} from {clock} through {span[clock_pin]} repeaters, {enable_pin} from "
+               f"{enable} through {span[enable_pin]}, {len(in_chain & set(flops))} in chains from {scan_in}, "
+               f"{out_pin} to the chain within {chain_repeaters} repeaters")
+    return problems, summary, lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
@@ -543,14 +756,22 @@ def main():
     parser.add_argument("--groups", type=int, required=True, help="planned group count")
     parser.add_argument("--reach", type=float, required=True, help="um, outside the keep-outs")
     parser.add_argument("--keepout", type=float, nargs="*", default=[], help="x1 y1 x2 y2 boxes in um")
-    parser.add_argument("--exception-reach", type=float, required=True, help="um, inside the keep-outs")
-    parser.add_argument("--flop-pins", nargs="+", default=["CLK", "SE", "SI", "QN"])
+    parser.add_argument("--exception-reach", type=float, nargs="+", required=True, help="um, inside each keep-out")
+    parser.add_argument("--flop-pins", nargs=4, default=["CLK", "SE", "SI", "QN"],
+                        help="clock, scan enable, scan input and scan output pins of a scan flop")
+    parser.add_argument("--clock", required=True, help="port that clocks the spare flops")
+    parser.add_argument("--scan-enable", required=True)
+    parser.add_argument("--scan-in", required=True, help="scan input port or bus")
+    parser.add_argument("--scan-out", required=True, help="scan output port or bus")
+    parser.add_argument("--lockup-cell", required=True)
+    parser.add_argument("--chain-repeaters", type=int, default=4, help="most repeaters between two chain cells")
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
 
     start = time.time()
     roles = parse_group(options.group)
     keepouts = parse_boxes(options.keepout)
+    limits = reach_limits(options.reach, options.exception_reach, keepouts)
     masters = read_lefs(options.lef)
     units, components, nets, pins = read_layout(options.layout, masters)
     spares = Spares(components, masters, options.prefix, roles)
@@ -566,19 +787,19 @@ def main():
     cells = logic_cells(components, masters, spares, units)
     if not cells:
         raise CheckError("no placed logic cell")
-    limits = {"outside": options.reach, "inside": options.exception_reach}
     worst, counted, over = measure_reach(cells, components, masters, spares, units, keepouts, limits)
     report += ["reach, um from a logic cell's centre to the nearest spare's",
-               f"{'type':<8} {'where':<8} {'worst':>7}  cell (x, y), nearest spare"]
+               f"{'type':<8} {'where':<10} {'worst':>7}  cell (x, y), nearest spare"]
     for role, _ in roles:
-        for place in ("outside", "inside"):
+        for place in places_of(keepouts):
+            where = place if place == "outside" else f"keep-out {place + 1}"
             if worst[role][place] is None:
-                report.append(f"{role:<8} {place:<8} {'-':>7}  {counted[place]} cells")
+                report.append(f"{role:<8} {where:<10} {'-':>7}  {counted[place]} cells")
             else:
                 distance, cell, spare, x, y = worst[role][place]
-                report.append(f"{role:<8} {place:<8} {distance:7.2f}  {cell} ({x:.2f}, {y:.2f}), {spare}")
+                report.append(f"{role:<8} {where:<10} {distance:7.2f}  {cell} ({x:.2f}, {y:.2f}), {spare}")
     report.append("")
-    for failed, text in reach_verdict(worst, counted, over, limits):
+    for failed, text in reach_verdict(worst, counted, over, limits, keepouts):
         results.append(("reach", [text] if failed else [], text))
 
     # tied
@@ -590,6 +811,17 @@ def main():
     flops = len({line.split()[0] for line in excepted})
     results.append(("open", problems, f"{checked} spare outputs open, {' '.join(options.flop_pins)} of {flops} flops excepted"))
     report += ["open, flop pins excepted (cell, pin, net)"] + excepted + [""]
+
+    # flops
+    wiring = Wiring(components, masters, nets, pins, options.flop_pins, options.lockup_cell)
+    problems, summary, lines = check_flops(spares, wiring, options.clock, options.scan_enable, options.scan_in,
+                                           options.scan_out, options.chain_repeaters)
+    results.append(("flops", problems, summary))
+    clock_pin, enable_pin, in_pin, out_pin = options.flop_pins
+    report += [f"flops, repeaters from {options.clock} and {options.scan_enable}, {in_pin} source, {out_pin} load",
+               f"{'cell':<16} {clock_pin:>4} {enable_pin:>4}  {in_pin} from; {out_pin} to"]
+    report += [f"{name:<16} {clock:>4} {enable:>4}  {source}; {load}" for name, clock, enable, source, load in lines]
+    report.append("")
 
     failed = set()
     report.append("verdicts")

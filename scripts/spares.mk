@@ -5,7 +5,8 @@ SPARE_LEFS       = $(foreach vt,$(CELL_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(
 
 spare_options       = --lef $(SPARE_LEFS) --prefix $(SPARE_PREFIX) --group $(SPARE_GROUP) --reach $(SPARE_REACH) \
                       --keepout $(SPARE_KEEPOUT) --exception-reach $(SPARE_EXCEPTION_REACH)
-spare_check_options = $(spare_options) --groups $(SPARE_GROUPS)
+spare_check_options = $(spare_options) --groups $(SPARE_GROUPS) --clock $(SPARE_CLOCK) --scan-enable $(SCAN_ENABLE) \
+                      --scan-in $(SCAN_IN) --scan-out $(SCAN_OUT) --lockup-cell $(LOCKUP_CELL)
 spare_failed_rules  = grep -o '^FAIL [a-z]*' $(1) | cut -d' ' -f2 | sort -u | tr '\n' ' '
 spare_over_reach    = sed -n 's/^[A-Z]* reach: outside .*, \([0-9]*\) of [0-9]* cells over .*/\1/p' $(1)
 spare_grade_check   = test -n "$(SPARE_GROUP)" || { echo "$@: grade $(GRADE) has no spare cells"; exit 1; }
@@ -23,8 +24,10 @@ check-spares:
 
 # Each bad copy must fail on its own rules alone. A rule that the clean layout fails
 # already is left out of that judgement, except that removing a group must still put
-# more cells beyond the reach than before.
-spare_bad_cases = group-removed:count,reach output-connected:open tie-replaced:tied
+# more cells beyond the reach than before. Group-removed fails the reach outside the
+# keep-outs, so group-moved-east must also fail the keep-out that its writer names.
+spare_bad_cases = group-removed:count,reach group-moved-east:count,reach output-connected:open tie-replaced:tied \
+                  flop-gated:flops
 
 check-spares-bad:
 	@$(spare_grade_check)
@@ -42,13 +45,20 @@ check-spares-bad:
 	  name=$${entry%%:*}; rules=$$(echo $${entry#*:} | tr , ' '); \
 	  def=$(CHECK_DIR)/spare_$$name.def; log=$(CHECK_DIR)/check_spares_$$name.log; \
 	  timeout 600 python3 scripts/spare_bad.py --def $(SPARE_CHECK_DEF) --out $$def --case $$name $(spare_options) \
-	    || { failed=1; continue; }; \
+	    > $(CHECK_DIR)/spare_$$name.log 2>&1; status=$$?; cat $(CHECK_DIR)/spare_$$name.log; \
+	  [ $$status -eq 0 ] || { failed=1; continue; }; \
 	  timeout 600 python3 scripts/check_spares.py --def $$def $(spare_check_options) \
 	    --report $(CHECK_DIR)/check_spares_$$name.rpt > $$log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|check_spares)' $$log; \
 	  want=$$(printf '%s\n' $$rules $$base | sort -u | tr '\n' ' '); got=$$($(call spare_failed_rules,$$log)); \
 	  if [ $$status -ne 1 ] || [ "$$got" != "$$want" ]; then \
 	    echo "check_spares did not fail $$name on $$rules alone, see $$log"; failed=1; continue; \
+	  fi; \
+	  if [ $$name = group-moved-east ]; then \
+	    box=$$(sed -n 's/.* worst reach inside \(keep-out [0-9]*\) .*/\1/p' $(CHECK_DIR)/spare_$$name.log); \
+	    if [ -z "$$box" ] || ! grep -q "^FAIL reach: inside $$box " $$log; then \
+	      echo "check_spares did not fail the reach inside the east keep-out on $$name, see $$log"; failed=1; continue; \
+	    fi; \
 	  fi; \
 	  for rule in $$rules; do \
 	    case " $$base" in *" $$rule "*) ;; *) continue ;; esac; \
@@ -59,4 +69,5 @@ check-spares-bad:
 	  done; \
 	done; \
 	if [ $$failed -ne 0 ]; then exit 1; fi; \
-	echo "check_spares failed every bad copy on its own rules: group-removed on count and reach, output-connected on open, tie-replaced on tied"
+	echo "check_spares failed every bad copy on its own rules: group-removed on count and reach, group-moved-east on count" \
+	  "and the reach inside its keep-out, output-connected on open, tie-replaced on tied, flop-gated on flops"
