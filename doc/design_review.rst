@@ -407,3 +407,93 @@ The plan of the narrow derivative was reviewed against the requirements, the mac
      - medium
      - ``flow/fast.sha1`` was recorded from a clean clone before the first flow change, and ``make rebuilt`` checks it.
      - ``make rebuilt`` in ``make signoff``
+   * - RR-5
+     - The narrow derivative's final DEF and netlist hashed to 9fb8677b and 6efcab95 in a clean-clone run of release 1.3, but no checksum file held them, so ``make rebuilt`` did not check the derivative.
+     - medium
+     - ``flow/narrow.sha1`` was recorded from a clean clone of 703c63e before the first flow change of the spare-cell base, and ``make rebuilt`` checks it beside the other three.
+     - ``make rebuilt`` in ``make signoff``
+   * - RR-6
+     - In run narrow-density, repair put two loads on the port net of ``core_resp_ready`` beside its port buffer, and only sign-off's electrical check caught it. Nothing in the flow keeps a port's net to its buffer.
+     - medium
+     - The spare-cell base sets ``PORT_NET_GUARD``, which makes the nets between the ports and their buffers dont_touch from placement on. The released layouts keep it off so that they rebuild unchanged, and the integration notes list the weakness for them.
+     - sign-off's electrical check on the base, the integration notes
+   * - RR-7
+     - The specification gave the narrow derivative's placed utilization as 53.83% in its outline table and 53.87% in its result table.
+     - low
+     - Both tables give 53.87%, the figure of run narrow-final.
+     - the specification
+
+Review of the spare-cell base
+-----------------------------
+
+The plan of the spare-cell base was reviewed against the requirements, 1.0's floorplan and fence scripts, the 1.1 ECO's records and the grade's drop records before layout (SB-1 to SB-5). The base's section of the specification, its flow, its spare check and its sign-off configuration were then read by a reader with no part in them, against the budgets, the modes, a chip that takes the base in place of 1.0 or 1.1, the 1.1 ECO's record and the base's first routed layout (SC-1 to SC-7). The cases that held are the group counts by region, no group in a keep-out, the reach outside the keep-outs on the routed layout, the tie and open rules, the spares' masters and places from global placement to the routed layout, the scan enable of every spare flop, the skew over the flops, the SLVT share, setup in every mode and the equivalence of the routed netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 8 24 14
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - SB-1
+     - Each 22.16 um channel leaves two strips of about 6.08 um between its 2 um halos and the 6 um half-select fence. A 22 um lattice reaches all four channels only for an x origin within a 0.45 um window, and then with one column each, so a cell at data macro 3's pin edge lies about 28.6 um from a spare as routed.
+     - high
+     - Groups are placed by region: a column in each of the eight channel strips, a row in the north band and a lattice over the centre and the west end, every 20 um. Reach is stated as Manhattan length between cell centres and judged by the own spare check.
+     - ``make GRADE=spare check-spares`` (reach) and its group-removed bad copy
+   * - SB-2
+     - Reaching the south core edge within 16 um needs groups at about (141.5, 13) and (229.5, 13) um, inside the areas that 1.1's second ECO version kept free before it would route, and beside 1.0's overflowing gcells at the pin edges of data macro 3 and the tag column.
+     - high
+     - No group stands in the two keep-outs (x 110 to 160 um and 225 to 260 um below y = 30 um). Places inside them move just outside, and the longer reach there is a stated exception with its own limit. The first global route with 1.1's netlist and the groups (run spare-first) ended with 9 edges over, at 1.0's places and none beside a group.
+     - the base's record (spare-first), ``check-spares`` (reach inside the keep-outs)
+   * - SB-3
+     - The grade's new tree put a buffer at a row end beside the tag halo that read 2.42% at 1.25 times with 5.4 um M5 straps, 2.10% scaled to 1.1's power, over the 2% limit.
+     - medium
+     - The base has M5 straps every 2.7 um from its first run.
+     - the clock-cell drop check on the routed base (``make GRADE=spare own-checks``)
+   * - SB-4
+     - A spare flop's clock, scan enable, scan input and output are connected, so a check that every spare input is tied and every output open fails on every correct layout. The tree builder and the restitch reconnect those pins, which the database refuses on a dont_touch instance.
+     - medium
+     - The tie and open rules except the flops' CLK, SE, SI and QN, which a rule of their own traces (SC-2). Gates and ties are dont_touch from placement, the flops from the end of the restitch.
+     - ``check-spares`` and its bad copies, the clock tree stage running through
+   * - SB-5
+     - ``make rebuilt`` checked 1.0, the 1.1 ECO and the grade, but not the narrow derivative, and the [frozen] table named no layers, so a change to the chip's M8 and M9 grid would pass.
+     - medium
+     - ``flow/narrow.sha1`` from a clean clone before the first flow change, and the base's [frozen] table keeps ports, pins, pin order and outline with the M8, V8 and M9 layers against 1.0's final DEF.
+     - ``make rebuilt`` in ``make signoff``, sign-off's frozen check
+   * - SC-1
+     - The section sent the chip to the integration notes for what differs, but they had no part on the base. Its chains hold 968 flops each, where 1.0's table gives 928 and 929 and inverted data on chains 2, 5 and 7, so a chip that reuses 1.0's scan table fails its scan test. Sign-off's mean clock arrival at SS was 272.9 ps on clk and 298.4 ps on pclk, against 257.3 and 274.6 ps for 1.0.
+     - medium
+     - The integration notes have a part on the base with its chains, insertion, power and drops, and say that the test patterns of 1.0 and 1.1 do not apply.
+     - ``make GRADE=spare scan-sim``, ``make GRADE=spare check-views``
+   * - SC-2
+     - The own check judged nothing on the spare flops' CLK, SE, SI and QN, so a spare flop on a gated leaf (the fault the 1.1 ECO met), with SE on a tie net or cut out of its chain would pass. A DEF also cannot show dont_touch.
+     - medium
+     - A ``flops`` rule traces each spare flop's CLK to ``clk`` through buffers and inverters with no clock gate, SE to ``scan_en`` and QN to a scan input or output, with a bad copy that puts one spare flop on a clock gate's output. The placement, tree and route stages stop on a spare whose master changed or that is not dont_touch.
+     - ``check-spares``, ``check-spares-bad``, the layout stages
+   * - SC-3
+     - The 44 um limit inside the keep-outs came from a point on tag macro 0, where no row runs. The farthest cells read 36.40 um in the west box and 22.30 um in the east box, and without ``spare_089`` the east box reads 33.21 um, which the 44 um rule passed.
+     - low
+     - Each keep-out has its own limit from its measured worst cell, and a bad copy removes the group that most serves the east box and must fail the inside rule.
+     - ``check-spares-bad``
+   * - SC-4
+     - A fix must free spare pins that are dont_touch, and nothing said what may run after that. In the 1.1 ECO, repair shifted neighbouring cells and the router moved 1,833 neighbour nets. No change has been routed on the base.
+     - medium
+     - The section gives the procedure: dont_touch lifted only on the cells and tie nets the fix uses, no repair, every other cell locked, and the result compared with the base's final DEF by sign-off's frozen check. No trial change was routed on the base; the item stands in the specification as not shown.
+     - none yet, listed under Metal-only changes
+   * - SC-5
+     - The spare flops are not dont_touch from global placement until the restitch, while the placement stage's repair resized 18,480 cells, so a threshold or drive swap of one would show only later, in the count rule.
+     - low
+     - The placement stage compares every spare's master with the group list after repair and stops on a change, and so do the tree and route stages.
+     - the placement stage of every run, ``check-spares`` on the placed DEF in CI
+   * - SC-6
+     - The base repaired hold to 25 ps to keep 20 ps in hand, but hold at FF fell to 22.1 ps on the global routes and 18.5 ps after routing, and sign-off read 18.7 ps at FF in every mode (run spare-blockage).
+     - medium
+     - Hold is repaired to 30 ps in the base's flow.
+     - sign-off's hold at FF in every mode (run spare-final)
+   * - SC-7
+     - In shift pclk is delayed to the mean insertion of clk, but sign-off's mean arrival at SS was 298.4 ps on pclk against 272.9 ps on clk, 25.5 ps apart, because the delay loop stops as soon as pclk is no more than 10 ps early and routing then moved clk earlier.
+     - low
+     - None in the flow: the loop is shared with the released layouts, which must rebuild unchanged. Sign-off's hold and setup in shift cover the crossings between the two clocks.
+     - sign-off's slack in shift

@@ -414,6 +414,35 @@ row   y (um)  bump x (um)               first net  bumps
 
 The derivative's scan chains keep the count, the lengths within 5% (918 to 939 flops) and the lockup latches, but are stitched from its own placement, so test patterns must be generated for it. Its timing models, constraints, netlists, SPEF, LEF and GDS are written by ``make GRADE=narrow views`` into ``build/narrow/views`` under the names of 1.0's, and ``make GRADE=narrow check-views`` reads them back at a top.
 
+Spare-cell base
+---------------
+
+The spare-cell base (``signoff/dcu_spare.toml``, built by ``make GRADE=spare``) has the function, ``ID`` (0x44435532), registers, modes, clocks and port budgets of release 1.1, laid out afresh in 1.0's outline with spare cells for metal-only fixes. The outline, the pins (shapes, layers, edges, offsets and order), the macro places, the M8 and M9 straps and the bumps are 1.0's, which sign-off holds against 1.0's final DEF, so the chip takes the base in place of 1.0 or 1.1 with no change to its wiring, and ``make GRADE=spare spare-pin-table`` finds its pin list equal to ``doc/pins.csv``. The figures below differ from 1.0's and come from sign-off run spare-final and the views of that layout. Every figure that rests on the macros is an estimate.
+
+===============================  ===================================================================
+item                             spare-cell base
+===============================  ===================================================================
+outline, pins, supply, bumps     as 1.0 (Outline and pins, Supply bumps)
+port budgets                     as 1.0: core in 645 ps, out 590 ps with 80 ps of hold, L2 470 ps
+                                 each way, APB 4 ns
+clk insertion, derated           232.0 to 300.7 ps at SS, 135.5 to 194.8 ps at FF
+pclk insertion, derated          270.0 to 324.6 ps at SS, 147.8 to 180.4 ps at FF
+clk skew over all sinks          33.2 ps at SS and 36.2 ps at FF over 7,368 sinks, 182 spare flops among them
+                                 (limit 80 ps)
+power at the workload            70.68 mW (the macros counted as in 1.0)
+``VDD`` drop                     1.42% at the virus power, 1.77% at 1.25 times (limit 3%)
+``VSS`` drop                     1.71% at the virus power, 2.14% at 1.25 times (limit 3%)
+clock buffers and gates          1.36% at 1.25 times (limit 2%), ``clkbuf_leaf_98_clk``
+spare cells                      91 groups of 13 cells (1,183 cells, 157.9 um2), placed and fixed
+                                 before the logic, every input tied low and every output open
+===============================  ===================================================================
+
+The base's scan chains are stitched from its own placement and hold the 182 spare flops. Each of the eight chains has 968 flops, chains 0 to 2 have one lockup latch each, and since every length is even all eight pass data unchanged, where 1.0's chains 2, 5 and 7 invert it. The test patterns of 1.0 and 1.1 therefore do not apply, and patterns must be generated for the base. Its timing models, constraints, netlists, SPEF, LEF and GDS are written by ``make GRADE=spare views`` into ``build/spare/views`` under the names of 1.0's, and ``make GRADE=spare check-views`` reads them back at a top.
+
+A metal-only fix on the base uses the spare groups within about 20 um of the cells it changes (up to 38 um inside x 110 to 160 um and 24 um inside x 225 to 260 um, below y = 30 um), and changes only M1 to M7 and their vias. The specification (Spare-cell base) gives what such a fix can and cannot do.
+
+In the base, the nets between the ports and their buffers are dont_touch from placement on, so no repair can put a load beside a port buffer. The layouts of 1.0, 1.1, the 1 GHz grade and the narrow derivative keep the flow as it was released, and there nothing stops a repair from doing so. In each of them sign-off's electrical check found the port nets clean, but a chip that re-runs their flow must check the ports' loads again.
+
 Not checked
 -----------
 

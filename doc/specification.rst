@@ -398,11 +398,11 @@ layout                         utilization                        run
 =============================  =================================  ========================================
 1.0 at RTL freeze              54.26% placed                      the outline's figure
 1.1 ECO on 1.0                 56.21% routed, 3,135 cells added   eco-final-2
-spare-cell base                @PLACED@ placed, @ROUTED@ routed          @RUN@
-of which spare cells           0.47 points (157.9 um2)            @RUN@
+spare-cell base                55.48% placed, 57.63% routed       spare-final
+of which spare cells           0.47 points (157.9 um2)            spare-final
 =============================  =================================  ========================================
 
-The base has 1.1's cells, placed and repaired afresh, and the spares. The spares add @SPARE_SHARE@ of the cells but only 0.47 points, because they are small. The outline is fixed, so the figure is reported as it is and not held to 54%.
+The base has 1.1's cells, placed and repaired afresh, and the spares. The spares add 2.7% of the 44,065 placed cells but only 0.47 points, because they are small. The outline is fixed, so the figure is reported as it is and not held to 54%.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -440,34 +440,84 @@ keep-out edges    places inside a keep-out moved just outside it                
 total                                                                                        91
 ================  =======================================================================  ======
 
-Each group takes the nearest free two-row slot within 5 um of its place, clear of taps, fences and keep-outs, The groups hold 1,183 cells (about 2.6% of the logic) and 157.9 um2.
+Each group takes the nearest free two-row slot within 5 um of its place, clear of taps, fences and keep-outs. The groups hold 1,183 cells (2.7% of the placed cells) and 157.9 um2.
 
 Reach is the Manhattan length from the centre of a placed logic cell to the centre of the nearest spare of each type, which is the routed length where no macro stands between them. It must be within 20 um outside the keep-outs. At 22 um between the groups of a column, 115 cells beside the keep-outs lay up to 24.1 um from a flop (run spare-first), so every region has a 20 um pitch.
 
 Keep-outs
 ~~~~~~~~~
 
-No group stands in the two areas that the 1.1 ECO had to keep free before it would route, x 110 to 160 um and 225 to 260 um below y = 30 um. They also hold 1.0's overflowing gcells at the pin edges of data macro 3 and of the tag column, and way 1's east strip low down. Six places fall inside them. Four move just outside, through the top or the nearer side, and two are left out, because a group already stands within 10 um of the point outside. A cell inside a keep-out may lie up to 44 um from a spare, which is the stated exception, and the own check holds it.
+No group stands in the two areas that the 1.1 ECO had to keep free before it would route, x 110 to 160 um and 225 to 260 um below y = 30 um. They also hold 1.0's overflowing gcells at the pin edges of data macro 3 and of the tag column, and way 1's east strip low down. Six places fall inside them. Four move just outside, through the top or the nearer side, and two are left out, because a group already stands within 10 um of the point outside.
+
+A cell inside a keep-out may lie farther than 20 um from a spare, which is the stated exception. Each keep-out has its own limit, the worst cell of the placed and routed layouts with a small allowance. The farthest point of the east box, 44 um from a spare, lies on a tag macro, and a bound taken there would still pass the east box without its nearest group (33.21 um). A new placement must be measured again.
+
+==========  ============  ==========  =======
+Keep-out    x (um)        Worst cell  Limit
+==========  ============  ==========  =======
+west        110 to 160    36.40 um    38 um
+east        225 to 260    22.30 um    24 um
+==========  ============  ==========  =======
 
 Rules of the spares
 ~~~~~~~~~~~~~~~~~~~
 
 * Every input of a spare gate is tied to its group's tie-low cell (net ``spare_NNN_tie_lo``), and so is the D input of each spare flop. The tie-high cell's output and every gate output are left open.
-* The spare flops are clocked by clk from an ungated leaf of the tree, take ``scan_en`` on SE and are stitched into the chains by location, like any flop. Their CLK, SE, SI and QN pins are the exception to the tie and open rules. The chains hold 182 spare flops, about 23 a chain, and stay within 5%.
+* The spare flops are clocked by clk from an ungated leaf of the tree, take ``scan_en`` on SE and are stitched into the chains by location, like any flop. Their CLK, SE, SI and QN pins are the exception to the tie and open rules and are checked on their own. CLK must reach the clk port through buffers and inverters alone, an even number of them, so no clock gate stands in front of a spare flop. SE must reach ``scan_en`` in the same way. Walking back from SI along the chain, through flops and lockup latches, must end at a ``scan_in`` port, and QN must feed the next flop's SI, a lockup latch's D or a ``scan_out`` port through at most four repeaters. The chains hold 182 spare flops, about 23 a chain, and stay within 5%.
 * Spares are placed before the logic and fixed. Spare gates, tie cells and the tie nets are dont_touch from placement on, and the flops from the end of the scan restitch after the clock tree, because the tree builder and the restitch reconnect their clock and scan pins. The scan stitch leaves dont_touch repeaters in place, since a spare inverter or buffer drives nothing.
 * Sign-off's equivalence and structure checks take the spares as cells that the RTL lacks. The base's configuration needed no entry for them.
 
-The own spare check (``make GRADE=spare check-spares``) counts the spares of each type against the 91 groups, measures the worst reach of each type outside and inside the keep-outs, and confirms the tie and open rules. Its bad copies (``check-spares-bad``) remove one group, connect one spare output to a logic net and move one spare input from its tie net to a logic net, and each must fail on its own rules alone.
+The own spare check (``make GRADE=spare check-spares``) counts the spares of each type against the 91 groups, measures the worst reach of each type outside and inside each keep-out, and confirms the tie and open rules and the spare flops' clock, scan enable and chain. Its bad copies (``check-spares-bad``) are listed below, and each must fail on its own rules alone.
+
+==================  ===================================================================  ==============
+Copy                Change                                                               Rules failed
+==================  ===================================================================  ==============
+group-removed       the group nearest the core centre whose loss puts cells beyond        count, reach
+                    the reach is removed, and the chain is joined across its flops
+group-moved-east    the group whose loss most raises the worst reach in the east          count, reach
+                    keep-out is removed (spare_089), which must fail that keep-out
+output-connected    one spare output is connected to a logic net off the chains          open
+tie-replaced        one spare input is moved from its tie net to a logic net             tied
+flop-gated          one spare flop's CLK is moved onto the nearest clock gate's output    flops
+==================  ===================================================================  ==============
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A fix on this base is made by rewiring M1 to M7 and the vias between them. A spare input is freed by cutting it from the tie net, and a spare output is connected to the nets that the fix needs. Within 20 um of any cell outside the keep-outs there is at least one of each type, so a fix of a few gates routes locally. A spare flop can take a new register of the clk domain. It is already clocked from an ungated leaf and already in a chain, so using one changes neither the tree nor the chains, but its D then comes from logic and the scan patterns must be generated again. A metal-only fix cannot add a register in the pclk domain or behind a clock gate, change a clock gate, a macro, a pin or the supply grid, change a cell's threshold or drive beyond the spare types, or use more spares in one place than the groups nearby hold. Inside the keep-outs a fix reaches up to 44 um. A fix on the base is a later release, which this section does not plan.
+A fix on this base is made by rewiring M1 to M7 and the vias between them. A spare input is freed by cutting it from the tie net, and a spare output is connected to the nets that the fix needs. Within 20 um of any cell outside the keep-outs there is at least one spare of each type, so a fix of a few gates routes locally. A spare flop can take a new register of the clk domain. It is already clocked from an ungated leaf and already in a chain, so using one changes neither the tree nor the chains, but its D then comes from logic and the scan patterns must be generated again.
+
+The spares, their tie nets and the flops are dont_touch in the base's database, which refuses to reconnect their pins. A fix therefore lifts dont_touch only on the cells and tie nets that it uses, runs no repair, keeps every other cell locked where it stands, routes the changed nets, and is compared with the base's final DEF by sign-off's frozen check (placement, pins and the M8, V8 and M9 layers). No such change has been routed on the base yet, so the procedure is not shown.
+
+A metal-only fix cannot add a register in the pclk domain or behind a clock gate, change a clock gate, a macro, a pin or the supply grid, change a cell's threshold or drive beyond the spare types, or use more spares in one place than the groups nearby hold. Inside the keep-outs a fix reaches farther, up to the limits above. A fix on the base is a later release, which this section does not plan.
 
 Result
 ~~~~~~
 
-@RESULT@
+The base's layout is run spare-final, the layout of commit 63700ff (DEF sha1 5777188b), and its sign-off run gave SIGNOFF PASS with 29 checks. The figures below are sign-off's unless the row names the project's own check, and every figure that rests on the macros is an estimate. The runs that led to it are in ``runs/spare.rst``.
+
+=============================  ======================  ===========================================================
+figure                         limit                   spare-final
+=============================  ======================  ===========================================================
+setup at SS (every mode)       met                     +38.9 ps
+hold at SS and FF              20 ps in hand           +20.6 ps at FF, hold repaired to 30 ps in the flow
+clk skew (own check)           within 80 ps            33.2 ps at SS, 36.2 ps at FF over 7,356 flops (182 spare)
+                                                       and 12 macros
+clock slew at TT               within 60 ps            31.6 ps
+SLVT share (own check)         within 32%              1.1% of 47,623 cells
+utilization                    reported                55.48% placed, 57.63% routed
+VDD and VSS drop (virus)       2.4%                    1.42% and 1.71% at 70.68 mW, both at tag way 1
+clock cell at 1.25 times       2%                      1.36% (``clkbuf_leaf_98_clk``)
+scan chains                    eight within 5%         968 flops each, 3 lockup latches
+spare reach (own check)        20 um; 38 and 24 um     19.68 um; 36.40 um and 22.30 um inside the keep-outs
+global route                   no overflow             9 gcell edges one track over (best 6), routed with no
+                                                       violation
+=============================  ======================  ===========================================================
+
+Global routing does not end without overflow. The edges lie at the pin edges of data macros 2, 3 and 7 and of tag way 0, below 20 um, where the way buses and the nets of 1.1's BIST compare logic cross the macros on M6, as in 1.0. Of three levers chosen from the congestion map, partial placement blockages beside the pin edges of data macro 3 and the tag column brought the count from 26 to 6 and stay in the flow. A denser placement and smaller M6 reserves made it worse. Raising the hold margin from 25 to 30 ps moved the placement enough to give 9. Detailed routing clears the rest, and the item stands on the pending list beside 1.0's. The drops are those of 1.1's ECO within a few hundredths of a point, because the grid, the bumps and the power are the same.
+
+.. figure:: ir_map_spare.png
+   :width: 100%
+
+   Static drop of run spare-final over the base's layout, drawn as the maps above by ``make GRADE=spare ir-map``.
 
 
 Size

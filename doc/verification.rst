@@ -329,6 +329,9 @@ These scripts cover the targets of the specification that the sign-off command d
    * - ``scripts/netlist_equiv.sh`` (release 1.1)
      - the routed ECO netlist against the synthesized netlist of the patched copy, cut at registers of equal name, macros as free inputs and compared pins, ``scan_en`` at 0 and both clocks tied high; the bad case turns one gate of the patch from AND4 into OR4
      - equivalent
+   * - ``scripts/check_spares.py`` (spare-cell base)
+     - the spare cells of each type against the planned groups, the largest Manhattan distance from a placed logic cell to the nearest spare of each type outside and inside the keep-outs, every spare gate input and flop D on its group's tie-low net and every gate output open, and each spare flop's clock traced to ``clk`` with no clock gate, its scan enable to ``scan_en`` and its output into the chain; ``scripts/spare_bad.py`` writes the bad copies (a group removed, an output connected, a tie replaced, a flop on a gated clock, the east keep-out's nearest group removed)
+     - the plan's count, 20 um, each keep-out's own limit
    * - ``scripts/check_views.tcl``, ``scripts/check_abstract.tcl``
      - the timing models timed at a top against the block's port slacks, and the abstract read back into an empty database (see the views record)
      - 2 ps optimism
@@ -337,7 +340,7 @@ The four-state runs of the routed netlist start every cell's storage at 0, which
 
 The skew check passes through the clock gates and prints their spread without judging it. The tree balances the flops behind a gate, so the gate's own clock pin is reached well before the leaves by design, and the cell's own setup and hold checks time its enable against that pin. The macros hang on buffers of their own, which can move them away from the flops, and every path between a macro and a flop sees that difference. The skew check has two bad cases in ``tests/cases``. In ``check_skew_bad`` one flop's leaf carries 70 fF of wire. In ``check_skew_macro_bad`` the three flops share one leaf, and the macro's buffer carries 45 fF of wire, which gives 98.7 ps of skew at FF and 227.8 ps at SS while the flops are within 0.1 ps. ``make own-checks-bad`` requires both to fail on the skew line at SS and FF, and the second one also with the flops alone within 80 ps.
 
-``make scan-placed``, ``make own-checks-bad`` and the routed floorplan bad case run in CI. ``make signoff`` runs, after the sign-off command, the own checks, the scan simulation and the floorplan check on the final layout, the final equivalence proof, the BIST run and the runs from random starts on the final netlist with their bad cases, and the read-back of the views with its bad cases. It then runs the same checks on the layout of release 1.1, with the equivalence proof against the patched RTL, the proof of the routed netlist against the synthesized one, and the four-state reset check on the patched copy, then on the layout of the 1 GHz grade (``make GRADE=fast``), whose checks use the grade's constraints and build folder and whose floorplan check compares every macro's place and orientation with 1.0's final DEF, with the moved-macro bad case, and last on the narrow derivative (``make GRADE=narrow``), whose floorplan check takes its own pin sides and the facing tag pairs. Before the sign-off runs, ``make rebuilt`` compares the rebuilt 1.0 DEF with ``eco/start.sha1``, the ECO's DEF and netlist with ``eco/final.sha1`` and the grade's with ``flow/fast.sha1``. In CI, ``make fast-early`` and ``make narrow-early`` take the grade and the derivative through placement, run ``signoff run --early`` of their configurations on the placed DEF and prove the placed netlist equal to the RTL, and ``make check-floorplan-moved-bad`` runs the moved-macro case on 1.0's final DEF.
+``make scan-placed``, ``make own-checks-bad`` and the routed floorplan bad case run in CI. ``make signoff`` runs, after the sign-off command, the own checks, the scan simulation and the floorplan check on the final layout, the final equivalence proof, the BIST run and the runs from random starts on the final netlist with their bad cases, and the read-back of the views with its bad cases. It then runs the same checks on the layout of release 1.1, with the equivalence proof against the patched RTL, the proof of the routed netlist against the synthesized one, and the four-state reset check on the patched copy, then on the layout of the 1 GHz grade (``make GRADE=fast``), whose checks use the grade's constraints and build folder and whose floorplan check compares every macro's place and orientation with 1.0's final DEF, with the moved-macro bad case, then on the narrow derivative (``make GRADE=narrow``), whose floorplan check takes its own pin sides and the facing tag pairs, and last on the spare-cell base (``make GRADE=spare spare-final-checks``), whose BIST runs, runs from random starts and reset check use the patched copy's bench with the first-failure record's directed cases, whose equivalence proof is against the patched RTL, whose floorplan check reports utilization without judging it, and which adds the spare check with its bad copies and the comparison of its pin table with 1.0's. Before the sign-off runs, ``make rebuilt`` compares the rebuilt 1.0 DEF with ``eco/start.sha1``, the ECO's DEF and netlist with ``eco/final.sha1``, the grade's with ``flow/fast.sha1`` and the derivative's with ``flow/narrow.sha1``. In CI, ``make fast-early``, ``make narrow-early`` and ``make spare-base-early`` take the grade, the derivative and the base through placement, run ``signoff run --early`` of their configurations on the placed DEF and prove the placed netlist equal to the RTL (the patched RTL for the base), the base's spare check and its bad copies run on its placed DEF, and ``make check-floorplan-moved-bad`` runs the moved-macro case on 1.0's final DEF.
 
 Protocol model cases
 --------------------

@@ -450,3 +450,94 @@ Each row is one run of the flow. Slack is setup at the slow corner (SS, 0.63 V, 
      - 41,429
      - 264.0 x 129.6
      - 53.87% placed, 55.44% routed
+   * - spare-first
+     - patched copy, 78 spare groups at 22 um in the columns, 1.0's settings, hold 25 ps (0cf9185)
+     - routed, sign-off stopped (16 checks passed)
+     - +49.6 SS (flow)
+     - 0
+     - +49.6
+     - +21.4 (flow, FF)
+     - 9 edges
+     - 0 router
+     - 33,818
+     - 44,115
+     - 368.5 x 92.1
+     - 55.52% placed
+   * - spare-density
+     - as spare-first, placement density 0.65
+     - global route
+     - not read
+     - not read
+     - -20.5 (placement)
+     - not read
+     - 20 edges
+     - not run
+     - 33,818
+     - not recorded
+     - 368.5 x 92.1
+     - 55.38% placed
+   * - spare-region
+     - as spare-first, M6 reserve 0.10 at the pin edges of macro 3 and tag way 0 below 15 um
+     - global route
+     - not read
+     - not read
+     - +54.0 (placement)
+     - not read
+     - 101 edges
+     - not run
+     - 33,818
+     - 44,115
+     - 368.5 x 92.1
+     - 55.52% placed
+   * - spare-pitch
+     - 91 groups at 20 um, places in keep-outs moved out
+     - global route
+     - not read
+     - not read
+     - +48.3 (placement)
+     - not read
+     - 26 edges
+     - not run
+     - 33,818
+     - not recorded
+     - 368.5 x 92.1
+     - 55.48% placed
+   * - spare-blockage
+     - as spare-pitch, partial blockages of 30% beside the pin edges of macro 3 and the tag column below 15 um (d19d5c0)
+     - routed, full sign-off (all but record passed)
+     - +57.0 SS (sign-off)
+     - 0
+     - +57.0
+     - +18.7 (sign-off, FF)
+     - 6 edges
+     - 0 router
+     - 33,818
+     - 44,065
+     - 368.5 x 92.1
+     - 55.48% placed
+   * - spare-blockage-wide
+     - as spare-blockage, and the channel strips at macros 2 and 7 below 8 um
+     - global route
+     - not read
+     - not read
+     - +52.6 (placement)
+     - not read
+     - 24 edges
+     - not run
+     - 33,818
+     - not recorded
+     - 368.5 x 92.1
+     - 55.50% placed
+   * - spare-final
+     - as spare-blockage, hold repaired to 30 ps, spare guard in the stages (63700ff)
+     - routed, full sign-off (SIGNOFF PASS)
+     - +38.9 SS (sign-off)
+     - 0
+     - +38.9
+     - +20.6 (sign-off, FF)
+     - 9 edges
+     - 0 router
+     - 33,818
+     - 44,065
+     - 368.5 x 92.1
+     - 55.48% placed, 57.63% routed

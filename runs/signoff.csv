@@ -75,3 +75,22 @@ dcu_narrow,setup_slack_ns,0.034184
 dcu_narrow,synth_cells,32076
 dcu_narrow,timed_endpoints,49747
 dcu_narrow,wire_length_um,426250
+dcu_spare,bench_cycles,17001
+dcu_spare,bench_fill_cycles,4
+dcu_spare,bench_hit_under_miss_per_kcycle,836
+dcu_spare,bench_load_hit_latency_cycles,4
+dcu_spare,bench_load_hits_per_kcycle,1000
+dcu_spare,bench_store_hits_per_kcycle,500
+dcu_spare,cell_area_um2,6733.51
+dcu_spare,core_area_um2,33927.4
+dcu_spare,die_area_um2,35935.7
+dcu_spare,excepted_endpoints,1260
+dcu_spare,exceptions,14
+dcu_spare,hold_slack_ns,0.020613
+dcu_spare,max_delays_ns,1.176
+dcu_spare,period_ns,1.176
+dcu_spare,power_mw,70.6772
+dcu_spare,setup_slack_ns,0.03893
+dcu_spare,synth_cells,33818
+dcu_spare,timed_endpoints,51094
+dcu_spare,wire_length_um,481151

@@ -143,6 +143,35 @@ The figures come from run narrow-final, the layout of commit f956946, and its fu
 
 **Release 1.3 status: signed off.** `make signoff` on a clean clone of f7731fe took 74 minutes: 1.0, the 1.1 ECO and the grade rebuilt to their checksums, `dcu.toml` gave SIGNOFF PASS (29 checks), `dcu_eco.toml` SIGNOFF OPEN on its two listed goals, `dcu_fast.toml` and `dcu_narrow.toml` SIGNOFF PASS (30 checks each), and every own check of the four layouts passed but the ECO's own equivalence proof, the listed miss of release 1.1. `signoff run signoff/dcu_narrow.toml --release` in the same clone gave SIGNOFF PASS with 30 checks. The derivative's global route overflow (20 edges, best 16) is the project's own item on `signoff/pending`. The record is `runs/release.rst`.
 
+## Release 1.4: the spare-cell base
+
+Release 1.4 is the function of release 1.1 (1.0's RTL with the BIST first-failure record) synthesized and laid out afresh in 1.0's outline, on 1.0's pins and macro places, with 91 groups of spare cells placed and fixed before the logic, so that a later functional fix can be made in the metal layers alone (`make GRADE=spare`, built in `build/spare`). It is signed off under `signoff/dcu_spare.toml`, which freezes ports, pins, pin order, outline and the M8, V8 and M9 layers against 1.0's final DEF, and replaces the ECO layout of 1.1 as the layout a chip takes for that function. 1.0, the 1.1 ECO, the grade and the derivative still rebuild byte for byte (`make rebuilt`, which now checks `flow/narrow.sha1` too). The plan, its review and the result are in the specification (Spare-cell base), `doc/design_review.rst` (SB-1 to SB-5, SC-1 to SC-7) and `runs/spare.rst`, and the chip's side in the integration notes.
+
+![layout of the spare-cell base](doc/layout_spare.png)
+
+The base's layout (`make GRADE=spare layout-picture`), colours as above, with the spare groups marked in red.
+
+The figures come from run spare-final, the layout of commit 63700ff (DEF sha1 5777188b), and its full sign-off `signoff run signoff/dcu_spare.toml --record`, which gave SIGNOFF PASS with 29 checks. The own checks on that layout passed (`make GRADE=spare spare-final-checks` and `own-checks`), the spare check and its five bad copies among them.
+
+| target | 1.1 (ECO on 1.0, eco-final-2) | spare-cell base (spare-final) |
+|---|---|---|
+| outline, pins, macros, M8 and M9 | 1.0's | 1.0's, frozen by sign-off |
+| setup at SS (every mode) | met | +38.9 ps, estimate |
+| hold at FF (every mode) | met | +20.6 ps (repaired to 30 ps in the flow) |
+| clock skew on clk (own check, 80 ps) | met | 33.2 ps SS, 36.2 ps FF over 7,356 flops (182 spare) and 12 macros |
+| clock slew at TT (60 ps) | met | 31.6 ps |
+| static IR drop (2.4% at the virus) | 1.44% VDD, 1.74% VSS | 1.42% VDD, 1.71% VSS at 70.68 mW, estimate |
+| IR drop at clock cells (2% at 1.25 times) | 1.59% | 1.36%, estimate |
+| SLVT share (32%) | met | 1.1% of 47,623 cells |
+| utilization (reported) | 56.21% routed | 55.48% placed, 57.63% routed |
+| scan chains (within 5%) | 940 to 946 flops | 968 flops each, 3 lockup latches |
+| spare cells | none | 91 groups, 1,183 cells, reach 19.68 um (limit 20 um; 38 and 24 um inside the two keep-outs) |
+| equivalence of the routed netlist | INCONCLUSIVE (listed miss) | EQUIVALENT against the patched RTL |
+| global route | 9 edges over (1.0's) | 9 edges one track over (best 6), routed with no violation, open on the pending list |
+| sign-off | SIGNOFF OPEN (cells added, nets rerouted) | SIGNOFF PASS (29 checks) |
+
+**Release 1.4 status: @STATUS@**
+
 ## Layout of the repository
 
 | folder | contents |
