@@ -8,6 +8,7 @@ DOCS_BUILD    ?= build/docs
 # The table is written from the final DEF as it stands, without rebuilding the
 # layout, so it follows whichever layout was last routed.
 pin-table:
+	@mkdir -p $(dir $(PIN_TABLE))
 	python3 scripts/pin_table.py --def $(PIN_TABLE_DEF) --output $(PIN_TABLE)
 
 # a DEF whose only pin lies inside the die must stop the generator on that pin
