@@ -208,3 +208,56 @@ BIST run on the routed netlist                 passed, bad case failed   passed,
 runs from random starts                        passed, bad case failed   --                                        passed, bad case failed                passed, bad case failed
 views read back at a top                       passed, bad cases failed  passed, bad cases failed                  passed, bad cases failed               passed, bad cases failed
 =============================================  ========================  ========================================  =====================================  ========================
+
+Release 1.4
+===========
+
+Release 1.4 adds the spare-cell base (``signoff/dcu_spare.toml``), whose layout is run spare-final. ``make signoff`` ran on a clean clone of commit 02abbf7, with ``build/`` a link to an empty folder, and ``signoff run signoff/dcu_spare.toml --release`` ran in the same clone once the five sign-off runs of ``make signoff`` had ended, with its own output folder, beside the own checks.
+
+Runs
+----
+
+==================================================  ==========  ====================================================================================
+command                                             run time    result
+==================================================  ==========  ====================================================================================
+``make signoff`` on a clean clone of 02abbf7        107 min     ``make rebuilt``: 1.0's DEF equals ``eco/start.sha1``, the ECO's DEF and netlist
+                                                                ``eco/final.sha1``, the grade's ``flow/fast.sha1``, the derivative's
+                                                                ``flow/narrow.sha1``; ``signoff/dcu.toml``: SIGNOFF PASS with 29 checks;
+                                                                ``signoff/dcu_eco.toml``: SIGNOFF OPEN with 29 checks passed and goals open;
+                                                                ``signoff/dcu_fast.toml`` and ``signoff/dcu_narrow.toml``: SIGNOFF PASS with 30
+                                                                checks each; ``signoff/dcu_spare.toml``: SIGNOFF PASS with 30 checks, the record
+                                                                check among them (21 of 21 figures); every own check passed but the
+                                                                ECO's own equivalence proof, a listed miss (INCONCLUSIVE), and the base's
+                                                                pin-table comparison, which stopped on a missing build folder, so make
+                                                                ended with exit 2
+``signoff run signoff/dcu_spare.toml --release``    19 min      SIGNOFF PASS with 30 checks, in the clean clone with
+                                                                ``--out build/signoff/dcu_spare_release``
+``make GRADE=spare -k spare-final-checks``          4 min       every own check of the base passed, in the same clone after the folder fix of
+                                                                1a0a5a2 (``git pull``), with nothing rebuilt
+``.ci/run`` (``make -j 4 ci``)                      9.1 min     passed, on a clean clone of 6aee48b with an empty ``HOME``, with the base's flow
+                                                                to placement, its early sign-off, the proof of its placed netlist and the spare
+                                                                check's bad copies
+==================================================  ==========  ====================================================================================
+
+The layouts of 1.0, the ECO, the grade and the derivative rebuilt byte for byte, and the base's DEF and netlist in the clone equal those of run spare-final (sha1 5777188b and 2fd2d289), which ``flow/spare.sha1`` now holds for later releases. The layouts and views took 25 min. The sign-off runs went two side by side with 7 jobs each, 1.0 beside the ECO (21 min) and then the grade beside the derivative (23 min), and the base's alone with 14 jobs (14 min). The own checks of the five layouts took 24 min after them. A second clean-clone ``make signoff`` of 1a0a5a2 was started to show the whole run with the fix, but stopped in its sign-off runs when the machine's disk filled with the build folders of both clones and the trials (``No space left on device``), and was not repeated. The base's own checks below are those of the re-run in the first clone.
+
+Own checks of the base
+----------------------
+
+============================================  ==============================================================
+check                                         spare-cell base
+============================================  ==============================================================
+clk skew over flops and macros (80 ps)        33.2 ps SS, 36.2 ps FF over 7,356 flops (182 spare) and 12 macros
+SLVT share (32%)                              1.1% of 47,623
+clock-cell drop at 1.25 times (2%)            1.36%
+scan shift simulation                         8 of 8 chains, 968 flops each
+reset-X and its bad case                      passed (patched copy)
+floorplan and layers of the routed DEF        0 failed, utilization reported, macro places equal to 1.0's
+equivalence of the routed netlist and RTL     EQUIVALENT against the patched RTL, fault found
+BIST run on the routed netlist                passed with two stuck cells and with the record's three coupled
+                                              cells, bad case failed
+runs from random starts                       passed, bad case failed
+spare check and its five bad copies           passed, each bad copy failed on its own rules
+pin table against 1.0's                       equal (908 lines)
+views read back at a top                      passed, bad cases failed
+============================================  ==============================================================

@@ -151,7 +151,7 @@ Release 1.4 is the function of release 1.1 (1.0's RTL with the BIST first-failur
 
 The base's layout (`make GRADE=spare layout-picture`), colours as above, with the spare groups marked in red.
 
-The figures come from run spare-final, the layout of commit 63700ff (DEF sha1 5777188b), and its full sign-off `signoff run signoff/dcu_spare.toml --record`, which gave SIGNOFF PASS with 29 checks. The own checks on that layout passed (`make GRADE=spare spare-final-checks` and `own-checks`), the spare check and its five bad copies among them.
+The figures come from run spare-final, the layout of commit 63700ff (DEF sha1 5777188b), and its full sign-off `signoff run signoff/dcu_spare.toml --record`, which gave SIGNOFF PASS with 29 checks. The own checks on that layout passed (`make GRADE=spare spare-final-checks`, own checks included), the spare check and its five bad copies among them.
 
 | target | 1.1 (ECO on 1.0, eco-final-2) | spare-cell base (spare-final) |
 |---|---|---|
@@ -170,7 +170,7 @@ The figures come from run spare-final, the layout of commit 63700ff (DEF sha1 57
 | global route | 9 edges over (1.0's) | 9 edges one track over (best 6), routed with no violation, open on the pending list |
 | sign-off | SIGNOFF OPEN (cells added, nets rerouted) | SIGNOFF PASS (29 checks) |
 
-**Release 1.4 status: @STATUS@**
+**Release 1.4 status: signed off.** `make signoff` on a clean clone of 02abbf7 took 107 minutes (layouts and views 25, sign-off 58, own checks 24): 1.0, the 1.1 ECO, the grade and the derivative rebuilt to their checksums, and the base to the DEF of run spare-final; `dcu.toml` gave SIGNOFF PASS (29 checks), `dcu_eco.toml` SIGNOFF OPEN on its two listed goals, and `dcu_fast.toml`, `dcu_narrow.toml` and `dcu_spare.toml` SIGNOFF PASS (30 checks each). Every own check passed but the ECO's own equivalence proof, the listed miss of release 1.1, and the base's pin-table comparison, which stopped on a build folder that a clean checkout lacks. After that fix (1a0a5a2) every own check of the base passed in the same clone, with nothing rebuilt. A second clean-clone run of 1a0a5a2 stopped when the disk filled and was not repeated. `signoff run signoff/dcu_spare.toml --release` in the first clone gave SIGNOFF PASS with 30 checks. The base's global route overflow (9 edges, best 6) is the project's own item on `signoff/pending`. The record is `runs/release.rst`.
 
 ## Layout of the repository
 
@@ -195,6 +195,6 @@ The flow needs the machine's synthesis, layout, simulation and equivalence tools
 
 ## Use
 
-`make ci` is the test command, and `.ci/run` calls it. It runs the unit tests, every bench run, the bench at 2 and 6 miss entries, the four-state check that no control output is unknown after reset, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the grade's flow through placement with its own early run and equivalence proof (`make fast-early`), the same for the narrow derivative (`make narrow-early`), the floorplan check with its placed and routed bad cases and the case with one macro moved, the scan shift simulation of the placed netlist, and the bad cases of the project's own checks.
+`make ci` is the test command, and `.ci/run` calls it. It runs the unit tests, every bench run, the bench at 2 and 6 miss entries, the four-state check that no control output is unknown after reset, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the grade's flow through placement with its own early run and equivalence proof (`make fast-early`), the same for the narrow derivative (`make narrow-early`), the same for the spare-cell base against the patched RTL with its spare check and the check's five bad copies on the placed DEF (`make spare-base-early`), the floorplan check with its placed and routed bad cases and the case with one macro moved, the scan shift simulation of the placed netlist, and the bad cases of the project's own checks.
 
-`make signoff` rebuilds everything from a clean checkout: synthesis, the layout of 1.0 to GDS (`make gds`, about 3 minutes on 8 threads), the 1.1 ECO on it, the 1 GHz grade (`make GRADE=fast gds views`), the narrow derivative (`make GRADE=narrow gds views`), the hand-off views of each, a check of the rebuilt 1.0, ECO and grade layouts against their checksums (`make rebuilt`), the sign-off runs of the four configurations two side by side with 7 jobs each, then the project's own checks on each layout with their bad cases. On a clean clone of f7731fe it took 74 minutes (layouts 10, sign-off 44, own checks 20). `make GRADE=fast grade-plan` times 1.0's layout at the grade's period and sorts the failing paths. `make views` writes a Liberty model for func and shift at SS and FF (bist uses func's), each mode's SDC, SPEF per corner, the netlist with and without supply connections, the GDS with fill and the abstract LEF, and `make check-views` times them at a top and reads the abstract back. `make bist-final` reruns the BIST case on the routed netlist. `make ir-map` and `make layout-picture` redraw the two pictures in `doc/`, and `make pin-table` the pin list of the integration notes. `make model` runs the protocol models. Build outputs go to `build/`.
+`make signoff` rebuilds everything from a clean checkout: synthesis, the layout of 1.0 to GDS (`make gds`, about 3 minutes on 8 threads), the 1.1 ECO on it, the 1 GHz grade (`make GRADE=fast gds views`), the narrow derivative (`make GRADE=narrow gds views`), the spare-cell base (`make GRADE=spare gds views`), the hand-off views of each, a check of the rebuilt 1.0, ECO, grade and derivative layouts against their checksums (`make rebuilt`), the sign-off runs of the five configurations, two side by side with 7 jobs each and the base's alone with 14, then the project's own checks on each layout with their bad cases (`make GRADE=spare spare-final-checks` for the base). On a clean clone of 02abbf7 it took 107 minutes (layouts and views 25, sign-off 58, own checks 24). `make GRADE=fast grade-plan` times 1.0's layout at the grade's period and sorts the failing paths. `make views` writes a Liberty model for func and shift at SS and FF (bist uses func's), each mode's SDC, SPEF per corner, the netlist with and without supply connections, the GDS with fill and the abstract LEF, and `make check-views` times them at a top and reads the abstract back. `make bist-final` reruns the BIST case on the routed netlist. `make ir-map` and `make layout-picture` redraw the two pictures in `doc/`, and `make pin-table` the pin list of the integration notes. `make model` runs the protocol models. Build outputs go to `build/`.
