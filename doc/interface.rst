@@ -198,10 +198,10 @@ Rules for the L2
 
 The cache relies on the L2 to keep these rules. A testbench L2 model must keep them too, and should stall every channel at random within them.
 
-1. The L2 sends no snoop for a line while a fill of that line to this cache is unfinished.
+1. The L2 sends no snoop for a line while a fill of that line to this cache is unfinished. A fill is unfinished from the cycle its first beat is presented until its last beat is accepted. A snoop of a line whose read is outstanding finds the line I and is answered hit 0.
 2. The L2 accepts writeback requests and writeback data within a bounded time, whatever snoops, fills or busy lines it has. It reserves room for ``MISS_ENTRIES`` reads, so a read held on ``l2_req`` never blocks a writeback behind it.
 3. The L2 sends the four beats of a fill in consecutive cycles once the first is accepted.
-4. A fill is sent only for a read that the L2 has accepted, except where a clk-domain reset has freed the entry (see Resets).
+4. A fill is sent only for a read that the L2 has accepted, except where a clk-domain reset has freed the entry (see Resets). The L2 presents a fill left from before a clk reset before it accepts a new read with that ID, or not at all.
 5. The L2 sends no fill for a line while its snoop of that line to this cache is unanswered, or while writeback data for that line is still owed to it.
 
 APB port
@@ -247,17 +247,17 @@ address  name              type  reset     fields
 0x060    BIST_ADDR0..11    RO    0         at 0x060 + 4m: [8] fail, [7:0] first failing address of macro m
 =======  ================  ====  ========  ===================================================================
 
-Writes to RO registers are ignored without an error. Reads of WO registers return 0.
+Writes to RO registers are ignored without an error. Reads of WO registers return 0. Bits that the table does not name read 0, and writes to them are ignored.
 
-Configuration. ``THREAD_EN`` and ``THREAD_ASID`` live in the pclk domain. After every write to either, and after either reset ends, the whole configuration is sent to the clk domain as one update. ``STATUS.synced`` is 1 from the acknowledgement of the latest update until the next write or reset. The clk domain applies an update between two requests, so every request sees either the old or the new configuration whole. A request of a thread that is disabled at its A stage faults with code 1.
+Configuration. ``THREAD_EN`` and ``THREAD_ASID`` live in the pclk domain. After every write to either, and after either reset ends, the whole configuration is sent to the clk domain as one update. ``STATUS.synced`` is 1 from the acknowledgement of the latest update until the next write or reset. The clk domain applies an update between two requests, so every request sees either the old or the new configuration whole. A request of a thread that is disabled at its A stage faults with code 1. A request keeps the configuration of its first A stage through every replay.
 
-Commands. ``RETIRE``, ``FLUSH``, ``ECC_INJECT`` and ``BIST_START`` send a command to the clk domain. One command is in flight at a time. A command write answers ``apb_pslverr`` when ``STATUS.synced`` is 0 or a command is busy. ``RETIRE`` also answers it when an enabled thread uses that address-space ID. ``BIST_START`` also answers it unless every thread is disabled and ``STATUS.flushed`` is 1. ``COMMAND_DONE`` falls with each command write and rises when the clk domain reports the command complete. ``STATUS.flushed`` rises when a flush completes with no thread enabled at any time from the ``FLUSH`` write to its completion, and falls while a thread is enabled, when BIST starts and after either reset. ``BIST_START`` clears the BIST results, and for a BIST command ``COMMAND_DONE`` rises once the results have been captured. Reads of registers fed from the clk domain return their reset values while a reset handshake is in progress.
+Commands. ``RETIRE``, ``FLUSH``, ``ECC_INJECT`` and ``BIST_START`` send a command to the clk domain. One command is in flight at a time. A command write answers ``apb_pslverr`` when ``STATUS.synced`` is 0 or a command is busy. ``RETIRE`` also answers it when an enabled thread uses that address-space ID. ``BIST_START`` also answers it unless every thread is disabled and ``STATUS.flushed`` is 1. ``COMMAND_DONE`` falls with each command write and rises when the clk domain reports the command complete. ``STATUS.flushed`` rises when a flush completes with no thread enabled at any time from the ``FLUSH`` write to its completion, and falls while a thread is enabled, when BIST starts and after either reset. ``BIST_START`` clears the BIST results, and for a BIST command ``COMMAND_DONE`` rises once the results have been captured. Reads of registers fed from the clk domain, other than ``COMMAND_DONE``, return their reset values while a reset handshake is in progress.
 
-Retirement and flush. The walker starts once no request, miss entry, replay slot or pending fill belongs to the address space (all spaces for a flush). It then visits all 128 sets, writes back every dirty line of the space and invalidates every line of the space. Requests of other spaces go on meanwhile. The command completes when the walk ends and the last writeback burst it caused has been accepted.
+Retirement and flush. The walker starts once no request, miss entry, replay slot or pending fill belongs to the address space (all spaces for a flush). It then visits sets 0 to 127 in ascending order, writes back every dirty line of the space and invalidates every line of the space. Requests of other spaces go on meanwhile. The command completes when the walk ends and the last writeback burst it caused has been accepted.
 
-ECC injection. The mask is applied to the check bits of the next tag entry written (by a fill, a store or a correction) and then cleared, which completes the command. A mask with one bit set gives a correctable error, with two bits an uncorrectable one.
+ECC injection. The mask is applied to the check bits of the next tag entry written (by a fill, a store or a correction) and then cleared, which completes the command. A mask with one bit set gives a correctable error, with two bits an uncorrectable one. A mask of 0 completes with the next tag write and inverts nothing.
 
-Fault log. Four entries cross from the clk domain in a Gray-coded FIFO. Each faulting response enters its thread, op, code and effective address. An uncorrectable tag error enters code 8 with the thread and op of the access, and address bits 12:6 holding the set, 1:0 the way and 2 set when dirty data was lost. A dropped fill enters code 9 with address bits 2:0 holding its ID. An entry that finds the log full is counted in ``FAULT_OVERFLOW`` and lost. ``FAULT_INFO.valid`` is 0 when the log is empty.
+Fault log. Four entries cross from the clk domain in a Gray-coded FIFO. Each faulting response enters its thread, op, code and effective address. An uncorrectable tag error enters code 8 with the thread and op of the access, and address bits 12:6 holding the set, 1:0 the way and 2 set when dirty data was lost. A dropped fill enters code 9 with address bits 2:0 holding its ID. Thread, op and the other address bits of a code-9 entry are 0. A code-8 entry found by a snoop or the walker has thread 0 and op 0. An entry that finds the log full is counted in ``FAULT_OVERFLOW`` and lost. ``FAULT_INFO.valid`` is 0 when the log is empty.
 
 Memory BIST. March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) runs on every macro at clk speed through the array port, with all-zero and all-one words. Data macros are tested in pairs of halves, as a load reads them, and the four tag macros together. An element visits both halves of an address before the next address, half 0 first when it counts up and half 1 first when it counts down. Macros 0 to 7 are the data macros (way ``w``, half ``b`` as ``2w+b``), 8 to 11 the tag macros of ways 0 to 3. ``BIST_STATUS.pass`` is 1 when no macro failed. The run takes about 6,500 clk cycles. While it runs, ``core_req_ready`` and ``l2_fill_ready`` are 0 and snoops are answered with hit 0. When it ends every line is invalid. ``BIST_STATUS.busy`` falls up to two pclk cycles before ``BIST_STATUS.done`` rises, because the results cross with the command's completion, so software waits for ``done`` (or ``COMMAND_DONE``) before it reads the results.
 
@@ -266,7 +266,7 @@ First failure (release 1.1). ``BIST_FIRST_FAIL`` records the first miscompare of
 Tag ECC
 -------
 
-Each tag entry carries 7 SECDED check bits over its 52 bits of tag, address-space ID, valid and capability tag bits. A single-bit error on a valid way aborts the access, the corrected entry is written back and the access replays. An uncorrectable error on any way invalidates that way whatever its state, is logged with code 8, and the access replays once. A dirty line lost so is not written back.
+Each tag entry carries 7 SECDED check bits over its 52 bits of tag, address-space ID, valid and capability tag bits. A single-bit error on a valid way aborts the access, the corrected entry is written back and the access replays. An uncorrectable error on any way invalidates that way whatever its state, is logged with code 8, and the access replays once. A dirty line lost so is not written back. Snoops and the walker compare the corrected entry. They neither write back nor count a single-bit error, and handle an uncorrectable one as an access does, after which a snoop answers hit 0. A faulting request handles no tag error. The next access that does not fault handles it.
 
 Where requests meet
 -------------------
@@ -278,7 +278,8 @@ case                                                  outcome
 ====================================================  ================================================================================
 load after store, same word, same thread              the load returns the store's bytes and tag bit
 load after store, same chunk, another word            the load returns the older contents of its word, with its own tag bit
-store after store, same chunk or line                 both stores land, in acceptance order, word by word and tag bit by tag bit
+store after store, same thread, same chunk or line    both land in acceptance order, word by word and tag bit by tag bit
+stores of different threads, same chunk or line       free order; each store lands whole between its acceptance and its response
 load and store of different threads, same word        free order between threads; the load sees all of the store or none of it, data and tag bit together
 snoop against a store in flight                       the store either completes before the snoop's read (the L2 gets its data) or after the snoop's invalidate (the store misses and refetches); never lost
 load of a victim line during its replacement fill     the victim is I before the first fill beat, so the load misses and refetches it
@@ -294,9 +295,9 @@ snoop to a line whose writeback is queued             answered hit 0 after the w
 Resets
 ------
 
-A clk-domain reset (``rst_n``) empties the cache: every line becomes invalid, miss entries and replay slots are freed, the writeback buffer and response queue are emptied and dirty data is lost. While it lasts, ``core_req_ready``, ``l2_fill_ready`` and ``l2_snp_ready`` are 0, and so is every valid output. The core and the L2 reset their side of both ports with ``rst_n``. ``THREAD_EN``, ``THREAD_ASID`` and ``COMMAND_DONE`` keep their values, and the configuration is sent again when the reset ends. The fault log, ``FAULT_OVERFLOW``, ``COUNTERS`` and the BIST results are cleared, because their sources are in the clk domain and both ends of their crossings reset together. A command cut off by the reset is never reported complete. ``core_req_ready`` and ``l2_fill_ready`` rise only when the resent configuration has been applied (``STATUS.synced``), so no fault-log entry of the first cycles after the reset is lost. ``l2_snp_ready`` rises as soon as the clk domain leaves reset, because a snoop needs no configuration and enters nothing in the fault log.
+A clk-domain reset (``rst_n``) empties the cache: every line becomes invalid, miss entries and replay slots are freed, the writeback buffer and response queue are emptied and dirty data is lost. While it lasts, ``core_req_ready``, ``l2_fill_ready`` and ``l2_snp_ready`` are 0, and so is every valid output. The core and the L2 reset their side of both ports with ``rst_n``. A fill burst under way when ``rst_n`` falls may stop at any beat. ``THREAD_EN``, ``THREAD_ASID`` and ``COMMAND_DONE`` keep their values, and the configuration is sent again when the reset ends. The fault log, ``FAULT_OVERFLOW``, ``COUNTERS`` and the BIST results are cleared, because their sources are in the clk domain and both ends of their crossings reset together. A command cut off by the reset is never reported complete. ``core_req_ready`` and ``l2_fill_ready`` rise only when the resent configuration has been applied (``STATUS.synced``), so no fault-log entry of the first cycles after the reset is lost. ``l2_snp_ready`` rises as soon as the clk domain leaves reset, because a snoop needs no configuration and enters nothing in the fault log.
 
-A pclk-domain reset (``presetn``) returns the registers to their reset values, which disables every thread, clears the fault log and BIST results, and sends that configuration when it ends. APB accesses while it lasts answer ``apb_pslverr``. A walk or BIST run in progress goes on, and its completion is not reported, but the next command waits for it. Until the resent configuration has been applied, the clk domain holds ``core_req_ready`` and ``l2_fill_ready`` at 0. Snoops are still taken meanwhile.
+A pclk-domain reset (``presetn``) returns the registers to their reset values, which disables every thread, clears the fault log and BIST results, and sends that configuration when it ends. APB accesses while it lasts answer ``apb_pslverr``. A walk or BIST run in progress goes on, and its completion is not reported. A cut BIST run captures no results. A command written meanwhile is accepted at once and completes after the walk or BIST run. An armed ECC injection also stays armed, is applied to the next tag write, and is not reported. Until the resent configuration has been applied, the clk domain holds ``core_req_ready`` and ``l2_fill_ready`` at 0. Snoops are still taken meanwhile.
 
 Each reset is latched in its own domain and synchronized into the other, which holds its end of every crossing in reset until it acknowledges. Both ends of every crossing therefore reset together, even for a reset pulse too short for the other clock to sample.
 

@@ -468,7 +468,7 @@ Stalls
   free. A store to an S line whose way is the victim of another entry waits
   until that entry is done.
 * The first fill beat waits until the victim way is I. An upgrade's own way
-  goes to I at the first beat.
+  goes to I in its victim step, before read unique is sent.
 
 State changes
 ~~~~~~~~~~~~~

@@ -66,7 +66,7 @@ Misses, fills and writebacks
 
 A miss allocates a miss entry holding the line address, address-space ID, chosen way and requested state. The request waits in the replay queue with its store data, and so does a request whose line already has an entry or whose thread already has a request waiting, so each thread's requests stay in order. Every accepted request reserves a replay slot until it leaves M, so a request is never stranded, and ``core_req_ready`` falls when no replay slot or response-queue slot is free.
 
-A load miss sends read shared. A store miss, or a store to a line in S, sends read unique. An upgrade keeps the way that holds the line and passes through the victim step, so the line goes to I before read unique is sent and loads of it miss until the fill. Otherwise the victim is the lowest invalid way that no entry holds, else the pseudo-LRU way if no entry holds it, else the lowest way that no entry holds, and a miss waits while every way of its set is held. A fill for an entry that has not yet sent its read is dropped like a fill for a free entry. A fill with an error writes its first three beats into the way, which is already invalid, and installs nothing. Before the first fill beat the victim's state is set to I, clean or dirty. A dirty victim is first read into the writeback buffer, four chunks in four slots. A fill writes its four beats straight into the two data macros of the way in four consecutive slots, and the tag entry is written valid with the last beat. The waiting requests then replay in order through A.
+A load miss sends read shared. A store miss, or a store to a line in S, sends read unique. An upgrade keeps the way that holds the line and passes through the victim step, so the line goes to I before read unique is sent and loads of it miss until the fill. Otherwise the victim is the lowest invalid way that no entry holds, else the pseudo-LRU way if no entry holds it, else the lowest way that no entry holds, and a miss waits while every way of its set is held. A fill first presented before its entry's read was accepted on ``l2_req`` is dropped like a fill for a free entry. A fill with an error writes its first three beats into the way, which is already invalid, and installs nothing. Before the first fill beat the victim's state is set to I, clean or dirty. A dirty victim is first read into the writeback buffer, four chunks in four slots. A fill writes its four beats straight into the two data macros of the way in four consecutive slots, and the tag entry is written valid with the last beat. The waiting requests then replay in order.
 
 A miss to a line in the writeback buffer waits until the buffer's last beat is accepted.
 
@@ -388,7 +388,7 @@ The spare-cell base is the function of release 1.1, that is 1.0's RTL with the B
 
 The function, the register map, ``ID`` (0x44435532), ``MISS_ENTRIES``, the clocks, the modes, 1.0's constraints, the port budgets, the scan plan and every limit are those of release 1.1. The outline, the pins (shapes, layers, edges and order), the macro places and orientations, the M8 and M9 straps and the bumps are 1.0's, and sign-off freezes ports, pins, pin order, outline and the M8, V8 and M9 layers against 1.0's final DEF. A chip therefore swaps the base for 1.0 or 1.1 with no change to its wiring. What differs is inside the outline: the placement, the clock tree, the M1 to M7 wiring, the timing views and the power (see the integration notes).
 
-The settings that differ from 1.0 stand in ``flow/spare.mk``. The M5 straps over the cells stand every 2.7 um from the first run, because a new clock tree can put a buffer at a row end beside the tag column's halo, which read 2.42% at 1.25 times with the 5.4 um pitch in the 1 GHz grade. Hold is repaired to 25 ps, as in the grade and the derivative. The nets between the ports and their buffers are dont_touch (``PORT_NET_GUARD``), so that no repair puts a load beside a port buffer. The released layouts keep the guard off, so that they rebuild unchanged. Global placement fills the centre below 15 um beside the pin edges of data macro 3 and of the tag column to 30% at most, for the reason given under Result.
+The settings that differ from 1.0 stand in ``flow/spare.mk``. The M5 straps over the cells stand every 2.7 um from the first run, because a new clock tree can put a buffer at a row end beside the tag column's halo, which read 2.42% at 1.25 times with the 5.4 um pitch in the 1 GHz grade. Hold is repaired to 30 ps. The nets between the ports and their buffers are dont_touch (``PORT_NET_GUARD``), so that no repair puts a load beside a port buffer. The released layouts keep the guard off, so that they rebuild unchanged. Global placement fills the centre below 15 um beside the pin edges of data macro 3 and of the tag column to 30% at most, for the reason given under Result.
 
 Utilization
 ~~~~~~~~~~~
@@ -498,7 +498,7 @@ The base's layout is run spare-final, the layout of commit 63700ff (DEF sha1 577
 figure                         limit                   spare-final
 =============================  ======================  ===========================================================
 setup at SS (every mode)       met                     +38.9 ps
-hold at SS and FF              20 ps in hand           +20.6 ps at FF, hold repaired to 30 ps in the flow
+hold at SS and FF              20 ps in hand           +20.6 ps at FF
 clk skew (own check)           within 80 ps            33.2 ps at SS, 36.2 ps at FF over 7,356 flops (182 spare)
                                                        and 12 macros
 clock slew at TT               within 60 ps            31.6 ps
