@@ -197,20 +197,24 @@ def main():
         for value in (power[name][0], ground[name][1]):
             if not -0.1 * supply <= value <= 1.1 * supply:
                 raise CheckError(f"{name} reads {value} V, outside the supply")
-        worst = max(power_drop, ground_drop)
-        rail = "power" if power_drop >= ground_drop else "ground"
-        percent = 100 * worst / supply
-        drops.append((percent * options.scale, percent, worst, rail, name, master, kind, port))
+        # a clock cell's delay follows the supply across it, which loses both
+        # the power drop and the ground rise
+        across = power_drop + ground_drop
+        percent = 100 * across / supply
+        drops.append((percent * options.scale, percent, across, power_drop, ground_drop, name, master, kind, port))
     if missing:
         raise CheckError(f"{len(missing)} clock cells have no pin in the voltage files: {', '.join(sorted(missing)[:5])}")
 
     drops.sort(reverse=True)
-    print(f"  {'scaled %':>8} {'run %':>6} {'mV':>6}  {'rail':6} {'clock':5} {'kind':8} instance (cell)")
-    for scaled, percent, worst, rail, name, master, kind, port in drops[:options.worst]:
-        print(f"  {scaled:8.2f} {percent:6.2f} {1000 * worst:6.1f}  {rail:6} {port:5} {kind:8} {name} ({master})")
+    print(f"  {'scaled %':>8} {'run %':>6} {'mV':>6} {'VDD mV':>6} {'VSS mV':>6}  {'clock':5} {'kind':8} instance (cell)")
+    for scaled, percent, across, power_drop, ground_drop, name, master, kind, port in drops[:options.worst]:
+        print(f"  {scaled:8.2f} {percent:6.2f} {1000 * across:6.1f} {1000 * power_drop:6.1f} {1000 * ground_drop:6.1f}"
+              f"  {port:5} {kind:8} {name} ({master})")
 
-    scaled, percent, worst, rail, name = drops[0][:5]
-    print(f"check_clock_ir: worst {scaled:.2f}% at {name} over {len(drops)} clock cells, limit {options.limit}%")
+    rails = max(max(power_drop, ground_drop) for _, _, _, power_drop, ground_drop, *_ in drops)
+    print(f"check_clock_ir: worst single rail {100 * rails / supply * options.scale:.2f}% scaled")
+    scaled, percent, across, power_drop, ground_drop, name = drops[0][:6]
+    print(f"check_clock_ir: worst {scaled:.2f}% (VDD drop plus VSS rise) at {name} over {len(drops)} clock cells, limit {options.limit}%")
     if scaled > options.limit:
         print("check_clock_ir: FAIL")
         sys.exit(1)

@@ -91,8 +91,17 @@ own-checks-bad:
 	  && { echo "check_clock_ir passed the bad case"; failed=1; }; \
 	grep -q '^check_clock_ir: worst .* limit' $$log && grep -qx 'check_clock_ir: FAIL' $$log \
 	  || { echo "check_clock_ir did not fail on its figure, see $$log"; failed=1; }; \
+	log=$(CHECK_DIR)/check_clock_ir_sum_bad.log; \
+	timeout 600 python3 scripts/check_clock_ir.py --def tests/cases/check_clock_ir_bad.def \
+	  --report tests/cases/check_clock_ir_bad.json --power tests/cases/check_clock_ir_sum_bad_vdd.csv \
+	  --ground tests/cases/check_clock_ir_sum_bad_vss.csv $(ir_settings) > $$log 2>&1 \
+	  && { echo "check_clock_ir passed the sum case"; failed=1; }; \
+	grep -q '^check_clock_ir: worst .* limit' $$log && grep -qx 'check_clock_ir: FAIL' $$log \
+	  && awk -v limit=$(TARGET_CLOCK_IR) '/^check_clock_ir: worst single rail/ { seen = 1; rail = $$5 + 0 } \
+	       END { exit !(seen && rail <= limit) }' $$log \
+	  || { echo "check_clock_ir did not fail the sum case on the sum alone, see $$log"; failed=1; }; \
 	if [ $$failed -ne 0 ]; then exit 1; fi; \
-	echo "own checks failed every bad case on its figure: skew of a flop and of a macro at $(SKEW_CORNERS), slvt_share, scan_chains, clock IR"
+	echo "own checks failed every bad case on its figure: skew of a flop and of a macro at $(SKEW_CORNERS), slvt_share, scan_chains, clock IR by one rail and by the sum of both"
 
 # The moved case is a copy of a final layout with its first tag macro shifted east,
 # checked against the original, and must fail on macro_places alone, naming that
