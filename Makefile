@@ -18,11 +18,13 @@ include tests/gate/gate.mk
 include scripts/pictures.mk
 include scripts/docs.mk
 
-.PHONY: ci check bench bench-entries unit reset-x model signoff-function early signoff scan-placed fast-early narrow-early spare-base-early rebuilt
+.PHONY: ci check bench bench-entries unit reset-x model signoff-function early signoff scan-placed fast-early narrow-early spare-base-early \
+        repair-check repair-early rebuilt
 
 # landing checks
 ci: check signoff-function place equivalence early check-floorplan check-floorplan-bad check-floorplan-routed-bad \
-    scan-placed own-checks-bad pin-table-bad eco-check fast-early narrow-early check-floorplan-moved-bad spare-base-early
+    scan-placed own-checks-bad pin-table-bad eco-check fast-early narrow-early check-floorplan-moved-bad spare-base-early \
+    repair-check repair-early
 
 check: unit bench bench-entries reset-x
 
@@ -67,21 +69,30 @@ narrow-early: fast-early
 spare-base-early: narrow-early
 	$(call grade_make,spare) spare-early
 
+# the repaired copy's unit tests and testbench, with the directed cases of the port
+# repair, and the repaired base to placement with the same checks as the spare-cell base
+repair-check:
+	$(call grade_make,repair) eco-check
+
+repair-early: spare-base-early
+	$(call grade_make,repair) spare-early
+
 check-floorplan-moved-bad: final
 
-# releases 1.0, 1.1, 1.2 and 1.3 as built from this checkout, against their recorded checksums
+# releases 1.0 to 1.4 as built from this checkout, against their recorded checksums
 rebuilt: final eco
 	$(call grade_make,fast) final
 	$(call grade_make,narrow) final
-	sha1sum --check eco/start.sha1 eco/final.sha1 flow/fast.sha1 flow/narrow.sha1
+	$(call grade_make,spare) final
+	sha1sum --check eco/start.sha1 eco/final.sha1 flow/fast.sha1 flow/narrow.sha1 flow/spare.sha1
 
 # Sign-off from a clean checkout: the layouts of release 1.0, the ECO of release 1.1
-# on it, the 1 GHz grade, the narrow derivative and the spare-cell base to GDS with the
-# hand-off views of each, the sign-off command on each, two runs side by side and the
-# base's alone with all jobs, then the project's own checks on each, which run
-# whatever the verdicts.
+# on it, the 1 GHz grade, the narrow derivative, the spare-cell base and the repaired
+# base to GDS with the hand-off views of each, the sign-off command on each, two runs
+# side by side, then the project's own checks on each, which run whatever the verdicts.
 NARROW_SIGNOFF_CONFIG = signoff/dcu_narrow.toml
 SPARE_SIGNOFF_CONFIG  = signoff/dcu_spare.toml
+REPAIR_SIGNOFF_CONFIG = signoff/dcu_repair.toml
 SIGNOFF_PAIR_JOBS    ?= 7
 final_checks = own-checks scan-sim reset-x check-floorplan-final eqcheck-final eqcheck-final-bad \
                bist-final bist-final-bad gate-random gate-random-bad check-views check-views-bad
@@ -94,14 +105,15 @@ signoff: gds views eco-gds eco-views
 	$(call grade_make,fast) gds views
 	$(call grade_make,narrow) gds views
 	$(call grade_make,spare) gds views
+	$(call grade_make,repair) gds views
 	status=0; $(MAKE) rebuilt || status=1; \
 	$(call signoff_pair,$(SIGNOFF_CONFIG),$(ECO_SIGNOFF_CONFIG)); \
 	$(call signoff_pair,$(FAST_SIGNOFF_CONFIG),$(NARROW_SIGNOFF_CONFIG)); \
-	signoff run $(SPARE_SIGNOFF_CONFIG) -j $$(( 2 * $(SIGNOFF_PAIR_JOBS) )) > $(call signoff_log,$(SPARE_SIGNOFF_CONFIG)) 2>&1 || status=1; \
-	echo "$(call signoff_log,$(SPARE_SIGNOFF_CONFIG)): $$(tail -n 1 $(call signoff_log,$(SPARE_SIGNOFF_CONFIG)))"; \
+	$(call signoff_pair,$(SPARE_SIGNOFF_CONFIG),$(REPAIR_SIGNOFF_CONFIG)); \
 	$(MAKE) -k $(final_checks) || status=1; \
 	$(MAKE) -k $(eco_final_checks) || status=1; \
 	$(call grade_make,fast) -k $(final_checks) check-floorplan-moved-bad || status=1; \
 	$(call grade_make,narrow) -k $(final_checks) || status=1; \
 	$(call grade_make,spare) -k spare-final-checks || status=1; \
+	$(call grade_make,repair) -k repair-final-checks || status=1; \
 	exit $$status

@@ -3,7 +3,7 @@
 # sources under build/eco/src, which the ECO's synthesis, bench and sign-off read.
 ECO_DIR      ?= build/eco
 ECO_SRC       = $(ECO_DIR)/src
-ECO_PATCHES   = eco/bist_first_fail_rtl.patch eco/bist_first_fail_tb.patch
+ECO_PATCHES  ?= eco/bist_first_fail_rtl.patch eco/bist_first_fail_tb.patch
 ECO_COPIED    = rtl tb models tests design.json
 ECO_DESIGN    = $(ECO_DIR)/design.json
 eco_design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)")).get("$(1)") or []))')

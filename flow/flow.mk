@@ -1,9 +1,10 @@
 # grade: the 850 MHz layout of release 1.0, GRADE=fast for the 1 GHz one,
-# GRADE=narrow for the narrow derivative in its 2:1 outline, or GRADE=spare for the
-# spare-cell base with the function of release 1.1
+# GRADE=narrow for the narrow derivative in its 2:1 outline, GRADE=spare for the
+# spare-cell base with the function of release 1.1, or GRADE=repair for that base
+# laid out again with the port repair
 GRADE        ?= base
-ifeq ($(filter base fast narrow spare,$(GRADE)),)
-$(error GRADE is base, fast, narrow or spare, not $(GRADE))
+ifeq ($(filter base fast narrow spare repair,$(GRADE)),)
+$(error GRADE is base, fast, narrow, spare or repair, not $(GRADE))
 endif
 FLOW_DIR     ?= build/$(if $(filter base,$(GRADE)),flow,$(GRADE))
 REPORT_DIR   ?= $(FLOW_DIR)/reports
@@ -84,6 +85,8 @@ MESH_PITCH  = 5
 MESH_WIDTH  = 1.4
 MESH_OFFSET = 2.5
 GRID_M5_PITCH = 5.4
+GRID_M7_PITCH = 5.4
+GRID_M7_STRAPS =
 
 # scan
 SCAN_CHAINS       = $(TARGET_CHAINS)
@@ -146,6 +149,8 @@ ROUTE_ADJUSTMENTS = M2-M7 0.25
 ROUTE_OVERFLOW_LIMIT = 15
 # reserves of single areas, layer x1 y1 x2 y2 (um) and share
 ROUTE_REGION_ADJUSTMENTS =
+# share of nets that the final global route weighs by slack; empty for the router's own
+ROUTE_CRITICAL_NETS =
 ANTENNA_MARGIN    = 10
 FILL_CELLS        = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
@@ -166,6 +171,9 @@ endif
 ifeq ($(GRADE),spare)
 include flow/spare.mk
 endif
+ifeq ($(GRADE),repair)
+include flow/repair.mk
+endif
 
 export OUTLINE_SOURCE PIN_SOURCE PIN_ORDER_SOURCE
 export PLATFORM_DIR THREADS TOP RTL_FILES RTL_INCLUDES SDC_FUNC SDC_FLOW REPORT_DIR
@@ -174,14 +182,14 @@ export TARGET_UTIL TARGET_UTIL_TOLERANCE TARGET_ASPECT TARGET_ASPECT_TOLERANCE T
 export TARGET_TOP_SIGNAL_LAYER TARGET_SUPPLY_LAYERS
 export CORE_UTIL CORE_ASPECT DIE_SIZE CELL_GROWTH CORE_MARGIN MACRO_GRID_X MACRO_PLACES
 export MACRO_HALO MACRO_CHANNEL WEST_BAND EAST_BAND NORTH_BAND TAG_ORIENT TAG_POSITION TAG_GAP TAG_STACK_GAP TAP_DISTANCE
-export PIN_LAYER_H PIN_LAYER_V PIN_SIDES PIN_REGIONS PIN_EXCLUDES MESH_PITCH MESH_WIDTH MESH_OFFSET GRID_M5_PITCH
+export PIN_LAYER_H PIN_LAYER_V PIN_SIDES PIN_REGIONS PIN_EXCLUDES MESH_PITCH MESH_WIDTH MESH_OFFSET GRID_M5_PITCH GRID_M7_PITCH GRID_M7_STRAPS
 export SCAN_CHAINS SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_BAND SCAN_DOMAIN_ORDER LOCKUP_CELL ASYNC_INPUTS
 export SPARE_PREFIX SPARE_GROUP SPARE_PITCH SPARE_LATTICE_PITCH SPARE_SEARCH SPARE_CLOCK SPARE_KEEPOUT PORT_NET_GUARD
 export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PORT_BUFFER CLOCK_PORTS SETUP_MARGIN MACRO_READ_PIN SELECT_FENCE_WIDTH
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW MACRO_CLOCK_PIN HOLD_MARGIN
 export BALANCED_CLOCK DELAYED_CLOCK CLOCK_DELAY_BUFFER CLOCK_BALANCE_TOLERANCE
 export PLACE_BLOCKAGES ROUTE_REGION_ADJUSTMENTS
-export ROUTE_ADJUSTMENTS ROUTE_OVERFLOW_LIMIT ANTENNA_MARGIN FILL_CELLS
+export ROUTE_ADJUSTMENTS ROUTE_CRITICAL_NETS ROUTE_OVERFLOW_LIMIT ANTENNA_MARGIN FILL_CELLS
 
 # a stage reruns when the sum of its inputs and settings changes, whatever the file dates say
 define write_sum
@@ -227,7 +235,7 @@ FORCE:
 $(FLOW_DIR)/floorplan.sum: $(floorplan_inputs) FORCE
 	$(call write_sum,$(floorplan_inputs),$(layout_settings) $(floorplan_settings))
 $(FLOW_DIR)/pdn.sum: $(pdn_inputs) FORCE
-	$(call write_sum,$(pdn_inputs),$(layout_settings) $(MACRO_HALO) $(MESH_PITCH) $(MESH_WIDTH) $(MESH_OFFSET) $(GRID_M5_PITCH))
+	$(call write_sum,$(pdn_inputs),$(layout_settings) $(MACRO_HALO) $(MESH_PITCH) $(MESH_WIDTH) $(MESH_OFFSET) $(GRID_M5_PITCH)$(if $(filter-out 5.4,$(GRID_M7_PITCH)), $(GRID_M7_PITCH))$(if $(GRID_M7_STRAPS), $(GRID_M7_STRAPS)))
 $(FLOW_DIR)/gplace.sum: $(gplace_inputs) FORCE
 	$(call write_sum,$(gplace_inputs),$(layout_settings) $(PIN_SIDES) $(PIN_LAYER_H) $(PIN_LAYER_V) $(PIN_REGIONS) $(PIN_EXCLUDES) $(scan_settings) $(place_settings) $(fence_settings) $(spare_settings)$(if $(PLACE_BLOCKAGES), $(PLACE_BLOCKAGES)))
 $(FLOW_DIR)/place.sum: $(place_inputs) FORCE
@@ -235,7 +243,7 @@ $(FLOW_DIR)/place.sum: $(place_inputs) FORCE
 $(FLOW_DIR)/cts.sum: $(cts_inputs) FORCE
 	$(call write_sum,$(cts_inputs),$(layout_settings) $(place_settings) $(cts_settings) $(spare_settings))
 $(FLOW_DIR)/groute.sum: $(groute_inputs) FORCE
-	$(call write_sum,$(groute_inputs),$(layout_settings) $(route_settings)$(if $(ROUTE_REGION_ADJUSTMENTS), $(ROUTE_REGION_ADJUSTMENTS)))
+	$(call write_sum,$(groute_inputs),$(layout_settings) $(route_settings)$(if $(ROUTE_REGION_ADJUSTMENTS), $(ROUTE_REGION_ADJUSTMENTS))$(if $(ROUTE_CRITICAL_NETS), $(ROUTE_CRITICAL_NETS)))
 $(FLOW_DIR)/final.sum: $(route_inputs) FORCE
 	$(call write_sum,$(route_inputs),$(layout_settings) $(route_settings) $(FILL_CELLS))
 

@@ -33,7 +33,11 @@ check_placement -verbose
 # The repaired design is routed again in full, because an incremental route leaves
 # out the rounds that remove overflow. A route with overflow is kept so that its
 # congestion can be read, but the stage then writes no database and stops the flow.
-global_route -congestion_report_file $congestion -allow_congestion -verbose
+set critical {}
+if {$::env(ROUTE_CRITICAL_NETS) ne ""} {
+  set critical [list -critical_nets_percentage $::env(ROUTE_CRITICAL_NETS)]
+}
+global_route -congestion_report_file $congestion -allow_congestion -verbose {*}$critical
 
 # antennas, where the rules have any
 if {[check_antennas -report_file $reports/groute_antennas.rpt] > 0} {

@@ -16,7 +16,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # straps
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch $::env(GRID_M5_PITCH) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
+set m7_straps {}
+if {$::env(GRID_M7_STRAPS) ne ""} {
+  set m7_straps [list -number_of_straps $::env(GRID_M7_STRAPS)]
+}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $::env(GRID_M7_PITCH) -offset 2.0 {*}$m7_straps
 
 # M8 and M9 mesh
 # M8 and M9 have 0.4 ohm a square and straps at most 2 um wide, so one strap a rail

@@ -5,11 +5,12 @@ BASE_FLOW_DIR = build/flow
 
 # synthesis: the patched copy of release 1.1, with 1.0's synthesis script and
 # constraints, in the ECO's synthesis folder
+ECO_DIR      ?= build/eco
 SYNTH_GRADE   = base
 SYNTH_TARGET  = eco-synth
-NETLIST       = build/eco/synthesis/synth.v
-EQ_STAGES     = build/eco/synthesis/stages
-DESIGN_JSON   = build/eco/design.json
+NETLIST       = $(ECO_DIR)/synthesis/synth.v
+EQ_STAGES     = $(ECO_DIR)/synthesis/stages
+DESIGN_JSON   = $(ECO_DIR)/design.json
 
 # floorplan: 1.0's outline, macros and pins, held by the floorplan check and by
 # sign-off's frozen table
@@ -110,17 +111,17 @@ LAYOUT_PICTURE = doc/layout_spare.png
 spare_gate = $(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/tests/gate/gate.mk \
                GATE_NETLIST=$(CURDIR)/$(FLOW_DIR)/final.v
 .PHONY: spare-bist-final spare-bist-final-bad spare-gate-random spare-gate-random-bad spare-final-checks spare-early
-spare-bist-final: $(FLOW_DIR)/final.odb build/eco/design.json
+spare-bist-final: $(FLOW_DIR)/final.odb $(ECO_DIR)/design.json
 	$(spare_gate) bist-final GATE_BUILD=$(CURDIR)/$(GATE_BUILD) GATE_RUN='$(ECO_GATE_RUN)'
 	$(spare_gate) bist-final GATE_BUILD=$(CURDIR)/$(GATE_BUILD)/coupling GATE_RUN='$(ECO_GATE_COUPLING)'
 
-spare-bist-final-bad: $(FLOW_DIR)/final.odb build/eco/design.json
+spare-bist-final-bad: $(FLOW_DIR)/final.odb $(ECO_DIR)/design.json
 	$(spare_gate) bist-final-bad GATE_BUILD=$(CURDIR)/$(GATE_BUILD)
 
-spare-gate-random: $(FLOW_DIR)/final.odb build/eco/design.json
+spare-gate-random: $(FLOW_DIR)/final.odb $(ECO_DIR)/design.json
 	$(spare_gate) gate-random GATE_BUILD=$(CURDIR)/$(GATE_BUILD)
 
-spare-gate-random-bad: $(FLOW_DIR)/final.odb build/eco/design.json
+spare-gate-random-bad: $(FLOW_DIR)/final.odb $(ECO_DIR)/design.json
 	$(spare_gate) gate-random-bad GATE_BUILD=$(CURDIR)/$(GATE_BUILD)
 
 # the own checks of the base's routed layout

@@ -75,6 +75,25 @@ dcu_narrow,setup_slack_ns,0.034184
 dcu_narrow,synth_cells,32076
 dcu_narrow,timed_endpoints,49747
 dcu_narrow,wire_length_um,426250
+dcu_repair,bench_cycles,17001
+dcu_repair,bench_fill_cycles,4
+dcu_repair,bench_hit_under_miss_per_kcycle,836
+dcu_repair,bench_load_hit_latency_cycles,4
+dcu_repair,bench_load_hits_per_kcycle,1000
+dcu_repair,bench_store_hits_per_kcycle,500
+dcu_repair,cell_area_um2,6779.69
+dcu_repair,core_area_um2,33927.4
+dcu_repair,die_area_um2,35935.7
+dcu_repair,excepted_endpoints,1260
+dcu_repair,exceptions,14
+dcu_repair,hold_slack_ns,0.016064
+dcu_repair,max_delays_ns,1.176
+dcu_repair,period_ns,1.176
+dcu_repair,power_mw,70.7122
+dcu_repair,setup_slack_ns,0.054152
+dcu_repair,synth_cells,34298
+dcu_repair,timed_endpoints,51130
+dcu_repair,wire_length_um,474176
 dcu_spare,bench_cycles,17001
 dcu_spare,bench_fill_cycles,4
 dcu_spare,bench_hit_under_miss_per_kcycle,836

@@ -1,12 +1,15 @@
 # spare cells of the spare-cell base
 SPARE_CHECK_DEF ?= $(FLOW_DIR)/final.def
+# most buffers that the chains may hold between two of their cells
+SPARE_CHAIN_REPEATERS ?= 4
 SPARE_LEFS       = $(foreach vt,$(CELL_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef) \
                    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 spare_options       = --lef $(SPARE_LEFS) --prefix $(SPARE_PREFIX) --group $(SPARE_GROUP) --reach $(SPARE_REACH) \
                       --keepout $(SPARE_KEEPOUT) --exception-reach $(SPARE_EXCEPTION_REACH)
 spare_check_options = $(spare_options) --groups $(SPARE_GROUPS) --clock $(SPARE_CLOCK) --scan-enable $(SCAN_ENABLE) \
-                      --scan-in $(SCAN_IN) --scan-out $(SCAN_OUT) --lockup-cell $(LOCKUP_CELL)
+                      --scan-in $(SCAN_IN) --scan-out $(SCAN_OUT) --lockup-cell $(LOCKUP_CELL) \
+                      --chain-repeaters $(SPARE_CHAIN_REPEATERS)
 spare_failed_rules  = grep -o '^FAIL [a-z]*' $(1) | cut -d' ' -f2 | sort -u | tr '\n' ' '
 spare_over_reach    = sed -n 's/^[A-Z]* reach: outside .*, \([0-9]*\) of [0-9]* cells over .*/\1/p' $(1)
 spare_grade_check   = test -n "$(SPARE_GROUP)" || { echo "$@: grade $(GRADE) has no spare cells"; exit 1; }
