@@ -285,17 +285,17 @@ The macro power is counted twice. Sign-off adds its locked 3.2 mW for each data 
 Share of the drop budget
 ------------------------
 
-The static drops of the chip's levels add, so the block takes a share of the chip's drop budget. The block is held to 3% of the 0.7 V supply per rail at 1.25 times its virus power, which is 2.4% at the virus power because the static drop is linear in current, and to 2% at 1.25 times its virus power at every clock buffer and clock gate. Its share is the drop that it measures itself, from the bumps of Supply bumps to its worst point, given below at the virus power and scaled to 1.25 times.
+The static drops of the chip's levels add, so the block takes a share of the chip's drop budget. The block is held to 3% of the 0.7 V supply per rail at 1.25 times its virus power, which is 2.4% at the virus power because the static drop is linear in current, and to 2% at 1.25 times its virus power across every clock buffer and clock gate, which is the VDD drop plus the VSS rise at the cell. Its share is the drop that it measures itself, from the bumps of Supply bumps to its worst point, given below at the virus power and scaled to 1.25 times.
 
 =======================  ==================  =============  ===================  ====================================
 point                    at the virus power  at 1.25 times  limit at 1.25 times  worst point
 =======================  ==================  =============  ===================  ====================================
 ``VDD``                  1.42% (9.9 mV)      1.77%          3%                   tag macro of way 1, (246.8, 35.5) um
 ``VSS``                  1.72% (12.0 mV)     2.15%          3%                   tag macro of way 1, (246.8, 35.1) um
-clock buffers and gates  1.27% (8.9 mV)      1.58%          2%                   ``clkbuf_macro7193``, on ``VSS``
+clock buffers and gates  1.68% (11.8 mV)     2.10%          2%                   ``clkbuf_macro7193``, over the limit
 =======================  ==================  =============  ===================  ====================================
 
-The rail figures are those of sign-off run closure-route (static, with ideal supplies at the bump points), and the clock cell figures those of the project's clock cell drop check (``make check-clock-ir``) over 365 clock cells on the voltages of the same run. The chip's package, bumps and own grid must fit into the rest of the chip's budget. Because the macro power is counted twice (Power), these shares are upper bounds and estimates.
+The rail figures are those of sign-off run closure-route (static, with ideal supplies at the bump points), and the clock cell figures those of the project's clock cell drop check (``make check-clock-ir``) over 365 clock cells, on the voltages of sign-off's power and IR checks on the same layout (run clock-sum). The miss is listed in ``signoff/pending``, and the repaired base meets the limit. The chip's package, bumps and own grid must fit into the rest of the chip's budget. Because the macro power is counted twice (Power), these shares are upper bounds and estimates.
 
 Hand-off views and abstract
 ---------------------------
@@ -365,7 +365,7 @@ handshake inputs                 20.9 ps (``core_req_valid``) and 16.6 ps (``cor
 power at the workload            81.9 mW, with the macro figures scaled to 3.77 and 1.42 mW
 ``VDD`` drop                     1.66% at the virus power, 2.08% at 1.25 times (limit 3%)
 ``VSS`` drop                     2.01% at the virus power, 2.51% at 1.25 times (limit 3%)
-clock buffers and gates          1.68% at 1.25 times (limit 2%)
+clock buffers and gates          2.84% at 1.25 times (limit 2%), ``clkbuf_4_7__f_clk``, over the limit (run clock-sum)
 ===============================  ===================================================================
 
 The bounds on the scan and reset ports at the top (Budgets and views by mode) take 1000 in place of 1176 for the grade. The clock-gate enables behind ``core_req_valid`` and ``core_resp_ready`` are checked at the gates' clock pins, which the tree reaches about 146 ps before the reference register at SS, so these inputs leave less inside the block than the data inputs. The scan chains keep their count, lengths within 5% and lockup latches, but are stitched anew from the grade's placement, so test patterns must be generated for the grade and those of 1.0 do not apply.
@@ -399,7 +399,7 @@ clk skew over all sinks          33.0 ps at SS and 28.4 ps at FF over 7,067 sink
 power at the workload            69.64 mW (the macros counted as in 1.0)
 ``VDD`` drop                     1.26% at the virus power, 1.57% at 1.25 times (limit 3%)
 ``VSS`` drop                     1.26% at the virus power, 1.58% at 1.25 times (limit 3%)
-clock buffers and gates          1.18% at 1.25 times (limit 2%), ``clkbuf_macro7330``
+clock buffers and gates          2.05% at 1.25 times (limit 2%), ``clkbuf_leaf_0_clk``, over the limit (run clock-sum)
 ===============================  ===================================================================
 
 The block assumes the bumps below, three staggered rows at the package's 50 um pitch with the nets alternating along each row. Because the nets repeat every 100 um along a row and the block is 268.326 um wide, instances placed side by side must stand 300 um apart (or any multiple of 100 um of at least 268.326 um) for each to meet the bumps where this table puts them, and the chip must then check the drop at its own placement. Each pad feeds the M9 straps of its net within 7 um of its centre.
@@ -432,7 +432,7 @@ clk skew over all sinks          33.2 ps at SS and 36.2 ps at FF over 7,368 sink
 power at the workload            70.68 mW (the macros counted as in 1.0)
 ``VDD`` drop                     1.42% at the virus power, 1.77% at 1.25 times (limit 3%)
 ``VSS`` drop                     1.71% at the virus power, 2.14% at 1.25 times (limit 3%)
-clock buffers and gates          1.36% at 1.25 times (limit 2%), ``clkbuf_leaf_98_clk``
+clock buffers and gates          2.23% at 1.25 times (limit 2%), ``clkbuf_leaf_98_clk``, over the limit (run clock-sum)
 spare cells                      91 groups of 13 cells (1,183 cells, 157.9 um2), placed and fixed
                                  before the logic, every input tied low and every output open
 ===============================  ===================================================================
@@ -442,6 +442,31 @@ The base's scan chains are stitched from its own placement and hold the 182 spar
 A metal-only fix on the base uses the spare groups within about 20 um of the cells it changes (up to 38 um inside x 110 to 160 um and 24 um inside x 225 to 260 um, below y = 30 um), and changes only M1 to M7 and their vias. The specification (Spare-cell base) gives what such a fix can and cannot do.
 
 In the base, the nets between the ports and their buffers are dont_touch from placement on, so no repair can put a load beside a port buffer. The layouts of 1.0, 1.1, the 1 GHz grade and the narrow derivative keep the flow as it was released, and there nothing stops a repair from doing so. In each of them sign-off's electrical check found the port nets clean, but a chip that re-runs their flow must check the ports' loads again.
+
+Repaired base
+-------------
+
+The repaired base (``signoff/dcu_repair.toml``, built by ``make GRADE=repair``) is the spare-cell base's function with the port repair of release 1.5, laid out afresh. The outline, the pins, the macro places, the M8 and M9 straps, the bumps, ``ID``, the registers, the modes, the clocks and the port budgets are those of the spare-cell base, so the chip takes it in place of 1.0, 1.1 or the base with no change to its wiring. Sign-off freezes ports, pins, pin order, outline, V8 and M9 against 1.0's final DEF, and ``make GRADE=repair check-straps`` finds every M8 and M9 wire equal to 1.0's. The M7 straps stand every 2.7 um, so M7 is open to the top's view only as the abstract gives it. The figures below come from sign-off run repair-final and the views of that layout. Every figure that rests on the macros is an estimate.
+
+The L2 sees three changes at its port. After either reset ``l2_fill_ready`` stays 0 until the resent configuration has been applied, as ``core_req_ready`` does. A fill first presented before its entry's read was accepted on ``l2_req`` is dropped and logged with code 9, so an L2 must present a fill left from before a clk reset before it accepts a new read with that ID, or not at all (interface, rule 4). ``l2_snp_ready`` stays 0 from the cycle a snoop answer is loaded until the L2 takes it.
+
+===============================  ===================================================================
+item                             repaired base
+===============================  ===================================================================
+outline, pins, supply, bumps     as 1.0 (Outline and pins, Supply bumps); M7 straps every 2.7 um
+port budgets                     as 1.0
+clk insertion, nominal           225.0 to 293.4 ps at SS, 134.0 to 186.1 ps at FF after the pin
+pclk insertion, nominal          246.4 to 291.7 ps at SS, 137.3 to 161.6 ps at FF after the pin
+clk skew over all sinks          34.7 ps at SS and 32.0 ps at FF over 7,374 sinks (limit 80 ps)
+power at the workload            70.71 mW (the macros counted as in 1.0)
+``VDD`` drop                     1.17% at the virus power, 1.46% at 1.25 times (limit 3%)
+``VSS`` drop                     1.53% at the virus power, 1.91% at 1.25 times (limit 3%)
+clock buffers and gates          1.94% at 1.25 times for both rails (limit 2%), ``clkbuf_5_12__f_clk``
+spare cells                      as the spare-cell base, 91 groups
+scan chains                      968 to 969 flops, chains 0 to 2 with one lockup latch each
+===============================  ===================================================================
+
+The chains are stitched from the repaired base's own placement. Chains 1, 2, 3, 5, 6 and 7 hold 969 flops and so pass data inverted, chains 0 and 4 hold 968 and pass it unchanged, and the test patterns of every earlier layout do not apply. The views are written by ``make GRADE=repair views`` into ``build/repair/views`` under the names of 1.0's, and ``make GRADE=repair check-views`` reads them back at a top. A metal-only fix uses the spare groups as on the spare-cell base, with the keep-out reaches of this placement (36.59 and 22.30 um, inside the limits of 38 and 24 um).
 
 Not checked
 -----------

@@ -152,15 +152,15 @@ M8       horizontal  1.4          5                  M7 and M9
 M9       vertical    1.4          5                  M8 and the bumps
 =======  ==========  ===========  =================  ==========================================
 
-M8 and M9 have about 0.4 ohm a square and no strap may be wider than 2 um, so each rail has a 1.4 um strap every 5 um on both layers, with the two rails 2.5 um apart and every bump over several straps of its own net. The static drop must stay within 3% of the supply per rail at 1.25 times the virus power, which is 2.4% at the virus power because the drop is linear in current, and within 2% at 1.25 times (1.6% at the virus power) at every clock buffer and clock gate. The power virus is the testbench's ``workload`` run. It counts 3.2 mW per data macro and 1.2 mW per tag macro, which are estimates.
+M8 and M9 have about 0.4 ohm a square and no strap may be wider than 2 um, so each rail has a 1.4 um strap every 5 um on both layers, with the two rails 2.5 um apart and every bump over several straps of its own net. The static drop must stay within 3% of the supply per rail at 1.25 times the virus power, which is 2.4% at the virus power because the drop is linear in current, and within 2% at 1.25 times (1.6% at the virus power) across every clock buffer and clock gate, which is the VDD drop plus the VSS rise at the cell. The power virus is the testbench's ``workload`` run. It counts 3.2 mW per data macro and 1.2 mW per tag macro, which are estimates.
 
 Static drop
 ~~~~~~~~~~~
 
-The grid took its final form in three changes after the first routed layout, and one more was tried and taken back. Each grid was judged by the sign-off power and IR checks on a routed layout, and the worst clock buffer or clock gate by the project's own clock-cell check, which scales the drop to 1.25 times the virus power. The rail drops below are static, at the workload power, in percent of the 0.7 V supply, and all of them are estimates.
+The grid took its final form in three changes after the first routed layout, and one more was tried and taken back. Each grid was judged by the sign-off power and IR checks on a routed layout, and the worst clock buffer or clock gate by the project's own clock-cell check, which then took the worse rail alone and scaled it to 1.25 times the virus power (the last column). Judged as the VDD drop plus the VSS rise, the final layout reads 2.10% at ``clkbuf_macro7193``, over the limit (run clock-sum), and the grid stays as it is so that the released layout rebuilds unchanged. The rail drops below are static, at the workload power, in percent of the 0.7 V supply, and all of them are estimates.
 
 ====  ===================================================================  ==============================  ======  ======  ============
-step  grid                                                                 run                             VDD     VSS     clock cell
+step  grid                                                                 run                             VDD     VSS     one rail
 ====  ===================================================================  ==============================  ======  ======  ============
 1     one 1.6 um strap a rail on M8 and on M9 at the 50 um bump pitch,     first-route                     15.46%  31.42%  35.1%
       VDD bumps in the south row and VSS bumps in the north row
@@ -186,7 +186,7 @@ Run closure-route, on the grid of step 4, passed sign-off with timing closed in 
 
    Static drop of run closure-route over the final layout, VDD above and VSS below, on a colour scale that ends at the limit. Circles are the rail's bumps and the star is its worst point. The solved grid has one node a macro, so each macro is drawn in the colour of that node, and grey marks the halos and margins, where the grid has no node. The map is drawn by ``make ir-map`` from the run's voltage files and checked against its report.
 
-The ECO of release 1.1 left the grid as it was. Its sign-off run (eco-final-2) gave 1.44% on VDD and 1.74% on VSS at 71.4 mW, and 1.59% at the worst clock cell at 1.25 times the virus power, with the worst point again at tag way 1. These are estimates, as above.
+The ECO of release 1.1 left the grid as it was. Its sign-off run (eco-final-2) gave 1.44% on VDD and 1.74% on VSS at 71.4 mW, and at 1.25 times the virus power 1.59% at the worst clock cell on one rail and 2.31% for both rails (run clock-sum), over the limit, with the worst point again at tag way 1. These are estimates, as above.
 
 .. figure:: ir_map_eco.png
    :width: 100%
@@ -282,7 +282,7 @@ tag macro reads                -100 to -138 ps         +41.7 to +67.2 ps
 handshake inputs               -113.0 and -90.8 ps     +16.6 and +20.9 ps (enables +26.5 and +38.3)
 SLVT share                     1.4%                    9.1% of 41,406 cells
 VDD and VSS drop (virus)       1.7%, 2.0% predicted    1.66% and 2.01%
-clock cell at 1.25 times       1.86% predicted         1.68%
+clock cell at 1.25 times       1.86% predicted         1.68% one rail, 2.84% both (run clock-sum)
 M5 pitch over the cells        5.4 um                  2.7 um
 =============================  ======================  =============================================
 
@@ -368,7 +368,7 @@ clock slew at TT               within 60 ps            28.2 ps
 SLVT share (own check)         within 32%              0.6% of 41,970 cells
 utilization                    53.8% placed            53.87% placed, 55.44% routed
 VDD and VSS drop (virus)       1.4%, 1.7%              1.26% and 1.26% at 69.64 mW, both at tag macros
-clock cell at 1.25 times       1.6%                    1.18% (``clkbuf_macro7330``)
+clock cell at 1.25 times       1.6%                    1.18% one rail, 2.05% both (run clock-sum)
 scan chains                    eight within 5%         918 to 939 flops, 6 lockup latches
 global route                   no overflow             20 gcell edges one track over, routed with no violation
 =============================  ======================  ===========================================================
@@ -505,7 +505,7 @@ clock slew at TT               within 60 ps            31.6 ps
 SLVT share (own check)         within 32%              1.1% of 47,623 cells
 utilization                    reported                55.48% placed, 57.63% routed
 VDD and VSS drop (virus)       2.4%                    1.42% and 1.71% at 70.68 mW, both at tag way 1
-clock cell at 1.25 times       2%                      1.36% (``clkbuf_leaf_98_clk``)
+clock cell at 1.25 times       2%                      1.36% one rail, 2.23% both (run clock-sum)
 scan chains                    eight within 5%         968 flops each, 3 lockup latches
 spare reach (own check)        20 um; 38 and 24 um     19.68 um; 36.40 um and 22.30 um inside the keep-outs
 global route                   no overflow             9 gcell edges one track over (best 6), routed with no
@@ -518,6 +518,53 @@ Global routing does not end without overflow. The edges lie at the pin edges of 
    :width: 100%
 
    Static drop of run spare-final over the base's layout, drawn as the maps above by ``make GRADE=spare ir-map``.
+
+
+Repaired base
+-------------
+
+The repaired base is release 1.5. It is the function of release 1.1 with the port repair, synthesized and laid out afresh as the spare-cell base was, in 1.0's outline, on 1.0's pins and macro places and with the same spare groups (``make GRADE=repair``, built in ``build/repair``, signed off under ``signoff/dcu_repair.toml``). It replaces the spare-cell base as the layout a chip takes for this function. The released RTL and bench stay as they are, and the patches ``eco/port_repair_rtl.patch`` and ``eco/port_repair_tb.patch`` apply to a copy after those of release 1.1, in ``build/repair_eco/src``.
+
+The repair changes the RTL in four places, so that the ports behave as the interface chapter gives.
+
+* The fill port holds ``l2_fill_ready`` at 0 until the resent configuration has been applied after either reset, as ``core_req_ready`` already did, so a fill's code-7 or code-9 entry reaches the fault log.
+* A miss entry counts as requested once the L2 accepts its read on ``l2_req``, not when the read is loaded into the port's register. Whether a fill answers its entry is decided in the first cycle in which the fill is presented and kept to its last beat, so a fill presented before its entry's read was accepted is dropped, counted and logged with code 9.
+* ``l2_snp_ready`` stays 0 while a snoop response is loaded or waiting, and rises after the L2 takes it.
+* The check that the four beats of a fill come in consecutive cycles is off while ``rst_n`` is low, because the L2 may cut a burst as ``rst_n`` falls, cycles before the synchronized reset reaches the port. The other assertions of the ports judge only the cache's own state.
+
+The settings that differ from the spare-cell base stand in ``flow/repair.mk``. The M7 straps stand every 2.7 um instead of 5.4 um, 135 pairs, so that the last pair is 1.0's and the M8 straps keep 1.0's ends. The final global route weighs no net by slack, because weighted it drew critical nets into the rows at the macros' pin edges. The spare check allows eight buffers between two chain cells, since shift-mode hold repair put five on one segment. Sign-off freezes ports, pins, pin order, outline and the V8 and M9 layers against 1.0's final DEF. M8 is left out of that list because the new M7 straps add M7-M8 vias inside 1.0's M8 straps, and ``scripts/check_straps.py`` compares every M8 and M9 wire with 1.0's instead.
+
+The runs that led to the layout are in ``runs/repair.rst``.
+
+Result
+~~~~~~
+
+The repaired base's layout is run repair-final, the layout of commit e113d4d (DEF sha1 d24211d0), and its sign-off run gave SIGNOFF PASS with 29 checks. The figures below are sign-off's unless the row names the project's own check, and every figure that rests on the macros is an estimate.
+
+=============================  ======================  ===========================================================
+figure                         limit                   repair-final
+=============================  ======================  ===========================================================
+setup at SS (every mode)       met                     +54.2 ps
+hold at FF                     20 ps in hand           +21.3 ps in func and bist, +16.1 ps in shift (from
+                                                       ``scan_in[5]``), short of the margin by 3.9 ps
+clk skew (own check)           within 80 ps            34.7 ps at SS, 32.0 ps at FF over 7,362 flops and 12 macros
+clock slew at TT               within 60 ps            37.8 ps
+SLVT share (own check)         within 32%              0.5% of 48,194 cells
+utilization                    reported                55.51% placed, 57.76% routed
+VDD and VSS drop (virus)       2.4%                    1.17% and 1.53% at 70.71 mW, both at tag way 1
+clock cell at 1.25 times       2%                      1.94% for both rails (``clkbuf_5_12__f_clk``), 1.25% one rail
+scan chains                    eight within 5%         968 to 969 flops, 3 lockup latches
+spare reach (own check)        20 um; 38 and 24 um     19.47 um; 36.59 um and 22.30 um inside the keep-outs
+M8 and M9 (own check)          1.0's                   every wire equal to 1.0's
+global route                   no overflow             3 gcell edges one track over, routed with no violation
+=============================  ======================  ===========================================================
+
+The denser M7 straps took the worst drops from 1.42% and 1.71% on the spare-cell base to 1.17% and 1.53%, and the worst clock cell from 2.23% to 1.94% for both rails, 0.06 points inside the limit. Global routing still ends with 3 edges over, at the pin edge of data macro 7 and over tag way 0, which detailed routing clears, and the item stands on the pending list. Hold in shift, from a scan input port, is 3.9 ps short of the 20 ps that the base keeps in hand, while sign-off's hold check passes with it.
+
+.. figure:: ir_map_repair.png
+   :width: 100%
+
+   Static drop of run repair-final over the repaired base's layout, drawn as the maps above by ``make GRADE=repair ir-map``.
 
 
 Size

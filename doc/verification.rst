@@ -238,6 +238,36 @@ The bench holds three directed cases, one for each of elements 3, 4 and 5, whose
 
 Every other ``BIST_ADDR`` must read 0. The bench runs BIST once in the window of each coupled cell, after a flush that must end before the window opens, and compares the three registers with the case. The run fails when a coupled cell has no case, when a case has no cell, when two windows overlap or one opens before the test, when a window closes before its run ends, and when a stuck cell is active in the run. The bistfault run plants the three cells after its stuck cells, in windows from 60,000 to 70,000, 72,000 to 82,000 and 84,000 to 94,000 ns. With ``+coupleN`` plusargs, ``+test=bist`` runs these cases alone after a reset, and ``make eco-bist-final`` runs it on the routed netlist as its second run, with windows from 4,000 to 14,000, 16,000 to 26,000 and 28,000 to 38,000 ns. Each case was seen to fail at RTL and on the routed netlist when its expected element was moved by one.
 
+Release 1.5 bench
+-----------------
+
+The bench of release 1.5 adds the port repair's patch to the copy (``make GRADE=repair eco-bench``, in ``build/repair_eco``). Its L2 model takes four options, all off in the other cases, so every other run draws and checks exactly as before: fills owed at a clk reset come back for their freed entries, such a fill is presented beside the new read of its entry (with ``l2_req_ready`` held until the fill's last beat, or raised in the cycle that first shows the fill), the model's side resets as the ``rst_n`` pin falls, and ``l2_snpresp_ready`` is held low for a number of cycles. Two monitors join the directed checks. One fails when ``l2_fill_ready`` rises after a reset before ``core_req_ready`` has, the other when ``l2_snp_ready`` is high while a snoop response waits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - case (run)
+     - checks
+     - fails on 1.1's RTL with
+   * - ``case_fill_after_clk_reset`` (resets)
+     - The fill owed for ID 0 is presented from the cycle after ``rst_n`` rises. It must wait until the resent configuration is applied, then be dropped, counted in ``COUNTERS`` and logged with code 9 and ID 0.
+     - ``l2_fill_ready`` 4 cycles after ``rst_n`` rises, no count, no entry
+   * - ``case_fill_after_apb_reset`` (resets)
+     - A fill with ``l2_fill_error`` is presented 4 ``pclk`` cycles into ``presetn``. It must wait for the update, then the load's code-7 entry must be logged and the fill with error counted.
+     - the fill taken during the reset, no entry, no count
+   * - ``case_stale_fill`` A and B (resets)
+     - After a clk reset, thread 1's load takes the freed entry 0 while the L2 presents the fill it owes for ID 0, with ``l2_req_ready`` held until that fill ends (A) or raised in the fill's first cycle (B). The load must answer its own line's data, and exactly one fill must be dropped with code 9 and the entry's ID.
+     - the owed fill's data answered
+   * - ``case_snoop_behind_response`` (snoops)
+     - X in E or M and Y in I or E, the answer for X held 20 cycles. ``l2_snp_ready`` must stay 0 while the answer waits, Y must be accepted within 16 edges after X's answer is taken, and both answers must be right and in order.
+     - Y accepted while X's answer waits, in all four variants
+   * - ``case_cut_fill`` (resets)
+     - ``rst_n`` falls just after beat 1, 2 or 3 of a fill, and once during a dirty snoop's writeback burst, and the L2 withdraws its valid at once. No assertion may fire, and the next access must fetch the line again.
+     - ``fill_beats_consecutive`` fails for each cut fill
+
+Each case was seen to fail on the RTL of release 1.1 and to pass on the repaired copy, and with one fault's mend taken back at a time only that fault's case failed. The resets run grows from 25,735 to 28,770 cycles and the snoops run from 21,134 to 21,457. The ten other runs give the same logs as before.
+
 Surviving mutants
 -----------------
 
@@ -312,7 +342,7 @@ These scripts cover the targets of the specification that the sign-off command d
      - SLVT share of the standard cells (fill and taps left out), and chain lengths traced in the final layout
      - 32%, and 5%
    * - ``scripts/check_clock_ir.py``
-     - static drop at every clock buffer and clock gate of clk and pclk, from sign-off's per-pin voltages, scaled to 1.25 times the virus power
+     - static drop across every clock buffer, inverter and clock gate of clk and pclk, the VDD drop plus the VSS rise, from sign-off's per-pin voltages, scaled to 1.25 times the virus power
      - 2%
    * - ``scripts/check_floorplan.tcl``
      - utilization, aspect ratio, macro placement and orientation, halos, pin sides, chains and routing layers of the placed design, and on the final layout the layer of every signal wire
@@ -332,6 +362,9 @@ These scripts cover the targets of the specification that the sign-off command d
    * - ``scripts/check_spares.py`` (spare-cell base)
      - the spare cells of each type against the planned groups, the largest Manhattan distance from a placed logic cell to the nearest spare of each type outside and inside the keep-outs, every spare gate input and flop D on its group's tie-low net and every gate output open, and each spare flop's clock traced to ``clk`` with no clock gate, its scan enable to ``scan_en`` and its output into the chain; ``scripts/spare_bad.py`` writes the bad copies (a group removed, an output connected, a tie replaced, a flop on a gated clock, the east keep-out's nearest group removed)
      - the plan's count, 20 um, each keep-out's own limit
+   * - ``scripts/check_straps.py`` (release 1.5)
+     - every supply wire on M8 and M9 of the final DEF against those of 1.0's final DEF, vias left out; the bad copy shortens one M8 strap by 5 um
+     - equal
    * - ``scripts/check_views.tcl``, ``scripts/check_abstract.tcl``
      - the timing models timed at a top against the block's port slacks, and the abstract read back into an empty database (see the views record)
      - 2 ps optimism
@@ -340,7 +373,7 @@ The four-state runs of the routed netlist start every cell's storage at 0, which
 
 The skew check passes through the clock gates and prints their spread without judging it. The tree balances the flops behind a gate, so the gate's own clock pin is reached well before the leaves by design, and the cell's own setup and hold checks time its enable against that pin. The macros hang on buffers of their own, which can move them away from the flops, and every path between a macro and a flop sees that difference. The skew check has two bad cases in ``tests/cases``. In ``check_skew_bad`` one flop's leaf carries 70 fF of wire. In ``check_skew_macro_bad`` the three flops share one leaf, and the macro's buffer carries 45 fF of wire, which gives 98.7 ps of skew at FF and 227.8 ps at SS while the flops are within 0.1 ps. ``make own-checks-bad`` requires both to fail on the skew line at SS and FF, and the second one also with the flops alone within 80 ps.
 
-``make scan-placed``, ``make own-checks-bad`` and the routed floorplan bad case run in CI. ``make signoff`` runs, after the sign-off command, the own checks, the scan simulation and the floorplan check on the final layout, the final equivalence proof, the BIST run and the runs from random starts on the final netlist with their bad cases, and the read-back of the views with its bad cases. It then runs the same checks on the layout of release 1.1, with the equivalence proof against the patched RTL, the proof of the routed netlist against the synthesized one, and the four-state reset check on the patched copy, then on the layout of the 1 GHz grade (``make GRADE=fast``), whose checks use the grade's constraints and build folder and whose floorplan check compares every macro's place and orientation with 1.0's final DEF, with the moved-macro bad case, then on the narrow derivative (``make GRADE=narrow``), whose floorplan check takes its own pin sides and the facing tag pairs, and last on the spare-cell base (``make GRADE=spare spare-final-checks``), whose BIST runs, runs from random starts and reset check use the patched copy's bench with the first-failure record's directed cases, whose equivalence proof is against the patched RTL, whose floorplan check reports utilization without judging it, and which adds the spare check with its bad copies and the comparison of its pin table with 1.0's. Before the sign-off runs, ``make rebuilt`` compares the rebuilt 1.0 DEF with ``eco/start.sha1``, the ECO's DEF and netlist with ``eco/final.sha1``, the grade's with ``flow/fast.sha1`` and the derivative's with ``flow/narrow.sha1``. In CI, ``make fast-early``, ``make narrow-early`` and ``make spare-base-early`` take the grade, the derivative and the base through placement, run ``signoff run --early`` of their configurations on the placed DEF and prove the placed netlist equal to the RTL (the patched RTL for the base), the base's spare check and its bad copies run on its placed DEF, and ``make check-floorplan-moved-bad`` runs the moved-macro case on 1.0's final DEF.
+``make scan-placed``, ``make own-checks-bad`` and the routed floorplan bad case run in CI. ``make signoff`` runs, after the sign-off command, the own checks, the scan simulation and the floorplan check on the final layout, the final equivalence proof, the BIST run and the runs from random starts on the final netlist with their bad cases, and the read-back of the views with its bad cases. It then runs the same checks on the layout of release 1.1, with the equivalence proof against the patched RTL, the proof of the routed netlist against the synthesized one, and the four-state reset check on the patched copy, then on the layout of the 1 GHz grade (``make GRADE=fast``), whose checks use the grade's constraints and build folder and whose floorplan check compares every macro's place and orientation with 1.0's final DEF, with the moved-macro bad case, then on the narrow derivative (``make GRADE=narrow``), whose floorplan check takes its own pin sides and the facing tag pairs, and last on the spare-cell base (``make GRADE=spare spare-final-checks``), whose BIST runs, runs from random starts and reset check use the patched copy's bench with the first-failure record's directed cases, whose equivalence proof is against the patched RTL, whose floorplan check reports utilization without judging it, and which adds the spare check with its bad copies and the comparison of its pin table with 1.0's, and then on the repaired base of release 1.5 (``make GRADE=repair repair-final-checks``), which runs the base's checks on the repaired copy and adds the strap comparison with its bad copy. Before the sign-off runs, ``make rebuilt`` compares the rebuilt 1.0 DEF with ``eco/start.sha1``, the ECO's DEF and netlist with ``eco/final.sha1``, the grade's with ``flow/fast.sha1``, the derivative's with ``flow/narrow.sha1`` and the spare-cell base's with ``flow/spare.sha1``. In CI, ``make fast-early``, ``make narrow-early``, ``make spare-base-early`` and ``make repair-early`` take the grade, the derivative, the base and the repaired base through placement, run ``signoff run --early`` of their configurations on the placed DEF and prove the placed netlist equal to the RTL (the patched RTL for the two bases), the spare check and its bad copies run on each base's placed DEF, ``make repair-check`` runs the unit tests and every bench run of the repaired copy, and ``make check-floorplan-moved-bad`` runs the moved-macro case on 1.0's final DEF.
 
 Protocol model cases
 --------------------

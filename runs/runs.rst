@@ -541,3 +541,68 @@ Each row is one run of the flow. Slack is setup at the slow corner (SS, 0.63 V, 
      - 44,065
      - 368.5 x 92.1
      - 55.48% placed, 57.63% routed
+   * - repair-first
+     - release 1.1 with the port repair; the spare-cell base's settings
+     - global route, stopped at 34 edges
+     - -41.4 (flow, first route)
+     - -101.9
+     - +33.0 (flow, after repair)
+     - not run
+     - 7 edges, then 34
+     - not run
+     - 34,310
+     - 44,377
+     - 368.5 x 92.1
+     - 55.51% placed
+   * - repair-critical
+     - as repair-first, final global route unweighted by slack
+     - global route
+     - 0
+     - 0
+     - +22.7 (flow)
+     - +16.3 (flow, FF)
+     - 4 edges
+     - not run
+     - 34,310
+     - 44,377
+     - 368.5 x 92.1
+     - 55.51% placed
+   * - repair-grid
+     - as repair-critical, M7 straps every 2.7 um
+     - routed, full sign-off (FAIL on structure and frozen)
+     - 0
+     - 0
+     - +43.6 (flow)
+     - +21.8 (flow, FF)
+     - 3 edges
+     - 0 router
+     - 34,310
+     - 44,377
+     - 368.5 x 92.1
+     - 55.51% placed
+   * - repair-count
+     - as repair-grid, the fill decision ended by the port's beat count
+     - global route, stopped at 35 edges
+     - -116.7 (flow, first route)
+     - -499.9
+     - not read
+     - not run
+     - 43 edges, then 35
+     - not run
+     - not recorded
+     - not recorded
+     - 368.5 x 92.1
+     - not recorded
+   * - repair-final
+     - as repair-grid, 135 M7 pairs ending at 1.0's last (e113d4d)
+     - routed, full sign-off (SIGNOFF PASS)
+     - +54.2 SS (sign-off)
+     - 0
+     - +54.2
+     - +16.1 (sign-off, FF, shift)
+     - 3 edges
+     - 0 router
+     - 34,298 (sign-off)
+     - 44,377
+     - 368.5 x 92.1
+     - 55.51% placed, 57.76% routed
