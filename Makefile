@@ -79,12 +79,13 @@ repair-early: spare-base-early
 
 check-floorplan-moved-bad: final
 
-# releases 1.0 to 1.4 as built from this checkout, against their recorded checksums
+# releases 1.0 to 1.5 as built from this checkout, against their recorded checksums
 rebuilt: final eco
 	$(call grade_make,fast) final
 	$(call grade_make,narrow) final
 	$(call grade_make,spare) final
-	sha1sum --check eco/start.sha1 eco/final.sha1 flow/fast.sha1 flow/narrow.sha1 flow/spare.sha1
+	$(call grade_make,repair) final
+	sha1sum --check eco/start.sha1 eco/final.sha1 flow/fast.sha1 flow/narrow.sha1 flow/spare.sha1 flow/repair.sha1
 
 # Sign-off from a clean checkout: the layouts of release 1.0, the ECO of release 1.1
 # on it, the 1 GHz grade, the narrow derivative, the spare-cell base and the repaired
