@@ -261,3 +261,34 @@ spare check and its five bad copies           passed, each bad copy failed on it
 pin table against 1.0's                       equal (908 lines)
 views read back at a top                      passed, bad cases failed
 ============================================  ==============================================================
+
+Release 1.5
+===========
+
+Release 1.5 adds the repaired base (``signoff/dcu_repair.toml``), whose layout is run repair-final. ``make signoff`` ran on a clean clone of commit e113d4d, with ``build/`` a link to an empty folder, and CI ran on a second clean clone of the same commit beside it.
+
+Runs
+----
+
+==================================================  ==========  ====================================================================================
+command                                             run time    result
+==================================================  ==========  ====================================================================================
+``make signoff`` on a clean clone of e113d4d        147 min     ``make rebuilt``: 1.0, the ECO, the grade, the derivative and the spare-cell base
+                                                                equal their checksums; ``signoff/dcu.toml``: SIGNOFF PASS with 29 checks;
+                                                                ``signoff/dcu_eco.toml``: SIGNOFF OPEN with 29 checks passed and goals open;
+                                                                ``signoff/dcu_fast.toml``, ``dcu_narrow.toml``, ``dcu_spare.toml`` and
+                                                                ``dcu_repair.toml``: SIGNOFF PASS with 30 checks each, the repaired base's
+                                                                record check 21 of 21; every own check of the repaired base passed; exit 2 on
+                                                                the listed misses alone (the clock-cell drop on the five earlier layouts and
+                                                                the ECO's own equivalence proof)
+``make rebuilt``                                    1 min       after ``git pull`` to b93890e in the same clone, every checksum equal, the repaired
+                                                                base's ``flow/repair.sha1`` among them
+``signoff run signoff/dcu_repair.toml --release``   15 min      SIGNOFF PASS with 30 checks, in the same clone with
+                                                                ``--out build/signoff/dcu_repair_release``
+``.ci/run`` (``make -j 4 ci``)                      19.6 min    passed, on a clean clone of e113d4d with an empty ``HOME``, beside ``make signoff``,
+                                                                with the repaired copy's bench and the repaired base to placement
+==================================================  ==========  ====================================================================================
+
+The layouts and views took 38 min, the three pairs of sign-off runs 76 min (7 jobs each) and the own checks of the six layouts 34 min. The repaired base's DEF and netlist in the clone equal those of run repair-final (sha1 d24211d0 and 8e42311d). Its own checks gave: clk skew 34.7 ps at SS and 32.0 ps at FF over 7,362 flops and 12 macros, SLVT 0.5% of 48,194 cells, chains of 968 to 969 flops with 3 lockup latches, the clock-cell drop 1.94% for both rails at ``clkbuf_5_12__f_clk``, the scan shift simulation of all eight chains, reset-X on the repaired copy, the floorplan and layer check, the equivalence proof of the routed netlist against the repaired RTL with its planted fault found, the BIST runs and the runs from random starts of the repaired bench on the routed netlist with their bad cases, the spare check with its five bad copies, the pin table equal to 1.0's, every M8 and M9 wire equal to 1.0's with the shortened-strap copy failing, and the views read back at a top with their bad cases.
+
+The earlier layouts' clock-cell checks failed with the figures of run clock-sum (2.10%, 2.31%, 2.84%, 2.05% and 2.23%), which stand on ``signoff/pending``. CI took 19.6 min while ``make signoff`` loaded the machine. Not run for this release: ``make model`` (the protocol models) and a metal-only change on either base.

@@ -8,7 +8,7 @@ The final layout without fill cells, north up (`make layout-picture`): the eight
 
 ## State
 
-The figures below come from run `closure-route`, the layout of commit d6d8016, and its full sign-off run `signoff run signoff/dcu.toml --record`, which gave SIGNOFF PASS. The project's own checks on the final layout passed: skew, SLVT share, chains, clock-cell drop, the scan shift simulation, reset-X, the floorplan and layer check on the routed DEF, the equivalence proof of the routed netlist against the RTL, the BIST run on the routed netlist and the read-back of the hand-off views. Figures resting on the macros' typical-only timing and power are estimates. The record of the run is `runs/closure_route.rst`, and `runs/runs.rst` lists every run.
+The current release is 1.5, the repaired base, signed off at e113d4d (see Release 1.5 below). The figures below are those of release 1.0 and come from run `closure-route`, the layout of commit d6d8016, and its full sign-off run `signoff run signoff/dcu.toml --record`, which gave SIGNOFF PASS. The project's own checks on the final layout passed, but for the clock-cell drop, which passed on one rail and fails for both rails since release 1.5 (see below): skew, SLVT share, chains, the scan shift simulation, reset-X, the floorplan and layer check on the routed DEF, the equivalence proof of the routed netlist against the RTL, the BIST run on the routed netlist and the read-back of the hand-off views. Figures resting on the macros' typical-only timing and power are estimates. The record of the run is `runs/closure_route.rst`, and `runs/runs.rst` lists every run.
 
 | target | requirement | measured | state |
 |---|---|---|---|
@@ -17,7 +17,7 @@ The figures below come from run `closure-route`, the layout of commit d6d8016, a
 | port budgets | core in 645 ps, out 590 ps, L2 470 ps, APB 4 ns | held by sign-off's sdc, slack and clocks checks | met |
 | clock skew on clk | at most 80 ps | 38.9 ps SS, 35.2 ps FF over 7,055 flops and 12 macros (own check); 26.4 ps by sign-off | met |
 | static IR drop | 3% per rail at 1.25 times virus power (2.4% at the virus) | 1.42% VDD, 1.72% VSS at the virus power, an upper bound and an estimate (see below) | met |
-| IR drop at clock buffers and gates | 2% at 1.25 times virus power | 1.58% (own check on sign-off's per-pin voltages), estimate | met |
+| IR drop at clock buffers and gates | 2% at 1.25 times virus power, VDD drop plus VSS rise | 2.10% at `clkbuf_macro7193` (own check on sign-off's per-pin voltages, run clock-sum; 1.58% on one rail), estimate | not met, on the pending list; the repaired base of release 1.5 meets it |
 | SLVT share | at most 32% of instances | 1.4% of 39,041 standard cells | met |
 | utilization | 54% at RTL freeze | 54.26% placed (55.22% routed) on a 368.496 x 92.070 um core, die 372.816 x 96.390 um (35,935.7 um2, the locked goal is at most 35,936) | met |
 | scan | 8 chains within 5% | 928 to 929 flops, 3 lockup latches, reordered along the clock leaves; shift simulation passes all 8 chains on the final netlist | met |
@@ -38,7 +38,7 @@ The static drop is computed at 69.8 mW, of which the macros take 59.7 mW, becaus
 
 ### Closed and open
 
-Closed since the first full pass: the hold margin at FF (the chains reordered along the clock leaves, 20 ps kept in hand, and the crossings repaired as shift times them), the outline in the locked limits, the equivalence of the routed netlist against the RTL, the floorplan check on the routed DEF, the fault log and the other clk-reset outcomes, BIST failures planted in the macro models, the two mutants that had survived, and a directed bench sequence for each of the protocol models' fourteen cases. Open: global routing still ends with 9 overflowing gcell edges, which detailed routing routes with no violation. Eight trials did not remove them (`runs/route_overflow.rst`), and the item stands in `signoff/pending`.
+Closed since the first full pass: the hold margin at FF (the chains reordered along the clock leaves, 20 ps kept in hand, and the crossings repaired as shift times them), the outline in the locked limits, the equivalence of the routed netlist against the RTL, the floorplan check on the routed DEF, the fault log and the other clk-reset outcomes, BIST failures planted in the macro models, the two mutants that had survived, and a directed bench sequence for each of the protocol models' fourteen cases. Open: global routing still ends with 9 overflowing gcell edges, which detailed routing routes with no violation. Eight trials did not remove them (`runs/route_overflow.rst`), and the item stands in `signoff/pending`. Open since release 1.5: the drop at clock cells, judged as the VDD drop plus the VSS rise as the requirement means it, is 2.10% at 1.25 times on this layout, and 2.05% to 2.84% on the other released layouts (run clock-sum in `runs/repair.rst`). Each is listed in `signoff/pending`. The released layouts keep their grids so that they rebuild byte for byte, and only the repaired base meets the limit.
 
 ## Release 1.0
 
@@ -69,7 +69,7 @@ The routed layout of release 1.1 (`make eco-picture`): the layout of 1.0 with th
 | clock skew on clk (own check) | 38.9 ps SS, 35.2 ps FF over 7,055 flops and 12 macros | 40.3 ps SS, 35.9 ps FF over 7,174 flops and 12 macros |
 | clock slew at TT (sign-off, at most 60 ps) | 30.4 ps | 45.2 ps |
 | static IR drop (limit 2.4% at the virus) | 1.42% VDD, 1.72% VSS | 1.44% VDD, 1.74% VSS, upper bound and estimate |
-| IR drop at clock cells (limit 2% at 1.25 times) | 1.58% | 1.59%, estimate |
+| IR drop at clock cells (limit 2% at 1.25 times, both rails) | 2.10%, over (1.58% one rail) | 2.31%, over (1.59% one rail), estimate |
 | power at the virus | 69.8 mW (59.7 mW macros, counted twice) | 71.4 mW (59.8 mW macros, counted twice) |
 | SLVT share (limit 32%) | 1.4% of 39,041 | 2.9% of 42,023 |
 | utilization | 54.26% placed, 55.22% routed | 56.21% routed, after RTL freeze |
@@ -90,7 +90,7 @@ Release 1.2 is the RTL of 1.0 laid out again for clk at 1,000 ps (`make GRADE=fa
 
 The grade's layout (`make GRADE=fast layout-picture`), colours as above.
 
-The figures of the grade come from run grade-final, the layout of commit afd68fb, and its full sign-off `signoff run signoff/dcu_fast.toml --record`, which gave SIGNOFF PASS with 29 checks in the working tree at that commit. The own checks on that layout passed: skew, SLVT share, chains, clock-cell drop, the scan shift simulation of all eight chains, the floorplan and layer check on the routed DEF, the equivalence proof of the routed netlist against the RTL, the BIST run and the runs from random starts on the routed netlist, and the views read back at a top, each with its bad case.
+The figures of the grade come from run grade-final, the layout of commit afd68fb, and its full sign-off `signoff run signoff/dcu_fast.toml --record`, which gave SIGNOFF PASS with 29 checks in the working tree at that commit. The own checks on that layout passed, the clock-cell drop on one rail (it fails for both rails, see the table): skew, SLVT share, chains, clock-cell drop, the scan shift simulation of all eight chains, the floorplan and layer check on the routed DEF, the equivalence proof of the routed netlist against the RTL, the BIST run and the runs from random starts on the routed netlist, and the views read back at a top, each with its bad case.
 
 | target | 1.0 (closure-route) | 1 GHz grade (grade-final) |
 |---|---|---|
@@ -101,7 +101,7 @@ The figures of the grade come from run grade-final, the layout of commit afd68fb
 | clock skew on clk (own check, 80 ps) | 38.9 ps SS, 35.2 ps FF | 28.5 ps SS, 27.8 ps FF over 7,055 flops and 12 macros |
 | clock slew at TT (60 ps) | 30.4 ps | 33.1 ps |
 | static IR drop (2.4% at the virus) | 1.42% VDD, 1.72% VSS | 1.66% VDD, 2.01% VSS at 81.9 mW, estimate |
-| IR drop at clock cells (2% at 1.25 times) | 1.58% | 1.68%, with M5 straps every 2.7 um, estimate |
+| IR drop at clock cells (2% at 1.25 times, both rails) | 2.10%, over | 2.84%, over (1.68% one rail, M5 straps every 2.7 um), estimate |
 | SLVT share (32%) | 1.4% of 39,041 | 9.1% of 41,406 |
 | scan chains (within 5%) | 928 to 929 flops | 928 to 929 flops, shift simulation passes all 8 |
 | cells | 32,076 synthesized | 31,892 synthesized |
@@ -121,7 +121,7 @@ Release 1.3 is the synthesized netlist of 1.0 laid out again in the 2:1 outline 
 
 The derivative's layout (`make GRADE=narrow layout-picture`), colours as above.
 
-The figures come from run narrow-final, the layout of commit f956946, and its full sign-off `signoff run signoff/dcu_narrow.toml --record` at commit 29336b8, which gave SIGNOFF PASS with 29 checks. The own checks on that layout passed: skew, SLVT share, chains, clock-cell drop, the scan shift simulation of all eight chains, reset-X, the floorplan and layer check on the routed DEF with the derivative's pin sides and tag pairs, the equivalence proof of the routed netlist against the RTL, the BIST run and the runs from random starts on the routed netlist, and the views read back at a top, each with its bad case.
+The figures come from run narrow-final, the layout of commit f956946, and its full sign-off `signoff run signoff/dcu_narrow.toml --record` at commit 29336b8, which gave SIGNOFF PASS with 29 checks. The own checks on that layout passed, the clock-cell drop on one rail (it fails for both rails, see the table): skew, SLVT share, chains, clock-cell drop, the scan shift simulation of all eight chains, reset-X, the floorplan and layer check on the routed DEF with the derivative's pin sides and tag pairs, the equivalence proof of the routed netlist against the RTL, the BIST run and the runs from random starts on the routed netlist, and the views read back at a top, each with its bad case.
 
 | target | 1.0 (closure-route) | narrow derivative (narrow-final) |
 |---|---|---|
@@ -131,7 +131,7 @@ The figures come from run narrow-final, the layout of commit f956946, and its fu
 | clock skew on clk (own check, 80 ps) | 38.9 ps SS, 35.2 ps FF | 33.0 ps SS, 28.4 ps FF over 7,055 flops and 12 macros |
 | clock slew at TT (60 ps) | 30.4 ps | 28.2 ps |
 | static IR drop (2.4% at the virus) | 1.42% VDD, 1.72% VSS | 1.26% VDD, 1.26% VSS at 69.64 mW, estimate |
-| IR drop at clock cells (2% at 1.25 times) | 1.58% | 1.18%, estimate |
+| IR drop at clock cells (2% at 1.25 times, both rails) | 2.10%, over | 2.05%, over (1.18% one rail), estimate |
 | SLVT share (32%) | 1.4% of 39,041 | 0.6% of 41,970 |
 | utilization (54%) | 54.26% placed, 55.22% routed | 53.87% placed, 55.44% routed |
 | scan chains (within 5%) | 928 to 929 flops | 918 to 939 flops, shift simulation passes all 8 |
@@ -151,7 +151,7 @@ Release 1.4 is the function of release 1.1 (1.0's RTL with the BIST first-failur
 
 The base's layout (`make GRADE=spare layout-picture`), colours as above, with the spare groups marked in red.
 
-The figures come from run spare-final, the layout of commit 63700ff (DEF sha1 5777188b), and its full sign-off `signoff run signoff/dcu_spare.toml --record`, which gave SIGNOFF PASS with 29 checks. The own checks on that layout passed (`make GRADE=spare spare-final-checks`, own checks included), the spare check and its five bad copies among them.
+The figures come from run spare-final, the layout of commit 63700ff (DEF sha1 5777188b), and its full sign-off `signoff run signoff/dcu_spare.toml --record`, which gave SIGNOFF PASS with 29 checks. The own checks on that layout passed (`make GRADE=spare spare-final-checks`, own checks included, the clock-cell drop then on one rail; for both rails it fails, see the table), the spare check and its five bad copies among them.
 
 | target | 1.1 (ECO on 1.0, eco-final-2) | spare-cell base (spare-final) |
 |---|---|---|
@@ -161,7 +161,7 @@ The figures come from run spare-final, the layout of commit 63700ff (DEF sha1 57
 | clock skew on clk (own check, 80 ps) | met | 33.2 ps SS, 36.2 ps FF over 7,356 flops (182 spare) and 12 macros |
 | clock slew at TT (60 ps) | met | 31.6 ps |
 | static IR drop (2.4% at the virus) | 1.44% VDD, 1.74% VSS | 1.42% VDD, 1.71% VSS at 70.68 mW, estimate |
-| IR drop at clock cells (2% at 1.25 times) | 1.59% | 1.36%, estimate |
+| IR drop at clock cells (2% at 1.25 times, both rails) | 2.31%, over | 2.23%, over (1.36% one rail), estimate |
 | SLVT share (32%) | met | 1.1% of 47,623 cells |
 | utilization (reported) | 56.21% routed | 55.48% placed, 57.63% routed |
 | scan chains (within 5%) | 940 to 946 flops | 968 flops each, 3 lockup latches |
@@ -170,7 +170,39 @@ The figures come from run spare-final, the layout of commit 63700ff (DEF sha1 57
 | global route | 9 edges over (1.0's) | 9 edges one track over (best 6), routed with no violation, open on the pending list |
 | sign-off | SIGNOFF OPEN (cells added, nets rerouted) | SIGNOFF PASS (29 checks) |
 
-**Release 1.4 status: signed off.** `make signoff` on a clean clone of 02abbf7 took 107 minutes (layouts and views 25, sign-off 58, own checks 24): 1.0, the 1.1 ECO, the grade and the derivative rebuilt to their checksums, and the base to the DEF of run spare-final; `dcu.toml` gave SIGNOFF PASS (29 checks), `dcu_eco.toml` SIGNOFF OPEN on its two listed goals, and `dcu_fast.toml`, `dcu_narrow.toml` and `dcu_spare.toml` SIGNOFF PASS (30 checks each). Every own check passed but the ECO's own equivalence proof, the listed miss of release 1.1, and the base's pin-table comparison, which stopped on a build folder that a clean checkout lacks. After that fix (1a0a5a2) every own check of the base passed in the same clone, with nothing rebuilt. A second clean-clone run of 1a0a5a2 stopped when the disk filled and was not repeated. `signoff run signoff/dcu_spare.toml --release` in the first clone gave SIGNOFF PASS with 30 checks. The base's global route overflow (9 edges, best 6) is the project's own item on `signoff/pending`. The record is `runs/release.rst`.
+**Release 1.4 status: signed off.** `make signoff` on a clean clone of 02abbf7 took 107 minutes (layouts and views 25, sign-off 58, own checks 24): 1.0, the 1.1 ECO, the grade and the derivative rebuilt to their checksums, and the base to the DEF of run spare-final; `dcu.toml` gave SIGNOFF PASS (29 checks), `dcu_eco.toml` SIGNOFF OPEN on its two listed goals, and `dcu_fast.toml`, `dcu_narrow.toml` and `dcu_spare.toml` SIGNOFF PASS (30 checks each). Every own check passed but the ECO's own equivalence proof, the listed miss of release 1.1, and the base's pin-table comparison, which stopped on a build folder that a clean checkout lacks. After that fix (1a0a5a2) every own check of the base passed in the same clone, with nothing rebuilt. A second clean-clone run of 1a0a5a2 stopped when the disk filled and was not repeated. `signoff run signoff/dcu_spare.toml --release` in the first clone gave SIGNOFF PASS with 30 checks. The base's global route overflow (9 edges, best 6) is the project's own item on `signoff/pending`. The record is `runs/release.rst`. Since release 1.5 the clock-cell drop is judged for both rails, and the base reads 2.23%, over the limit. That miss is on `signoff/pending`, and the repaired base of release 1.5 replaces the base.
+
+## Release 1.5: the port repair
+
+Release 1.5 mends four faults at the ports of release 1.1's function and lays the repaired function out afresh as the spare-cell base was (`make GRADE=repair`, built in `build/repair`), in 1.0's outline, on 1.0's pins and macro places and with the same 91 spare groups. It replaces the spare-cell base as the layout a chip takes for this function, and is signed off under `signoff/dcu_repair.toml`. The RTL and bench changes are `eco/port_repair_rtl.patch` and `eco/port_repair_tb.patch`, which make applies to a copy after the 1.1 patches. After either reset `l2_fill_ready` now waits for the resent configuration, a fill first presented before its entry's read was accepted is dropped and logged with code 9, `l2_snp_ready` stays low while a snoop answer waits, and the fill-beat assertion allows a burst cut by `rst_n`. The bench has a directed case for each (verification chapter, Release 1.5 bench). The clock-cell drop check now adds the VDD drop and the VSS rise, and the repaired base's M7 straps stand every 2.7 um to meet it. The result is in the specification (Repaired base), the runs in `runs/repair.rst` and the chip's side in the integration notes.
+
+![layout of the repaired base](doc/layout_repair.png)
+
+The repaired base's layout (`make GRADE=repair layout-picture`), colours as above, with the spare groups marked in red.
+
+The figures come from run repair-final, the layout of commit e113d4d (DEF sha1 d24211d0), and its full sign-off `signoff run signoff/dcu_repair.toml --record`, which gave SIGNOFF PASS with 29 checks. The own checks on that layout passed (`make GRADE=repair repair-final-checks`): skew, SLVT share, chains, the clock-cell drop for both rails, the scan shift simulation, the floorplan and layer check, the equivalence proof of the routed netlist against the repaired RTL, the BIST runs and the runs from random starts of the repaired bench on the routed netlist, the reset check, the spare check, the pin table and the M8 and M9 wires against 1.0's, and the views read back at a top, each with its bad case.
+
+| target | spare-cell base (spare-final) | repaired base (repair-final) |
+|---|---|---|
+| function | 1.1 | 1.1 with the port repair |
+| outline, pins, macros, M8 and M9 | 1.0's, frozen by sign-off | 1.0's; sign-off freezes V8 and M9, the own strap check M8 |
+| setup at SS (every mode) | +38.9 ps | +54.2 ps, estimate |
+| hold at FF | +20.6 ps | +21.3 ps in func and bist, +16.1 ps in shift (plan margin 20 ps, listed) |
+| clock skew on clk (own check, 80 ps) | 33.2 ps SS, 36.2 ps FF | 34.7 ps SS, 32.0 ps FF over 7,362 flops and 12 macros |
+| clock slew at TT (60 ps) | 31.6 ps | 37.8 ps |
+| static IR drop (2.4% at the virus) | 1.42% VDD, 1.71% VSS | 1.17% VDD, 1.53% VSS at 70.71 mW, estimate |
+| IR drop at clock cells (2% at 1.25 times, both rails) | 2.23%, over | 1.94% (`clkbuf_5_12__f_clk`), estimate |
+| M7 straps | every 5.4 um | every 2.7 um, 135 pairs |
+| SLVT share (32%) | 1.1% of 47,623 cells | 0.5% of 48,194 cells |
+| utilization (reported) | 55.48% placed, 57.63% routed | 55.51% placed, 57.76% routed |
+| scan chains (within 5%) | 968 flops each | 968 to 969 flops, 3 lockup latches |
+| spare cells | 91 groups, reach 19.68 um | 91 groups, reach 19.47 um (36.59 and 22.30 um inside the keep-outs) |
+| equivalence of the routed netlist | EQUIVALENT against 1.1's RTL | EQUIVALENT against the repaired RTL |
+| mutants, coverage, bench | pass | pass (bench 16 of 16 with the directed cases) |
+| global route | 9 edges over | 3 edges one track over, routed with no violation, on the pending list |
+| sign-off | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) |
+
+**Release 1.5 status: signed off, the repaired base.** `make signoff` on a clean clone of e113d4d took 147 minutes (layouts and views 38, sign-off 76, own checks 34). 1.0, the 1.1 ECO, the grade, the derivative and the spare-cell base rebuilt to their checksums, and the repaired base to the DEF and netlist of run repair-final (now in `flow/repair.sha1`, which `make rebuilt` checks from b93890e on, passed in the same clone). `dcu.toml` gave SIGNOFF PASS (29 checks), `dcu_eco.toml` SIGNOFF OPEN on its two listed goals, and `dcu_fast.toml`, `dcu_narrow.toml`, `dcu_spare.toml` and `dcu_repair.toml` SIGNOFF PASS (30 checks each, the repaired base's record check 21 of 21). Every own check of the repaired base passed. make ended with exit 2 on listed misses alone: the clock-cell drop for both rails on the five earlier layouts (2.10%, 2.31%, 2.84%, 2.05% and 2.23%, as run clock-sum) and the ECO's own equivalence proof, all on `signoff/pending`. `signoff run signoff/dcu_repair.toml --release` in the same clone gave SIGNOFF PASS with 30 checks (15 min). CI passed on a clean clone of e113d4d in 19.6 min with an empty `HOME`, beside the clean-clone `make signoff`. Open on `signoff/pending` for the repaired base: 3 global route edges one track over, routed with no violation, and hold in shift 3.9 ps short of the base's 20 ps plan margin. The record is `runs/release.rst`.
 
 ## Layout of the repository
 
@@ -195,6 +227,6 @@ The flow needs the machine's synthesis, layout, simulation and equivalence tools
 
 ## Use
 
-`make ci` is the test command, and `.ci/run` calls it. It runs the unit tests, every bench run, the bench at 2 and 6 miss entries, the four-state check that no control output is unknown after reset, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the grade's flow through placement with its own early run and equivalence proof (`make fast-early`), the same for the narrow derivative (`make narrow-early`), the same for the spare-cell base against the patched RTL with its spare check and the check's five bad copies on the placed DEF (`make spare-base-early`), the floorplan check with its placed and routed bad cases and the case with one macro moved, the scan shift simulation of the placed netlist, and the bad cases of the project's own checks.
+`make ci` is the test command, and `.ci/run` calls it. It runs the unit tests, every bench run, the bench at 2 and 6 miss entries, the four-state check that no control output is unknown after reset, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the grade's flow through placement with its own early run and equivalence proof (`make fast-early`), the same for the narrow derivative (`make narrow-early`), the same for the spare-cell base against the patched RTL with its spare check and the check's five bad copies on the placed DEF (`make spare-base-early`), the same for the repaired base (`make repair-early`), the unit tests and every bench run of the repaired copy with the port repair's directed cases (`make repair-check`), the floorplan check with its placed and routed bad cases and the case with one macro moved, the scan shift simulation of the placed netlist, and the bad cases of the project's own checks.
 
-`make signoff` rebuilds everything from a clean checkout: synthesis, the layout of 1.0 to GDS (`make gds`, about 3 minutes on 8 threads), the 1.1 ECO on it, the 1 GHz grade (`make GRADE=fast gds views`), the narrow derivative (`make GRADE=narrow gds views`), the spare-cell base (`make GRADE=spare gds views`), the hand-off views of each, a check of the rebuilt 1.0, ECO, grade and derivative layouts against their checksums (`make rebuilt`), the sign-off runs of the five configurations, two side by side with 7 jobs each and the base's alone with 14, then the project's own checks on each layout with their bad cases (`make GRADE=spare spare-final-checks` for the base). On a clean clone of 02abbf7 it took 107 minutes (layouts and views 25, sign-off 58, own checks 24). `make GRADE=fast grade-plan` times 1.0's layout at the grade's period and sorts the failing paths. `make views` writes a Liberty model for func and shift at SS and FF (bist uses func's), each mode's SDC, SPEF per corner, the netlist with and without supply connections, the GDS with fill and the abstract LEF, and `make check-views` times them at a top and reads the abstract back. `make bist-final` reruns the BIST case on the routed netlist. `make ir-map` and `make layout-picture` redraw the two pictures in `doc/`, and `make pin-table` the pin list of the integration notes. `make model` runs the protocol models. Build outputs go to `build/`.
+`make signoff` rebuilds everything from a clean checkout: synthesis, the layout of 1.0 to GDS (`make gds`, about 3 minutes on 8 threads), the 1.1 ECO on it, the 1 GHz grade (`make GRADE=fast gds views`), the narrow derivative (`make GRADE=narrow gds views`), the spare-cell base (`make GRADE=spare gds views`), the repaired base (`make GRADE=repair gds views`), the hand-off views of each, a check of the rebuilt 1.0, ECO, grade, derivative and spare-cell base layouts against their checksums (`make rebuilt`), the sign-off runs of the six configurations, two side by side with 7 jobs each, then the project's own checks on each layout with their bad cases (`make GRADE=spare spare-final-checks` and `make GRADE=repair repair-final-checks` for the two bases). On a clean clone of e113d4d it took 147 minutes (layouts and views 38, sign-off 76, own checks 34), with CI running beside it. `make GRADE=fast grade-plan` times 1.0's layout at the grade's period and sorts the failing paths. `make views` writes a Liberty model for func and shift at SS and FF (bist uses func's), each mode's SDC, SPEF per corner, the netlist with and without supply connections, the GDS with fill and the abstract LEF, and `make check-views` times them at a top and reads the abstract back. `make bist-final` reruns the BIST case on the routed netlist. `make ir-map` and `make layout-picture` redraw the two pictures in `doc/`, and `make pin-table` the pin list of the integration notes. `make model` runs the protocol models. Build outputs go to `build/`.
