@@ -286,7 +286,8 @@ command                                             run time    result
 ``signoff run signoff/dcu_repair.toml --release``   15 min      SIGNOFF PASS with 30 checks, in the same clone with
                                                                 ``--out build/signoff/dcu_repair_release``
 ``.ci/run`` (``make -j 4 ci``)                      19.6 min    passed, on a clean clone of e113d4d with an empty ``HOME``, beside ``make signoff``,
-                                                                with the repaired copy's bench and the repaired base to placement
+                                                                with the repaired copy's bench and the repaired base to placement; alone on a
+                                                                clean clone of ea12895, 13.8 min, passed
 ==================================================  ==========  ====================================================================================
 
 The layouts and views took 38 min, the three pairs of sign-off runs 76 min (7 jobs each) and the own checks of the six layouts 34 min. The repaired base's DEF and netlist in the clone equal those of run repair-final (sha1 d24211d0 and 8e42311d). Its own checks gave: clk skew 34.7 ps at SS and 32.0 ps at FF over 7,362 flops and 12 macros, SLVT 0.5% of 48,194 cells, chains of 968 to 969 flops with 3 lockup latches, the clock-cell drop 1.94% for both rails at ``clkbuf_5_12__f_clk``, the scan shift simulation of all eight chains, reset-X on the repaired copy, the floorplan and layer check, the equivalence proof of the routed netlist against the repaired RTL with its planted fault found, the BIST runs and the runs from random starts of the repaired bench on the routed netlist with their bad cases, the spare check with its five bad copies, the pin table equal to 1.0's, every M8 and M9 wire equal to 1.0's with the shortened-strap copy failing, and the views read back at a top with their bad cases.

@@ -202,7 +202,7 @@ The figures come from run repair-final, the layout of commit e113d4d (DEF sha1 d
 | global route | 9 edges over | 3 edges one track over, routed with no violation, on the pending list |
 | sign-off | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) |
 
-**Release 1.5 status: signed off, the repaired base.** `make signoff` on a clean clone of e113d4d took 147 minutes (layouts and views 38, sign-off 76, own checks 34). 1.0, the 1.1 ECO, the grade, the derivative and the spare-cell base rebuilt to their checksums, and the repaired base to the DEF and netlist of run repair-final (now in `flow/repair.sha1`, which `make rebuilt` checks from b93890e on, passed in the same clone). `dcu.toml` gave SIGNOFF PASS (29 checks), `dcu_eco.toml` SIGNOFF OPEN on its two listed goals, and `dcu_fast.toml`, `dcu_narrow.toml`, `dcu_spare.toml` and `dcu_repair.toml` SIGNOFF PASS (30 checks each, the repaired base's record check 21 of 21). Every own check of the repaired base passed. make ended with exit 2 on listed misses alone: the clock-cell drop for both rails on the five earlier layouts (2.10%, 2.31%, 2.84%, 2.05% and 2.23%, as run clock-sum) and the ECO's own equivalence proof, all on `signoff/pending`. `signoff run signoff/dcu_repair.toml --release` in the same clone gave SIGNOFF PASS with 30 checks (15 min). CI passed on a clean clone of e113d4d in 19.6 min with an empty `HOME`, beside the clean-clone `make signoff`. Open on `signoff/pending` for the repaired base: 3 global route edges one track over, routed with no violation, and hold in shift 3.9 ps short of the base's 20 ps plan margin. The record is `runs/release.rst`.
+**Release 1.5 status: signed off, the repaired base.** `make signoff` on a clean clone of e113d4d took 147 minutes (layouts and views 38, sign-off 76, own checks 34). 1.0, the 1.1 ECO, the grade, the derivative and the spare-cell base rebuilt to their checksums, and the repaired base to the DEF and netlist of run repair-final (now in `flow/repair.sha1`, which `make rebuilt` checks from b93890e on, passed in the same clone). `dcu.toml` gave SIGNOFF PASS (29 checks), `dcu_eco.toml` SIGNOFF OPEN on its two listed goals, and `dcu_fast.toml`, `dcu_narrow.toml`, `dcu_spare.toml` and `dcu_repair.toml` SIGNOFF PASS (30 checks each, the repaired base's record check 21 of 21). Every own check of the repaired base passed. make ended with exit 2 on listed misses alone: the clock-cell drop for both rails on the five earlier layouts (2.10%, 2.31%, 2.84%, 2.05% and 2.23%, as run clock-sum) and the ECO's own equivalence proof, all on `signoff/pending`. `signoff run signoff/dcu_repair.toml --release` in the same clone gave SIGNOFF PASS with 30 checks (15 min). CI passed on a clean clone of e113d4d in 19.6 min with an empty `HOME`, beside the clean-clone `make signoff`, and alone on a clean clone of ea12895 in 13.8 min. Open on `signoff/pending` for the repaired base: 3 global route edges one track over, routed with no violation, and hold in shift 3.9 ps short of the base's 20 ps plan margin. The record is `runs/release.rst`.
 
 ## Layout of the repository
 
