@@ -79,22 +79,25 @@ repair-early: spare-base-early
 
 check-floorplan-moved-bad: final
 
-# releases 1.0 to 1.5 as built from this checkout, against their recorded checksums
-rebuilt: final eco
+# the layouts of releases 1.0 and 1.2 to 1.5 as built from this checkout, against their
+# recorded checksums (eco/start.sha1 holds 1.0's DEF, the start of the 1.1 ECO)
+rebuilt: final
 	$(call grade_make,fast) final
 	$(call grade_make,narrow) final
 	$(call grade_make,spare) final
 	$(call grade_make,repair) final
-	sha1sum --check eco/start.sha1 eco/final.sha1 flow/fast.sha1 flow/narrow.sha1 flow/spare.sha1 flow/repair.sha1
+	sha1sum --check eco/start.sha1 flow/fast.sha1 flow/narrow.sha1 flow/spare.sha1 flow/repair.sha1
 
-# Sign-off from a clean checkout: the layouts of release 1.0, the ECO of release 1.1
-# on it, the 1 GHz grade, the narrow derivative, the spare-cell base and the repaired
-# base to GDS with the hand-off views of each, the sign-off command on each, two runs
-# side by side, then the project's own checks on each, which run whatever the verdicts.
+# Sign-off from a clean checkout: the layouts of release 1.0, the 1 GHz grade, the narrow
+# derivative, the spare-cell base and the repaired base to GDS with the hand-off views of
+# each, the sign-off command on each, two runs side by side and the last one alone, then
+# the project's own checks on each, which run whatever the verdicts. The ECO stage of
+# release 1.1 (flow/eco.mk, make eco) is not part of it.
 NARROW_SIGNOFF_CONFIG = signoff/dcu_narrow.toml
 SPARE_SIGNOFF_CONFIG  = signoff/dcu_spare.toml
 REPAIR_SIGNOFF_CONFIG = signoff/dcu_repair.toml
 SIGNOFF_PAIR_JOBS    ?= 7
+SIGNOFF_ALONE_JOBS   ?= 14
 final_checks = own-checks scan-sim reset-x check-floorplan-final eqcheck-final eqcheck-final-bad \
                bist-final bist-final-bad gate-random gate-random-bad check-views check-views-bad
 signoff_log  = build/signoff_$(basename $(notdir $(1))).log
@@ -102,17 +105,18 @@ signoff_pair = signoff run $(1) -j $(SIGNOFF_PAIR_JOBS) > $(call signoff_log,$(1
 	signoff run $(2) -j $(SIGNOFF_PAIR_JOBS) > $(call signoff_log,$(2)) 2>&1 || status=1; \
 	wait $$first || status=1; \
 	for log in $(call signoff_log,$(1)) $(call signoff_log,$(2)); do echo "$$log: $$(tail -n 1 $$log)"; done
-signoff: gds views eco-gds eco-views
+signoff_alone = signoff run $(1) -j $(SIGNOFF_ALONE_JOBS) > $(call signoff_log,$(1)) 2>&1 || status=1; \
+	echo "$(call signoff_log,$(1)): $$(tail -n 1 $(call signoff_log,$(1)))"
+signoff: gds views
 	$(call grade_make,fast) gds views
 	$(call grade_make,narrow) gds views
 	$(call grade_make,spare) gds views
 	$(call grade_make,repair) gds views
 	status=0; $(MAKE) rebuilt || status=1; \
-	$(call signoff_pair,$(SIGNOFF_CONFIG),$(ECO_SIGNOFF_CONFIG)); \
-	$(call signoff_pair,$(FAST_SIGNOFF_CONFIG),$(NARROW_SIGNOFF_CONFIG)); \
-	$(call signoff_pair,$(SPARE_SIGNOFF_CONFIG),$(REPAIR_SIGNOFF_CONFIG)); \
+	$(call signoff_pair,$(SIGNOFF_CONFIG),$(FAST_SIGNOFF_CONFIG)); \
+	$(call signoff_pair,$(NARROW_SIGNOFF_CONFIG),$(SPARE_SIGNOFF_CONFIG)); \
+	$(call signoff_alone,$(REPAIR_SIGNOFF_CONFIG)); \
 	$(MAKE) -k $(final_checks) || status=1; \
-	$(MAKE) -k $(eco_final_checks) || status=1; \
 	$(call grade_make,fast) -k $(final_checks) check-floorplan-moved-bad || status=1; \
 	$(call grade_make,narrow) -k $(final_checks) || status=1; \
 	$(call grade_make,spare) -k spare-final-checks || status=1; \

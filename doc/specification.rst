@@ -384,7 +384,7 @@ Global routing does not end without overflow. Six levers, each chosen from the c
 Spare-cell base
 ---------------
 
-The spare-cell base is the function of release 1.1, that is 1.0's RTL with the BIST first-failure record, synthesized and laid out afresh in 1.0's outline with spare cells spread through the standard-cell area, so that a later functional fix can be made in the metal layers alone. It is signed off under ``signoff/dcu_spare.toml`` and replaces the ECO layout of release 1.1 as the layout that a chip takes for that function. ``make GRADE=spare`` builds it in ``build/spare``. Its netlist is the synthesis of the patched copy in ``build/eco/synthesis``, made with 1.0's synthesis script and constraints, so registers keep 1.0's names. The RTL of 1.0 and the 1.1 patches in ``eco/`` stay as they are, and 1.0, the 1.1 ECO, the 1 GHz grade and the narrow derivative rebuild byte for byte from the same checkout (``make rebuilt``).
+The spare-cell base is the function of release 1.1, that is 1.0's RTL with the BIST first-failure record, synthesized and laid out afresh in 1.0's outline with spare cells spread through the standard-cell area, so that a later functional fix can be made in the metal layers alone. It is signed off under ``signoff/dcu_spare.toml`` and replaces the ECO layout of release 1.1 as the layout that a chip takes for that function. ``make GRADE=spare`` builds it in ``build/spare``. Its netlist is the synthesis of the patched copy in ``build/eco/synthesis``, made with 1.0's synthesis script and constraints, so registers keep 1.0's names. The RTL of 1.0 and the 1.1 patches in ``eco/`` stay as they are, and 1.0, the 1 GHz grade and the narrow derivative rebuild byte for byte from the same checkout (``make rebuilt``).
 
 The function, the register map, ``ID`` (0x44435532), ``MISS_ENTRIES``, the clocks, the modes, 1.0's constraints, the port budgets, the scan plan and every limit are those of release 1.1. The outline, the pins (shapes, layers, edges and order), the macro places and orientations, the M8 and M9 straps and the bumps are 1.0's, and sign-off freezes ports, pins, pin order, outline and the M8, V8 and M9 layers against 1.0's final DEF. A chip therefore swaps the base for 1.0 or 1.1 with no change to its wiring. What differs is inside the outline: the placement, the clock tree, the M1 to M7 wiring, the timing views and the power (see the integration notes).
 

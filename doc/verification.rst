@@ -373,7 +373,7 @@ The four-state runs of the routed netlist start every cell's storage at 0, which
 
 The skew check passes through the clock gates and prints their spread without judging it. The tree balances the flops behind a gate, so the gate's own clock pin is reached well before the leaves by design, and the cell's own setup and hold checks time its enable against that pin. The macros hang on buffers of their own, which can move them away from the flops, and every path between a macro and a flop sees that difference. The skew check has two bad cases in ``tests/cases``. In ``check_skew_bad`` one flop's leaf carries 70 fF of wire. In ``check_skew_macro_bad`` the three flops share one leaf, and the macro's buffer carries 45 fF of wire, which gives 98.7 ps of skew at FF and 227.8 ps at SS while the flops are within 0.1 ps. ``make own-checks-bad`` requires both to fail on the skew line at SS and FF, and the second one also with the flops alone within 80 ps.
 
-``make scan-placed``, ``make own-checks-bad`` and the routed floorplan bad case run in CI. ``make signoff`` runs, after the sign-off command, the own checks, the scan simulation and the floorplan check on the final layout, the final equivalence proof, the BIST run and the runs from random starts on the final netlist with their bad cases, and the read-back of the views with its bad cases. It then runs the same checks on the layout of release 1.1, with the equivalence proof against the patched RTL, the proof of the routed netlist against the synthesized one, and the four-state reset check on the patched copy, then on the layout of the 1 GHz grade (``make GRADE=fast``), whose checks use the grade's constraints and build folder and whose floorplan check compares every macro's place and orientation with 1.0's final DEF, with the moved-macro bad case, then on the narrow derivative (``make GRADE=narrow``), whose floorplan check takes its own pin sides and the facing tag pairs, and last on the spare-cell base (``make GRADE=spare spare-final-checks``), whose BIST runs, runs from random starts and reset check use the patched copy's bench with the first-failure record's directed cases, whose equivalence proof is against the patched RTL, whose floorplan check reports utilization without judging it, and which adds the spare check with its bad copies and the comparison of its pin table with 1.0's, and then on the repaired base of release 1.5 (``make GRADE=repair repair-final-checks``), which runs the base's checks on the repaired copy and adds the strap comparison with its bad copy. Before the sign-off runs, ``make rebuilt`` compares the rebuilt 1.0 DEF with ``eco/start.sha1``, the ECO's DEF and netlist with ``eco/final.sha1``, the grade's with ``flow/fast.sha1``, the derivative's with ``flow/narrow.sha1`` and the spare-cell base's with ``flow/spare.sha1``. In CI, ``make fast-early``, ``make narrow-early``, ``make spare-base-early`` and ``make repair-early`` take the grade, the derivative, the base and the repaired base through placement, run ``signoff run --early`` of their configurations on the placed DEF and prove the placed netlist equal to the RTL (the patched RTL for the two bases), the spare check and its bad copies run on each base's placed DEF, ``make repair-check`` runs the unit tests and every bench run of the repaired copy, and ``make check-floorplan-moved-bad`` runs the moved-macro case on 1.0's final DEF.
+``make scan-placed``, ``make own-checks-bad`` and the routed floorplan bad case run in CI. ``make signoff`` runs, after the sign-off command, the own checks, the scan simulation and the floorplan check on the final layout, the final equivalence proof, the BIST run and the runs from random starts on the final netlist with their bad cases, and the read-back of the views with its bad cases. It then runs the same checks on the layout of the 1 GHz grade (``make GRADE=fast``), whose checks use the grade's constraints and build folder and whose floorplan check compares every macro's place and orientation with 1.0's final DEF, with the moved-macro bad case, then on the narrow derivative (``make GRADE=narrow``), whose floorplan check takes its own pin sides and the facing tag pairs, then on the spare-cell base (``make GRADE=spare spare-final-checks``), whose BIST runs, runs from random starts and four-state reset check use the patched copy's bench with the first-failure record's directed cases, whose equivalence proof is against the patched RTL, whose floorplan check reports utilization without judging it, and which adds the spare check with its bad copies and the comparison of its pin table with 1.0's, and last on the repaired base of release 1.5 (``make GRADE=repair repair-final-checks``), which runs the base's checks on the repaired copy and adds the strap comparison with its bad copy. Before the sign-off runs, ``make rebuilt`` compares the rebuilt 1.0 DEF with ``eco/start.sha1``, the grade's DEF and netlist with ``flow/fast.sha1``, the derivative's with ``flow/narrow.sha1``, the spare-cell base's with ``flow/spare.sha1`` and the repaired base's with ``flow/repair.sha1``. Neither ``make signoff`` nor CI runs the ECO stage of release 1.1 or the checks of its layout; ``make eco`` and the ``eco-`` targets run them. In CI, ``make fast-early``, ``make narrow-early``, ``make spare-base-early`` and ``make repair-early`` take the grade, the derivative, the base and the repaired base through placement, run ``signoff run --early`` of their configurations on the placed DEF and prove the placed netlist equal to the RTL (the patched RTL for the two bases), the spare check and its bad copies run on each base's placed DEF, ``make repair-check`` runs the unit tests and every bench run of the repaired copy, and ``make check-floorplan-moved-bad`` runs the moved-macro case on 1.0's final DEF.
 
 Protocol model cases
 --------------------

@@ -46,7 +46,7 @@ Release 1.0 is commit ba44c7e, whose layout is that of run `closure-route`. From
 
 ## Release 1.1
 
-Release 1.1 adds the BIST first-failure record (`BIST_FIRST_FAIL` at 0x058, with the failing macro, bit, March C- element and expected value, and `ID` 0x44435532) as a functional ECO on the routed database of release 1.0. The RTL and scripts of 1.0 are unchanged; the RTL and bench changes are patches in `eco/`, applied to a copy by `make eco-source`, and `make eco` runs the ECO stage (`flow/eco.tcl`) on the rebuilt 1.0 database, whose DEF must match `eco/start.sha1`. Its sign-off configuration is `signoff/dcu_eco.toml`, with the same limits, a `[frozen]` table and its own goals. The runs that led to the final ECO layout are recorded in `runs/eco_bist_first_fail.rst`.
+Release 1.1 adds the BIST first-failure record (`BIST_FIRST_FAIL` at 0x058, with the failing macro, bit, March C- element and expected value, and `ID` 0x44435532) as a functional ECO on the routed database of release 1.0. The RTL and scripts of 1.0 are unchanged; the RTL and bench changes are patches in `eco/`, applied to a copy by `make eco-source`, and `make eco` runs the ECO stage (`flow/eco.tcl`) on the rebuilt 1.0 database, whose DEF must match `eco/start.sha1`. The stage is outside `make signoff`, `make rebuilt` and CI; its scripts, patches, sign-off configuration and records stay in the tree. At commit e113d4d, the last at which `make signoff` ran it, the ECO layout rebuilt to `eco/final.sha1` and `signoff/dcu_eco.toml` gave SIGNOFF OPEN on its two listed goals, as recorded below. Its sign-off configuration is `signoff/dcu_eco.toml`, with the same limits, a `[frozen]` table and its own goals. The runs that led to the final ECO layout are recorded in `runs/eco_bist_first_fail.rst`.
 
 ![ECO layout of release 1.1](doc/layout_eco.png)
 
@@ -84,7 +84,7 @@ The routed layout of release 1.1 (`make eco-picture`): the layout of 1.0 with th
 
 ## Release 1.2: the 1 GHz grade
 
-Release 1.2 is the RTL of 1.0 laid out again for clk at 1,000 ps (`make GRADE=fast`, built in `build/fast`), signed off under `signoff/dcu_fast.toml`. It keeps the outline, the pins and their order, the macro places and the M8 and M9 straps of 1.0, which its configuration freezes against 1.0's final DEF, so a chip built at that grade takes it in place of 1.0. The constraints in `constraints/fast` set the period and source those of 1.0, and `make` still rebuilds 1.0 to `eco/start.sha1` and `make eco` the 1.1 DEF and netlist to `eco/final.sha1`. The plan, the runs and the result are in the specification (1 GHz grade) and `runs/grade.rst`.
+Release 1.2 is the RTL of 1.0 laid out again for clk at 1,000 ps (`make GRADE=fast`, built in `build/fast`), signed off under `signoff/dcu_fast.toml`. It keeps the outline, the pins and their order, the macro places and the M8 and M9 straps of 1.0, which its configuration freezes against 1.0's final DEF, so a chip built at that grade takes it in place of 1.0. The constraints in `constraints/fast` set the period and source those of 1.0, and 1.0 still rebuilds to `eco/start.sha1`. The plan, the runs and the result are in the specification (1 GHz grade) and `runs/grade.rst`.
 
 ![layout of the 1 GHz grade](doc/layout_fast.png)
 
@@ -145,7 +145,7 @@ The figures come from run narrow-final, the layout of commit f956946, and its fu
 
 ## Release 1.4: the spare-cell base
 
-Release 1.4 is the function of release 1.1 (1.0's RTL with the BIST first-failure record) synthesized and laid out afresh in 1.0's outline, on 1.0's pins and macro places, with 91 groups of spare cells placed and fixed before the logic, so that a later functional fix can be made in the metal layers alone (`make GRADE=spare`, built in `build/spare`). It is signed off under `signoff/dcu_spare.toml`, which freezes ports, pins, pin order, outline and the M8, V8 and M9 layers against 1.0's final DEF, and replaces the ECO layout of 1.1 as the layout a chip takes for that function. 1.0, the 1.1 ECO, the grade and the derivative still rebuild byte for byte (`make rebuilt`, which now checks `flow/narrow.sha1` too). The plan, its review and the result are in the specification (Spare-cell base), `doc/design_review.rst` (SB-1 to SB-5, SC-1 to SC-7) and `runs/spare.rst`, and the chip's side in the integration notes.
+Release 1.4 is the function of release 1.1 (1.0's RTL with the BIST first-failure record) synthesized and laid out afresh in 1.0's outline, on 1.0's pins and macro places, with 91 groups of spare cells placed and fixed before the logic, so that a later functional fix can be made in the metal layers alone (`make GRADE=spare`, built in `build/spare`). It is signed off under `signoff/dcu_spare.toml`, which freezes ports, pins, pin order, outline and the M8, V8 and M9 layers against 1.0's final DEF, and replaces the ECO layout of 1.1 as the layout a chip takes for that function. 1.0, the grade and the derivative still rebuild byte for byte (`make rebuilt`, which checks `flow/narrow.sha1` too). The plan, its review and the result are in the specification (Spare-cell base), `doc/design_review.rst` (SB-1 to SB-5, SC-1 to SC-7) and `runs/spare.rst`, and the chip's side in the integration notes.
 
 ![layout of the spare-cell base](doc/layout_spare.png)
 
@@ -229,4 +229,4 @@ The flow needs the machine's synthesis, layout, simulation and equivalence tools
 
 `make ci` is the test command, and `.ci/run` calls it. It runs the unit tests, every bench run, the bench at 2 and 6 miss entries, the four-state check that no control output is unknown after reset, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the grade's flow through placement with its own early run and equivalence proof (`make fast-early`), the same for the narrow derivative (`make narrow-early`), the same for the spare-cell base against the patched RTL with its spare check and the check's five bad copies on the placed DEF (`make spare-base-early`), the same for the repaired base (`make repair-early`), the unit tests and every bench run of the repaired copy with the port repair's directed cases (`make repair-check`), the floorplan check with its placed and routed bad cases and the case with one macro moved, the scan shift simulation of the placed netlist, and the bad cases of the project's own checks.
 
-`make signoff` rebuilds everything from a clean checkout: synthesis, the layout of 1.0 to GDS (`make gds`, about 3 minutes on 8 threads), the 1.1 ECO on it, the 1 GHz grade (`make GRADE=fast gds views`), the narrow derivative (`make GRADE=narrow gds views`), the spare-cell base (`make GRADE=spare gds views`), the repaired base (`make GRADE=repair gds views`), the hand-off views of each, a check of the rebuilt 1.0, ECO, grade, derivative and spare-cell base layouts against their checksums (`make rebuilt`), the sign-off runs of the six configurations, two side by side with 7 jobs each, then the project's own checks on each layout with their bad cases (`make GRADE=spare spare-final-checks` and `make GRADE=repair repair-final-checks` for the two bases). On a clean clone of e113d4d it took 147 minutes (layouts and views 38, sign-off 76, own checks 34), with CI running beside it. `make GRADE=fast grade-plan` times 1.0's layout at the grade's period and sorts the failing paths. `make views` writes a Liberty model for func and shift at SS and FF (bist uses func's), each mode's SDC, SPEF per corner, the netlist with and without supply connections, the GDS with fill and the abstract LEF, and `make check-views` times them at a top and reads the abstract back. `make bist-final` reruns the BIST case on the routed netlist. `make ir-map` and `make layout-picture` redraw the two pictures in `doc/`, and `make pin-table` the pin list of the integration notes. `make model` runs the protocol models. Build outputs go to `build/`.
+`make signoff` rebuilds from a clean checkout every layout that it signs off: synthesis, the layout of 1.0 to GDS (`make gds`, about 3 minutes on 8 threads), the 1 GHz grade (`make GRADE=fast gds views`), the narrow derivative (`make GRADE=narrow gds views`), the spare-cell base (`make GRADE=spare gds views`), the repaired base (`make GRADE=repair gds views`), the hand-off views of each, a check of the five rebuilt layouts against their checksums (`make rebuilt`), the sign-off runs of their five configurations, two pairs side by side with 7 jobs each and the repaired base's alone with 14, then the project's own checks on each layout with their bad cases (`make GRADE=spare spare-final-checks` and `make GRADE=repair repair-final-checks` for the two bases). Neither it nor `make ci` runs the ECO stage of release 1.1 or the checks of its layout (see Release 1.1). `make GRADE=fast grade-plan` times 1.0's layout at the grade's period and sorts the failing paths. `make views` writes a Liberty model for func and shift at SS and FF (bist uses func's), each mode's SDC, SPEF per corner, the netlist with and without supply connections, the GDS with fill and the abstract LEF, and `make check-views` times them at a top and reads the abstract back. `make bist-final` reruns the BIST case on the routed netlist. `make ir-map` and `make layout-picture` redraw the two pictures in `doc/`, and `make pin-table` the pin list of the integration notes. `make model` runs the protocol models. Build outputs go to `build/`.
