@@ -257,7 +257,7 @@ Retirement and flush. The walker starts once no request, miss entry, replay slot
 
 ECC injection. The mask is applied to the check bits of the next tag entry written (by a fill, a store or a correction) and then cleared, which completes the command. A mask with one bit set gives a correctable error, with two bits an uncorrectable one. A mask of 0 completes with the next tag write and inverts nothing.
 
-Fault log. Four entries cross from the clk domain in a Gray-coded FIFO. Each faulting response enters its thread, op, code and effective address. An uncorrectable tag error enters code 8 with the thread and op of the access, and address bits 12:6 holding the set, 1:0 the way and 2 set when dirty data was lost. A dropped fill enters code 9 with address bits 2:0 holding its ID. Thread, op and the other address bits of a code-9 entry are 0. A code-8 entry found by a snoop or the walker has thread 0 and op 0. An entry that finds the log full is counted in ``FAULT_OVERFLOW`` and lost. ``FAULT_INFO.valid`` is 0 when the log is empty.
+Fault log. Four entries cross from the clk domain in a Gray-coded FIFO. Each faulting response enters its thread, op, code and effective address. An uncorrectable tag error enters code 8 with the thread and op of the access, and address bits 12:6 holding the set, 1:0 the way and 2 set when dirty data was lost. A dropped fill enters code 9 with address bits 2:0 holding its ID. Thread, op and the other address bits of a code-9 entry are 0. A code-8 entry found by a snoop, a victim read or the walker has thread 0 and op 0. An entry that finds the log full is counted in ``FAULT_OVERFLOW`` and lost. ``FAULT_INFO.valid`` is 0 when the log is empty.
 
 Memory BIST. March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) runs on every macro at clk speed through the array port, with all-zero and all-one words. Data macros are tested in pairs of halves, as a load reads them, and the four tag macros together. An element visits both halves of an address before the next address, half 0 first when it counts up and half 1 first when it counts down. Macros 0 to 7 are the data macros (way ``w``, half ``b`` as ``2w+b``), 8 to 11 the tag macros of ways 0 to 3. ``BIST_STATUS.pass`` is 1 when no macro failed. The run takes about 6,500 clk cycles. While it runs, ``core_req_ready`` and ``l2_fill_ready`` are 0 and snoops are answered with hit 0. When it ends every line is invalid. ``BIST_STATUS.busy`` falls up to two pclk cycles before ``BIST_STATUS.done`` rises, because the results cross with the command's completion, so software waits for ``done`` (or ``COMMAND_DONE``) before it reads the results.
 
@@ -295,9 +295,9 @@ snoop to a line whose writeback is queued             answered hit 0 after the w
 Resets
 ------
 
-A clk-domain reset (``rst_n``) empties the cache: every line becomes invalid, miss entries and replay slots are freed, the writeback buffer and response queue are emptied and dirty data is lost. While it lasts, ``core_req_ready``, ``l2_fill_ready`` and ``l2_snp_ready`` are 0, and so is every valid output. The core and the L2 reset their side of both ports with ``rst_n``. A fill burst under way when ``rst_n`` falls may stop at any beat. ``THREAD_EN``, ``THREAD_ASID`` and ``COMMAND_DONE`` keep their values, and the configuration is sent again when the reset ends. The fault log, ``FAULT_OVERFLOW``, ``COUNTERS`` and the BIST results are cleared, because their sources are in the clk domain and both ends of their crossings reset together. A command cut off by the reset is never reported complete. ``core_req_ready`` and ``l2_fill_ready`` rise only when the resent configuration has been applied (``STATUS.synced``), so no fault-log entry of the first cycles after the reset is lost. ``l2_snp_ready`` rises as soon as the clk domain leaves reset, because a snoop needs no configuration and enters nothing in the fault log.
+A clk-domain reset (``rst_n``) empties the cache: every line becomes invalid, miss entries and replay slots are freed, the writeback buffer and response queue are emptied and dirty data is lost. While it lasts, ``core_req_ready``, ``l2_fill_ready`` and ``l2_snp_ready`` are 0, and so is every valid output. The core and the L2 reset their side of both ports with ``rst_n``. A fill burst under way when ``rst_n`` falls may stop at any beat. ``THREAD_EN``, ``THREAD_ASID`` and ``COMMAND_DONE`` keep their values, and the configuration is sent again when the reset ends. The fault log, ``FAULT_OVERFLOW``, ``COUNTERS`` and the BIST results are cleared, because their sources are in the clk domain and both ends of their crossings reset together. A command cut off by the reset is never reported complete. ``core_req_ready`` and ``l2_fill_ready`` rise only when the resent configuration has been applied (``STATUS.synced``), so no fault-log entry of the first cycles after the reset is lost. ``l2_snp_ready`` rises as soon as the clk domain leaves reset, because a snoop needs no configuration and, with every line invalid, finds no tag error to log.
 
-A pclk-domain reset (``presetn``) returns the registers to their reset values, which disables every thread, clears the fault log and BIST results, and sends that configuration when it ends. APB accesses while it lasts answer ``apb_pslverr``. A walk or BIST run in progress goes on, and its completion is not reported. A cut BIST run captures no results. A command written meanwhile is accepted at once and completes after the walk or BIST run. An armed ECC injection also stays armed, is applied to the next tag write, and is not reported. Until the resent configuration has been applied, the clk domain holds ``core_req_ready`` and ``l2_fill_ready`` at 0. Snoops are still taken meanwhile.
+A pclk-domain reset (``presetn``) returns the registers to their reset values, which disables every thread, clears the fault log and BIST results, and sends that configuration when it ends. APB accesses while it lasts answer ``apb_pslverr``. A walk or BIST run in progress goes on, and its completion is not reported. A cut BIST run captures no results. A command written meanwhile is accepted at once and completes after the walk or BIST run. An armed ECC injection also stays armed, is applied to the next tag write, and is not reported. Until the resent configuration has been applied, the clk domain holds ``core_req_ready`` and ``l2_fill_ready`` at 0. Snoops are still taken meanwhile. A fault-log entry or count that arises from the fall of ``presetn`` until the update after it has been applied may be lost.
 
 Each reset is latched in its own domain and synchronized into the other, which holds its end of every crossing in reset until it acknowledges. Both ends of every crossing therefore reset together, even for a reset pulse too short for the other clock to sample.
 

@@ -180,6 +180,13 @@ The following are not modelled. They are covered by the testbench.
 * Snoops and a slow L2 during retirement. The retirement command can fall
   in any reachable state, but the walk itself runs against a prompt L2.
 
+The model differs from the rules decided while modelling in four places:
+
+* The head of the replay queue moves into A when A is free, not straight to T.
+* An upgrade's own way goes to I at the first fill beat, not in its victim step.
+* A snoop is accepted only when the sequencer is idle.
+* A dirty victim starts only when the writeback buffer is empty.
+
 Results
 -------
 
@@ -405,15 +412,16 @@ The traces, in short, are these.
   then misses and allocates a miss entry for the retired space.
 * Order. A thread's load of X misses and waits, and its second load of X
   is accepted during the fill. When the fill ends, the first load leaves
-  the replay queue for A in the cycle in which the second moves from A to
-  T. At M the second load finds no request of its thread in the queue and
-  answers first.
+  the replay queue straight for T, ahead of the request in A, in the cycle
+  after the second has moved from A to T. At M the second load finds no
+  request of its thread in the queue and answers first.
 
 Rules decided while modelling
 -----------------------------
 
-The specification leaves the following open. The models take them as
-written here, and the RTL must follow them.
+The specification leaves the following open. The RTL follows them as
+written here, and the models take them so but for the differences named
+under `What the pipeline model leaves out`_.
 
 Array port arbiter
 ~~~~~~~~~~~~~~~~~~
@@ -444,8 +452,8 @@ Stalls
 ~~~~~~
 
 * The request in A is held when the slot goes elsewhere. R is held while A
-  is occupied and not moving. A request waiting in the replay queue takes A
-  ahead of R.
+  is occupied and not moving. The head of the replay queue goes straight to
+  T, ahead of the request in A.
 * ``core_req_ready`` is high when R is free at the next edge and fewer
   accepted requests are unanswered than there are replay slots. A request
   leaves this count when it answers in M.
@@ -455,14 +463,14 @@ Stalls
   granted T. The walker holds stores from its start until its last way is
   done.
 * A dirty victim, a dirty snoop and a dirty way of the walker need the
-  empty writeback buffer. A dirty victim does not start until the buffer is
-  empty. A snoop or the walker that finds a dirty line after its lookup
-  waits for the buffer and keeps holding stores.
-* A snoop is accepted only when the sequencer is idle and no snoop response
-  is waiting. A snoop of a line whose writeback request is not yet accepted
-  waits until it is, and then answers not hit without an array slot. A
-  snoop of a line whose writeback request is accepted answers not hit at
-  once.
+  empty writeback buffer. A dirty victim reads its state, then waits for the
+  empty buffer and holds the sequencer. A snoop or the walker that finds a
+  dirty line after its lookup waits for the buffer and keeps holding stores.
+* A snoop is accepted when no snoop is held and no snoop response is
+  loaded or waiting, and starts when the sequencer is idle. A snoop of a
+  line whose writeback request is not yet accepted waits until it is, and
+  then answers not hit without an array slot. A snoop of a line whose
+  writeback request is accepted answers not hit at once.
 * A miss waits in the replay queue when its line has a miss entry, when its
   line is in the writeback buffer (rule 3), or when no entry or no way is
   free. A store to an S line whose way is the victim of another entry waits
@@ -500,14 +508,16 @@ Replay and order
 Each accepted request carries a sequence number within its thread (the
 order in which that thread's requests were accepted). A request answers in
 M only if it is the oldest unanswered request of its thread, otherwise it
-enters the replay queue. The replay queue sends to A the first entry in
-arrival order that is the oldest unanswered request of its thread, whose
-line has no miss entry and is not in the writeback buffer, and, if it
-waited for a free entry, finds an entry and a way free.
+enters the replay queue. The replay queue sends straight to T, ahead of
+the request in A, the first entry in arrival order that is the oldest
+unanswered request of its thread, whose line has no miss entry and is not
+in the writeback buffer, and, if it waited for a free entry, finds an entry
+and a way free.
 
 The specification's rule ("a request whose thread already has a request
 waiting" waits) is not enough. A younger request already in T passes M
-while the older one of its thread is replaying in A, and it answers first.
+while the older one of its thread is replaying behind it, and it answers
+first.
 
 The L2 port
 ~~~~~~~~~~~
