@@ -293,3 +293,27 @@ command                                             run time    result
 The layouts and views took 38 min, the three pairs of sign-off runs 76 min (7 jobs each) and the own checks of the six layouts 34 min. The repaired base's DEF and netlist in the clone equal those of run repair-final (sha1 d24211d0 and 8e42311d). Its own checks gave: clk skew 34.7 ps at SS and 32.0 ps at FF over 7,362 flops and 12 macros, SLVT 0.5% of 48,194 cells, chains of 968 to 969 flops with 3 lockup latches, the clock-cell drop 1.94% for both rails at ``clkbuf_5_12__f_clk``, the scan shift simulation of all eight chains, reset-X on the repaired copy, the floorplan and layer check, the equivalence proof of the routed netlist against the repaired RTL with its planted fault found, the BIST runs and the runs from random starts of the repaired bench on the routed netlist with their bad cases, the spare check with its five bad copies, the pin table equal to 1.0's, every M8 and M9 wire equal to 1.0's with the shortened-strap copy failing, and the views read back at a top with their bad cases.
 
 The earlier layouts' clock-cell checks failed with the figures of run clock-sum (2.10%, 2.31%, 2.84%, 2.05% and 2.23%), which stand on ``signoff/pending``. CI took 19.6 min while ``make signoff`` loaded the machine. Not run for this release: ``make model`` (the protocol models) and a metal-only change on either base.
+
+Build without the 1.1 ECO stage
+===============================
+
+From bc4d7a2 on, ``make signoff`` and ``make rebuilt`` leave out the ECO stage of release 1.1, which no delivered layout uses since the repaired base of release 1.5 is laid out afresh. No layout changed. ``make signoff`` ran on a clean clone of 7ab0137 under ``/var/cache``, with ``build/`` an empty folder, and CI on a clean clone of bc4d7a2 before it, alone on the machine (7ab0137 changes documents only).
+
+Runs
+----
+
+==================================================  ==========  ====================================================================================
+command                                             run time    result
+==================================================  ==========  ====================================================================================
+``make signoff`` on a clean clone of 7ab0137        100 min     ``make rebuilt``: 1.0, the grade, the derivative, the spare-cell base and the
+                                                                repaired base equal their checksums; ``signoff/dcu.toml``: SIGNOFF PASS with 28
+                                                                checks; ``dcu_fast.toml``, ``dcu_narrow.toml``, ``dcu_spare.toml`` and
+                                                                ``dcu_repair.toml``: SIGNOFF PASS with 29 checks each; lock not applicable in
+                                                                all five, as the clone's parent folder holds no locked limits; every own check
+                                                                of the repaired base passed; exit 2 on the listed misses alone (the clock-cell
+                                                                drop on 1.0, the grade, the derivative and the spare-cell base)
+``signoff run <config> --only lock``                0 min       PASS for each of the five configurations, in the working tree at 7ab0137
+``.ci/run`` (``make -j 4 ci``)                      14.1 min    passed, on a clean clone of bc4d7a2 with an empty ``HOME``
+==================================================  ==========  ====================================================================================
+
+The layouts and views took 11 min. The sign-off runs took 68 min: 1.0 beside the grade (25 min) and the derivative beside the spare-cell base (27 min), 7 jobs each, then the repaired base alone with 14 jobs (16 min). The own checks of the five layouts took 21 min. The clock-cell drop for both rails read 2.10%, 2.84%, 2.05% and 2.23% on the four earlier layouts, as in run clock-sum, and 1.94% on the repaired base (1.25% on one rail), its skew 34.7 ps at SS and 32.0 ps at FF, SLVT 0.5% of 48,194 cells, all as in run repair-final. The same command on e113d4d, with the ECO stage, had taken 147 min. Not run: ``make eco`` and the ECO layout's sign-off and own checks, which e113d4d ran last (release 1.5 above), and ``signoff run --release``, since no layout changed.

@@ -229,4 +229,4 @@ The flow needs the machine's synthesis, layout, simulation and equivalence tools
 
 `make ci` is the test command, and `.ci/run` calls it. It runs the unit tests, every bench run, the bench at 2 and 6 miss entries, the four-state check that no control output is unknown after reset, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the grade's flow through placement with its own early run and equivalence proof (`make fast-early`), the same for the narrow derivative (`make narrow-early`), the same for the spare-cell base against the patched RTL with its spare check and the check's five bad copies on the placed DEF (`make spare-base-early`), the same for the repaired base (`make repair-early`), the unit tests and every bench run of the repaired copy with the port repair's directed cases (`make repair-check`), the floorplan check with its placed and routed bad cases and the case with one macro moved, the scan shift simulation of the placed netlist, and the bad cases of the project's own checks.
 
-`make signoff` rebuilds from a clean checkout every layout that it signs off: synthesis, the layout of 1.0 to GDS (`make gds`, about 3 minutes on 8 threads), the 1 GHz grade (`make GRADE=fast gds views`), the narrow derivative (`make GRADE=narrow gds views`), the spare-cell base (`make GRADE=spare gds views`), the repaired base (`make GRADE=repair gds views`), the hand-off views of each, a check of the five rebuilt layouts against their checksums (`make rebuilt`), the sign-off runs of their five configurations, two pairs side by side with 7 jobs each and the repaired base's alone with 14, then the project's own checks on each layout with their bad cases (`make GRADE=spare spare-final-checks` and `make GRADE=repair repair-final-checks` for the two bases). Neither it nor `make ci` runs the ECO stage of release 1.1 or the checks of its layout (see Release 1.1). `make GRADE=fast grade-plan` times 1.0's layout at the grade's period and sorts the failing paths. `make views` writes a Liberty model for func and shift at SS and FF (bist uses func's), each mode's SDC, SPEF per corner, the netlist with and without supply connections, the GDS with fill and the abstract LEF, and `make check-views` times them at a top and reads the abstract back. `make bist-final` reruns the BIST case on the routed netlist. `make ir-map` and `make layout-picture` redraw the two pictures in `doc/`, and `make pin-table` the pin list of the integration notes. `make model` runs the protocol models. Build outputs go to `build/`.
+`make signoff` rebuilds from a clean checkout every layout that it signs off: synthesis, the layout of 1.0 to GDS (`make gds`, about 3 minutes on 8 threads), the 1 GHz grade (`make GRADE=fast gds views`), the narrow derivative (`make GRADE=narrow gds views`), the spare-cell base (`make GRADE=spare gds views`), the repaired base (`make GRADE=repair gds views`), the hand-off views of each, a check of the five rebuilt layouts against their checksums (`make rebuilt`), the sign-off runs of their five configurations, two pairs side by side with 7 jobs each and the repaired base's alone with 14, then the project's own checks on each layout with their bad cases (`make GRADE=spare spare-final-checks` and `make GRADE=repair repair-final-checks` for the two bases). Neither it nor `make ci` runs the ECO stage of release 1.1 or the checks of its layout (see Release 1.1). On a clean clone of 7ab0137 it took 100 minutes (layouts and views 11, sign-off 68, own checks 21) and ended on the listed misses alone. `make GRADE=fast grade-plan` times 1.0's layout at the grade's period and sorts the failing paths. `make views` writes a Liberty model for func and shift at SS and FF (bist uses func's), each mode's SDC, SPEF per corner, the netlist with and without supply connections, the GDS with fill and the abstract LEF, and `make check-views` times them at a top and reads the abstract back. `make bist-final` reruns the BIST case on the routed netlist. `make ir-map` and `make layout-picture` redraw the two pictures in `doc/`, and `make pin-table` the pin list of the integration notes. `make model` runs the protocol models. Build outputs go to `build/`.
