@@ -46,7 +46,7 @@ Release 1.0 is commit ba44c7e, whose layout is that of run `closure-route`. From
 
 ## Release 1.1
 
-Release 1.1 adds the BIST first-failure record (`BIST_FIRST_FAIL` at 0x058, with the failing macro, bit, March C- element and expected value, and `ID` 0x44435532) as a functional ECO on the routed database of release 1.0. The RTL and scripts of 1.0 are unchanged; the RTL and bench changes are patches in `eco/`, applied to a copy by `make eco-source`, and `make eco` runs the ECO stage (`flow/eco.tcl`) on the rebuilt 1.0 database, whose DEF must match `eco/start.sha1`. The stage is outside `make signoff`, `make rebuilt` and CI; its scripts, patches, sign-off configuration and records stay in the tree. At commit e113d4d, the last at which `make signoff` ran it, the ECO layout rebuilt to `eco/final.sha1` and `signoff/dcu_eco.toml` gave SIGNOFF OPEN on its two listed goals, as recorded below. Its sign-off configuration is `signoff/dcu_eco.toml`, with the same limits, a `[frozen]` table and its own goals. The runs that led to the final ECO layout are recorded in `runs/eco_bist_first_fail.rst`.
+Release 1.1 adds the BIST first-failure record (`BIST_FIRST_FAIL` at 0x058, with the failing macro, bit, March C- element and expected value, and `ID` 0x44435532) as a functional ECO on the routed database of release 1.0. The RTL and scripts of 1.0 are unchanged; the RTL and bench changes are patches in `eco/`, applied to a copy by `make eco-source`, and `make eco` runs the ECO stage (`flow/eco.tcl`) on the rebuilt 1.0 database, whose DEF must match `eco/start.sha1`. Its sign-off configuration is `signoff/dcu_eco.toml`, with the same limits, a `[frozen]` table and its own goals. The stage is outside `make signoff`, `make rebuilt` and CI; its scripts, patches, sign-off configuration and records stay in the tree. At commit e113d4d, the last at which `make signoff` ran it, the ECO layout rebuilt to `eco/final.sha1` and `signoff/dcu_eco.toml` gave SIGNOFF OPEN on its two listed goals (Release 1.5 in `runs/release.rst`). The runs that led to the final ECO layout are recorded in `runs/eco_bist_first_fail.rst`.
 
 ![ECO layout of release 1.1](doc/layout_eco.png)
 
