@@ -313,7 +313,8 @@ command                                             run time    result
                                                                 of the repaired base passed; exit 2 on the listed misses alone (the clock-cell
                                                                 drop on 1.0, the grade, the derivative and the spare-cell base)
 ``signoff run <config> --only lock``                0 min       PASS for each of the five configurations, in the working tree at 7ab0137
-``.ci/run`` (``make -j 4 ci``)                      14.1 min    passed, on a clean clone of bc4d7a2 with an empty ``HOME``
+``.ci/run`` (``make -j 4 ci``)                      14.1 min    passed, on a clean clone of bc4d7a2 with an empty ``HOME``; on a clean clone of
+                                                                0ff906a, 12.9 min, passed
 ==================================================  ==========  ====================================================================================
 
 The layouts and views took 11 min. The sign-off runs took 68 min: 1.0 beside the grade (25 min) and the derivative beside the spare-cell base (27 min), 7 jobs each, then the repaired base alone with 14 jobs (16 min). The own checks of the five layouts took 21 min. The clock-cell drop for both rails read 2.10%, 2.84%, 2.05% and 2.23% on the four earlier layouts, as in run clock-sum, and 1.94% on the repaired base (1.25% on one rail), its skew 34.7 ps at SS and 32.0 ps at FF, SLVT 0.5% of 48,194 cells, all as in run repair-final. The same command on e113d4d, with the ECO stage, had taken 147 min. Not run: ``make eco`` and the ECO layout's sign-off and own checks, which e113d4d ran last (release 1.5 above), and ``signoff run --release``, since no layout changed.
